@@ -1,0 +1,185 @@
+Rebun-OCT design review
+=======================
+
+The plan was reviewed once, before any design work. Three independent reads
+took only the requirements and the plan, and each hunted one kind of failure
+across the whole design: ordinary operation, limits with errors and mode
+changes, and budgets. The budget read recomputed the area and pin counts against
+the floorplan, the timing across boundaries and corners, and the clock and power
+plans. A finding was kept only with a concrete failing case worked through step
+by step, and findings that two reads reached alike are merged into one row.
+
+The plan was then fixed, and no requirement was eased. A serious finding breaks
+a requirement or the function, and a minor one makes the plan wrong without
+failing a target. Each row names the bench run (``tb/rebun_oct_tb.sv`` with
+``+test=NAME``) or flow run that covers it. Later changes to the architecture
+get the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+     - Result
+   * - R1
+     - The window rate was held by a credit loop. A window issued in cycle 0
+       frees its slot in the compactor's two-window queue only at selection in
+       cycle 5, so the walker issues two windows in six cycles. A sparse brick
+       of 343 one-record windows takes about 1,029 cycles against a bound of
+       343, a rate of 33%. Without a count of windows in flight, a 64-record window
+       lets the windows behind it overwrite the lane register.
+     - serious
+     - One registered enable stops every stage from the walker to the
+       compactor input in place, through their clock-gate enables. The bank
+       reads hold because the macro clocks are gated, so no skid register is
+       needed.
+     - test=workload (sustained sparse bricks, rate at least 95),
+       test=backpressure (dense dilating windows behind sparse ones, every
+       record checked)
+     - not yet run
+   * - R2
+     - The rate left out the key port and the build. For a uniform 2,048-key
+       submanifold brick the bound counted 343 window cycles, but the port
+       needs 512 beats (67%), and a stride-2 surface patch reaches at most
+       38%.
+     - serious
+     - B takes, for each brick, the larger of its back-end time and the next
+       brick's port time ceil(K/4). Builder stalls still count against the
+       design.
+     - test=workload (dense, sparse and alternating bricks), test=modes
+     - not yet run
+   * - R3
+     - The back-end time was taken per brick, which assumes that the walker
+       runs a whole brick ahead. A 512-key cube (8 windows of 64 records)
+       followed by 72 one-key windows has a bound of 131 cycles but takes
+       about 223 (59%).
+     - serious
+     - The back-end time is summed window by window, the larger of 8/LANES
+       and a quarter of the window's records, rounded up over the brick.
+     - test=shapes (dense cube and sparse windows in one brick)
+     - not yet run
+   * - R4
+     - Setting ``last`` on a real record breaks the 14-cycle bound. A single
+       key at (5, 5, 5) occupies windows 0 to 7 and only window 0 has a site,
+       so its record waits until window 7 shows no candidate and ``rec_valid``
+       rises in cycle 16. Occupied margin windows at x = 31 add 49 cycles more.
+     - serious
+     - Every brick ends with its own closing marker, sent when the brick's end
+       token leaves the compactor and counted as a record in the rate.
+     - test=latency (single-key brick, margin-only windows), the RTL latency
+       assertion
+     - not yet run
+   * - R5
+     - The record order was called parent Morton order, which the lanes do not
+       follow. In window (1, 0, 0) lane 1 is parent (4, 1, 1), Morton 70, ahead
+       of lane 2, parent (3, 2, 1), Morton 29. The two orders differ in 188 of
+       the 343 windows.
+     - serious
+     - Records follow the window code, then the lane index, then the child
+       index, and sites are not in ascending key order.
+     - test=shapes (window (1, 0, 0) as a named case), with the exact order
+       compared against the reference model in every run
+     - not yet run
+   * - R6
+     - With five to seven lanes a window still takes two cycles, not
+       8/LANES.
+     - minor
+     - ``LANES`` is 4 or 8.
+     - Synthesis run at the chosen ``LANES``
+     - not yet run
+   * - R7
+     - Packing across two windows makes each record slot select from 128
+       candidates, twice the crossbar in the plan.
+     - minor
+     - The plan states 128 candidates and budgets the crossbar's area and
+       timing for them.
+     - Floorplan and placement run (compactor timing and congestion)
+     - not yet run
+   * - E1
+     - A reset on either side lost the configuration. After two updates (the
+       toggle back at 0, mode dilating) a core reset cleared the core's copy
+       and its toggle, no change was seen, and every brick ran in the default
+       mode. A ring reset alone never reached the core. Status had no
+       acknowledge, so a count read as it stepped from 0x7F to 0x80 could
+       return 0xFF.
+     - serious
+     - Request and acknowledge toggles in both directions, with the sender
+       holding its word until the acknowledge returns. After a core reset the
+       core pulls the configuration and holds ``key_ready`` low until it
+       arrives. After a ring reset the ring sends its reset configuration once.
+     - test=core_reset (after an even and an odd number of updates),
+       test=resets (ring reset alone, update during a core reset, each in
+       every cycle of a transfer), test=ring (status read while the counters
+       run)
+     - not yet run
+   * - E2
+     - Registers behind closed clock gates missed the synchronous reset. With
+       the queue full and its gate closed, a core reset left up to 128
+       candidates, which were sent after the release with the new tag. From a
+       random start they stayed unknown in a four-state simulation.
+     - serious
+     - Every clock gate's enable is ORed with its domain's reset.
+     - test=core_reset (queue full under back-pressure), the four-state reset
+       simulation, sign-off gate simulation from random starts
+     - not yet run
+   * - E3
+     - Ports took transfers in reset, and early ring shifts were lost.
+       ``key_ready`` and ``rec_valid`` stayed high until the edge after
+       ``core_rst_n`` fell, so a beat counted as sent was dropped. After
+       ``ring_rst_n`` rose the synchronizer held the ring for two more edges,
+       so a write started at the first edge landed two bits off.
+     - serious
+     - ``key_ready`` and ``rec_valid`` are ANDed at the pins with the
+       synchronized reset, which asserts at once. The ring counts its inputs
+       from the third edge after the release. A brick cut by a core reset has
+       no marker, so the consumer is reset with the core.
+     - test=resets (reset in mid-beat on both streams, first access after each
+       reset), test=ring (write from the first counted edge)
+     - not yet run
+   * - E4
+     - An over-long bad brick (600 beats of three keys) ran into the waiting
+       slot or stalled the port.
+     - minor
+     - Beats after the 512th are taken up to ``key_last`` and discarded.
+     - test=errors (2,049-key and 600-beat bricks)
+     - not yet run
+   * - B1
+     - The floorplan was too narrow for its own channel rule. With every
+       channel at least the tap distance wide, the central channel kept at
+       most 24.8 um for about 4,000 to 4,400 um² of logic (87 to 96% density),
+       or the core had to grow to 44% utilization.
+     - serious
+     - Macro pairs face each other across pin channels of at least 14 um,
+       with their backs to the western bank column, which leaves a central
+       channel of about 53 um. Every row segment is tapped.
+     - Floorplan and placement run (congestion map, utilization check, early
+       tap check)
+     - not yet run
+   * - B2
+     - The 14-cycle bound cannot hold for every window. Behind a 64-record
+       window (16 output beats) the next window's first record leaves about 24
+       cycles after its issue, so an assertion on every window fails.
+     - serious
+     - The bound applies to a window issued into an empty pipeline, queue and
+       FIFOs with ``rec_ready`` high, which is the scheduler's constant lead.
+       Later records follow in order.
+     - test=latency (isolated brick measured at the ports), the RTL latency
+       assertion
+     - not yet run
+   * - B3
+     - The drop budget counted a quarter of the macro power that sign-off
+       charges. The macros' Liberty charges about 1.35 pJ per edge on each
+       clock pin (5.7 mW for a free-running regfile, 3 mW for a key buffer),
+       and sign-off adds the specified figures on top. One 0.12 um M5 strap
+       over a bank with M8 at 10 um then drops about 18 mV, the whole budget.
+     - serious
+     - Each macro's clock is gated by its enables. The grid is sized to the
+       drop that sign-off reports, with at least two VDD and two VSS M5 straps
+       over each macro and M8 at 5 um or less over the banks. The limits keep
+       the specified figures at SS.
+     - Sign-off power and IR at SS, with the drop map kept with the runs
+     - not yet run

@@ -1,0 +1,14 @@
+Rebun-OCT
+=========
+
+Rebun-OCT is the output-site generator of the NPU's sparse-convolution engine,
+a flat ASAP7 block at 1.066 GHz with 16 SRAM macros. Its documents are:
+
+* *Rebun-OCT plan*, the specification with the units, memories, clocking,
+  timing budget, floorplan, power grid and flow
+* *Rebun-OCT interface*, everything seen at the ports and in the ring, to
+  verify from
+* *Rebun-OCT integration notes*, what the NPU top and the map unit must
+  provide and what they receive
+* *Rebun-OCT design review*, the findings on the plan with their fixes and
+  covering tests
