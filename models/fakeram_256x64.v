@@ -1,0 +1,31 @@
+// Behavioural model of the single-port fakeram_256x64 macro.
+module fakeram_256x64 (
+  clk,
+  ce_in,
+  we_in,
+  addr_in,
+  wd_in,
+  rd_out
+);
+
+  input         clk;
+  input         ce_in;
+  input         we_in;
+  input  [7:0]  addr_in;
+  input  [63:0] wd_in;
+  output [63:0] rd_out;
+
+  reg [63:0] mem [0:255];
+  reg [63:0] rd_out;
+
+  // A write replaces the word and leaves the read port holding.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

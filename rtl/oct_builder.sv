@@ -1,0 +1,576 @@
+// Occupancy builder: key words to masked bank writes, group and coarse occupancy flops.
+module oct_builder (
+  input  logic          clock,
+  input  logic          reset,
+
+  // BRICK HANDOFF
+  input  logic          brick_valid,
+  output logic          brick_ready,
+  input  logic          brick_slot,
+  input  logic [1:0]    brick_mode,
+  input  logic [1:0]    brick_tag,
+
+  // SLOT PROGRESS
+  input  logic [19:0]   slot_stored,
+  input  logic [1:0]    slot_complete,
+  input  logic [1:0]    slot_bad,
+  input  logic [1:0]    slot_writing,
+  input  logic [1:0]    slot_finishing,
+
+  // KEY BUFFER READ PORT
+  output logic          buffer_read,
+  output logic          buffer_slot,
+  output logic [8:0]    buffer_address,
+  input  logic [63:0]   buffer_data,
+  input  logic          buffer_refused,
+  output logic          buffer_release,
+  output logic          buffer_release_slot,
+
+  // BANK WRITE PORTS
+  output logic [7:0]    bank_write_enable,
+  output logic [55:0]   bank_write_address,
+  output logic [511:0]  bank_write_data,
+  output logic [511:0]  bank_write_mask,
+
+  // OCCUPANCY
+  output logic [1023:0] group_occupied,
+  output logic [127:0]  coarse_occupied,
+  input  logic          window_slot,
+  output logic [511:0]  window_occupied,
+
+  // BUILT BRICK HANDOFF
+  output logic          built_valid,
+  input  logic          built_ready,
+  output logic          built_slot,
+  output logic [1:0]    built_mode,
+  output logic [1:0]    built_tag,
+  output logic          built_bad,
+
+  // BANK SLOT RELEASE
+  input  logic          slot_release,
+  input  logic          slot_release_slot
+);
+
+  // Window and coarse group coordinates are Morton coded, bit 3i = x[i], 3i+1 = y[i], 3i+2 = z[i].
+  function automatic int morton_axis(input int code, input int axis, input int bits);
+    morton_axis = 0;
+    for (int i = 0; i < bits; i++)
+      morton_axis = morton_axis | (((code >> (3 * i + axis)) & 1) << i);
+  endfunction
+
+  function automatic int morton_code(input int x, input int y, input int z, input int bits);
+    morton_code = 0;
+    for (int i = 0; i < bits; i++)
+      morton_code = morton_code | (((x >> i) & 1) << (3 * i)) | (((y >> i) & 1) << (3 * i + 1)) | (((z >> i) & 1) << (3 * i + 2));
+  endfunction
+
+  // NEXT BRICK REGISTER
+  logic       next_loaded;
+  logic       next_slot;
+  logic [1:0] next_mode;
+  logic [1:0] next_tag;
+
+  // READ SEQUENCER
+  logic       can_issue;
+  logic       read_active;
+  logic [9:0] read_address;
+  logic [9:0] read_following;
+  logic       read_slot;
+  logic       read_bank_slot;
+  logic [1:0] read_mode;
+  logic [1:0] read_tag;
+  logic [9:0] read_stored;
+  logic       read_writing;
+  logic       read_complete;
+  logic       read_complete_next;
+  logic       read_bad;
+  logic       read_available;
+  logic       read_last;
+  logic       read_drop;
+  logic       retry;
+  logic [1:0] bank_busy;
+  logic       bank_fill;
+  logic       bank_free;
+  logic       start_valid;
+  logic       start_slot;
+  logic [1:0] start_mode;
+  logic [1:0] start_tag;
+  logic       start_last;
+  logic       start_drop;
+  logic       start_brick;
+  logic       clear_pending;
+  logic       clear_slot;
+
+  // Commands issued in one cycle are answered by the key buffer in the next.
+  logic       command_valid;
+  logic       command_first;
+  logic       command_last;
+  logic       command_bank_slot;
+  logic       command_bad;
+  logic [1:0] command_mode;
+  logic [1:0] command_tag;
+
+  assign brick_ready = ~next_loaded;
+
+  // A brick goes straight to the sequencer when it is idle, else it waits in the next brick register.
+  assign start_valid = next_loaded | brick_valid;
+  assign start_slot = next_loaded ? next_slot : brick_slot;
+  assign start_mode = next_loaded ? next_mode : brick_mode;
+  assign start_tag = next_loaded ? next_tag : brick_tag;
+  assign start_last = (slot_complete[start_slot] | slot_finishing[start_slot]) & (slot_writing[start_slot] ? slot_stored[10 * start_slot +: 10] == 10'd0 : slot_stored[10 * start_slot +: 10] == 10'd1);
+  assign start_drop = slot_complete[start_slot] & slot_bad[start_slot];
+  assign bank_free = ~bank_busy[bank_fill] | (slot_release & (slot_release_slot == bank_fill));
+  assign start_brick = can_issue & ~retry & ~read_active & start_valid & bank_free;
+
+  // The slot may still be filling. A word can be read from the cycle after it is written, so the read is
+  // issued from the word count after this cycle's write. A brick found bad at its end sends only its closing
+  // marker, and one found bad with its last read already issued is marked bad as the word arrives.
+  assign read_stored = slot_stored[10 * read_slot +: 10];
+  assign read_writing = slot_writing[read_slot];
+  assign read_complete = slot_complete[read_slot];
+  assign read_complete_next = read_complete | slot_finishing[read_slot];
+  assign read_bad = slot_bad[read_slot];
+  assign read_drop = read_active & read_complete & read_bad;
+  assign read_available = read_active & ~read_drop & ((read_address < read_stored) | (read_writing & (read_address == read_stored)));
+  assign read_last = read_complete_next & (read_writing ? read_address == read_stored : read_following == read_stored);
+  assign retry = command_valid & buffer_read & buffer_refused;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      next_loaded <= 1'b0;
+    else if (start_brick)
+      next_loaded <= 1'b0;
+    else if (brick_valid)
+      next_loaded <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (brick_valid && brick_ready) begin
+      next_slot <= brick_slot;
+      next_mode <= brick_mode;
+      next_tag <= brick_tag;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      bank_busy <= 2'b00;
+      bank_fill <= 1'b0;
+      clear_pending <= 1'b0;
+      clear_slot <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (start_brick && bank_fill == s[0])
+          bank_busy[s] <= 1'b1;
+        else if (slot_release && slot_release_slot == s[0])
+          bank_busy[s] <= 1'b0;
+      end
+      if (start_brick)
+        bank_fill <= ~bank_fill;
+      clear_pending <= start_brick;
+      clear_slot <= bank_fill;
+    end
+  end
+
+  // A refused read is issued again in the next cycle. The word before it has left the buffer output by then,
+  // so the repeat needs no pass check.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_active <= 1'b0;
+      read_address <= '0;
+      read_following <= 10'd1;
+      read_slot <= 1'b0;
+      read_bank_slot <= 1'b0;
+      read_mode <= 2'd0;
+      read_tag <= 2'd0;
+      command_valid <= 1'b0;
+      command_first <= 1'b0;
+      command_last <= 1'b0;
+      command_bank_slot <= 1'b0;
+      command_bad <= 1'b0;
+      command_mode <= 2'd0;
+      command_tag <= 2'd0;
+      buffer_read <= 1'b0;
+      buffer_slot <= 1'b0;
+      buffer_address <= '0;
+      buffer_release <= 1'b0;
+      buffer_release_slot <= 1'b0;
+    end else if (retry) begin
+      buffer_release <= 1'b0;
+    end else if (can_issue && read_available) begin
+      command_valid <= 1'b1;
+      command_first <= 1'b0;
+      command_last <= read_last;
+      command_bank_slot <= read_bank_slot;
+      command_bad <= 1'b0;
+      command_mode <= read_mode;
+      command_tag <= read_tag;
+      buffer_read <= 1'b1;
+      buffer_slot <= read_slot;
+      buffer_address <= read_address[8:0];
+      buffer_release <= read_last;
+      buffer_release_slot <= read_slot;
+      read_active <= ~read_last;
+      read_address <= read_following;
+      read_following <= read_following + 10'd1;
+    end else if (can_issue && read_drop) begin
+      command_valid <= 1'b1;
+      command_first <= 1'b0;
+      command_last <= 1'b1;
+      command_bank_slot <= read_bank_slot;
+      command_bad <= 1'b1;
+      command_mode <= read_mode;
+      command_tag <= read_tag;
+      buffer_read <= 1'b0;
+      buffer_slot <= read_slot;
+      buffer_release <= 1'b1;
+      buffer_release_slot <= read_slot;
+      read_active <= 1'b0;
+    end else if (start_brick) begin
+      command_valid <= 1'b1;
+      command_first <= 1'b1;
+      command_last <= start_last | start_drop;
+      command_bank_slot <= bank_fill;
+      command_bad <= start_drop;
+      command_mode <= start_mode;
+      command_tag <= start_tag;
+      buffer_read <= ~start_drop;
+      buffer_slot <= start_slot;
+      buffer_address <= '0;
+      buffer_release <= start_last | start_drop;
+      buffer_release_slot <= start_slot;
+      read_active <= ~(start_last | start_drop);
+      read_address <= 10'd1;
+      read_following <= 10'd2;
+      read_slot <= start_slot;
+      read_bank_slot <= bank_fill;
+      read_mode <= start_mode;
+      read_tag <= start_tag;
+    end else begin
+      command_valid <= 1'b0;
+      buffer_read <= 1'b0;
+      buffer_release <= 1'b0;
+    end
+  end
+
+  // KEY WORD SOURCE
+  // The word read last sits at the buffer output until it is taken. A word that needs more than one pass moves
+  // to the hold register, and no read is issued until its final pass, so the buffer output is never overwritten
+  // before it is used.
+  logic        fresh_valid;
+  logic        fresh_data;
+  logic        fresh_first;
+  logic        fresh_last;
+  logic        fresh_bank_slot;
+  logic        fresh_bad;
+  logic [1:0]  fresh_mode;
+  logic [1:0]  fresh_tag;
+  logic        hold_valid;
+  logic [14:0] hold_key [4];
+  logic [3:0]  hold_pending;
+  logic [3:0]  hold_first;
+  logic        hold_last;
+  logic        hold_bank_slot;
+  logic        hold_bad;
+  logic [1:0]  hold_mode;
+  logic [1:0]  hold_tag;
+
+  logic [14:0] buffer_key [4];
+  logic [3:0]  buffer_present;
+  logic [3:0]  fresh_first_flag;
+  logic [8:0]  last_group;
+  logic        group_known;
+  logic        group_known_here;
+  logic [8:0]  fresh_last_group;
+
+  logic        source_valid;
+  logic [14:0] source_key [4];
+  logic [3:0]  source_pending;
+  logic [3:0]  source_first;
+  logic        source_last;
+  logic        source_bank_slot;
+  logic        source_bad;
+  logic [1:0]  source_mode;
+  logic [1:0]  source_tag;
+  logic        take_fresh;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      buffer_key[k] = buffer_data[16 * k +: 15];
+      buffer_present[k] = buffer_data[16 * k + 15] & fresh_data;
+    end
+  end
+
+  // FIRST KEY OF EACH GROUP
+  // Keys ascend, so a group's keys are contiguous in the brick and its first write is the one holding the key
+  // that follows a different group.
+  assign group_known_here = group_known & ~fresh_first;
+
+  always_comb begin
+    fresh_first_flag[0] = ~group_known_here | (buffer_key[0][14:6] != last_group);
+    for (int k = 1; k < 4; k++)
+      fresh_first_flag[k] = buffer_key[k][14:6] != buffer_key[k - 1][14:6];
+    fresh_last_group = last_group;
+    for (int k = 0; k < 4; k++) begin
+      if (buffer_present[k])
+        fresh_last_group = buffer_key[k][14:6];
+    end
+  end
+
+  assign take_fresh = fresh_valid & ~hold_valid;
+  assign source_valid = hold_valid | fresh_valid;
+  assign source_last = hold_valid ? hold_last : fresh_last;
+  assign source_bank_slot = hold_valid ? hold_bank_slot : fresh_bank_slot;
+  assign source_bad = hold_valid ? hold_bad : fresh_bad;
+  assign source_mode = hold_valid ? hold_mode : fresh_mode;
+  assign source_tag = hold_valid ? hold_tag : fresh_tag;
+  assign source_pending = hold_valid ? hold_pending : (buffer_present & {4{fresh_valid}});
+  assign source_first = hold_valid ? hold_first : fresh_first_flag;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      source_key[k] = hold_valid ? hold_key[k] : buffer_key[k];
+  end
+
+  // PASS SELECTION
+  // Keys of one bank in one group merge into one write. A key whose bank already has an earlier key of another
+  // group in this pass waits for the next pass.
+  logic [3:0]  pass_conflict;
+  logic [3:0]  pass_write;
+  logic [3:0]  pass_remaining;
+  logic        pass_final;
+  logic [7:0]  pass_enable;
+  logic [5:0]  pass_address [8];
+  logic [63:0] pass_data [8];
+  logic [7:0]  pass_full;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pass_conflict[k] = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        if (source_pending[j] && source_key[j][8:6] == source_key[k][8:6] && source_key[j][14:9] != source_key[k][14:9])
+          pass_conflict[k] = 1'b1;
+      end
+    end
+  end
+
+  assign pass_write = source_pending & ~pass_conflict;
+  assign pass_remaining = source_pending & ~pass_write;
+  assign pass_final = ~|pass_remaining;
+  assign can_issue = pass_final;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      pass_enable[b] = 1'b0;
+      pass_address[b] = '0;
+      pass_data[b] = '0;
+      pass_full[b] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (pass_write[k] && source_key[k][8:6] == b[2:0]) begin
+          pass_enable[b] = 1'b1;
+          pass_address[b] = pass_address[b] | source_key[k][14:9];
+          pass_data[b] = pass_data[b] | (64'd1 << source_key[k][5:0]);
+          pass_full[b] = pass_full[b] | source_first[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fresh_valid <= 1'b0;
+      fresh_data <= 1'b0;
+      fresh_first <= 1'b0;
+      fresh_last <= 1'b0;
+      fresh_bank_slot <= 1'b0;
+      fresh_bad <= 1'b0;
+      fresh_mode <= 2'd0;
+      fresh_tag <= 2'd0;
+      hold_valid <= 1'b0;
+      hold_pending <= 4'd0;
+      last_group <= '0;
+      group_known <= 1'b0;
+    end else begin
+      if (command_valid && !retry) begin
+        fresh_valid <= 1'b1;
+        fresh_data <= buffer_read;
+        fresh_first <= command_first;
+        fresh_last <= command_last;
+        fresh_bank_slot <= command_bank_slot;
+        fresh_bad <= command_bad | (command_last & slot_bad[buffer_slot]);
+        fresh_mode <= command_mode;
+        fresh_tag <= command_tag;
+      end else if (take_fresh) begin
+        fresh_valid <= 1'b0;
+      end
+      hold_valid <= source_valid & ~pass_final;
+      hold_pending <= pass_remaining;
+      if (take_fresh) begin
+        last_group <= fresh_last_group;
+        group_known <= group_known_here | (|buffer_present);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (take_fresh) begin
+      for (int k = 0; k < 4; k++)
+        hold_key[k] <= buffer_key[k];
+      hold_first <= fresh_first_flag;
+      hold_last <= fresh_last;
+      hold_bank_slot <= fresh_bank_slot;
+      hold_bad <= fresh_bad;
+      hold_mode <= fresh_mode;
+      hold_tag <= fresh_tag;
+    end
+  end
+
+  // BANK WRITE REGISTERS
+  logic [7:0]  write_enable;
+  logic [5:0]  write_address [8];
+  logic [63:0] write_data [8];
+  logic [7:0]  write_full;
+  logic        write_slot;
+  logic        write_built;
+  logic        write_bad;
+  logic [1:0]  write_mode;
+  logic [1:0]  write_tag;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_enable <= '0;
+      write_built <= 1'b0;
+    end else begin
+      write_enable <= pass_enable;
+      write_built <= source_valid & pass_final & source_last;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int b = 0; b < 8; b++) begin
+      write_address[b] <= pass_address[b];
+      write_data[b] <= pass_data[b];
+    end
+    write_full <= pass_full;
+    write_slot <= source_bank_slot;
+    write_bad <= source_bad;
+    write_mode <= source_mode;
+    write_tag <= source_tag;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_write_enable[b] = write_enable[b];
+      bank_write_address[7 * b +: 7] = {write_slot, write_address[b]};
+      bank_write_data[64 * b +: 64] = write_data[b];
+      bank_write_mask[64 * b +: 64] = write_full[b] ? {64{1'b1}} : write_data[b];
+    end
+  end
+
+  // GROUP AND COARSE OCCUPANCY
+  // Group flops are set in the cycle the bank is written. Bank b holds the groups of coordinate parity b, and
+  // its address is the group coordinate halved. A coarse bit covers window codes 8c to 8c+7, so a group reaches
+  // coarse coordinate m on an odd axis and m-1 and m on an even one.
+  logic [511:0] group_set;
+  logic [63:0]  coarse_set;
+  logic [3:0]   reach_x [8];
+  logic [3:0]   reach_y [8];
+  logic [3:0]   reach_z [8];
+
+  always_comb begin
+    group_set = '0;
+    for (int b = 0; b < 8; b++) begin
+      group_set[{write_address[b], b[2:0]}] = write_enable[b];
+      reach_x[b] = 4'd1 << {write_address[b][3], write_address[b][0]};
+      reach_y[b] = 4'd1 << {write_address[b][4], write_address[b][1]};
+      reach_z[b] = 4'd1 << {write_address[b][5], write_address[b][2]};
+      if (!b[0])
+        reach_x[b] = reach_x[b] | (reach_x[b] >> 1);
+      if (!b[1])
+        reach_y[b] = reach_y[b] | (reach_y[b] >> 1);
+      if (!b[2])
+        reach_z[b] = reach_z[b] | (reach_z[b] >> 1);
+    end
+  end
+
+  for (genvar c = 0; c < 64; c++) begin : g_coarse
+    localparam int CX = morton_axis(c, 0, 2);
+    localparam int CY = morton_axis(c, 1, 2);
+    localparam int CZ = morton_axis(c, 2, 2);
+
+    logic [7:0] bank_hit;
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign bank_hit[b] = write_enable[b] & reach_x[b][CX] & reach_y[b][CY] & reach_z[b][CZ];
+    end
+
+    assign coarse_set[c] = |bank_hit;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      group_occupied <= '0;
+      coarse_occupied <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if ((clear_pending && clear_slot == s[0]) || (write_built && write_bad && write_slot == s[0])) begin
+          group_occupied[512 * s +: 512] <= '0;
+          coarse_occupied[64 * s +: 64] <= '0;
+        end else if (write_slot == s[0]) begin
+          group_occupied[512 * s +: 512] <= group_occupied[512 * s +: 512] | group_set;
+          coarse_occupied[64 * s +: 64] <= coarse_occupied[64 * s +: 64] | coarse_set;
+        end
+      end
+    end
+  end
+
+  // WINDOW OCCUPANCY
+  // Window w reads groups w to w+1 on each axis. Codes with a coordinate of 7 are left clear.
+  logic [511:0] window_groups;
+
+  assign window_groups = group_occupied[512 * window_slot +: 512];
+
+  for (genvar w = 0; w < 512; w++) begin : g_window
+    localparam int WX = morton_axis(w, 0, 3);
+    localparam int WY = morton_axis(w, 1, 3);
+    localparam int WZ = morton_axis(w, 2, 3);
+
+    if (WX < 7 && WY < 7 && WZ < 7) begin : g_used
+      logic [7:0] corner;
+
+      for (genvar d = 0; d < 8; d++) begin : g_corner
+        assign corner[d] = window_groups[morton_code(WX + d % 2, WY + d / 2 % 2, WZ + d / 4, 3)];
+      end
+
+      assign window_occupied[w] = |corner;
+    end else begin : g_unused
+      assign window_occupied[w] = 1'b0;
+    end
+  end
+
+  // BUILT BRICK
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      built_valid <= 1'b0;
+      built_slot <= 1'b0;
+      built_mode <= 2'd0;
+      built_tag <= 2'd0;
+      built_bad <= 1'b0;
+    end else if (write_built) begin
+      built_valid <= 1'b1;
+      built_slot <= write_slot;
+      built_mode <= write_mode;
+      built_tag <= write_tag;
+      built_bad <= write_bad;
+    end else if (built_ready) begin
+      built_valid <= 1'b0;
+    end
+  end
+
+  // The walker takes a built brick before its bank slot can be released, so a second one never waits here.
+  always_ff @(posedge clock) begin
+    if (!reset)
+      assert (!(write_built && built_valid && !built_ready)) else $error("builder finished a brick while the previous one waits for the walker");
+  end
+
+endmodule

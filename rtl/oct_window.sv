@@ -1,0 +1,296 @@
+// Window read from the eight occupancy banks and assembly of its 6x6x6 voxel block.
+module oct_window #(
+  parameter int LANES = 8
+) (
+  input  logic                  clock,
+  input  logic                  reset,
+  input  logic                  scan_en,
+  input  logic                  pipe_advance,
+
+  // ISSUE
+  input  logic                  issue_valid,
+  input  logic                  issue_window_valid,
+  input  logic                  issue_close,
+  input  logic [8:0]            issue_window,
+  input  logic                  issue_slot,
+  input  logic [1:0]            issue_mode,
+  input  logic [1:0]            issue_tag,
+  input  logic                  issue_bad,
+  input  logic                  issue_half,
+
+  // BANKS
+  input  logic [1023:0]         group_occupied,
+  output logic [7:0]            bank_read_enable,
+  output logic [55:0]           bank_read_address,
+  input  logic [511:0]          bank_read_data,
+  output logic                  slot_release,
+  output logic                  slot_release_slot,
+
+  // ASSEMBLED WINDOW
+  output logic                  window_valid,
+  output logic                  window_has_window,
+  output logic                  window_close,
+  output logic [8:0]            window_code,
+  output logic [1:0]            window_mode,
+  output logic [1:0]            window_tag,
+  output logic                  window_bad,
+  output logic                  window_half,
+  output logic [215:0]          window_block,
+
+  // LANES
+  output logic                  lane_enable,
+  output logic [LANES*64-1:0]   lane_neighborhood,
+
+  output logic                  idle
+);
+
+  localparam int HALVES = 8 / LANES;
+
+  logic stage_clock;
+
+  oct_clock_gate u_stage_gate (
+    .clock       (clock),
+    .reset       (reset),
+    .enable      (pipe_advance),
+    .scan_en     (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  // BANK ADDRESSES
+  // Bank b holds the window's group whose coordinate parity is b. On an axis where the window coordinate is odd,
+  // the even bank's group is the upper one, one word further on.
+  logic [7:0][6:0] address_next;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0][1:0] upper;
+      for (int axis = 0; axis < 3; axis++) begin
+        upper[axis] = {issue_window[6 + axis], issue_window[3 + axis]} + {1'b0, issue_window[axis] & ~b[axis]};
+      end
+      address_next[b] = {issue_slot, upper[2][1], upper[1][1], upper[0][1], upper[2][0], upper[1][0], upper[0][0]};
+    end
+  end
+
+  // ADDRESS STAGE
+  logic            address_valid;
+  logic            address_has_window;
+  logic            address_close;
+  logic [8:0]      address_code;
+  logic            address_slot;
+  logic [1:0]      address_mode;
+  logic [1:0]      address_tag;
+  logic            address_bad;
+  logic            address_half;
+  logic [7:0][6:0] address_bank;
+
+  always_ff @(posedge stage_clock) begin
+    if (reset) begin
+      address_valid <= 1'b0;
+      address_has_window <= 1'b0;
+      address_close <= 1'b0;
+      address_code <= '0;
+      address_slot <= 1'b0;
+      address_mode <= '0;
+      address_tag <= '0;
+      address_bad <= 1'b0;
+      address_half <= 1'b0;
+      address_bank <= '0;
+    end else begin
+      address_valid <= issue_valid;
+      address_has_window <= issue_valid & issue_window_valid;
+      address_close <= issue_close;
+      address_code <= issue_window;
+      address_slot <= issue_slot;
+      address_mode <= issue_mode;
+      address_tag <= issue_tag;
+      address_bad <= issue_bad;
+      address_half <= issue_half;
+      address_bank <= address_next;
+    end
+  end
+
+  // BANK READ
+  // The banks are read once per window. A stalled or second-half cycle reads nothing, so the macro outputs hold.
+  assign bank_read_enable = {8{pipe_advance & address_has_window & ~address_half}};
+  assign bank_read_address = address_bank;
+
+  // GROUP BITS
+  // Group b of the window is bit {address, b} of the builder's occupancy flops. It is taken from the address
+  // register in the same cycle as the bank read, so it lines up with the raw words. The builder keeps the bits
+  // of a slot until its release.
+  logic [7:0] occupied_next;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      occupied_next[b] = group_occupied[{address_bank[b], 3'(b)}];
+    end
+  end
+
+  // RAW WORD STAGE
+  logic       raw_valid;
+  logic       raw_has_window;
+  logic       raw_close;
+  logic [8:0] raw_code;
+  logic       raw_slot;
+  logic [1:0] raw_mode;
+  logic [1:0] raw_tag;
+  logic       raw_bad;
+  logic       raw_half;
+  logic [7:0] raw_occupied;
+
+  always_ff @(posedge stage_clock) begin
+    if (reset) begin
+      raw_valid <= 1'b0;
+      raw_has_window <= 1'b0;
+      raw_close <= 1'b0;
+      raw_code <= '0;
+      raw_slot <= 1'b0;
+      raw_mode <= '0;
+      raw_tag <= '0;
+      raw_bad <= 1'b0;
+      raw_half <= 1'b0;
+      raw_occupied <= '0;
+    end else begin
+      raw_valid <= address_valid;
+      raw_has_window <= address_has_window;
+      raw_close <= address_close;
+      raw_code <= address_code;
+      raw_slot <= address_slot;
+      raw_mode <= address_mode;
+      raw_tag <= address_tag;
+      raw_bad <= address_bad;
+      raw_half <= address_half;
+      raw_occupied <= occupied_next;
+    end
+  end
+
+  // MASK AND REORDER
+  // Banks hold stale words of groups without a key in this brick, so each word is cleared by its group bit.
+  // Window group o comes from bank o ^ parity, done as one swap stage per axis.
+  logic [7:0][63:0] masked;
+  logic [7:0][63:0] swap_x;
+  logic [7:0][63:0] swap_y;
+  logic [7:0][63:0] swap_z;
+  logic [215:0]     block_next;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      masked[b] = bank_read_data[64 * b +: 64] & {64{raw_occupied[b]}};
+    end
+    for (int o = 0; o < 8; o++) begin
+      swap_x[o] = raw_code[0] ? masked[o ^ 1] : masked[o];
+    end
+    for (int o = 0; o < 8; o++) begin
+      swap_y[o] = raw_code[1] ? swap_x[o ^ 2] : swap_x[o];
+    end
+    for (int o = 0; o < 8; o++) begin
+      swap_z[o] = raw_code[2] ? swap_y[o ^ 4] : swap_y[o];
+    end
+    for (int c = 0; c < 6; c++) begin
+      for (int b = 0; b < 6; b++) begin
+        for (int a = 0; a < 6; a++) begin
+          block_next[a + 6 * b + 36 * c] = swap_z[group_of(a, b, c)][bit_of(a, b, c)];
+        end
+      end
+    end
+  end
+
+  // BLOCK STAGE
+  logic block_clock;
+  logic window_slot;
+
+  oct_clock_gate u_block_gate (
+    .clock       (clock),
+    .reset       (reset),
+    .enable      (pipe_advance & raw_has_window & ~raw_half),
+    .scan_en     (scan_en),
+    .gated_clock (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    window_block <= block_next;
+  end
+
+  always_ff @(posedge stage_clock) begin
+    if (reset) begin
+      window_valid <= 1'b0;
+      window_has_window <= 1'b0;
+      window_close <= 1'b0;
+      window_code <= '0;
+      window_slot <= 1'b0;
+      window_mode <= '0;
+      window_tag <= '0;
+      window_bad <= 1'b0;
+      window_half <= 1'b0;
+    end else begin
+      window_valid <= raw_valid;
+      window_has_window <= raw_has_window;
+      window_close <= raw_close;
+      window_code <= raw_code;
+      window_slot <= raw_slot;
+      window_mode <= raw_mode;
+      window_tag <= raw_tag;
+      window_bad <= raw_bad;
+      window_half <= raw_half;
+    end
+  end
+
+  // SLOT RELEASE
+  // The brick's bank words and group bits are no longer needed once its closing issue leaves this stage.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_release <= 1'b0;
+      slot_release_slot <= 1'b0;
+    end else begin
+      slot_release <= pipe_advance & window_valid & window_close & ((HALVES == 1) | window_half);
+      slot_release_slot <= window_slot;
+    end
+  end
+
+  // LANE NEIGHBORHOODS
+  // Parent (lx, ly, lz) sees block voxels 2lx..2lx+3 on each axis. With four lanes the second half takes the
+  // parents with lz = 1.
+  assign lane_enable = window_valid & window_has_window;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int b = 0; b < 4; b++) begin
+          for (int a = 0; a < 4; a++) begin
+            if (HALVES == 2) begin
+              lane_neighborhood[64 * l + a + 4 * b + 16 * c] = window_half
+                ? window_block[neighbor_of(l + 4, a, b, c)]
+                : window_block[neighbor_of(l, a, b, c)];
+            end else begin
+              lane_neighborhood[64 * l + a + 4 * b + 16 * c] = window_block[neighbor_of(l, a, b, c)];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign idle = ~address_valid & ~raw_valid & ~window_valid;
+
+  // BLOCK GEOMETRY
+  // Block voxel (a, b, c) is window voxel (a+1, b+1, c+1). Its bit in the group word is the 6-bit Morton code
+  // of the voxel within its group.
+  function automatic int group_of(input int a, input int b, input int c);
+    return ((a + 1) / 4) + 2 * ((b + 1) / 4) + 4 * ((c + 1) / 4);
+  endfunction
+
+  function automatic int bit_of(input int a, input int b, input int c);
+    int x;
+    int y;
+    int z;
+    x = (a + 1) % 4;
+    y = (b + 1) % 4;
+    z = (c + 1) % 4;
+    return (x % 2) + 2 * (y % 2) + 4 * (z % 2) + 8 * (x / 2) + 16 * (y / 2) + 32 * (z / 2);
+  endfunction
+
+  function automatic int neighbor_of(input int parent, input int a, input int b, input int c);
+    return (2 * (parent % 2) + a) + 6 * (2 * ((parent / 2) % 2) + b) + 36 * (2 * (parent / 4) + c);
+  endfunction
+
+endmodule
