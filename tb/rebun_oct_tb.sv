@@ -1,0 +1,1210 @@
+`timescale 1ns/1ps
+
+module rebun_oct_tb;
+
+  // CLOCKS
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_PHASE = 3.218;    // odd picoseconds from the core grid, so no ring edge meets a core rising edge
+  localparam real CORE_DRIVE = 0.1;
+  localparam real RING_DRIVE = 1.0;
+  localparam real CONFIG_DELAY = 6.0 * RING_PERIOD;
+  localparam real STATUS_AGE = 8.0 * RING_PERIOD;
+
+  real core_period = 0.938;
+  real core_high = 0.469;
+  int lanes = 8;
+  int seed = 1;
+  string test_name = "workload";
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic key_valid = 1'b0;
+  logic key_last = 1'b0;
+  logic [63:0] key_data = '0;
+  logic rec_ready = 1'b1;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_si = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  wire key_ready;
+  wire rec_valid;
+  wire [191:0] rec_data;
+  wire ring_so;
+  wire [15:0] scan_out;
+
+  int cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_period - core_high) core_clk = 1'b1;
+      cycle++;
+      #(core_high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0) ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // DESIGN
+  rebun_oct dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .key_valid   (key_valid),
+    .key_ready   (key_ready),
+    .key_last    (key_last),
+    .key_data    (key_data),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_data    (rec_data),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_si     (ring_si),
+    .ring_so     (ring_so),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RESULTS
+  int failures = 0;
+  int printed = 0;
+  int latency_worst = 0;
+
+  function automatic void fail(input string text);
+    failures++;
+    if (printed < 60) begin
+      $display("MISMATCH at %0.3f ns: %s", $realtime, text);
+      printed++;
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic int pick(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // CASE FILES
+  logic [63:0] beat_store[$];
+  logic [47:0] record_store[$];
+  string brick_name[$];
+  int brick_first_beat[$];
+  int brick_beats[$];
+  int brick_keys[$];
+  int brick_port[$];
+  int mode_first_record[$];    // index 4 * brick + mode
+  int mode_records[$];
+  int mode_time8[$];
+  int mode_time4[$];
+
+  task automatic load_set(input string name, output int first, output int count);
+    int fd;
+    int found;
+    int beats;
+    int keys;
+    int port;
+    int mode;
+    int records;
+    int time8;
+    int time4;
+    string header;
+    string label;
+    logic [63:0] beat;
+    logic [47:0] record;
+
+    fd = $fopen({"tests/cases/", name, ".txt"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open tests/cases/%s.txt", name));
+      finish_run();
+    end
+    void'($fgets(header, fd));
+    found = $fscanf(fd, "%d", count);
+    first = brick_name.size();
+    for (int b = 0; b < count; b++) begin
+      found = $fscanf(fd, "%s %d %d %d", label, beats, keys, port);
+      if (found != 4) begin
+        fail($sformatf("%s.txt is cut short at brick %0d", name, b));
+        finish_run();
+      end
+      brick_name.push_back(label);
+      brick_first_beat.push_back(beat_store.size());
+      brick_beats.push_back(beats);
+      brick_keys.push_back(keys);
+      brick_port.push_back(port);
+      for (int i = 0; i < beats; i++) begin
+        found = $fscanf(fd, "%h", beat);
+        beat_store.push_back(beat);
+      end
+      for (int m = 0; m < 4; m++) begin
+        found = $fscanf(fd, "%d %d %d %d", mode, records, time8, time4);
+        if (found != 4 || mode != m) begin
+          fail($sformatf("%s.txt has no mode %0d list for %s", name, m, label));
+          finish_run();
+        end
+        mode_first_record.push_back(record_store.size());
+        mode_records.push_back(records);
+        mode_time8.push_back(time8);
+        mode_time4.push_back(time4);
+        for (int r = 0; r < records; r++) begin
+          found = $fscanf(fd, "%h", record);
+          record_store.push_back(record);
+        end
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic int find_brick(input string name);
+    for (int b = brick_name.size() - 1; b >= 0; b--)
+      if (brick_name[b] == name)
+        return b;
+    $display("MISMATCH no brick named %s in the case files", name);
+    failures++;
+    return 0;
+  endfunction
+
+  function automatic logic [47:0] model_record(input int brick, input int mode, input int index);
+    return record_store[mode_first_record[4 * brick + mode] + index];
+  endfunction
+
+  // CONFIGURATION HISTORY
+  real config_time[$];
+  int config_mode[$];
+
+  function automatic int allowed_modes(input real accepted);
+    int settled = 0;
+    int modes = 0;
+    for (int i = 0; i < config_time.size(); i++)
+      if (config_time[i] + CONFIG_DELAY < accepted)
+        settled = config_mode[i];
+    modes = 1 << settled;
+    for (int i = 0; i < config_time.size(); i++)
+      if (config_time[i] < accepted && accepted <= config_time[i] + CONFIG_DELAY)
+        modes |= 1 << config_mode[i];
+    return modes;
+  endfunction
+
+  // SCOREBOARD STATE
+  int expect_brick[$];
+  int expect_modes[$];
+  int expect_tag[$];
+  int expect_serial[$];
+  int expect_position = 0;
+  int expect_candidates = 0;
+  int tag_next = 0;
+  int bricks_accepted = 0;
+  int reset_epoch = 0;
+
+  real marker_time[$];
+  int marker_bad[$];
+  real epoch_assert[$];
+  real epoch_release[$];
+  int epoch_first_marker[$];
+  real accept_time[$];
+  int accept_epoch[$];
+
+  real snapshot_time[$];
+  int snapshot_epoch[$];
+  int snapshot_bricks[$];
+  int snapshot_errors[$];
+
+  bit measuring = 0;
+  int measure_first = -1;
+  int measure_last = -1;
+  int rec_beats = 0;
+  int rec_records = 0;
+
+  function automatic void register_brick(input int brick, input real accepted);
+    int modes = allowed_modes(accepted);
+    expect_brick.push_back(brick);
+    expect_modes.push_back(modes);
+    expect_tag.push_back(tag_next);
+    expect_serial.push_back(bricks_accepted);
+    if (expect_brick.size() == 1)
+      expect_candidates = modes;
+    tag_next = (tag_next + 1) % 4;
+    bricks_accepted++;
+    accept_time.push_back(accepted);
+    accept_epoch.push_back(reset_epoch);
+  endfunction
+
+  function automatic string brick_label(input int slot);
+    return $sformatf("%s (brick %0d, tag %0d)", brick_name[expect_brick[slot]], expect_serial[slot], expect_tag[slot]);
+  endfunction
+
+  function automatic void check_record(input logic [47:0] record);
+    int brick;
+    int matched = 0;
+    int count;
+    logic [47:0] wanted;
+    string wanted_text = "";
+
+    if (expect_brick.size() == 0) begin
+      fail($sformatf("record %012h arrived with no brick outstanding", record));
+      return;
+    end
+    brick = expect_brick[0];
+    for (int m = 0; m < 4; m++) begin
+      if (!expect_candidates[m])
+        continue;
+      count = mode_records[4 * brick + m];
+      if (expect_position >= count) begin
+        wanted_text = {wanted_text, $sformatf(" nothing in mode %0d", m)};
+        continue;
+      end
+      wanted = model_record(brick, m, expect_position) | (48'(expect_tag[0]) << 42);
+      if (record == wanted)
+        matched |= 1 << m;
+      wanted_text = {wanted_text, $sformatf(" %012h in mode %0d", wanted, m)};
+    end
+    if (matched == 0)
+      fail($sformatf("%s record %0d: got %012h, expected%s", brick_label(0), expect_position, record, wanted_text));
+    else
+      expect_candidates = matched;
+    expect_position++;
+    if (record[45]) begin
+      marker_time.push_back($realtime + core_period - core_high);
+      marker_bad.push_back(int'(record[44]));
+      void'(expect_brick.pop_front());
+      void'(expect_modes.pop_front());
+      void'(expect_tag.pop_front());
+      void'(expect_serial.pop_front());
+      expect_position = 0;
+      expect_candidates = expect_modes.size() > 0 ? expect_modes[0] : 0;
+    end
+  endfunction
+
+  function automatic void take_beat(input logic [191:0] data, input int beat_edge);
+    logic [47:0] slot;
+    bit empty_seen = 0;
+    rec_beats++;
+    if (measuring) begin
+      if (measure_first < 0)
+        measure_first = beat_edge;
+      measure_last = beat_edge;
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot = data[48 * s +: 48];
+      if (!slot[47]) begin
+        if (slot != 48'h0)
+          fail($sformatf("empty slot %0d of a record beat is %012h, not zero", s, slot));
+        if (s == 0)
+          fail("rec_valid is high with slot 0 empty");
+        empty_seen = 1;
+        continue;
+      end
+      if (empty_seen)
+        fail($sformatf("slot %0d holds a record above an empty slot", s));
+      rec_records++;
+      check_record(slot);
+    end
+  endfunction
+
+  // PORT MONITOR
+  bit checks_armed = 0;
+  bit key_in_brick = 0;
+  bit hold_pending = 0;
+  int hold_epoch = 0;
+  logic [191:0] hold_data = '0;
+  bit rec_valid_before = 0;
+  bit watch_rise = 0;
+  int rise_edge = 0;
+
+  always @(negedge core_clk) begin
+    if (checks_armed) begin
+      if (!core_rst_n && (key_ready || rec_valid))
+        fail($sformatf("key_ready %b rec_valid %b during the core reset", key_ready, rec_valid));
+      if (key_in_brick && core_rst_n && !key_ready)
+        fail("key_ready fell inside a brick");
+      if (hold_pending && hold_epoch == reset_epoch && (!rec_valid || rec_data != hold_data))
+        fail($sformatf("record beat changed while rec_ready was low: %b %048h, held %048h", rec_valid, rec_data, hold_data));
+      hold_pending = rec_valid && !rec_ready;
+      hold_data = rec_data;
+      hold_epoch = reset_epoch;
+      if (rec_valid && !rec_valid_before && watch_rise) begin
+        rise_edge = cycle;
+        watch_rise = 0;
+      end
+      rec_valid_before = rec_valid;
+      if (rec_valid && rec_ready)
+        take_beat(rec_data, cycle + 1);
+    end
+  end
+
+  // RECORD CONSUMER
+  int ready_percent = 100;
+  int ready_run = 0;
+
+  always @(posedge core_clk) begin
+    #(CORE_DRIVE);
+    if (ready_percent >= 100) begin
+      rec_ready = 1'b1;
+    end else if (ready_percent <= 0) begin
+      rec_ready = 1'b0;
+    end else if (ready_run > 0) begin
+      ready_run--;
+    end else begin
+      rec_ready = chance(ready_percent);
+      ready_run = chance(20) ? pick(1, 40) : 0;
+    end
+  end
+
+  // KEY SOURCE
+  int plan[$];
+  bit driver_busy = 0;
+  int key_gap_percent = 0;
+  int last_accept_edge = 0;
+
+  task automatic core_step();
+    @(posedge core_clk);
+    #(CORE_DRIVE);
+  endtask
+
+  // Inputs change only between a rising edge and the sampling falling edge, so a sample decides the next edge.
+  task automatic core_align();
+    real phase = $realtime - (core_period - core_high);
+    phase = phase - core_period * $floor(phase / core_period);
+    if (phase < CORE_DRIVE - 0.0005 || phase > core_high - 0.05)
+      core_step();
+  endtask
+
+  task automatic send_brick(input int brick);
+    int epoch = reset_epoch;
+    int beats = brick_beats[brick];
+    bit accepted;
+    int accept_edge;
+
+    for (int i = 0; i < beats; i++) begin
+      while (key_gap_percent > 0 && chance(key_gap_percent)) begin
+        key_valid = 1'b0;
+        key_data = {next_random(), next_random()};
+        key_last = next_random() % 2;
+        core_step();
+        if (reset_epoch != epoch)
+          return;
+      end
+      key_valid = 1'b1;
+      key_data = beat_store[brick_first_beat[brick] + i];
+      key_last = i == beats - 1;
+      accepted = 0;
+      while (!accepted) begin
+        @(negedge core_clk);
+        accepted = key_ready;
+        accept_edge = cycle + 1;
+        @(posedge core_clk);
+        if (accepted && reset_epoch == epoch) begin
+          if (i == 0)
+            register_brick(brick, $realtime);
+          if (i == beats - 1)
+            last_accept_edge = accept_edge;
+        end
+        #(CORE_DRIVE);
+        if (reset_epoch != epoch) begin
+          key_valid = 1'b0;
+          key_in_brick = 0;
+          return;
+        end
+        if (!accepted && i == 0 && key_gap_percent > 0 && chance(key_gap_percent)) begin
+          key_valid = 1'b0;
+          key_data = {next_random(), next_random()};
+          core_step();
+          if (reset_epoch != epoch)
+            return;
+          key_valid = 1'b1;
+          key_data = beat_store[brick_first_beat[brick] + i];
+        end
+      end
+      key_in_brick = i < beats - 1;
+    end
+    key_valid = 1'b0;
+    key_last = 1'b0;
+  endtask
+
+  initial begin
+    #(CORE_DRIVE);
+    forever begin
+      if (plan.size() == 0) begin
+        driver_busy = 0;
+        key_valid = 1'b0;
+        core_step();
+      end else begin
+        driver_busy = 1;
+        send_brick(plan.pop_front());
+      end
+    end
+  end
+
+  task automatic send(input int brick);
+    plan.push_back(brick);
+  endtask
+
+  task automatic send_set(input int first, input int count);
+    for (int b = first; b < first + count; b++)
+      plan.push_back(b);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) core_step();
+  endtask
+
+  task automatic wait_drain(input string what, input int limit);
+    int start = cycle;
+    while (plan.size() > 0 || driver_busy || expect_brick.size() > 0) begin
+      core_step();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d bricks left to send, %0d still owe records after %0d cycles (key_ready %b rec_valid %b)",
+                       what, plan.size(), expect_brick.size(), limit, key_ready, rec_valid));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_key_ready(input string what, input int limit);
+    int start = cycle;
+    while (!key_ready) begin
+      core_step();
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: key_ready still low after %0d cycles", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // CORE RESET
+  task automatic core_reset(input int edges);
+    core_align();
+    core_rst_n = 1'b0;
+    epoch_assert.push_back($realtime);
+    epoch_first_marker.push_back(marker_time.size());
+    reset_epoch++;
+    expect_brick.delete();
+    expect_modes.delete();
+    expect_tag.delete();
+    expect_serial.delete();
+    expect_position = 0;
+    expect_candidates = 0;
+    tag_next = 0;
+    key_in_brick = 0;
+    #0.001;
+    if (checks_armed && (key_ready || rec_valid))
+      fail($sformatf("key_ready %b rec_valid %b just after core_rst_n fell", key_ready, rec_valid));
+    repeat (edges) @(posedge core_clk);
+    #(CORE_DRIVE);
+    core_rst_n = 1'b1;
+    epoch_release.push_back($realtime);
+  endtask
+
+  // RING
+  logic [2:0] chain_config = 3'b000;
+  bit chain_loaded = 0;    // chain holds an update's snapshot
+  bit chain_cleared = 1;
+  logic [2:0] loaded_word = 3'b000;
+  real last_update = 0.0;
+  int last_update_epoch = 0;
+  int updates = 0;
+
+  task automatic ring_step();
+    @(posedge ring_clk);
+    #(RING_DRIVE);
+  endtask
+
+  task automatic ring_align();
+    real phase = $realtime - RING_PHASE;
+    phase = phase - RING_PERIOD * $floor(phase / RING_PERIOD);
+    if (phase < RING_DRIVE - 0.0005 || phase > RING_PERIOD / 2.0 - 0.5)
+      ring_step();
+  endtask
+
+  task automatic ring_load(input logic [2:0] word, output logic [31:0] readback);
+    ring_align();
+    for (int i = 0; i < 32; i++) begin
+      ring_shift = 1'b1;
+      ring_update = 1'b0;
+      ring_si = i < 3 ? word[i] : next_random() % 2;
+      @(negedge ring_clk);
+      readback[i] = ring_so;
+      ring_step();
+    end
+    ring_shift = 1'b0;
+    check_readback(readback);
+    loaded_word = word;
+    chain_loaded = 0;
+    chain_cleared = 0;
+  endtask
+
+  // The shift input is sometimes high at the update edge, where the update must win.
+  task automatic ring_commit();
+    ring_align();
+    ring_shift = chance(30);
+    ring_si = next_random() % 2;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    config_time.push_back($realtime);
+    config_mode.push_back(int'(loaded_word[1:0]));
+    #(RING_DRIVE);
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    chain_config = loaded_word;
+    chain_loaded = 1;
+    last_update = config_time[config_time.size() - 1];
+    last_update_epoch = reset_epoch;
+    updates++;
+  endtask
+
+  task automatic ring_access(input logic [2:0] word, output logic [31:0] readback);
+    ring_load(word, readback);
+    ring_commit();
+  endtask
+
+  function automatic void check_readback(input logic [31:0] readback);
+    if (chain_cleared) begin
+      if (readback != 32'h0)
+        fail($sformatf("ring read %08h from a cleared chain", readback));
+    end else if (chain_loaded) begin
+      if (readback[2:0] != chain_config)
+        fail($sformatf("ring chain bits 2:0 read %03b after writing %03b", readback[2:0], chain_config));
+      snapshot_time.push_back(last_update);
+      snapshot_epoch.push_back(last_update_epoch);
+      snapshot_bricks.push_back(int'(readback[18:3]));
+      snapshot_errors.push_back(int'(readback[31:19]));
+    end
+  endfunction
+
+  task automatic configure(input int mode, input int enable);
+    logic [31:0] readback;
+    ring_access({enable[0], mode[1:0]}, readback);
+    repeat (8) ring_step();
+  endtask
+
+  task automatic read_status(output int bricks, output int errors);
+    logic [31:0] readback;
+    ring_access(chain_config, readback);
+    ring_access(chain_config, readback);
+    bricks = readback[18:3];
+    errors = readback[31:19];
+  endtask
+
+  task automatic ring_reset(input int edges, input bit early_shifts);
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    for (int i = 1; i < edges; i++) begin
+      @(negedge ring_clk);
+      if (ring_so !== 1'b0)
+        fail("ring_so is not low in the ring reset");
+      @(posedge ring_clk);
+    end
+    #(RING_DRIVE);
+    ring_rst_n = 1'b1;
+    ring_shift = early_shifts;
+    ring_si = early_shifts;
+    ring_update = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      @(negedge ring_clk);
+      if (ring_so !== 1'b0)
+        fail("ring_so is not low after the ring reset");
+      ring_step();
+    end
+    ring_shift = 1'b0;
+    ring_si = 1'b0;
+    chain_cleared = 1;
+    chain_loaded = 0;
+    chain_config = 3'b000;
+    fork
+      begin
+        @(posedge ring_clk);
+        config_time.push_back($realtime);
+        config_mode.push_back(0);
+      end
+    join_none
+  endtask
+
+  // STATUS CHECKS
+  function automatic int markers_before(input int epoch, input real moment);
+    int last = epoch + 1 < epoch_first_marker.size() ? epoch_first_marker[epoch + 1] : marker_time.size();
+    int count = 0;
+    for (int i = epoch_first_marker[epoch]; i < last; i++)
+      if (marker_time[i] <= moment)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int accepted_before(input int epoch, input real moment);
+    int count = 0;
+    for (int i = 0; i < accept_time.size(); i++)
+      if (accept_epoch[i] == epoch && accept_time[i] <= moment)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit snapshot_fits(input int epoch, input real taken, input real oldest, input int bricks, input int errors);
+    int last = epoch + 1 < epoch_first_marker.size() ? epoch_first_marker[epoch + 1] : marker_time.size();
+    int received = last - epoch_first_marker[epoch];
+    int low = markers_before(epoch, oldest);
+    int high = accepted_before(epoch, taken);
+    int bad = 0;
+    if (bricks < low || bricks > high)
+      return 0;
+    for (int i = 0; i < bricks && i < received; i++)
+      bad += marker_bad[epoch_first_marker[epoch] + i];
+    if (bricks <= received)
+      return errors == bad;
+    return errors >= bad && errors <= bricks;
+  endfunction
+
+  function automatic void check_snapshots();
+    int epoch;
+    real taken;
+    bit fits;
+    for (int i = 0; i < snapshot_time.size(); i++) begin
+      epoch = snapshot_epoch[i];
+      taken = snapshot_time[i];
+      fits = snapshot_fits(epoch, taken, taken - STATUS_AGE, snapshot_bricks[i], snapshot_errors[i]);
+      if (!fits && epoch > 0 && taken < epoch_release[epoch] + STATUS_AGE + RING_PERIOD)
+        fits = snapshot_fits(epoch - 1, epoch_assert[epoch], epoch_assert[epoch] - STATUS_AGE, snapshot_bricks[i], snapshot_errors[i]);
+      if (!fits)
+        fail($sformatf("status snapshot at %0.1f ns reads %0d bricks and %0d errors, which no core cycle in its window had",
+                       taken, snapshot_bricks[i], snapshot_errors[i]));
+    end
+  endfunction
+
+  task automatic check_status_idle(input string what);
+    int bricks;
+    int errors;
+    int epoch = reset_epoch;
+    int received = marker_time.size() - epoch_first_marker[epoch];
+    int bad = 0;
+    for (int i = epoch_first_marker[epoch]; i < marker_time.size(); i++)
+      bad += marker_bad[i];
+    repeat (10) ring_step();
+    read_status(bricks, errors);
+    if (bricks != received || errors != bad)
+      fail($sformatf("%s: status reads %0d bricks and %0d errors, the port saw %0d markers, %0d with error",
+                     what, bricks, errors, received, bad));
+  endtask
+
+  // RUN CONTROL
+  real watchdog_ns = 60000.0;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #1000;
+    $display("MISMATCH watchdog: %s still running at %0.1f ns, %0d bricks owe records", test_name, $realtime, expect_brick.size());
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  task automatic finish_run();
+    check_snapshots();
+    $display("bench %s: %0d bricks accepted, %0d record beats, %0d records, %0d status reads",
+             test_name, bricks_accepted, rec_beats, rec_records, snapshot_time.size());
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches", failures);
+    end
+    $finish;
+  endtask
+
+  task automatic start_up();
+    epoch_assert.push_back(0.0);
+    epoch_first_marker.push_back(0);
+    config_time.push_back(-1000.0);
+    config_mode.push_back(0);
+    #(CORE_DRIVE);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    checks_armed = 1;
+    repeat (4) @(posedge ring_clk);
+    #(RING_DRIVE);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    @(posedge core_clk);
+    #(CORE_DRIVE);
+    core_rst_n = 1'b1;
+    epoch_release.push_back($realtime);
+    chain_cleared = 1;
+  endtask
+
+  // TESTS
+  task automatic run_workload();
+    int first;
+    int count;
+    int bound;
+    int span;
+    real rate;
+    real worst = 1000.0;
+    real start_ns;
+    string names[3] = '{"submanifold", "stride2", "dilating"};
+
+    load_set("workload", first, count);
+    watchdog_ns = 80000.0;
+    wait_key_ready("start", 2000);
+    start_ns = $realtime;
+    for (int mode = 0; mode < 3; mode++) begin
+      configure(mode, 1);
+      measure_first = -1;
+      measuring = 1;
+      send_set(first, count);
+      wait_drain("workload", 40000);
+      measuring = 0;
+      bound = 0;
+      for (int b = first; b < first + count; b++) begin
+        int back_end = lanes == 4 ? mode_time4[4 * b + mode] : mode_time8[4 * b + mode];
+        int next_port = b + 1 < first + count ? brick_port[b + 1] : 0;
+        bound += back_end > next_port ? back_end : next_port;
+      end
+      span = measure_last - measure_first + 1;
+      rate = 100.0 * bound / span;
+      if (rate < worst)
+        worst = rate;
+      $display("workload %s: B %0d cycles, C %0d cycles", names[mode], bound, span);
+      $display("FIGURE rate_%s_pct %0.2f", names[mode], rate);
+    end
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE rate_pct %0.2f", worst);
+    check_status_idle("workload");
+  endtask
+
+  task automatic run_shapes();
+    int first;
+    int count;
+    load_set("shapes", first, count);
+    watchdog_ns = 90000.0;
+    for (int round = 0; round < 3; round++) begin
+      int mode = round == 0 ? 2 : round == 1 ? 0 : 1;
+      configure(mode, 1);
+      send_set(first, count);
+      wait_drain("shapes", 40000);
+    end
+    check_status_idle("shapes");
+  endtask
+
+  task automatic run_errors();
+    int first;
+    int count;
+    int small_first;
+    int small_count;
+    load_set("errors", first, count);
+    load_set("small", small_first, small_count);
+    watchdog_ns = 60000.0;
+    configure(0, 1);
+    send_set(first, count);
+    wait_drain("errors in submanifold", 30000);
+    check_status_idle("errors in submanifold");
+    configure(2, 1);
+    key_gap_percent = 10;
+    send_set(first, count);
+    wait_drain("errors in dilating", 30000);
+    key_gap_percent = 0;
+    configure(3, 1);
+    send(find_brick("single_core"));
+    send(find_brick("surface_small"));
+    send(find_brick("empty"));
+    wait_drain("reserved mode", 5000);
+    configure(1, 1);
+    send(find_brick("surface_small"));
+    send(find_brick("length_600_beats_of_3"));
+    send(find_brick("single_core"));
+    wait_drain("after reserved mode", 5000);
+    check_status_idle("errors");
+  endtask
+
+  task automatic run_backpressure();
+    int first;
+    int count;
+    load_set("small", first, count);
+    watchdog_ns = 60000.0;
+    configure(2, 1);
+    ready_percent = 50;
+    key_gap_percent = 15;
+    send_set(first, count);
+    wait_drain("random back-pressure", 30000);
+
+    ready_percent = 0;
+    key_gap_percent = 0;
+    send(find_brick("wall_dense"));
+    send(find_brick("dense_cube_8"));
+    send(find_brick("surface_small"));
+    send(find_brick("wall_dense"));
+    send(find_brick("single_core"));
+    wait_cycles(4000);
+    if (key_ready)
+      fail("key_ready is high with both key buffers full and rec_ready held low");
+    ready_percent = 100;
+    wait_drain("long back-pressure", 30000);
+
+    configure(0, 1);
+    ready_percent = 10;
+    key_gap_percent = 30;
+    send(find_brick("surface_small"));
+    send(find_brick("dense_cube_8"));
+    send(find_brick("sparse_small"));
+    send(find_brick("empty"));
+    send(find_brick("one_beat_four"));
+    wait_drain("sparse back-pressure", 30000);
+    ready_percent = 100;
+    check_status_idle("backpressure");
+  endtask
+
+  task automatic random_updates(input int count, input bit reserved);
+    logic [31:0] readback;
+    for (int i = 0; i < count; i++) begin
+      int mode = reserved ? pick(0, 3) : pick(0, 2);
+      ring_access({1'b1, 2'(mode)}, readback);
+      repeat (pick(0, 8)) ring_step();
+    end
+  endtask
+
+  task automatic run_modes();
+    int first;
+    int count;
+    int start;
+    logic [31:0] readback;
+    load_set("small", first, count);
+    watchdog_ns = 90000.0;
+    for (int mode = 3; mode >= 0; mode--) begin
+      configure(mode, 1);
+      send_set(first, 8);
+      wait_drain("mode between bricks", 20000);
+    end
+
+    key_gap_percent = 10;
+    for (int i = 0; i < 30; i++)
+      send(first + pick(0, 5));
+    random_updates(12, 1);
+    wait_drain("mode during bricks", 30000);
+    key_gap_percent = 0;
+
+    configure(1, 0);
+    start = bricks_accepted;
+    send(find_brick("single_core"));
+    wait_cycles(300);
+    if (bricks_accepted != start)
+      fail("a brick was taken with enable 0");
+    configure(1, 1);
+    wait_drain("after enable", 5000);
+
+    configure(2, 1);
+    ring_load(3'b010, readback);
+    start = bricks_accepted;
+    send(find_brick("long_block"));
+    send(find_brick("single_core"));
+    wait_cycles(40);
+    ring_commit();
+    wait_cycles(800);
+    if (bricks_accepted != start + 1)
+      fail($sformatf("%0d bricks were taken around an update to enable 0 during a brick, not 1", bricks_accepted - start));
+    configure(0, 1);
+    wait_drain("enable during a brick", 10000);
+    check_status_idle("modes");
+  endtask
+
+  task automatic run_ring();
+    int first;
+    int count;
+    int bricks;
+    int errors;
+    logic [31:0] readback;
+    logic [31:0] pattern;
+    int bad;
+    int empty;
+    load_set("small", first, count);
+    bad = find_brick("bad_order_small");
+    empty = find_brick("empty");
+    watchdog_ns = 60000.0;
+    wait_key_ready("start", 2000);
+
+    pattern = next_random();
+    ring_align();
+    for (int i = 0; i < 32; i++) begin
+      ring_shift = 1'b1;
+      ring_si = pattern[i];
+      @(negedge ring_clk);
+      readback[i] = ring_so;
+      ring_step();
+    end
+    if (readback != 32'h0)
+      fail($sformatf("ring read %08h from the chain after its reset", readback));
+    for (int i = 0; i < 32; i++) begin
+      ring_si = ~pattern[i];
+      @(negedge ring_clk);
+      readback[i] = ring_so;
+      ring_step();
+    end
+    ring_shift = 1'b0;
+    if (readback != pattern)
+      fail($sformatf("ring passed %08h through 32 shifts, sent %08h", readback, pattern));
+    chain_cleared = 0;
+    chain_loaded = 0;
+    chain_config = ~pattern[2:0];
+    ring_access(3'b110, readback);
+    if (readback != ~pattern)
+      fail($sformatf("ring read %08h, shifted in %08h", readback, ~pattern));
+    repeat (8) ring_step();
+    send_set(first, 8);
+    wait_drain("ring mode 2", 20000);
+    check_status_idle("ring idle");
+
+    for (int i = 0; i < 20; i++)
+      send(first + pick(0, 7));
+    for (int i = 0; i < 6000; i++)
+      send(pick(0, 2) > 0 ? bad : empty);
+    for (int i = 0; i < 20; i++)
+      send(first + (i % 2 ? 9 : pick(0, 5)));
+    fork
+      random_updates(24, 0);
+      wait_drain("status while counting", 40000);
+    join
+    check_status_idle("after counting");
+
+    configure(2, 1);
+    ring_reset(3, 0);
+    ring_access(3'b110, readback);
+    repeat (8) ring_step();
+    configure(1, 1);
+    ring_reset(3, 1);
+    ring_access(3'b101, readback);
+    repeat (8) ring_step();
+    send(find_brick("single_core"));
+    send(find_brick("surface_small"));
+    wait_drain("ring write on the first counted edge", 10000);
+    for (int i = 0; i < 12; i++)
+      send(first + pick(0, 5));
+    wait_cycles(pick(20, 200));
+    ring_reset(4, 0);
+    wait_drain("ring reset in traffic", 20000);
+    repeat (8) ring_step();
+    send(find_brick("surface_small"));
+    wait_drain("after the ring reset", 10000);
+    check_status_idle("ring");
+  endtask
+
+  task automatic reset_mid_beat(input int ready);
+    int start = cycle;
+    ready_percent = ready;
+    core_align();
+    while (!(key_valid && rec_valid && key_ready)) begin
+      core_step();
+      if (cycle - start > 20000) begin
+        fail("no cycle with both streams mid-beat");
+        finish_run();
+      end
+    end
+    core_reset(4);
+    ready_percent = 100;
+  endtask
+
+  task automatic run_core_reset();
+    int first;
+    int count;
+    int wall;
+    logic [31:0] readback;
+    load_set("small", first, count);
+    wall = find_brick("wall_dense");
+    watchdog_ns = 90000.0;
+    configure(2, 1);
+
+    send(wall);
+    send(find_brick("surface_small"));
+    send(wall);
+    send(find_brick("single_core"));
+    reset_mid_beat(100);
+    plan.delete();
+    send(find_brick("surface_small"));
+    send(find_brick("single_core"));
+    wait_drain("after a reset mid-beat", 10000);
+
+    send(wall);
+    send(wall);
+    send(find_brick("sparse_small"));
+    reset_mid_beat(60);
+    wait_drain("first access after the reset", 20000);
+
+    ready_percent = 0;
+    send(wall);
+    send(find_brick("dense_cube_8"));
+    send(wall);
+    send(wall);
+    wait_cycles(3000);
+    core_reset(4);
+    ready_percent = 100;
+    plan.delete();
+    send(find_brick("single_core"));
+    send(find_brick("surface_small"));
+    wait_drain("after a reset with the queue full", 10000);
+    check_status_idle("after the queue-full reset");
+
+    for (int n = 0; n < 4; n++) begin
+      int mode = n % 2 ? 1 : 2;
+      configure(mode, 1);
+      send(find_brick("surface_small"));
+      wait_cycles(pick(5, 200));
+      core_reset(pick(4, 9));
+      send(find_brick("single_core"));
+      send(find_brick("surface_small"));
+      wait_drain($sformatf("reset after update %0d", updates), 10000);
+    end
+
+    for (int n = 0; n < 2; n++) begin
+      ring_load({1'b1, 1'b0, n[0]}, readback);
+      fork
+        core_reset(n == 0 ? 300 : 40);
+        begin
+          repeat (n == 0 ? 3 : 1) ring_step();
+          ring_commit();
+        end
+      join
+      send(find_brick("surface_small"));
+      send(find_brick("single_core"));
+      wait_drain("update during a core reset", 10000);
+    end
+    check_status_idle("core reset");
+  endtask
+
+  task automatic run_resets();
+    int first;
+    int count;
+    int mode;
+    real update_edge;
+    load_set("small", first, count);
+    watchdog_ns = 90000.0;
+    wait_key_ready("random start", 3000);
+    send(find_brick("surface_small"));
+    wait_drain("random start", 5000);
+    check_status_idle("random start");
+
+    configure(2, 1);
+    send_set(first, 6);
+    wait_cycles(pick(30, 300));
+    config_time.push_back($realtime - CONFIG_DELAY - 0.001);    // after both resets only the reset value can arrive
+    config_mode.push_back(0);
+    fork
+      core_reset(4);
+      ring_reset(3, 0);
+    join
+    wait_drain("both resets", 20000);
+    send(find_brick("surface_small"));
+    wait_drain("both resets", 5000);
+
+    for (int offset = 0; offset <= 60; offset++) begin
+      logic [31:0] readback;
+      mode = offset % 3;
+      fork
+        ring_access({1'b1, 2'(mode)}, readback);
+        begin
+          send(find_brick("sparse_small"));
+        end
+      join
+      update_edge = config_time[config_time.size() - 1];
+      core_align();
+      while ($realtime < update_edge + offset * core_period)
+        core_step();
+      core_reset(4);
+      send(find_brick("single_core"));
+      wait_drain($sformatf("core reset %0d cycles into a configuration transfer", offset), 10000);
+    end
+
+    for (int offset = 0; offset <= 8; offset++) begin
+      logic [31:0] readback;
+      mode = 1 + offset % 2;
+      ring_access({1'b1, 2'(mode)}, readback);
+      send(find_brick("sparse_small"));
+      repeat (offset) ring_step();
+      ring_reset(3, 0);
+      repeat (8) ring_step();
+      send(find_brick("single_core"));
+      wait_drain($sformatf("ring reset %0d ring cycles into a configuration transfer", offset), 10000);
+      check_status_idle("ring reset in a transfer");
+    end
+
+    configure(2, 1);
+    for (int i = 0; i < 10; i++)
+      send(first + pick(0, 5));
+    wait_cycles(pick(50, 400));
+    ring_reset(3, 0);
+    wait_drain("ring reset in traffic", 20000);
+    repeat (8) ring_step();
+    send(find_brick("surface_small"));
+    wait_drain("after the ring reset", 5000);
+    check_status_idle("resets");
+  endtask
+
+  task automatic run_latency();
+    int first;
+    int count;
+    int latency;
+    string cases[4] = '{"single_core", "empty", "one_beat_four", "margin_one_beat"};
+    load_set("small", first, count);
+    watchdog_ns = 30000.0;
+    for (int mode = 0; mode < 4; mode++) begin
+      configure(mode, 1);
+      foreach (cases[c]) begin
+        wait_drain("latency", 2000);
+        wait_cycles(40);
+        watch_rise = 1;
+        send(find_brick(cases[c]));
+        wait_drain("latency", 2000);
+        latency = rise_edge - last_accept_edge;
+        $display("latency %s mode %0d: %0d cycles from key_last to rec_valid", cases[c], mode, latency);
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (latency > 24)
+          fail($sformatf("%s in mode %0d took %0d cycles from key_last to rec_valid, over 24", cases[c], mode, latency));
+      end
+    end
+    $display("FIGURE latency_cycles %0d", latency_worst);
+  endtask
+
+  initial begin
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    void'(next_random());
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "shapes": run_shapes();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "modes": run_modes();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "resets": run_resets();
+      "latency": run_latency();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_drain("end", 20000);
+    wait_cycles(200);
+    finish_run();
+  end
+
+endmodule
