@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+THREADS ?= 4
+SIGNOFF ?= signoff
+LANES ?= 8
+
+SETUP_DIR = build/setup
+SETUP_SCRATCH = build/flow_setup
+SYNTH_ROOT = build/synth
+HASH_DIR = build/hashes
+
+.PHONY: all setup synth synth-timing bench early-synth ci
+all: synth
+
+# CONTENT HASHES
+# A target depends on hash files that change only when the content they cover changes,
+# so a touched but unchanged input rebuilds nothing.
+hash_name = $(HASH_DIR)/$(subst /,@@,$(1)).md5
+hashes_of = $(foreach file,$(1),$(call hash_name,$(file)))
+
+$(HASH_DIR)/%.md5: ALWAYS
+	@mkdir -p $(@D)
+	@md5sum $(subst @@,/,$*) | cmp -s - $@ || md5sum $(subst @@,/,$*) > $@
+
+$(HASH_DIR)/lanes$(LANES).txt: ALWAYS
+	@mkdir -p $(@D)
+	@echo 'LANES=$(LANES)' | cmp -s - $@ || echo 'LANES=$(LANES)' > $@
+
+.PHONY: ALWAYS
+ALWAYS:
+
+define hashed
+$(foreach file,$(1),$(eval $(call hash_name,$(file)): $(file)))
+endef
+
+# SET-UP
+FLOW_VT = RVT LVT SLVT
+SYNTH_VT = RVT LVT
+MACROS = fakeram_256x64 fakeregfile_128x64
+KIT_FILES = $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/openRoad/tapcell.tcl $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/drc/asap7.lydrc
+SCREEN_INPUTS = flow/setup/screen_cells.py $(KIT_FILES)
+SETUP_INPUTS = flow/setup/make_setup.py $(KIT_FILES)
+$(call hashed,$(SCREEN_INPUTS) $(SETUP_INPUTS))
+
+$(SETUP_SCRATCH)/screen.tsv: $(call hashes_of,$(SCREEN_INPUTS))
+	$(PYTHON) flow/setup/screen_cells.py --platform $(PLATFORM_DIR) --vt $(FLOW_VT) --threads $(THREADS) \
+	  --scratch $(SETUP_SCRATCH)/screen --out $@
+
+$(SETUP_DIR)/setup.tcl: $(call hashes_of,$(SETUP_INPUTS)) $(SETUP_SCRATCH)/screen.tsv
+	$(PYTHON) flow/setup/make_setup.py --platform $(PLATFORM_DIR) --vt $(FLOW_VT) --synth-vt $(SYNTH_VT) \
+	  --macros $(MACROS) --top-signal-layer M7 --screen $(SETUP_SCRATCH)/screen.tsv --out $(SETUP_DIR)
+
+$(SETUP_DIR)/tech.lef $(SETUP_DIR)/tracks.tcl $(SETUP_DIR)/rc.tcl $(SETUP_DIR)/synth_dont_use.txt: $(SETUP_DIR)/setup.tcl
+
+setup: $(SETUP_DIR)/setup.tcl
+
+# SYNTHESIS
+# ORFS runs synthesis only, in a work folder of its own for each LANES value. A change of
+# content clears that folder, since ORFS itself judges by file dates.
+SYNTH_DIR = $(SYNTH_ROOT)/lanes$(LANES)
+SYNTH_RESULTS = $(SYNTH_DIR)/work/results/asap7/rebun_oct/base
+SYNTH_REPORTS = $(SYNTH_DIR)/work/reports/asap7/rebun_oct/base
+RTL = $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS = $(RTL) constraints/func.sdc flow/synth/config.mk flow/synth/synth.tcl flow/synth/count_cells.py \
+  $(SETUP_DIR)/synth_dont_use.txt $(SETUP_DIR)/tech.lef
+$(call hashed,$(SYNTH_INPUTS))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk \
+  PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/work LANES=$(LANES) NUM_CORES=$(THREADS) \
+  TECH_LEF=$(CURDIR)/$(SETUP_DIR)/tech.lef PYTHON_EXE=$(shell command -v $(PYTHON)) \
+  YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+  DONT_USE_CELLS="$$(cat $(CURDIR)/$(SETUP_DIR)/synth_dont_use.txt | tr '\n' ' ')"
+
+$(SYNTH_DIR)/rebun_oct.v: $(call hashes_of,$(SYNTH_INPUTS)) $(HASH_DIR)/lanes$(LANES).txt
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	/usr/bin/time -f "synthesis %e s %M kB" -o $(SYNTH_DIR)/time.txt $(ORFS) synth > $(SYNTH_DIR)/orfs.log 2>&1 \
+	  || (tail -40 $(SYNTH_DIR)/orfs.log; exit 1)
+	cp $(SYNTH_RESULTS)/1_synth.sdc $(SYNTH_DIR)/rebun_oct.sdc
+	$(PYTHON) flow/synth/count_cells.py $(SYNTH_RESULTS)/1_2_yosys.v --setup $(SETUP_DIR) > $(SYNTH_DIR)/cell_count.txt
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+	@cat $(SYNTH_DIR)/time.txt $(SYNTH_DIR)/cell_count.txt
+
+$(SYNTH_ROOT)/rebun_oct.v: $(SYNTH_ROOT)/lanes8/rebun_oct.v
+	cp $< $@
+
+ifeq ($(LANES),8)
+synth: $(SYNTH_ROOT)/rebun_oct.v
+else
+synth: $(SYNTH_DIR)/rebun_oct.v
+endif
+
+# Longest paths of the netlist at the slow corner, with ideal clocks and no wires
+synth-timing: $(SYNTH_DIR)/rebun_oct.v flow/synth/timing.tcl
+	SETUP_DIR=$(SETUP_DIR) NETLIST=$(SYNTH_DIR)/rebun_oct.v SDC=constraints/func.sdc \
+	  sta -no_init -no_splash -exit -threads $(THREADS) flow/synth/timing.tcl > $(SYNTH_DIR)/timing.rpt 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/timing.rpt; exit 1)
+	@grep -E "^(tns|wns|worst slack)" $(SYNTH_DIR)/timing.rpt
+
+# SIGN-OFF
+bench:
+	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+early-synth: $(SYNTH_ROOT)/rebun_oct.v
+	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --early $(SYNTH_ROOT)/rebun_oct.v --out build/signoff_early_synth
+
+ci: bench early-synth place_early check_floorplan
+
+include flow/stages.mk
