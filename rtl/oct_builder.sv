@@ -97,6 +97,7 @@ module oct_builder (
   logic [1:0] start_tag;
   logic       start_last;
   logic       start_drop;
+  logic       start_ready;
   logic       start_brick;
   logic       clear_pending;
   logic       clear_slot;
@@ -120,7 +121,8 @@ module oct_builder (
   assign start_last = (slot_complete[start_slot] | slot_finishing[start_slot]) & (slot_writing[start_slot] ? slot_stored[10 * start_slot +: 10] == 10'd0 : slot_stored[10 * start_slot +: 10] == 10'd1);
   assign start_drop = slot_complete[start_slot] & slot_bad[start_slot];
   assign bank_free = ~bank_busy[bank_fill] | (slot_release & (slot_release_slot == bank_fill));
-  assign start_brick = can_issue & ~retry & ~read_active & start_valid & bank_free;
+  assign start_ready = ~retry & ~read_active & start_valid & bank_free;
+  assign start_brick = can_issue & start_ready;
 
   // The slot may still be filling. A word can be read from the cycle after it is written, so the read is
   // issued from the word count after this cycle's write. A brick found bad at its end sends only its closing
@@ -173,7 +175,8 @@ module oct_builder (
   end
 
   // A refused read is issued again in the next cycle. The word before it has left the buffer output by then,
-  // so the repeat needs no pass check.
+  // so the repeat needs no pass check. The pass check arrives late from the buffer output, so it is tested once
+  // and selects between choices made from registers alone.
   always_ff @(posedge clock) begin
     if (reset) begin
       read_active <= 1'b0;
@@ -197,7 +200,11 @@ module oct_builder (
       buffer_release_slot <= 1'b0;
     end else if (retry) begin
       buffer_release <= 1'b0;
-    end else if (can_issue && read_available) begin
+    end else if (!can_issue) begin
+      command_valid <= 1'b0;
+      buffer_read <= 1'b0;
+      buffer_release <= 1'b0;
+    end else if (read_available) begin
       command_valid <= 1'b1;
       command_first <= 1'b0;
       command_last <= read_last;
@@ -213,7 +220,7 @@ module oct_builder (
       read_active <= ~read_last;
       read_address <= read_following;
       read_following <= read_following + 10'd1;
-    end else if (can_issue && read_drop) begin
+    end else if (read_drop) begin
       command_valid <= 1'b1;
       command_first <= 1'b0;
       command_last <= 1'b1;
@@ -226,7 +233,7 @@ module oct_builder (
       buffer_release <= 1'b1;
       buffer_release_slot <= read_slot;
       read_active <= 1'b0;
-    end else if (start_brick) begin
+    end else if (start_ready) begin
       command_valid <= 1'b1;
       command_first <= 1'b1;
       command_last <= start_last | start_drop;

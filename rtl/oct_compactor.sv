@@ -290,8 +290,8 @@ module oct_compactor #(
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       slot_left[j] = {2'b00, slot_count[j]} - {slot_target[j][0][7], slot_target[j][0]};
-      slot_done[j] = slot_eligible[j] & ($signed(slot_left[j]) <= 9'sd4);
-      slot_near[j] = slot_eligible[j] & ($signed(slot_left[j]) <= 9'sd8);
+      slot_done[j] = slot_eligible[j] & (slot_left[j][8] | (slot_left[j][7:0] <= 8'd4));
+      slot_near[j] = slot_eligible[j] & (slot_left[j][8] | (slot_left[j][7:0] <= 8'd8));
       slot_retire[j] = emit_allowed & slot_done[j];
       slot_remain[j] = slot_eligible[j] & ~slot_retire[j];
       for (int k = 0; k < 4; k++) begin

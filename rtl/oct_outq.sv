@@ -98,33 +98,47 @@ module oct_outq (
   logic [3:0]        head_ready;
   logic [3:0]        nonempty;
   logic [3:0]        available;
-  logic [3:0][47:0]  beat;
-  logic              load;
+  logic [191:0]      offer_data;
+  logic              offer;
+  logic              accept;
   logic [3:0]        taken;
   logic [2:0]        taken_count;
-
-  assign load = ~rec_valid | rec_ready;
+  logic              skid_valid;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       logic [1:0] fifo;
       fifo = output_base + 2'(s);
       head_ready[s] = head_valid[fifo];
-      beat[s] = head_data[fifo][47:0];
     end
     available[0] = head_ready[0];
     available[1] = head_ready[0] & head_ready[1];
     available[2] = head_ready[0] & head_ready[1] & head_ready[2];
     available[3] = head_ready[0] & head_ready[1] & head_ready[2] & head_ready[3];
+    for (int s = 0; s < 4; s++) begin
+      logic [1:0] fifo;
+      fifo = output_base + 2'(s);
+      offer_data[48 * s +: 48] = available[s] ? head_data[fifo][47:0] : 48'd0;
+    end
     taken_count = 3'(available[0]) + 3'(available[1]) + 3'(available[2]) + 3'(available[3]);
+  end
+
+  // The heads leave whenever the skid register is empty, into the output register or else into the skid
+  // register. This keeps rec_ready away from the pointers, the read enables and the free count.
+  assign offer = available[0];
+  assign accept = offer & ~skid_valid;
+
+  always_comb begin
     for (int f = 0; f < 4; f++) begin
       logic [1:0] slot;
       slot = 2'(f) - output_base;
-      taken[f] = load & available[slot];
+      taken[f] = accept & available[slot];
     end
   end
 
-  // A head taken in this cycle is replaced at the same edge, so the FIFOs sustain four records a cycle.
+  // FIFO POINTERS
+  // A head taken in this cycle is replaced at the same edge, so the FIFOs sustain four records a cycle. The
+  // emptiness test uses registered pointers, so no entry is read in the cycle that writes it.
   always_comb begin
     for (int f = 0; f < 4; f++) begin
       nonempty[f] = write_pointer[f] != read_pointer[f];
@@ -142,8 +156,8 @@ module oct_outq (
       free_space <= 10'd512;
     end else begin
       write_base <= write_base + record_count[1:0];
-      output_base <= output_base + (load ? taken_count[1:0] : 2'd0);
-      free_space <= free_space - 10'(record_count) + (load ? 10'(taken_count) : 10'd0);
+      output_base <= output_base + (accept ? taken_count[1:0] : 2'd0);
+      free_space <= free_space - 10'(record_count) + (accept ? 10'(taken_count) : 10'd0);
       for (int f = 0; f < 4; f++) begin
         write_pointer[f] <= write_pointer[f] + 8'(write_enable[f]);
         read_pointer[f] <= read_pointer[f] + 8'(read_enable[f]);
@@ -152,27 +166,54 @@ module oct_outq (
     end
   end
 
-  // OUTPUT REGISTER
-  // It drives the pins and holds while rec_ready is low. Unused slots are zero.
+  // OUTPUT AND SKID REGISTERS
+  // rec_ready only decides whether the output register loads and whether an accepted beat waits in the skid
+  // register instead. The skid register is full only while the output register holds a beat, and it goes out first.
+  logic load;
+  logic skid_load;
   logic output_clock;
+  logic skid_clock;
+  logic [191:0] skid_data;
+
+  assign load = ~rec_valid | rec_ready;
+  assign skid_load = accept & ~load;
 
   oct_clock_gate u_output_gate (
     .clock       (clock),
     .reset       (reset),
-    .enable      (load & (available[0] | rec_valid)),
+    .enable      (load & (offer | rec_valid)),
     .scan_en     (scan_en),
     .gated_clock (output_clock)
   );
 
+  oct_clock_gate u_skid_gate (
+    .clock       (clock),
+    .reset       (reset),
+    .enable      (skid_load),
+    .scan_en     (scan_en),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid | accept) & ~load;
+    end
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= offer_data;
+  end
+
+  // The output register drives the pins and holds while rec_ready is low. Unused slots are zero.
   always_ff @(posedge output_clock) begin
     if (reset) begin
       rec_valid <= 1'b0;
       rec_data <= '0;
     end else begin
-      rec_valid <= available[0];
-      for (int s = 0; s < 4; s++) begin
-        rec_data[48 * s +: 48] <= available[s] ? beat[s] : 48'd0;
-      end
+      rec_valid <= skid_valid | offer;
+      rec_data <= skid_valid ? skid_data : offer_data;
     end
   end
 
