@@ -15,6 +15,12 @@ failing a target. Each row names the bench run (``tb/rebun_oct_tb.sv`` with
 ``+test=NAME``) or flow run that covers it. Later changes to the architecture
 get the same review.
 
+The results come from the bench under sign-off (``signoff run --only
+lock,design,bench``) at ``LANES`` = 8, where every run passed and the RTL's
+latency assertion never fired, and from one mutation run of that bench, which
+caught every mutant but two. A row whose covering run has not been made says
+so.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 26 18 10
@@ -35,12 +41,13 @@ get the same review.
      - serious
      - One registered enable stops every stage from the walker to the
        compactor input in place, through their clock-gate enables. The bank
-       reads hold because the macro clocks are gated, so no skid register is
-       needed.
+       reads hold because the macro clocks are gated, so the bank read stage
+       needs no skid register.
      - test=workload (sustained sparse bricks, rate at least 95),
        test=backpressure (dense dilating windows behind sparse ones, every
        record checked)
-     - not yet run
+     - pass, ``rate_pct`` 100.13. Two mutants of the compactor's stall
+       prediction survive, and both change only the rate
    * - R2
      - The rate left out the key port and the build. For a uniform 2,048-key
        submanifold brick the bound counted 343 window cycles, but the port
@@ -51,7 +58,7 @@ get the same review.
        brick's port time ceil(K/4). Builder stalls still count against the
        design.
      - test=workload (dense, sparse and alternating bricks), test=modes
-     - not yet run
+     - pass, ``rate_pct`` 101.55, 100.13 and 101.66 by mode
    * - R3
      - The back-end time was taken per brick, which assumes that the walker
        runs a whole brick ahead. A 512-key cube (8 windows of 64 records)
@@ -61,7 +68,7 @@ get the same review.
      - The back-end time is summed window by window, the larger of 8/LANES
        and a quarter of the window's records, rounded up over the brick.
      - test=shapes (dense cube and sparse windows in one brick)
-     - not yet run
+     - pass
    * - R4
      - Setting ``last`` on a real record breaks the 14-cycle bound. A single
        key at (5, 5, 5) occupies windows 0 to 7 and only window 0 has a site,
@@ -72,7 +79,8 @@ get the same review.
        token leaves the compactor and counted as a record in the rate.
      - test=latency (single-key brick, margin-only windows), the RTL latency
        assertion
-     - not yet run
+     - pass, 20 cycles from ``key_last`` to ``rec_valid``, assertion
+       never fired
    * - R5
      - The record order was called parent Morton order, which the lanes do not
        follow. In window (1, 0, 0) lane 1 is parent (4, 1, 1), Morton 70, ahead
@@ -83,14 +91,14 @@ get the same review.
        index, and sites are not in ascending key order.
      - test=shapes (window (1, 0, 0) as a named case), with the exact order
        compared against the reference model in every run
-     - not yet run
+     - pass
    * - R6
      - With five to seven lanes a window still takes two cycles, not
        8/LANES.
      - minor
      - ``LANES`` is 4 or 8.
      - Synthesis run at the chosen ``LANES``
-     - not yet run
+     - synthesized at 8 (44,666 instances) and at 4 (44,874)
    * - R7
      - Packing across two windows makes each record slot select from 128
        candidates, twice the crossbar in the plan.
@@ -111,11 +119,13 @@ get the same review.
        holding its word until the acknowledge returns. After a core reset the
        core pulls the configuration and holds ``key_ready`` low until it
        arrives. After a ring reset the ring sends its reset configuration once.
+       During a core reset the core's acknowledge follows the synchronized
+       request, so an update made during the reset is not lost.
      - test=core_reset (after an even and an odd number of updates),
        test=resets (ring reset alone, update during a core reset, each in
        every cycle of a transfer), test=ring (status read while the counters
        run)
-     - not yet run
+     - pass
    * - E2
      - Registers behind closed clock gates missed the synchronous reset. With
        the queue full and its gate closed, a core reset left up to 128
@@ -125,7 +135,7 @@ get the same review.
      - Every clock gate's enable is ORed with its domain's reset.
      - test=core_reset (queue full under back-pressure), the four-state reset
        simulation, sign-off gate simulation from random starts
-     - not yet run
+     - test=core_reset pass. Four-state and gate simulation not yet run
    * - E3
      - Ports took transfers in reset, and early ring shifts were lost.
        ``key_ready`` and ``rec_valid`` stayed high until the edge after
@@ -139,14 +149,14 @@ get the same review.
        no marker, so the consumer is reset with the core.
      - test=resets (reset in mid-beat on both streams, first access after each
        reset), test=ring (write from the first counted edge)
-     - not yet run
+     - pass
    * - E4
      - An over-long bad brick (600 beats of three keys) ran into the waiting
        slot or stalled the port.
      - minor
      - Beats after the 512th are taken up to ``key_last`` and discarded.
      - test=errors (2,049-key and 600-beat bricks)
-     - not yet run
+     - pass
    * - B1
      - The floorplan was too narrow for its own channel rule. With every
        channel at least the tap distance wide, the central channel kept at
@@ -155,7 +165,7 @@ get the same review.
      - serious
      - Macro pairs face each other across pin channels of at least 14 um,
        with their backs to the western bank column, which leaves a central
-       channel of about 53 um. Every row segment is tapped.
+       channel of 50.6 um. Every row segment is tapped.
      - Floorplan and placement run (congestion map, utilization check, early
        tap check)
      - not yet run
@@ -169,7 +179,7 @@ get the same review.
        Later records follow in order.
      - test=latency (isolated brick measured at the ports), the RTL latency
        assertion
-     - not yet run
+     - pass, assertion never fired
    * - B3
      - The drop budget counted a quarter of the macro power that sign-off
        charges. The macros' Liberty charges about 1.35 pJ per edge on each

@@ -10,5 +10,5 @@ a flat ASAP7 block at 1.066 GHz with 16 SRAM macros. Its documents are:
   verify from
 * *Rebun-OCT integration notes*, what the NPU top and the map unit must
   provide and what they receive
-* *Rebun-OCT design review*, the findings on the plan with their fixes and
-  covering tests
+* *Rebun-OCT design review*, the findings on the plan with their fixes,
+  covering tests and results

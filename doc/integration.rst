@@ -67,8 +67,9 @@ stream from registers as well.
 
 The west-edge order of the 261 key and record pins must match the map unit's
 frozen ports. The pin script reads the order from one table,
-``constraints/pin_order.csv``. The floorplan expects the record pins in the
-northern part of the edge and the key pins in the southern part.
+``constraints/pin_order.csv``. The pin script places the key pins and, north
+of them, the record pins near the middle of the edge, from y = 89.2 to
+139.2 um on the current floorplan.
 
 * **Unconfirmed.** The table stays unconfirmed until its order has been
   transcribed from the map unit's frozen ports, and the pins are not frozen

@@ -356,7 +356,8 @@ lane 2, parent (3, 2, 1) with Morton code 29.
 1 to 4 records packed from slot 0 in stream order, and a slot without a record
 is all zeros. A beat may hold the end of one brick and the start of the next.
 How the stream is cut into beats depends on timing and is not specified, so a
-checker compares the sequence of records.
+checker compares the sequence of records. Under back-pressure in particular, a
+beat may carry fewer than four records while more wait behind it.
 
 
 Stream handshakes
@@ -378,13 +379,18 @@ ready are both high.
   ``rec_valid`` is low.
 
 **Back-pressure.** While ``rec_ready`` is low the four record FIFOs fill. They
-hold 512 records. When they have no room for the next records, one enable
-stops every stage from the walker to the compactor's input in place, and every
-record is kept in order.
-There is no skid register. The bank reads hold because the bank macros' clocks
-are gated while the pipeline stands, so their read data stays on the outputs.
-The key port feels back-pressure only at a brick boundary, when both key buffers
-hold bricks that are not yet built.
+hold 512 records, and a skid register beside the output register and the
+output register itself hold up to four more each. ``rec_ready`` only decides
+whether the output register loads. The compactor selects records only while
+at least 12 FIFO entries are free, and when its queue has no room for the next
+window, one enable stops every stage from the walker to the compactor's input
+in place. Every record is kept in order. The bank read stage has no skid
+register. The bank reads hold because the bank macros' clocks are gated while
+the pipeline stands, so their read data stays on the outputs. The key port
+feels back-pressure only at a brick boundary, when the key slot that the next
+brick would fill still holds a brick that the builder has not read to its end.
+The builder reads one word behind the port, but it waits for a free bank
+slot, so the port stops at a boundary once two bricks wait for the builder.
 
 
 Throughput
@@ -392,10 +398,10 @@ Throughput
 
 The back end handles one window per 8/``LANES`` cycles or four records per
 cycle, whichever binds, window by window. The key port takes four keys per
-cycle, and the next brick is built while the current one is walked. The rate is
-measured on a sustained workload, with bricks back to back on ``key_valid`` and
-``rec_ready`` held high, and reported by the testbench as ``FIGURE rate_pct``.
-It must be at least 95.
+cycle, and a brick is built one word behind the port while the brick before
+it is walked. The rate is measured on a sustained workload, with bricks back
+to back on ``key_valid`` and ``rec_ready`` held high, and reported by the
+testbench as ``FIGURE rate_pct``. It must be at least 95.
 
    rate_pct = 100 * B / C
 
@@ -410,7 +416,15 @@ It must be at least 95.
 * B = sum over n of max(T(n), P(n+1)).
 
 Stall cycles of the mask builder (two keys of one beat in different words of
-one bank) are not part of B, so they count against the design.
+one bank) are not part of B, so they count against the design. B is not a
+lower bound on C, because the key buffers let the port run ahead of the back
+end and the compactor packs records of two windows into one beat, so
+``rate_pct`` can exceed 100.
+
+The goal holds for a workload of realistic bricks. A run of empty, dropped or
+one-key bricks is taken at about one brick per 6 cycles (``LANES`` = 8),
+where B allows 1 to 2 cycles for each, because every brick holds one of two
+bank slots for about 11 cycles.
 
 
 Latency
@@ -465,8 +479,8 @@ by chaining ``ring_so`` to the next block's ``ring_si``.
 The brick count is the number of closing markers that the compactor has sent
 since the core reset, for good and dropped bricks alike. The error count is
 the number of those markers with the error bit set. Both wrap. The compactor
-counts a marker when it enters the record FIFOs, so the count can run ahead of
-the markers seen at ``rec_data`` by those still queued.
+counts a marker as it leaves for the record FIFOs, so the count can run ahead
+of the markers seen at ``rec_data`` by those still queued.
 
 At each counted rising edge of ``ring_clk``:
 
@@ -588,13 +602,20 @@ Where requests meet
      - Cannot happen. The builder writes a bank slot only after the closing
        token of the slot's previous brick has left window assembly, and the
        walker reads only the slot of the brick it is walking.
-   * - Key buffer write and read of one slot
-     - Cannot happen. Each slot has its own two macros, the builder reads only
-       a finished slot, and a slot is written again only after the builder
+   * - Key buffer write and read of one macro in one cycle
+     - The write wins and the read is repeated in the next cycle, with no
+       effect on the records. The builder reads a slot one word behind the
+       port, and a slot keeps its even words in one macro and its odd words in
+       the other, so the two meet only when the builder has fallen an even
+       number of words behind. A slot is written again only after the builder
        releases it.
    * - FIFO read and write of the same entry in one cycle
      - Cannot happen. The FIFO reads only entries written in an earlier cycle.
        The macro model would return the old word.
+   * - A beat in the skid register and new FIFO heads, both for the output
+       register
+     - The skid register's beat goes first. The FIFOs send no further beat
+       while the skid register is full.
    * - Ring update and shift at the same edge
      - The update wins and the shift is lost.
    * - Ring update while a brick is being taken

@@ -57,46 +57,77 @@ Units and pipeline
 * **oct_ingest** registers each beat at the pins, checks the brick rules and
   writes the beat as one 64-bit word into the free key buffer slot. A brick
   that breaks a rule is marked bad and travels on as a token. The mode is
-  sampled at the first beat and travels with the brick.
-* **oct_builder** reads a finished brick one word (four keys) per cycle and
-  sets child bits in the free bank slot by masked writes. The first write of a
-  group in a brick uses a full mask, so stale words from older bricks are
-  overwritten without a clearing pass. Keys of one beat that fall into one word
-  are merged, and each further word of the same bank in that beat costs one
-  stall cycle. The builder keeps the group-occupancy bits in flops (512 per
-  slot) and forms the 512-bit window-occupancy vector at the end of the brick.
-* **oct_walker** holds the window-occupancy vectors of the current and the
-  next brick. It finds the next occupied window through a 64-bit summary (one
-  bit per eight codes) and the fine vector, so each step takes one cycle
-  however sparse the brick is. The first window of the next brick follows the
-  last window of the current one in the next cycle, if that brick is built. A
-  brick without an occupied window passes as a single token.
-* **oct_window** drives the eight bank reads, registers the eight words, masks
-  each with its group-occupancy bit and reorders them by the window's
-  coordinate parity, in three stages of 2:1 swaps, into the 8x8x8 window.
-* **oct_lane** (``LANES`` copies) turns one core parent and its 4x4x4
-  neighbourhood into eight candidate valid bits and 27-bit masks per cycle,
-  for the brick's mode. With four lanes a window takes two cycles.
+  sampled at the first beat and travels with the brick. The brick is offered
+  to the builder in the cycle its first word is written, and the builder
+  follows the slot's word count from then on.
+* **oct_builder** follows the key port one word (four keys) behind it,
+  instead of waiting for a finished brick, and sets child bits in the free
+  bank slot by masked writes. It starts a brick only when a bank slot is free.
+  The first write of a group in a brick uses a full mask, so stale words from
+  older bricks are overwritten without a clearing pass. Keys of one beat that
+  fall into one word are merged, and each further word of the same bank in
+  that beat costs one stall cycle. The builder keeps the group-occupancy bits
+  (512 per slot) and a coarse occupancy of 64 bits per slot in flops, one
+  coarse bit for eight window codes. It computes the 512-bit window-occupancy
+  vector from the group bits for the slot that the walker asks for. A brick
+  found bad at its end has its slot's group and coarse bits cleared, so its
+  windows read as empty and it leaves as a token.
+* **oct_walker** holds no copy of the window-occupancy vector. Each cycle it
+  takes the lowest non-empty coarse group of the brick's 64 coarse bits,
+  fetches that group's eight window bits from the builder into a four-entry
+  queue, and issues the occupied windows of each entry one per cycle, so each
+  step takes one cycle however sparse the brick is. When a brick runs out, the
+  next built brick is taken in the same cycle, so its first window follows
+  the last window of the current one without a gap. A brick without an
+  occupied window passes as a single token.
+* **oct_window** drives the eight bank reads, registers the eight words with
+  their eight group-occupancy bits, masks each word with its bit and reorders
+  the words by the window's coordinate parity, in three stages of 2:1 swaps.
+  It registers only the 6x6x6 block of local voxels 1 to 6 (216 bits), because
+  no core site's kernel reaches voxels 0 or 7. The brick's bank slot is
+  released when its closing issue leaves this stage.
+* **oct_lane** (``LANES`` copies, instances ``g_lane[l].u_lane``) turns one core
+  parent and its 4x4x4 neighbourhood into eight candidate valid bits, the rank
+  of each candidate within the lane and the lane's count, for the brick's
+  mode. Lanes register no masks, because every mask is a 3x3x3 cut of the
+  window. With four lanes a window takes two cycles.
 * **oct_compactor** packs the candidates of the current and the next window
   into up to four records per cycle, so a window with five records does not
-  cost two full cycles. Each record slot therefore selects its mask from 128
-  candidates. Its queue holds two windows, the one being packed and one more,
-  because its stall enable ``pipe_advance`` is a register and one more window
-  arrives after the enable falls. The same enable drives the clock-gate enables
-  of every stage from the walker to the compactor input, so no credit loop
-  limits the window rate.
-* **oct_outq** writes record n into FIFO n mod 4 and reads four FIFOs at a
-  time into the ``rec_data`` register, which drives the pins.
+  cost two full cycles. Each queue entry keeps the valid bits and ranks of its
+  64 candidates, the record offset of each lane, its record count and the
+  window's 216-bit block. Each record slot selects from 128 candidates, and
+  the crossbar cuts the record's mask from the picked entry's block by the
+  candidate's position. The queue holds two windows. Its stall enable
+  ``pipe_advance`` is a register, so it is decided one cycle ahead. The
+  stages from the walker to the lanes advance in the next cycle only when the
+  window that would then arrive finds a free entry, and an entry counts as
+  free when its last records are certain to be picked in that cycle. The same
+  enable drives the clock-gate enables of all those stages, so no credit loop
+  limits the window rate. Records are selected only while at least 12 FIFO
+  entries are free, because 12 records can be between selection and the FIFO
+  write.
+* **oct_outq** writes record n into FIFO n mod 4 and takes the FIFO heads, which
+  wait in the macros' output registers, in stream order into the ``rec_data``
+  register, which drives the pins. A 192-bit skid register beside the output
+  register takes a beat that leaves the FIFOs while ``rec_ready`` is low.
+  ``rec_ready`` therefore only decides whether the output register loads,
+  three gates from the pin, and the FIFO read side advances from registered
+  state.
 * **oct_ring** and **oct_config_cdc** hold the 32-bit chain on ``ring_clk``
   and carry the configuration into the core and the counts back.
 
-We plan eight lanes. Four lanes halve the window rate, and five to seven would
+``LANES`` is 8. Four lanes halve the window rate, and five to seven would
 still need two cycles a window, so ``LANES`` takes only the values that divide
-a window's eight parents.
+a window's eight parents. Synthesis gave 44,666 instances at eight lanes and
+44,874 at four, so four lanes would save no area.
 
 **Latency schedule.** The interface allows 14 cycles from window issue to the
-first record. Our schedule raises ``rec_valid`` in cycle 9, which leaves five
-cycles for stages that must be split during timing closure.
+first record. Our schedule raises ``rec_valid`` in cycle 10 at eight lanes,
+which leaves four cycles for stages that must be split during timing closure.
+With four lanes a queue entry completes with the window's second half, and
+``rec_valid`` rises in cycle 11. Selection takes cycle 6 rather than 5,
+because each queue entry needs its lane offsets and record count in registers
+before the one-cycle selection loop.
 
 .. list-table::
    :header-rows: 1
@@ -107,23 +138,58 @@ cycles for stages that must be split during timing closure.
    * - 0
      - The walker registers the window
    * - 1
-     - The banks capture the read addresses
+     - Bank addresses registered
    * - 2
-     - Raw bank words registered
+     - Raw bank words in the macro output registers, with the eight group bits
    * - 3
-     - Window assembled
+     - 6x6x6 window block registered
    * - 4
      - Lane candidates registered
    * - 5
-     - Compactor selection
+     - Compactor queue entry, with lane offsets and counts
    * - 6
-     - Crossbar output
+     - Selection
    * - 7
-     - FIFO write
+     - Crossbar output
    * - 8
-     - FIFO read
+     - FIFO write
    * - 9
-     - Output order and register, ``rec_valid`` high
+     - FIFO read into the macro output registers
+   * - 10
+     - ``rec_data`` and ``rec_valid`` registered at the pins
+
+**Measured.** The testbench's figures under sign-off (``signoff run --only
+lock,design,bench`` at commit eeb5ae2, ``LANES`` = 8) are below. Every bench
+run passed, and the RTL's latency assertion never fired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Figure
+     - Goal
+     - Measured
+   * - ``rate_pct``, lowest of the three modes
+     - at least 95
+     - 100.13
+   * - ``rate_pct`` in submanifold, stride-2 and dilating mode
+     -
+     - 101.55, 100.13, 101.66
+   * - ``key_last`` beat to ``rec_valid`` at the ports, one-beat brick
+     - at most 24
+     - 20 cycles
+
+Rates above 100 arise because the key buffers let the port run ahead of the
+back end, and because the compactor packs records of two windows into one
+beat. The rate bound counts neither.
+
+**Runs of tiny bricks.** A brick holds its bank slot from the start of its
+build until its closing issue leaves window assembly. For a brick with one
+window or none this round trip is about 11 cycles, about 4 to build, 3 through
+the walker and 4 to the release. With two slots, a run of empty, dropped or
+one-key bricks therefore goes at about one brick per 6 cycles, where the rate
+bound allows 1 to 2 cycles for each. The sustained workload of realistic
+bricks, two of them empty, meets the goal.
 
 
 Memories
@@ -154,19 +220,24 @@ The sizes follow from the brick.
 
 * **Key buffers.** A brick has at most 2,048 keys, which is 512 words of four
   keys, so each brick needs two 256-word macros. A second brick slot lets the
-  port take one brick while the builder reads the other, which makes four.
-  Buffer 2s+h holds words 256h to 256h+255 of slot s.
+  port take the next brick while the builder still reads the last one or
+  waits for a bank slot, which makes four. Buffer 2s holds the even words of
+  slot s and buffer 2s+1 the odd words, so the builder's read one word behind
+  the port never meets a write in the same macro. If the builder falls an
+  even distance behind, the write wins and the refused read is repeated in
+  the next cycle.
 * **Banks.** A brick has 512 groups of 4x4x4 voxels, one 64-bit word each.
   Split by coordinate parity over eight banks, that is 64 words per bank and
   brick, and two bricks fill the 128 words. Bank b = key[8:6] and its address
   is the slot followed by key[14:9]. One read of all eight banks gives the
   2x2x2 groups of a window.
 * **FIFOs.** Full rate with ``rec_ready`` high needs room only for the records
-  in flight around the loop from the compactor's selection, through the write
-  and the read, to the freed space being counted again. That loop is about
-  five cycles of four records, five entries per FIFO. We use the banks' 128-word
-  regfile, so the 512 records also absorb a consumer pause of about 120 cycles
-  before the walker stalls.
+  in flight between the compactor's selection and the FIFO write, which is
+  three cycles of four records. The compactor selects only while at least 12
+  entries are free. We use the banks' 128-word regfile, so the 512 records
+  also absorb a consumer pause of about 120 cycles before the walker stalls.
+  The skid register and the output register hold up to four records more
+  each.
 
 All signal pins of both macros lie on the left edge on M4, and the macros block
 M1 to M4. Their Liberty is typical only, so sign-off derates it by 10%. The
@@ -192,16 +263,25 @@ buffers. Hold at a macro input (50 ps) is budgeted at three to five buffers.
 
 Clock gates (``oct_clock_gate`` around ``ICGx1_ASAP7_75t_R``) sit on every
 macro clock pin, on the stages that stall together, and on the wide registers
-that idle often, such as the compactor's queue, the window register and the
-lane outputs. Their test enable is ``scan_en``.
+that idle often, such as the compactor's queue entries, the window block
+register and the lane outputs. Their test enable is ``scan_en``. Synthesis
+gives 49 of them.
 
 **Crossing.** Configuration and status cross as held words qualified by a
 request toggle and an acknowledge toggle, each through a two-flop
 ``oct_sync``. A sender changes its word only after the acknowledge has
-returned. The ring sends its configuration after each update, once after a
-ring reset, and whenever it sees the core's ``config_pull`` while idle. The
-core raises ``config_pull`` from its reset until it has taken a word. The core
-sends a fresh status snapshot each time the previous one is acknowledged.
+returned. The ring sends its configuration whenever its configuration
+register changes, once after a ring reset, and whenever it sees the core's
+``config_pull`` while idle. The core raises ``config_pull`` from its reset
+until it has taken a word. The core sends a fresh status snapshot each time
+the previous one is acknowledged.
+
+The core's request synchronizer is the one synchronizer that a core reset
+does not clear. During the reset the core's acknowledge follows the
+synchronized request, so a word that the ring sent before or during the reset
+is never taken for a new one, and the ring, seeing each word acknowledged,
+sends again for the pull. An update made during a core reset is therefore not
+lost.
 
 The two interface bounds follow from this loop. A new configuration may wait
 for one word ahead of it, whose acknowledge needs up to three ring edges to
@@ -220,10 +300,10 @@ ANDed with the core's synchronized reset at the pins, so both fall as the reset
 asserts.
 
 The minimum lengths in the interface come from what the reset must clear. One
-edge resets every register, including the synchronizer stages, once the reset
-has reached it. An edge close to the assertion may not count, because the
-reset net is buffered like a data net and a clock gate's latch may still hold
-a closed enable. The ring's three edges are that edge, the resetting edge and
+edge resets every register, including the synchronizer stages other than the
+core's request synchronizer, once the reset has reached it. An edge close to
+the assertion may not count, because the reset net is buffered like a data
+net and a clock gate's latch may still hold a closed enable. The ring's three edges are that edge, the resetting edge and
 one spare. The core's four add a second spare, because its reset net spans the
 whole block at 1.066 GHz. The synchronizer then holds the domain two edges
 after the release, which is why the ring counts its inputs from the third edge.
@@ -251,9 +331,10 @@ on the macros. Hold is also checked at FF.
      - 910 ps
      - 938 ps period less 28 ps setup uncertainty, before the capturing
        flop's setup
-   * - Key inputs to the first register
+   * - Stream inputs to the first register or clock-gate enable
      - 535 ps
-     - 938 less 375 ps input delay less 28
+     - 938 less 375 ps input delay less 28. ``rec_ready`` reaches the output
+       register's clock-gate enable through three gates
    * - Register to ``key_ready``, ``rec_valid``, ``rec_data``
      - 535 ps
      - 938 less 375 ps output delay less 28, so every stream output leaves
@@ -275,12 +356,15 @@ on the macros. Hold is also checked at FF.
      - 8 ps
      - hold uncertainty, with 50 ps hold at every macro input on top
 
-The paths that need care are the walker's search over 512 bits in one cycle,
-the compactor's selection and crossbar over its whole queue, the macro output
-into the window register, and the west-edge output fed from the FIFOs.
+The paths that need care are the walker's one-cycle step (the lowest of 64
+coarse bits, and the byte fetch through the builder's window-occupancy
+logic), the compactor's selection and crossbar over its whole queue, the macro
+output through masking and swaps into the window block register, and the
+west-edge output fed from the FIFOs.
 
-At most 28% of the cells may be SLVT, which is about 13,400 of 48,000.
-Synthesis maps to RVT and LVT, and only repair may use SLVT.
+At most 28% of the cells may be SLVT, which is about 12,500 of the 44,666
+instances that synthesis gives. Synthesis maps to RVT and LVT (36,700 and
+7,950 cells), and only repair may use SLVT.
 
 
 Floorplan
@@ -289,48 +373,49 @@ Floorplan
 **Outline.** The outline is 1.5 times as tall as wide and sized for 52%
 utilization, counting cells and macros over the core area.
 
-* The macros take 6,180 um², four buffers of 702 um² and twelve regfiles of
+* The macros take 6,179.7 um², four buffers of 702 um² and twelve regfiles of
   281 um².
-* We estimate the cells at about 5,900 um², from about 10,000 flops that
-  become scan flops of 0.36 um² and about 38,000 other cells of about
-  0.06 um² on average.
-* The core area is then (6,180 + 5,900) / 0.52 = 23,200 um², so the width is
-  sqrt(23,200 / 1.5) = 124 um and the height 187 um.
+* Synthesis at eight lanes gives 5,653.6 um² of cells, with 5,527 flops.
+  Our estimate before the RTL was 5,900 um² from about 10,000 flops.
+* The core area is then (6,179.7 + 5,653.6) / 0.52 = 22,756 um², so the width
+  is sqrt(22,756 / 1.5) = 123.2 um and the height 184.8 um.
 
-The width budget below needs 125 um, so we take about 125 by 185 um (52.3%).
-Held at the exact ratio, 125 um of width gives a height of 187.5 um and 51.6%
-utilization. The floorplan script keeps the ratio exact on the die, sets the
-core 1.08 um inside it on every side, cuts the core to whole sites and rows,
-and widens the die until the start utilization is at or just under 52%. The
-cell estimate is ours, so the outline is recomputed from the first synthesis
-before it joins the limits at RTL freeze. The central channel takes whatever
-width the columns leave.
+The floorplan script keeps the ratio exact on the die, sets the core 1.08 um
+inside it on every side, cuts the core to whole sites and rows, and widens the
+die in steps of 0.216 um until the start utilization is at or just under 52%.
+On the eight-lane netlist this gives a die of 125.064 x 187.596 um and a core
+of 122.904 x 185.220 um, at 51.98%. The outline joins the limits at RTL
+freeze. The central channel takes whatever width the columns leave.
 
 **Arrangement.** The east part holds the compute engine and the west part the
-input and output buffering, next to the pins. The orientation of each column is
-given in parentheses.
+input and output buffering, next to the pins. The picture gives x from the
+die's west edge, as placed by the floorplan script on the eight-lane netlist,
+and the orientation of each column in parentheses.
 
 ::
 
-  x (um) 0  8.1       24.8      38.8      55.5 63.9               116.6 125
-  north  +---+---------+---------+---------+----+-------------------+----+
-         |rec| F0 (MY) |         | F2 (R0) |    |                   |    |
-         |   | F1 (MY) |  FIFO   | F3 (R0) | K0 |  window, lanes,   | K4 |
-         |   |         | channel |         | K1 |  walker, builder, | K5 |
-         |   +---------+---------+---------+ K2 |  compactor queue  | K6 |
-         |   | B0 (MY) |         | B2 (R0) | K3 |  and crossbar     | K7 |
-         |key| B1 (MY) | buffer  | B3 (R0) |(MY)|                   |(R0)|
-         |   |         | channel |         |    |                   |    |
-  south  +---+---------+---------+---------+----+-------------------+----+
-                south edge: clocks, resets, ring, scan
+  x (um)  0  9.2     25.9      39.9    56.6    65.0           115.6    125.1
+  north   +---+--------+---------+--------+----+------------------+----+
+          |   | F0 (MY)|         | F2 (R0)|    |                  |    |
+          |   | F1 (MY)|  FIFO   | F3 (R0)| K0 |                  | K4 |
+          |rec+--------+ channel +--------+ K1 |  window, lanes,  | K5 |
+          |key| gap at the stream pins    | K2 |  walker, builder,| K6 |
+          |   +--------+---------+--------+ K3 |  compactor queue | K7 |
+          |   | B1 (MY)|         | B3 (R0)|(MY)|  and crossbar    |(R0)|
+          |   | B0 (MY)| buffer  | B2 (R0)|    |                  |    |
+          |   |        | channel |        |    |                  |    |
+  south   +---+--------+---------+--------+----+------------------+----+
+                 south edge: clocks, resets, ring, scan
 
-F are the FIFOs, B the key buffers and K the banks. A macro in R0 has its pins
-on its west edge and one in MY on its east edge.
+F are the FIFOs, B the key buffers and K the banks, each with the number of
+its instance. A macro in R0 has its pins on its west edge and one in MY on its
+east edge.
 
 * The banks stand in two columns of four with their pins facing the central
-  channel, and the eastern column is flush with the core edge. The window
-  register, lanes, builder, walker and compactor sit in that channel, so the
-  512 read bits and the candidate bits never cross a macro.
+  channel, and the eastern column is flush with the core edge. The columns are
+  centred in height, from y = 26.5 to 160.9 um, with bank 0 and bank 4 at the
+  top. The window assembly, lanes, builder, walker and compactor sit in that
+  channel, so the 512 read bits and the candidate bits never cross a macro.
 * The key buffers and the FIFOs stand in face-to-face pairs whose pins face a
   pin channel between them. The eastern column's back rests against the back
   of the western bank column.
@@ -346,43 +431,56 @@ on its west edge and one in MY on its east edge.
 
    * - Strip, west to east
      - Width (um)
+   * - Core margin
+     - 1.08
    * - Port strip with the pin registers
      - 8.1
    * - Western buffer column
      - 16.72
    * - Buffer and FIFO channel
-     - 14
+     - 14.006
    * - Eastern buffer column
      - 16.72
-   * - Western bank column
+   * - Western bank column, after a 0.02 um gap
      - 8.36
    * - Central channel
-     - 52.74
-   * - Eastern bank column
+     - 50.608
+   * - Eastern bank column, with 0.01 um to the core edge
      - 8.36
-   * - Total
-     - 125
+   * - Core margin
+     - 1.08
+   * - Die
+     - 125.064
+
+The strips other than the central channel are fixed by the macros and the
+14 um channel rule, and their origins are rounded up to the 0.054 um site
+grid. With the core margins the central channel is 50.61 um. The first
+budget took the die width for the core width and gave it 52.74 um.
 
 The FIFOs are half as wide as the buffers and keep to the east side of their
-columns. In the north half this widens the port strip to about 16.5 um and the
-FIFO channel to about 22.4 um, with no pocket left behind a macro. In height the
-buffers take 2 x 42 = 84 um and the FIFOs 2 x 33.6 = 67.2 um, which leaves
-about 36 um of the west side for halos and the gap between the two groups. The
-bank columns leave about 53 um.
+columns. In the north half this widens the port strip to 16.4 um and the FIFO
+channel to 22.4 um, with no pocket left behind a macro. In height the buffers
+stand on the south edge of the core and take 2 x 42 = 84 um, up to y = 85.1 um.
+The FIFOs hang from the north edge and take 2 x 33.6 = 67.2 um, down to
+y = 119.1 um. That leaves a gap of 34.0 um on the west side between the two
+groups. The bank columns leave 25.4 um above and below them.
 
 **Channels.** A pin channel between facing macros is at least 14 um wide,
 because the tap script leaves narrower row segments beside a macro without
 taps. Every row segment must hold a tap, and the early tap check confirms it.
-The central channel takes the rest of the width, 52.74 um. Its area of about
-9,900 um² holds about 4,000 to 4,400 um² of logic, a density near 45%.
+The central channel takes the rest of the width, 50.61 um. Its area of about
+9,370 um² holds about 4,000 to 4,400 um² of logic, a density of 43 to 47%.
 
 **Pins.** Both streams use the west edge, in the map unit's pin order. They
 have 261 pins (67 for keys, 194 for records), and at four M4 tracks of 48 nm a
-pin they need 261 x 0.192 = 50.1 um. The record pins take the northern part
-beside the FIFOs (37 um of 67 um) and the key pins the southern part beside the
-key buffers (13 um of 84 um), each group in the map unit's order. The 41
-clock, reset, ring and scan pins use the south edge on M5, sixteen tracks
-apart, which takes 41 x 0.768 = 31.5 um.
+pin they need 261 x 0.192 = 50.1 um. The pin script places the span so that
+the first record pin sits in the middle of the gap between the key buffers and
+the FIFOs, beside the registers that serve both streams, with the key pins
+below it and the record pins above, each group in the map unit's order. On the
+eight-lane netlist the key pins lie from y = 89.2 to 101.9 um and the record
+pins from 102.1 to 139.2 um. The 41 clock, reset, ring and scan pins use the
+south edge on M5, sixteen tracks apart, which takes 41 x 0.768 = 31.5 um. They
+are centred under the central channel, from x = 74.5 to 105.3 um.
 
 **Placement.** The macros are placed by script from queries on the instance
 names, with halos that leave room for hold buffers at their pin edges. Signals
