@@ -9,6 +9,7 @@ module rebun_oct_tb;
   localparam real RING_DRIVE = 1.0;
   localparam real CONFIG_DELAY = 6.0 * RING_PERIOD;
   localparam real STATUS_AGE = 8.0 * RING_PERIOD;
+  localparam real RATE_GOAL = 95.0;
 
   real core_period = 0.938;
   real core_high = 0.469;
@@ -727,7 +728,7 @@ module rebun_oct_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d mismatches", failures);
+      $display("BENCH FAIL %0d failed checks", failures);
     end
     $finish;
   endtask
@@ -753,40 +754,56 @@ module rebun_oct_tb;
   endtask
 
   // TESTS
+  task automatic sustained_segment(input string name, input int first, input int count, input int mode,
+                                   inout real worst);
+    int bound = 0;
+    int span;
+    real rate;
+
+    measure_first = -1;
+    measuring = 1;
+    send_set(first, count);
+    wait_drain({"workload ", name}, 40000);
+    measuring = 0;
+
+    for (int b = first; b < first + count; b++) begin
+      int back_end = lanes == 4 ? mode_time4[4 * b + mode] : mode_time8[4 * b + mode];
+      int next_port = b + 1 < first + count ? brick_port[b + 1] : 0;
+      bound += back_end > next_port ? back_end : next_port;
+    end
+    span = measure_last - measure_first + 1;
+    rate = 100.0 * bound / span;
+    if (rate < worst)
+      worst = rate;
+    $display("workload %s: B %0d cycles, C %0d cycles", name, bound, span);
+    $display("FIGURE rate_%s_pct %0.2f", name, rate);
+    if (rate < RATE_GOAL) begin
+      failures++;
+      $display("BENCH FAIL rate_%s_pct %0.2f is below %0.0f", name, rate, RATE_GOAL);
+    end
+  endtask
+
   task automatic run_workload();
     int first;
     int count;
-    int bound;
-    int span;
-    real rate;
+    int rows_first;
+    int rows_count;
     real worst = 1000.0;
     real start_ns;
     string names[3] = '{"submanifold", "stride2", "dilating"};
 
     load_set("workload", first, count);
+    load_set("rows", rows_first, rows_count);
     watchdog_ns = 80000.0;
     wait_key_ready("start", 2000);
     start_ns = $realtime;
     for (int mode = 0; mode < 3; mode++) begin
       configure(mode, 1);
-      measure_first = -1;
-      measuring = 1;
-      send_set(first, count);
-      wait_drain("workload", 40000);
-      measuring = 0;
-      bound = 0;
-      for (int b = first; b < first + count; b++) begin
-        int back_end = lanes == 4 ? mode_time4[4 * b + mode] : mode_time8[4 * b + mode];
-        int next_port = b + 1 < first + count ? brick_port[b + 1] : 0;
-        bound += back_end > next_port ? back_end : next_port;
-      end
-      span = measure_last - measure_first + 1;
-      rate = 100.0 * bound / span;
-      if (rate < worst)
-        worst = rate;
-      $display("workload %s: B %0d cycles, C %0d cycles", names[mode], bound, span);
-      $display("FIGURE rate_%s_pct %0.2f", names[mode], rate);
+      sustained_segment(names[mode], first, count, mode, worst);
     end
+
+    configure(0, 1);
+    sustained_segment("rows", rows_first, rows_count, 0, worst);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     $display("FIGURE rate_pct %0.2f", worst);
@@ -883,6 +900,19 @@ module rebun_oct_tb;
     end
   endtask
 
+  // Counts taken one core cycle apart differ from a coherent snapshot only in the cycle after an error is counted,
+  // and the core picks the cycle of each snapshot, so the reads run back to back while bad bricks pass.
+  task automatic status_sweep(input int remaining);
+    logic [31:0] readback;
+    int reads = 0;
+    while (plan.size() > remaining) begin
+      ring_access(chain_config, readback);
+      repeat (reads % 4) ring_step();
+      reads++;
+    end
+    $display("ring: %0d status reads while bad bricks were counted", reads);
+  endtask
+
   task automatic run_modes();
     int first;
     int count;
@@ -935,9 +965,11 @@ module rebun_oct_tb;
     logic [31:0] readback;
     logic [31:0] pattern;
     int bad;
+    int bad_beat;
     int empty;
     load_set("small", first, count);
     bad = find_brick("bad_order_small");
+    bad_beat = find_brick("bad_one_beat");
     empty = find_brick("empty");
     watchdog_ns = 60000.0;
     wait_key_ready("start", 2000);
@@ -975,12 +1007,17 @@ module rebun_oct_tb;
 
     for (int i = 0; i < 20; i++)
       send(first + pick(0, 7));
-    for (int i = 0; i < 6000; i++)
+    for (int i = 0; i < 1500; i++)
       send(pick(0, 2) > 0 ? bad : empty);
+    for (int i = 0; i < 4500; i++)
+      send(bad_beat);
     for (int i = 0; i < 20; i++)
       send(first + (i % 2 ? 9 : pick(0, 5)));
     fork
-      random_updates(24, 0);
+      begin
+        random_updates(12, 0);
+        status_sweep(20);
+      end
       wait_drain("status while counting", 40000);
     join
     check_status_idle("after counting");

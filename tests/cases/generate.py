@@ -147,6 +147,7 @@ def small_set(rng):
         ("wall_dense", model.beats_from_keys(thin(keys_of(wall(rng, 14.0, 1.0)), 2048, rng))),
         ("bad_order_small", model.beats_from_keys(list(reversed(keys_of(scatter(rng, 8)))))),
         ("long_block", model.beats_from_keys(keys_of(cube((8, 8, 12), (24, 24, 20))))),
+        ("bad_one_beat", [model.pack_beat([700, 300])]),
     ]
 
 
@@ -268,6 +269,36 @@ def workload_set(rng):
     ]
 
 
+def vine_rows(rng, index):
+    """Vine rows along y at a pitch of two windows, with the rows from y = 16 on offset by one window.
+
+    A window core holds exactly nine returns on a row and four between rows. In submanifold mode this keeps the
+    compactor's two-entry queue full, so a stall decided one cycle late shows in the rate. The offset and the
+    28-voxel brick pitch put the nine-record windows into either queue entry.
+    """
+    voxels = []
+    for code in range(512):
+        wx, wy, wz = model.deinterleave(code, 3)
+        if wx > 5 or wy > 6 or wz > 4:
+            continue
+        core = window_core(wx, wy, wz)
+
+        # Returns at the field's east and top edges stay in the lower half of the core, so no window beyond the
+        # field is occupied without records.
+        if wx == 5:
+            core = [voxel for voxel in core if voxel[0] % 4 >= 2]
+        if wz == 4:
+            core = [voxel for voxel in core if voxel[2] % 4 >= 2]
+
+        on_row = (wx + index + (wy >= 4)) % 2 == 0
+        voxels += rng.sample(core, 9 if on_row else 4)
+    return voxels
+
+
+def rows_set(rng):
+    return [(f"vine_rows_{index}", model.beats_from_keys(keys_of(vine_rows(rng, index)))) for index in range(6)]
+
+
 # FILES
 def write_set(name, bricks):
     lines = [HEADER, str(len(bricks))]
@@ -297,6 +328,7 @@ def main():
         "shapes": shape_set(random.Random(12)),
         "errors": error_set(random.Random(13)),
         "workload": workload_set(random.Random(14)),
+        "rows": rows_set(random.Random(15)),
     }
     for name, bricks in sets.items():
         write_set(name, bricks)
