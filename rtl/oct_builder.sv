@@ -440,8 +440,9 @@ module oct_builder (
   logic        write_slot;
   logic        write_built;
   logic        write_bad;
-  logic [1:0]  write_mode;
-  logic [1:0]  write_tag;
+  logic        built_set;
+
+  assign built_set = source_valid & pass_final & source_last;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -449,7 +450,7 @@ module oct_builder (
       write_built <= 1'b0;
     end else begin
       write_enable <= pass_enable;
-      write_built <= source_valid & pass_final & source_last;
+      write_built <= built_set;
     end
   end
 
@@ -461,8 +462,6 @@ module oct_builder (
     write_full <= pass_full;
     write_slot <= source_bank_slot;
     write_bad <= source_bad;
-    write_mode <= source_mode;
-    write_tag <= source_tag;
   end
 
   always_comb begin
@@ -514,19 +513,35 @@ module oct_builder (
     assign coarse_set[c] = |bank_hit;
   end
 
+  // The walker scans a brick in the cycle of its last bank writes, so it is given the coarse bits that this cycle
+  // loads rather than the flops.
+  logic [127:0] coarse_flops;
+  logic [127:0] coarse_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if ((clear_pending && clear_slot == s[0]) || (write_built && write_bad && write_slot == s[0]))
+        coarse_next[64 * s +: 64] = '0;
+      else if (write_slot == s[0])
+        coarse_next[64 * s +: 64] = coarse_flops[64 * s +: 64] | coarse_set;
+      else
+        coarse_next[64 * s +: 64] = coarse_flops[64 * s +: 64];
+    end
+  end
+
+  assign coarse_occupied = coarse_next;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       group_occupied <= '0;
-      coarse_occupied <= '0;
+      coarse_flops <= '0;
     end else begin
+      coarse_flops <= coarse_next;
       for (int s = 0; s < 2; s++) begin
-        if ((clear_pending && clear_slot == s[0]) || (write_built && write_bad && write_slot == s[0])) begin
+        if ((clear_pending && clear_slot == s[0]) || (write_built && write_bad && write_slot == s[0]))
           group_occupied[512 * s +: 512] <= '0;
-          coarse_occupied[64 * s +: 64] <= '0;
-        end else if (write_slot == s[0]) begin
+        else if (write_slot == s[0])
           group_occupied[512 * s +: 512] <= group_occupied[512 * s +: 512] | group_set;
-          coarse_occupied[64 * s +: 64] <= coarse_occupied[64 * s +: 64] | coarse_set;
-        end
       end
     end
   end
@@ -556,6 +571,8 @@ module oct_builder (
   end
 
   // BUILT BRICK
+  // The brick is offered as its last bank writes are loaded into the write registers. The walker looks up its
+  // first group a cycle after taking it, when the group flops hold every write.
   always_ff @(posedge clock) begin
     if (reset) begin
       built_valid <= 1'b0;
@@ -563,12 +580,12 @@ module oct_builder (
       built_mode <= 2'd0;
       built_tag <= 2'd0;
       built_bad <= 1'b0;
-    end else if (write_built) begin
+    end else if (built_set) begin
       built_valid <= 1'b1;
-      built_slot <= write_slot;
-      built_mode <= write_mode;
-      built_tag <= write_tag;
-      built_bad <= write_bad;
+      built_slot <= source_bank_slot;
+      built_mode <= source_mode;
+      built_tag <= source_tag;
+      built_bad <= source_bad;
     end else if (built_ready) begin
       built_valid <= 1'b0;
     end
@@ -577,7 +594,7 @@ module oct_builder (
   // The walker takes a built brick before its bank slot can be released, so a second one never waits here.
   always_ff @(posedge clock) begin
     if (!reset)
-      assert (!(write_built && built_valid && !built_ready)) else $error("builder finished a brick while the previous one waits for the walker");
+      assert (!(built_set && built_valid && !built_ready)) else $error("builder finished a brick while the previous one waits for the walker");
   end
 
 endmodule

@@ -131,7 +131,6 @@ module oct_window #(
   logic       raw_has_window;
   logic       raw_close;
   logic [8:0] raw_code;
-  logic       raw_slot;
   logic [1:0] raw_mode;
   logic [1:0] raw_tag;
   logic       raw_bad;
@@ -144,7 +143,6 @@ module oct_window #(
       raw_has_window <= 1'b0;
       raw_close <= 1'b0;
       raw_code <= '0;
-      raw_slot <= 1'b0;
       raw_mode <= '0;
       raw_tag <= '0;
       raw_bad <= 1'b0;
@@ -155,7 +153,6 @@ module oct_window #(
       raw_has_window <= address_has_window;
       raw_close <= address_close;
       raw_code <= address_code;
-      raw_slot <= address_slot;
       raw_mode <= address_mode;
       raw_tag <= address_tag;
       raw_bad <= address_bad;
@@ -197,7 +194,6 @@ module oct_window #(
 
   // BLOCK STAGE
   logic block_clock;
-  logic window_slot;
 
   oct_clock_gate u_block_gate (
     .clock       (clock),
@@ -217,7 +213,6 @@ module oct_window #(
       window_has_window <= 1'b0;
       window_close <= 1'b0;
       window_code <= '0;
-      window_slot <= 1'b0;
       window_mode <= '0;
       window_tag <= '0;
       window_bad <= 1'b0;
@@ -227,7 +222,6 @@ module oct_window #(
       window_has_window <= raw_has_window;
       window_close <= raw_close;
       window_code <= raw_code;
-      window_slot <= raw_slot;
       window_mode <= raw_mode;
       window_tag <= raw_tag;
       window_bad <= raw_bad;
@@ -236,15 +230,41 @@ module oct_window #(
   end
 
   // SLOT RELEASE
-  // The brick's bank words and group bits are no longer needed once its closing issue leaves this stage.
+  // A window's slot is released at the edge that reads its banks and loads its group bits, because the raw stage
+  // holds both through stalls and a write does not disturb the macro output. The builder clears the bits at the
+  // end of the cycle after it sees the release and writes the banks two cycles later. A token reads nothing, so
+  // its slot goes when it is taken. If a closing window releases on the same edge, the token waits one cycle.
+  logic window_release;
+  logic token_release;
+  logic release_waiting;
+  logic release_waiting_slot;
+
+  assign window_release = pipe_advance & address_has_window & address_close & ~address_half;
+  assign token_release = pipe_advance & issue_valid & ~issue_window_valid & issue_close & ~issue_half;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       slot_release <= 1'b0;
       slot_release_slot <= 1'b0;
+      release_waiting <= 1'b0;
+      release_waiting_slot <= 1'b0;
     end else begin
-      slot_release <= pipe_advance & window_valid & window_close & ((HALVES == 1) | window_half);
-      slot_release_slot <= window_slot;
+      slot_release <= window_release | release_waiting | token_release;
+      if (window_release)
+        slot_release_slot <= address_slot;
+      else if (release_waiting)
+        slot_release_slot <= release_waiting_slot;
+      else
+        slot_release_slot <= issue_slot;
+      release_waiting <= token_release & (window_release | release_waiting);
+      release_waiting_slot <= issue_slot;
     end
+  end
+
+  // The cycle after a waiting token the address stage holds that token, so no window can release with it.
+  always_ff @(posedge clock) begin
+    if (!reset)
+      assert (!(window_release && release_waiting)) else $error("window release met a waiting token release");
   end
 
   // LANE NEIGHBORHOODS
