@@ -10,7 +10,7 @@ SETUP_SCRATCH = build/flow_setup
 SYNTH_ROOT = build/synth
 HASH_DIR = build/hashes
 
-.PHONY: all setup synth synth-timing bench early-synth ci
+.PHONY: all setup synth synth-timing bench bench-mutants early-synth guard guard_bad ci
 all: synth
 
 # CONTENT HASHES
@@ -107,6 +107,41 @@ bench:
 early-synth: $(SYNTH_ROOT)/rebun_oct.v
 	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --early $(SYNTH_ROOT)/rebun_oct.v --out build/signoff_early_synth
 
-ci: bench early-synth place_early check_floorplan
+# Mutants join the bench once it passes, and coverage rides along since it is cheap.
+bench-mutants:
+	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_mutants
 
 include flow/stages.mk
+
+# FLOW GUARD
+# The placed design must have every SDC name matched, no unconstrained endpoint, legal
+# macros and every supply pin on its net.
+GUARD = SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS) IN_DB=$(PLACE_DIR)/placed.odb SDC=constraints/func.sdc \
+  REPORT_DIR=$(PLACE_DIR)/reports $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/stages/guard.tcl
+
+guard: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
+	$(GUARD) > $(PLACE_DIR)/logs/guard.log 2>&1 || (grep -E "FAIL|ERROR" $(PLACE_DIR)/logs/guard.log | head -20; exit 1)
+	@grep "flow guard clean" $(PLACE_DIR)/logs/guard.log
+
+# The guard must fail on a copy with a missing name, a lost clock, a macro off the core and a cut supply.
+guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
+	@if GUARD_SPOIL=1 $(GUARD) > $(PLACE_DIR)/logs/guard_bad.log 2>&1; then \
+	  echo "the flow guard passed a spoiled database"; exit 1; fi
+	@grep -q "FAIL  constraint matches nothing" $(PLACE_DIR)/logs/guard_bad.log
+	@grep -q "FAIL  unconstrained endpoints" $(PLACE_DIR)/logs/guard_bad.log
+	@grep -q "FAIL  macro u_bank_4.u_macro not placed inside the core" $(PLACE_DIR)/logs/guard_bad.log
+	@grep -q "supply pins unconnected" $(PLACE_DIR)/logs/guard_bad.log
+	@echo "the flow guard fails on the spoiled database as it should"
+
+# CONTINUOUS INTEGRATION
+CI_STEPS = bench-mutants early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+

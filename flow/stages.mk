@@ -1,0 +1,99 @@
+PLACE_DIR ?= build/place
+NETLIST ?= build/synth/rebun_oct.v
+SETUP_DIR ?= build/setup
+SDC ?= constraints/func.sdc
+PIN_ORDER ?= constraints/pin_order.csv
+THREADS ?= 4
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/rebun_oct.toml
+
+STAGE_DIR = flow/stages
+STAGE_ENV = NETLIST=$(NETLIST) SDC=$(SDC) PIN_ORDER=$(PIN_ORDER) SETUP_DIR=$(SETUP_DIR) THREADS=$(THREADS) \
+  REPORT_DIR=$(PLACE_DIR)/reports
+SETUP_FILES = $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/tech.lef $(SETUP_DIR)/tracks.tcl $(SETUP_DIR)/rc.tcl
+
+# CONTENT CHECKSUMS
+# A stage depends on checksum files that are rewritten only when the content
+# they cover changes, so an input that is touched but unchanged reruns nothing.
+SUMS = $(PLACE_DIR)/sums
+sum_name = $(SUMS)/$(subst /,@@,$(1)).md5
+sum_of = $(foreach f,$(1),$(call sum_name,$(f)))
+
+$(SUMS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(subst @@,/,$*) | cmp -s - $@ || md5sum $(subst @@,/,$*) > $@
+
+$(SUMS)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(STAGE_ENV)' | cmp -s - $@ || echo '$(STAGE_ENV)' > $@
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+STAGE_COMMON = $(SUMS)/settings.txt $(call sum_of,$(STAGE_DIR)/load.tcl $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SDC))
+
+# stage(database, script, previous database, other inputs)
+define stage
+$(foreach f,$(STAGE_DIR)/load.tcl $(SETUP_DIR)/setup.tcl $(SETUP_DIR)/rc.tcl $(SDC) $(STAGE_DIR)/$(2).tcl $(3) $(4),\
+  $(eval $(call sum_name,$(f)): $(f)))
+$(PLACE_DIR)/$(1).odb: $(STAGE_COMMON) $(call sum_of,$(STAGE_DIR)/$(2).tcl $(3) $(4))
+	@mkdir -p $(PLACE_DIR)/logs $(PLACE_DIR)/reports
+	@echo "stage $(1)"
+	@$(STAGE_ENV) IN_DB=$(3) OUT_DB=$$@.tmp /usr/bin/time -f "$(1) %e s %M kB" -o $(PLACE_DIR)/logs/$(1).time \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  $(STAGE_DIR)/$(2).tcl > $(PLACE_DIR)/logs/$(1).log 2>&1 || (tail -30 $(PLACE_DIR)/logs/$(1).log; exit 1)
+	@mv $$@.tmp $$@
+	@cat $(PLACE_DIR)/logs/$(1).time
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,,$(NETLIST) $(SETUP_FILES)))
+$(eval $(call stage,2_macros,macros,$(PLACE_DIR)/1_floorplan.odb,))
+$(eval $(call stage,3_pins,pins,$(PLACE_DIR)/2_macros.odb,$(PIN_ORDER)))
+$(eval $(call stage,4_taps,taps,$(PLACE_DIR)/3_pins.odb,))
+$(eval $(call stage,5_pdn,pdn,$(PLACE_DIR)/4_taps.odb,))
+$(eval $(call stage,6_scan,scan_swap,$(PLACE_DIR)/5_pdn.odb,))
+$(eval $(call stage,7_placed,place,$(PLACE_DIR)/6_scan.odb,))
+
+$(PLACE_DIR)/placed.odb: $(PLACE_DIR)/7_placed.odb
+	cp $< $@
+
+# CONGESTION
+$(PLACE_DIR)/reports/place_congestion.rpt: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/congestion.tcl
+	$(STAGE_ENV) IN_DB=$< $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(STAGE_DIR)/congestion.tcl \
+	  > $(PLACE_DIR)/logs/congestion.log 2>&1
+	sed -n '/Final congestion report/,/Total wirelength/p' $(PLACE_DIR)/logs/congestion.log > $@
+	@test -s $@
+
+# PICTURE
+$(PLACE_DIR)/reports/placed.png: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/picture.tcl
+	$(STAGE_ENV) IN_DB=$< OUT_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	  -threads $(THREADS) $(STAGE_DIR)/picture.tcl > $(PLACE_DIR)/logs/picture.log 2>&1
+
+# CHECKS
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/placed.odb \
+  --floorplan-report $(PLACE_DIR)/reports/floorplan.json --pin-order $(PIN_ORDER)
+
+.PHONY: floorplan place place_reports place_picture check_floorplan check_floorplan_bad place_early
+floorplan: $(PLACE_DIR)/5_pdn.odb
+
+place: $(PLACE_DIR)/placed.odb
+
+place_reports: $(PLACE_DIR)/reports/place_congestion.rpt $(PLACE_DIR)/reports/placed.png
+
+place_picture: $(PLACE_DIR)/reports/placed.png
+
+check_floorplan: $(PLACE_DIR)/placed.odb
+	$(CHECK_FLOORPLAN)
+
+# The check must fail on a database with one bank mirrored and a pin moved.
+check_floorplan_bad: $(PLACE_DIR)/placed.odb
+	@if $(CHECK_FLOORPLAN) --spoil > $(PLACE_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a spoiled database"; exit 1; fi
+	@grep -q "FAIL  u_bank_4.u_macro orientation MY" $(PLACE_DIR)/logs/check_floorplan_bad.log
+	@grep -q "FAIL  .*west pins on their edge.*key_valid" $(PLACE_DIR)/logs/check_floorplan_bad.log
+	@echo "check_floorplan fails on the spoiled database as it should"
+
+place_early: $(PLACE_DIR)/placed.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(PLACE_DIR)/early --early $(PLACE_DIR)/placed.odb

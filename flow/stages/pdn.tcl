@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M6 and M7 stay free for signals. M5 reaches M8 through stacked vias, whose
+# V6 cuts need a wider pitch than pdngen's default to meet the deck's spacing.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.3 -pitch 5.0 -offset 1.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# Three VDD and three VSS straps cross every macro's M4 supply pins and stop
+# more than a micron short of the pin edge.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} \
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.88 -pitch 2.4 -offset 1.2
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage
+set_dont_use $setup(dont_use)
+
+# The scan swap hangs every flop on scan_en, which the mode's case analysis
+# hides from repair. The flow frees it so that its net is buffered, and keeps
+# its paths out of setup repair, since only the shift mode times them.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
+
+# TIE CELLS
+# Synthesis drives every constant from one tie cell, and repair leaves
+# constant nets alone, so each load gets its own tie cell beside it.
+foreach tie [list $setup(tie_low) $setup(tie_high)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
+
+# GLOBAL PLACEMENT
+buffer_ports -inputs -outputs
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# REPAIR AND LEGALIZE
+repair_design
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+set margin 0
+if {[info exists setup(margin,place)]} {
+  set margin $setup(margin,place)
+}
+repair_timing -setup -setup_margin $margin
+detailed_placement
+check_placement -verbose
+
+# Repair adds buffers and ties after the grid was connected, so their supplies are joined here.
+global_connect
+estimate_parasitics -placement
+save_stage
+
+# REPORTS
+set report_dir $::env(REPORT_DIR)
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 -corner WC > $report_dir/place_setup_paths.rpt
+report_worst_slack -max -digits 1 > $report_dir/place_slack.rpt
+report_tns -digits 1 >> $report_dir/place_slack.rpt
+report_worst_slack -min -digits 1 >> $report_dir/place_slack.rpt
+report_design_area >> $report_dir/place_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+puts [exec cat $report_dir/place_slack.rpt]
+
+# THRESHOLD VOLTAGE MIX
+array set flavors {R 0 L 0 SL 0}
+set logic 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor] && ![string match TAPCELL* $master]} {
+    incr flavors($flavor)
+    incr logic
+  }
+}
+set report [open $report_dir/place_vt.rpt w]
+foreach flavor {R L SL} {
+  puts $report [format "%-2s %6d %5.1f%%" $flavor $flavors($flavor) [expr {100.0 * $flavors($flavor) / $logic}]]
+}
+close $report
+puts [exec cat $report_dir/place_vt.rpt]
