@@ -47,8 +47,10 @@ puts [format "port strip %.2f, pair channel %.2f, centre channel %.2f um" $port_
 # FIFOs keep to the east side of their column, which widens the west strip
 # and the pair channel in the north half instead of leaving pockets.
 # Stacked macros stay a few rows apart, because the macros block M2 and M4
-# and the gaps carry horizontal wires across the columns.
-set stack_gap 4.32
+# and the gaps carry horizontal wires across the columns. A gap narrower than
+# the M5 strap pitch can be left without a VDD strap (PDN-0179), so the gap is
+# one strap pitch plus a strap pair.
+set stack_gap 6.48
 set top [expr {$core_height - 2 * $regfile_height - $stack_gap - 0.048}]
 set west_fifos [expr {floor(($west_column + $buffer_width - $regfile_width) / 0.054) * 0.054}]
 set east_fifos [expr {floor(($east_column + $buffer_width - $regfile_width) / 0.054) * 0.054}]
