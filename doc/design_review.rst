@@ -15,6 +15,12 @@ failing a target. Each row names the bench run (``tb/rebun_oct_tb.sv`` with
 ``+test=NAME``) or flow run that covers it. Later changes to the architecture
 get the same review.
 
+The architecture changed with the RTL (the builder follows the key port, lanes
+keep no masks, the output queue has a skid register, the stall enable is
+predicted a cycle ahead), so a second read took only the requirements, the
+plan and the interface and worked the changed design through the same way.
+Its findings are rows C1 to C3.
+
 The results come from the bench under sign-off (``signoff run --only
 lock,design,bench``) at ``LANES`` = 8, where every run passed and the RTL's
 latency assertion never fired, and from one mutation run of that bench, which
@@ -168,7 +174,8 @@ so.
        channel of 50.6 um. Every row segment is tapped.
      - Floorplan and placement run (congestion map, utilization check, early
        tap check)
-     - not yet run
+     - placement and early tap check pass (run place_4); the congestion
+       estimate of run place_2 overflowed on M6, still open
    * - B2
      - The 14-cycle bound cannot hold for every window. Behind a 64-record
        window (16 output beats) the next window's first record leaves about 24
@@ -193,3 +200,35 @@ so.
        the specified figures at SS.
      - Sign-off power and IR at SS, with the drop map kept with the runs
      - not yet run
+   * - C1
+     - A queue entry of the compactor is reused in the cycle its last records
+       are picked, but the crossbar cuts their masks one cycle later. With
+       keys 56 to 60, 120 and 184 (submanifold) the fifth record of window 0
+       would take its mask from window 2's block.
+     - serious
+     - An entry's block is written one cycle after its valid bits, so the
+       crossbar still reads the retired entry's block in the following cycle.
+     - test=shapes and test=workload compare every mask; the 7-key case is
+       not yet a named case
+     - pass on the bench runs; named case not yet added
+   * - C2
+     - A bank slot was held for P + T + 8 cycles, so with two slots a brick
+       whose T and P differ by less than about 9 cycles lost up to 4.5 cycles.
+       Bricks of 196 keys in one plane (P = 49, T = 50) ran at 93.6% of the
+       bound.
+     - serious
+     - The slot is released when its closing window's banks are read and its
+       group bits captured, and a built brick is handed over a cycle earlier
+       (P + T + 5). Bricks with no window still cost about 3.5 cycles each.
+     - planar-brick measurement with a scratch bench of the whole block (96.4%
+       after the change); a planar segment in test=workload is not yet added
+     - measured, bench segment open
+   * - C3
+     - Lanes keep no masks, so the window block must travel with the lane
+       candidates. Without a block register at the lane stage the entry
+       would store the next window's block.
+     - minor
+     - The compactor's input stage registers the block on the stalling clock,
+       beside the lane registers.
+     - test=shapes and test=workload compare every mask
+     - pass

@@ -422,9 +422,10 @@ end and the compactor packs records of two windows into one beat, so
 ``rate_pct`` can exceed 100.
 
 The goal holds for a workload of realistic bricks. A run of empty, dropped or
-one-key bricks is taken at about one brick per 6 cycles (``LANES`` = 8),
+one-key bricks is taken at about one brick per 3.5 cycles (``LANES`` = 8),
 where B allows 1 to 2 cycles for each, because every brick holds one of two
-bank slots for about 11 cycles.
+bank slots for about 7 cycles. A brick whose T and P differ by less than 5
+cycles can lose up to 2.5 cycles for the same reason.
 
 
 Latency

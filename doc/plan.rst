@@ -159,7 +159,7 @@ before the one-cycle selection loop.
      - ``rec_data`` and ``rec_valid`` registered at the pins
 
 **Measured.** The testbench's figures under sign-off (``signoff run --only
-lock,design,bench`` at commit eeb5ae2, ``LANES`` = 8) are below. Every bench
+lock,design,bench`` at commit cc3aa9e, ``LANES`` = 8) are below. Every bench
 run passed, and the RTL's latency assertion never fired.
 
 .. list-table::
@@ -169,27 +169,30 @@ run passed, and the RTL's latency assertion never fired.
    * - Figure
      - Goal
      - Measured
-   * - ``rate_pct``, lowest of the three modes
+   * - ``rate_pct``, lowest of the sustained segments
      - at least 95
-     - 100.13
+     - 99.71 (vine rows)
    * - ``rate_pct`` in submanifold, stride-2 and dilating mode
-     -
-     - 101.55, 100.13, 101.66
+     - at least 95
+     - 102.04, 100.6, 101.91
    * - ``key_last`` beat to ``rec_valid`` at the ports, one-beat brick
      - at most 24
-     - 20 cycles
+     - 19 cycles
 
 Rates above 100 arise because the key buffers let the port run ahead of the
 back end, and because the compactor packs records of two windows into one
 beat. The rate bound counts neither.
 
-**Runs of tiny bricks.** A brick holds its bank slot from the start of its
-build until its closing issue leaves window assembly. For a brick with one
-window or none this round trip is about 11 cycles, about 4 to build, 3 through
-the walker and 4 to the release. With two slots, a run of empty, dropped or
-one-key bricks therefore goes at about one brick per 6 cycles, where the rate
-bound allows 1 to 2 cycles for each. The sustained workload of realistic
-bricks, two of them empty, meets the goal.
+**Bank slot round trip.** A brick holds its bank slot from the start of its
+build until its closing window's banks are read and its group bits captured,
+or until its token is taken if it has no window. That is P + T + 5 cycles, so
+with two slots a brick whose T and P are close loses up to 2.5 cycles. Bricks
+of 196 keys in one plane (P = 49, T = 50) run at 96.4% of the bound in a
+scratch measurement of the whole block, against 93.6% with the earlier
+release. For a brick with one window or none the round trip is about 7
+cycles, so a run of empty, dropped or one-key bricks goes at about one brick
+per 3.5 cycles, where the rate bound allows 1 to 2 cycles for each. The
+sustained workload of realistic bricks meets the goal.
 
 
 Memories
@@ -383,7 +386,7 @@ utilization, counting cells and macros over the core area.
 The floorplan script keeps the ratio exact on the die, sets the core 1.08 um
 inside it on every side, cuts the core to whole sites and rows, and widens the
 die in steps of 0.216 um until the start utilization is at or just under 52%.
-On the eight-lane netlist this gives a die of 125.064 x 187.596 um and a core
+On the eight-lane netlist of run place_1 this gives a die of 125.064 x 187.596 um and a core
 of 122.904 x 185.220 um, at 51.98%. The outline joins the limits at RTL
 freeze. The central channel takes whatever width the columns leave.
 

@@ -276,7 +276,7 @@ def source_port(net, depth=0):
         if bterm.getIoType() == "INPUT":
             return bterm.getName()
     term = driver(net)
-    if term is None or depth > 20:
+    if term is None or depth > 64:
         return None
     inputs = [t for t in term.getInst().getITerms() if t.isInputSignal()]
     if len(inputs) != 1 or inputs[0].getNet() is None:
@@ -293,7 +293,7 @@ def driving_inst(net, depth=0):
     if term is None:
         return None
     inst = term.getInst()
-    if is_buffer(inst) and depth < 20:
+    if is_buffer(inst) and depth < 64:
         inputs = [t for t in inst.getITerms() if t.isInputSignal()]
         return driving_inst(inputs[0].getNet(), depth + 1)
     return inst
@@ -305,7 +305,7 @@ def sinks(net, depth=0):
         if not term.isInputSignal():
             continue
         inst = term.getInst()
-        if is_buffer(inst) and depth < 20:
+        if is_buffer(inst) and depth < 64:
             output = [t for t in inst.getITerms() if t.isOutputSignal()][0].getNet()
             if output is not None:
                 found += sinks(output, depth + 1)

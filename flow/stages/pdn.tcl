@@ -31,7 +31,9 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.88 -pitch 2.4 -offs
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
-pdngen
+# Trimming would end each M8 strap at the last M9 strap, short of the bank
+# column flush with the core's east edge, so the straps keep their full length.
+pdngen -skip_trim
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

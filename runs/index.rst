@@ -1,0 +1,81 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the SS corner
+(WC Liberty) with the ``func`` constraints. Before the clock tree they use
+ideal clocks and placement parasitics, so hold figures there only show the
+pin registers. Overflow is the global-route estimate, where it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth_1
+     - 0507f12
+     - synthesis, both lane counts
+     - not timed
+     -
+     -
+     -
+     -
+     - 40,254 instances (LANES 8)
+     - synth_lanes
+   * - synth_2
+     - eeb5ae2
+     - synthesis, both lane counts
+     - +88.7 (no wires)
+     - 0
+     - -20.3 (no wires)
+     -
+     -
+     - 45,600 instances (LANES 8)
+     - synth_lanes
+   * - place_1
+     - 1c3a227 (RTL before the output skid stage)
+     - placement
+     - -1.9
+     - -7.0
+     - +3.0
+     - not run
+     - not run
+     - die 125.064 x 187.596 um
+     - place
+   * - place_2
+     - eeb5ae2
+     - placement, congestion estimate
+     - -1.1
+     - -1.8
+     - +1.3
+     - 6,025 (M6 4,944)
+     - not run
+     - die 125.712 x 188.568 um, 50,676 instances
+     - place
+   * - place_4
+     - 451420f
+     - placement
+     - +0.2
+     - 0
+     - -1.9
+     - not run
+     - not run
+     - die 125.928 x 188.892 um
+     - place
+   * - place_5
+     - the commit that adds this row
+     - placement, all CI checks
+     - +0.2
+     - 0
+     - -1.9
+     - not run
+     - not run
+     - die 125.928 x 188.892 um, 50,254 instances, placed utilization 54.7%
+     - place

@@ -1,0 +1,126 @@
+Floorplan and placement of the full netlist
+===========================================
+
+Each run takes the eight-lane netlist from ``make synth`` through the stages
+in ``flow/stages`` (floorplan, macros, pins, taps, grid, scan flop swap,
+timing-driven placement with repair) at four threads. The outline is sized
+from the netlist at 52% start utilization with a 1.5 ratio, so the die grows
+by a fraction of a micron whenever the netlist grows.
+
+place_1: first placement
+------------------------
+
+The first real netlist placed at -1.9 ps, with its worst path from
+``rec_ready`` into the output queue's free-space counter, the same path that
+synthesis had shown missing by 52.6 ps with no wires::
+
+   Startpoint: rec_ready (input port clocked by core_clk)
+   Endpoint: u_outq.free_space[8]$_SDFF_PP0_
+                                 -1.9   slack (VIOLATED)
+
+Repair closed most of it by upsizing, which left no margin for the clock
+tree. We took ``rec_ready`` off the counter in the RTL (eeb5ae2): it now only
+decides whether the output register loads, and a skid register holds the
+beat that the consumer refused.
+
+place_2: after the skid stage
+-----------------------------
+
+The worst paths moved to the builder's read of the key buffers, where the
+macro's clock-to-output (218 ps, 240 ps with the 10% derate) takes a quarter of
+the period::
+
+   Startpoint: u_ingest.u_buffer_3.u_macro
+   Endpoint: u_builder.write_data[0][30]$_DFF_P_
+       239.8  239.8 ^ u_ingest.u_buffer_3.u_macro/rd_out[14] (fakeram_256x64)
+                              -1.1   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place_1
+     - place_2
+   * - WNS / TNS (ps)
+     - -1.9 / -7.0
+     - -1.1 / -1.8
+   * - instances, taps and macros included
+     - not counted
+     - 50,676
+   * - RVT / LVT / SLVT cells
+     - not counted
+     - 79.3 / 20.6 / 0.04%
+
+The global-route estimate of place_2 (``make place_reports``, 36 minutes)
+overflowed on 6,025 edges, 4,944 of them on M6::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5              498529        314636           63.11%             2 /  4 / 178
+   M6              402887        129731           32.20%            12 /  2 / 4944
+   M7              431341        130394           30.23%             3 /  3 / 328
+   Total          2823329       1445158           51.19%            30 / 12 / 6025
+
+M6 is only a third used on average, so the overflow is local. The grid drops a
+stacked via from every M5 strap to every M8 strap, about 1,700 stacks at 5.4
+by 5.0 um, and each takes M6 and M7 tracks. We have not yet confirmed this
+with the congestion map, and the estimate was not repeated on place_4. It must
+be cleared before detailed routing, by fewer M5-to-M8 stacks (an M5 pitch
+matched to M8, or stacks only at every second crossing) or by moving the
+signal layers' adjustments.
+
+place_4: the flow guard and the grid
+------------------------------------
+
+The flow guard (``make guard``) was added for this run. On the placed
+database of place_2 it found 12,066 supply pins of repair buffers and ties on
+no net, because repair adds cells after the grid is connected. The placement
+stage now runs ``global_connect`` after repair, and the guard is clean on
+place_4. On a spoiled copy it fails on each of its four rules (unmatched SDC
+name, lost clock, macro off the core, cut supply).
+
+The grid stage failed once on the new netlist::
+
+   [WARNING PDN-0178] Remaining channel (12.3120, 150.2840) - (28.6320, 153.4600) on M5 for nets: VDD
+   [ERROR PDN-0179] Unable to repair all channels.
+
+The 0.2 um larger die had moved the 4.32 um gap between the stacked FIFOs off
+every VDD strap of the 5.4 um M5 pitch. Gaps of 0 and 6.48 um both built; we
+kept 6.48 um, one strap pitch plus a pair, because the gaps carry horizontal
+wires across the macro columns.
+
+Placement then met setup at +0.2 ps with no negative slack, but the floorplan
+check failed twice::
+
+   FAIL  VDD M8 pitch over the bank column at x 116.5 um: 10.00 um
+   FAIL  every scan flop's SE driven from scan_en (108: u_compactor.arrival_block[142]$_DFF_P_, ...)
+
+The M8 straps stopped at x = 120.4 um, short of the eastern bank column that
+is flush with the core edge, because pdngen trims each strap at its last M9
+crossing. Extending them to the die edge made M8 block pins, which the check
+refuses too (run place_5), so the grid is now built without trimming and the
+straps reach the core edge on both sides. The scan enable reaches 108 flops through 22 buffers in
+series, past the check's walk of 20; the check now walks 64. Repair builds such
+chains because the flow keeps scan enable out of setup repair in the
+functional mode. The shift mode times it at 10 ns, so the chain is slow but
+legal; the clock-tree stage should replace it with a tree.
+
+place_5, with both fixes, passes the flow guard, the floorplan and scan
+check and the early sign-off run, and fails both checks on their spoiled
+copies as it should. Setup at SS is +0.2 ps with no negative slack, 78.4% of
+the cells are RVT, 21.5% LVT and 13 cells SLVT, and the placed utilization
+(cells, taps and macros) is 54.7%.
+
+.. image:: place_5.png
+   :width: 40%
+
+A clean checkout of 451420f under ``.ci/run`` with an empty HOME took 21
+minutes and gave the same results (7 passed, 1 failed, the floorplan check).
+
+Not checked yet
+---------------
+
+- Hold before the clock tree shows only the pin registers (-1.9 ps on
+  ``key_data`` with ideal clocks).
+- No congestion estimate after place_2, no detailed routing, no DRC.
+- The scan chains are not stitched. The check notes this and does not fail on
+  it.
