@@ -175,7 +175,7 @@ so.
      - Floorplan and placement run (congestion map, utilization check, early
        tap check)
      - placement and early tap check pass (run place_4); the congestion
-       estimate of run place_2 overflowed on M6, still open
+       estimate of run place_5 overflows on 867 edges (M6 680), still open
    * - B2
      - The 14-cycle bound cannot hold for every window. Behind a 64-record
        window (16 output beats) the next window's first record leaves about 24

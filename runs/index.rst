@@ -45,17 +45,17 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - -1.9
      - -7.0
      - +3.0
-     - not run
+     - 6,025 (M6 4,944)
      - not run
      - die 125.064 x 187.596 um
      - place
    * - place_2
      - eeb5ae2
-     - placement, congestion estimate
+     - placement
      - -1.1
      - -1.8
      - +1.3
-     - 6,025 (M6 4,944)
+     - not run
      - not run
      - die 125.712 x 188.568 um, 50,676 instances
      - place
@@ -70,12 +70,12 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - die 125.928 x 188.892 um
      - place
    * - place_5
-     - the commit that adds this row
-     - placement, all CI checks
+     - e2fae4a
+     - placement, all CI checks, congestion estimate
      - +0.2
      - 0
      - -1.9
-     - not run
+     - 867 (M6 680)
      - not run
      - die 125.928 x 188.892 um, 50,254 instances, placed utilization 54.7%
      - place

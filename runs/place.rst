@@ -51,7 +51,8 @@ the period::
      - not counted
      - 79.3 / 20.6 / 0.04%
 
-The global-route estimate of place_2 (``make place_reports``, 36 minutes)
+The global-route estimate (``make place_reports``, 36 minutes) ran on the
+database of place_1, in which the stacked macros of each column abutted. It
 overflowed on 6,025 edges, 4,944 of them on M6::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
@@ -60,13 +61,9 @@ overflowed on 6,025 edges, 4,944 of them on M6::
    M7              431341        130394           30.23%             3 /  3 / 328
    Total          2823329       1445158           51.19%            30 / 12 / 6025
 
-M6 is only a third used on average, so the overflow is local. The grid drops a
-stacked via from every M5 strap to every M8 strap, about 1,700 stacks at 5.4
-by 5.0 um, and each takes M6 and M7 tracks. We have not yet confirmed this
-with the congestion map, and the estimate was not repeated on place_4. It must
-be cleared before detailed routing, by fewer M5-to-M8 stacks (an M5 pitch
-matched to M8, or stacks only at every second crossing) or by moving the
-signal layers' adjustments.
+With gaps of 4.32 um between stacked macros (an intermediate netlist, not a
+row of the table) the overflow fell to 2,793 edges, M6 2,218. The estimate on
+place_5 follows below.
 
 place_4: the flow guard and the grid
 ------------------------------------
@@ -116,11 +113,34 @@ the cells are RVT, 21.5% LVT and 13 cells SLVT, and the placed utilization
 A clean checkout of 451420f under ``.ci/run`` with an empty HOME took 21
 minutes and gave the same results (7 passed, 1 failed, the floorplan check).
 
+Congestion of place_5
+---------------------
+
+The estimate on the database of place_5 (run from a copy, 31.5 minutes)
+overflows on 867 edges::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              462752        214653           46.39%             4 /  0 / 102
+   M6              407405        114873           28.20%             7 /  1 / 680
+   M7              436930        101717           23.28%             1 /  2 / 30
+   Total          2865157       1398029           48.79%            16 /  7 / 867
+
+The grid is not the main cause. Global routing derates M6 and M7 by 32.5%,
+against 25 to 27% on M2 to M5, so the stacked vias from M5 to M8 take about 7%
+of M6. The demand is the cause: 1,764 signal nets span the western bank column
+and 1,355 the eastern column of the buffer and FIFO pair, with pins on both
+sides, where the plan counted about 300 (the builder's key words and the four
+records). Most of their drivers are unnamed compactor and output-queue gates
+that the placer spreads west of the banks. The fix has to keep that logic in
+the central channel and the port strip, for example by placement regions for
+the compactor and the output queue's read side, and it must be judged on the
+next congestion estimate before detailed routing.
+
 Not checked yet
 ---------------
 
 - Hold before the clock tree shows only the pin registers (-1.9 ps on
   ``key_data`` with ideal clocks).
-- No congestion estimate after place_2, no detailed routing, no DRC.
+- No detailed routing and no DRC.
 - The scan chains are not stitched. The check notes this and does not fail on
   it.

@@ -79,8 +79,9 @@ link to a cache folder.
   meet the goal.
 - The west-edge pin order in `constraints/pin_order.csv` is an interim order
   until it is transcribed from the map unit's frozen ports.
-- The global-route congestion estimate of run place_2 overflowed on M6, which
-  must be cleared before detailed routing.
+- The global-route congestion estimate of run place_5 overflows on 867 edges
+  (680 on M6), because logic spreads west across the macro columns. It must be
+  cleared before detailed routing.
 - The review cases C1 (a named seven-key brick) and C2 (a planar-brick
   segment in the workload) are not yet in the bench. C2's 96.4% comes from a
   scratch measurement of the whole block.
