@@ -19,7 +19,8 @@ The architecture changed with the RTL (the builder follows the key port, lanes
 keep no masks, the output queue has a skid register, the stall enable is
 predicted a cycle ahead), so a second read took only the requirements, the
 plan and the interface and worked the changed design through the same way.
-Its findings are rows C1 to C3.
+Its findings are rows C1 to C3. Rows D1 to D3 are further cases worked
+through the design as built, each with a directed test on the bench.
 
 The results come from the bench under sign-off (``signoff run --only
 lock,design,bench``) at ``LANES`` = 8, where every run passed and the RTL's
@@ -63,8 +64,10 @@ so.
      - B takes, for each brick, the larger of its back-end time and the next
        brick's port time ceil(K/4). Builder stalls still count against the
        design.
-     - test=workload (dense, sparse and alternating bricks), test=modes
-     - pass, ``rate_pct`` 101.55, 100.13 and 101.66 by mode
+     - test=workload (dense and sparse bricks in each mode, and the
+       alternating segments of row D1), test=modes
+     - pass, ``rate_pct`` 102.04, 100.60 and 101.91 by mode, 99.69 to 103.50
+       on the alternating segments
    * - R3
      - The back-end time was taken per brick, which assumes that the walker
        runs a whole brick ahead. A 512-key cube (8 windows of 64 records)
@@ -208,9 +211,10 @@ so.
      - serious
      - An entry's block is written one cycle after its valid bits, so the
        crossbar still reads the retired entry's block in the following cycle.
-     - test=shapes and test=workload compare every mask; the 7-key case is
-       not yet a named case
-     - pass on the bench runs; named case not yet added
+     - test=shapes, named brick ``queue_reuse_seven`` in all three modes
+       behind other bricks and alone into an idle block in submanifold mode,
+       every mask compared; test=workload compares every mask
+     - pass
    * - C2
      - A bank slot was held for P + T + 8 cycles, so with two slots a brick
        whose T and P differ by less than about 9 cycles lost up to 4.5 cycles.
@@ -220,9 +224,9 @@ so.
      - The slot is released when its closing window's banks are read and its
        group bits captured, and a built brick is handed over a cycle earlier
        (P + T + 5). Bricks with no window still cost about 3.5 cycles each.
-     - planar-brick measurement with a scratch bench of the whole block (96.4%
-       after the change); a planar segment in test=workload is not yet added
-     - measured, bench segment open
+     - test=workload, segment ``planes`` (16 bricks of 196 keys in one plane,
+       P = 49, T = 50, submanifold)
+     - pass, ``rate_planes_pct`` 100.76
    * - C3
      - Lanes keep no masks, so the window block must travel with the lane
        candidates. Without a block register at the lane stage the entry
@@ -232,3 +236,53 @@ so.
        beside the lane registers.
      - test=shapes and test=workload compare every mask
      - pass
+   * - D1
+     - Large and small bricks in turn. In stride-2 mode a brick of keys 0 to
+       2,047 (512 beats) alternates with a one-key brick. A builder that reads
+       only finished bricks keeps the large brick's key slot for its 512 port
+       cycles and then 512 build cycles, so the next large brick waits and
+       the pair runs at about 56% of the bound.
+     - serious
+     - None needed. The builder follows the key port one word behind it, so
+       a large brick is built as it arrives.
+     - test=workload, segments ``alternating_stride2``,
+       ``alternating_submanifold`` and ``alternating_dilating``, each with this
+       pair and a 1,024-key wall against a four-key brick
+     - pass, 99.69, 103.50 and 103.09
+   * - D2
+     - Core reset in mid-brick. The tiler has sent 100 of 200 beats when
+       ``core_rst_n`` alone is pulsed. The block keeps nothing of the cut
+       brick, so if the tiler went on with beat 101 the block would take the
+       rest as a brick of its own, with records and a closing marker.
+     - serious
+     - The specification requires that the tiler be reset with the core, as
+       the map unit is, and that its first beat after a core reset start a new
+       brick (*Rebun-OCT interface* and *Rebun-OCT integration notes*,
+       sections Resets).
+     - test=core_reset, both runs. The reset is 4 edges long, cuts a 200-beat
+       brick after 100 beats while a wall's records are still in flight, in
+       dilating and submanifold mode. No record beat may follow until a new
+       brick is sent, and the new bricks, among them the whole 200-beat brick,
+       are compared with the model.
+     - pass
+   * - D3
+     - Bank slot reuse under back-pressure at a brick end. Brick n's closing
+       window waits in the walker or the bank address register while
+       back-pressure stalls the pipeline, n+1 is built and n+2 is complete in
+       the key buffer. A builder that took n's bank slot before the closing
+       window's banks were read would clear n's group bits and overwrite its
+       words, so n's last records would be wrong or lost.
+     - serious
+     - None needed. The slot is released only at the edge that reads the
+       closing window's banks, and the builder starts n+2 only after that
+       release.
+     - test=backpressure. In dilating mode a 1,024-key wall, whose closing
+       window has 32 records, is followed by a 40-key brick and a brick with
+       keys in the wall's last window. ``rec_ready`` falls 520 records ahead of
+       the wall's end, as timed from a pass without back-pressure, with the
+       fall swept over 43 cycles, and stays low for 300 cycles, then rises or
+       is pulsed. Every record is compared.
+     - pass. In 28 of the 43 rounds the stall held n's slot with n+2 waiting
+       for it, and in 15 of those the closing window stood in the walker's
+       issue register (8) or the bank address register (7), as seen by
+       probing the registers from a copy of the bench

@@ -31,9 +31,12 @@ Resets
 * The map unit must be reset together with the core. A brick cut by a core
   reset has no closing marker, so without a reset the map unit would join its
   partial records to the next brick.
-* After a core reset the voxel tiler must start again at the first beat of a
-  brick. The beats of a cut brick are lost, and the block takes the next beat
-  as the start of a new brick.
+* The voxel tiler must also be reset together with the core, and its first
+  beat after the reset must start a new brick. The block keeps nothing of a cut
+  brick and takes the first beat after a core reset as the start of a brick, so
+  a tiler that went on with the rest of a cut brick would have it processed as
+  a brick of its own. The reset tree should therefore drive ``core_rst_n``, the
+  tiler and the map unit from one source.
 * A ring reset alone leaves traffic running and returns the mode to
   submanifold with the block enabled.
 

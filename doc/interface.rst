@@ -579,13 +579,21 @@ begins.
 of ``core_clk``, and ``ring_rst_n`` for at least 3 rising edges of
 ``ring_clk``, each counted while its clock runs. The two resets may be asserted and released in any order or together.
 
+**Stream partners.** The key source (the voxel tiler) and the record consumer
+(the map unit) must be reset with the core. The block keeps nothing of a brick
+that a core reset cuts, so it cannot tell the rest of that brick from a new
+one. It takes the first beat after a core reset as the first beat of a new
+brick, and the source must send exactly that, with the beats of the cut brick
+dropped. A source that went on with the cut brick would have its remaining
+beats taken as a brick of their own, with records and a closing marker. The
+consumer must drop the records of every brick whose closing marker it has not
+seen, because no further record of those bricks is sent.
+
 **First access after a reset.** The key source may raise ``key_valid`` in the
 first cycle after ``core_rst_n`` rises. The beat is taken in the first cycle
 with ``key_ready`` high, which follows the two synchronizer edges and the
 configuration's crossing from the ring. ``ring_clk`` must run and the ring must
-be out of reset for the configuration to arrive. The source must start with the
-first beat of a new brick, because the block takes the first beat after a core
-reset as the start of one. On the ring, the first edge that counts
+be out of reset for the configuration to arrive. On the ring, the first edge that counts
 ``ring_shift`` and ``ring_update`` is the third rising edge after
 ``ring_rst_n`` rises. Both inputs are ignored at the first two.
 

@@ -236,6 +236,9 @@ module rebun_oct_tb;
   int snapshot_errors[$];
 
   bit measuring = 0;
+  bit beat_logging = 0;
+  int beat_log_edge[$];
+  int beat_log_records[$];
   int measure_first = -1;
   int measure_last = -1;
   int rec_beats = 0;
@@ -325,6 +328,10 @@ module rebun_oct_tb;
       rec_records++;
       check_record(slot);
     end
+    if (beat_logging) begin
+      beat_log_edge.push_back(beat_edge);
+      beat_log_records.push_back(rec_records);
+    end
   endfunction
 
   // PORT MONITOR
@@ -381,6 +388,9 @@ module rebun_oct_tb;
   bit driver_busy = 0;
   int key_gap_percent = 0;
   int last_accept_edge = 0;
+  int first_accept_edge = 0;
+  int sending_brick = -1;
+  int sending_beats = 0;    // beats of sending_brick taken so far
 
   task automatic core_step();
     @(posedge core_clk);
@@ -401,6 +411,8 @@ module rebun_oct_tb;
     bit accepted;
     int accept_edge;
 
+    sending_brick = brick;
+    sending_beats = 0;
     for (int i = 0; i < beats; i++) begin
       while (key_gap_percent > 0 && chance(key_gap_percent)) begin
         key_valid = 1'b0;
@@ -420,8 +432,11 @@ module rebun_oct_tb;
         accept_edge = cycle + 1;
         @(posedge core_clk);
         if (accepted && reset_epoch == epoch) begin
-          if (i == 0)
+          sending_beats++;
+          if (i == 0) begin
             register_brick(brick, $realtime);
+            first_accept_edge = accept_edge;
+          end
           if (i == beats - 1)
             last_accept_edge = accept_edge;
         end
@@ -788,13 +803,20 @@ module rebun_oct_tb;
     int count;
     int rows_first;
     int rows_count;
+    int alternating_first;
+    int alternating_count;
+    int planes_first;
+    int planes_count;
     real worst = 1000.0;
     real start_ns;
     string names[3] = '{"submanifold", "stride2", "dilating"};
+    int alternating_modes[3] = '{1, 0, 2};
 
     load_set("workload", first, count);
     load_set("rows", rows_first, rows_count);
-    watchdog_ns = 80000.0;
+    load_set("alternating", alternating_first, alternating_count);
+    load_set("planes", planes_first, planes_count);
+    watchdog_ns = 120000.0;
     wait_key_ready("start", 2000);
     start_ns = $realtime;
     for (int mode = 0; mode < 3; mode++) begin
@@ -804,6 +826,15 @@ module rebun_oct_tb;
 
     configure(0, 1);
     sustained_segment("rows", rows_first, rows_count, 0, worst);
+
+    foreach (alternating_modes[i]) begin
+      configure(alternating_modes[i], 1);
+      sustained_segment({"alternating_", names[alternating_modes[i]]}, alternating_first, alternating_count,
+                        alternating_modes[i], worst);
+    end
+
+    configure(0, 1);
+    sustained_segment("planes", planes_first, planes_count, 0, worst);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     $display("FIGURE rate_pct %0.2f", worst);
@@ -821,6 +852,12 @@ module rebun_oct_tb;
       send_set(first, count);
       wait_drain("shapes", 40000);
     end
+
+    // The seven-key case reuses a queue entry in the cycle its last records are picked.
+    configure(0, 1);
+    wait_cycles(40);
+    send(find_brick("queue_reuse_seven"));
+    wait_drain("seven keys into an idle block", 2000);
     check_status_idle("shapes");
   endtask
 
@@ -854,11 +891,74 @@ module rebun_oct_tb;
     check_status_idle("errors");
   endtask
 
+  // BANK SLOT REUSE
+  // The stall must catch brick n's closing window before its banks are read, with n+1 built and n+2 waiting in
+  // the key buffer. The FIFOs, skid and output registers take BACKLOG records before the walker stops, so rec_ready
+  // falls that many records ahead of n's end, as timed by a pass without back-pressure, and the fall is swept.
+  localparam int BACKLOG = 520;    // 512 FIFO entries, skid and output register
+
+  task automatic slot_round(input int wall, input int next, input int overlap, output int start);
+    int taken = bricks_accepted;
+    send(wall);
+    send(next);
+    send(overlap);
+    while (bricks_accepted == taken)
+      core_step();
+    start = first_accept_edge;
+  endtask
+
+  task automatic slot_reuse_sweep(input int early, input int late);
+    int first;
+    int count;
+    int wall;
+    int next;
+    int overlap;
+    int start;
+    int wanted;
+    int target = -1;
+    load_set("directed", first, count);
+    wall = find_brick("slot_wall");
+    next = find_brick("slot_next");
+    overlap = find_brick("slot_overlap");
+    configure(2, 1);
+    ready_percent = 100;
+    wait_drain("before the slot sweep", 20000);
+    wait_cycles(40);
+
+    beat_log_edge.delete();
+    beat_log_records.delete();
+    wanted = rec_records + mode_records[4 * wall + 2] - BACKLOG;
+    beat_logging = 1;
+    slot_round(wall, next, overlap, start);
+    wait_drain("slot sweep without back-pressure", 20000);
+    beat_logging = 0;
+    foreach (beat_log_edge[i])
+      if (target < 0 && beat_log_records[i] >= wanted)
+        target = beat_log_edge[i] - start;
+    if (target < 0) begin
+      fail("the slot sweep found no record count to aim at");
+      return;
+    end
+
+    for (int offset = -early; offset <= late; offset++) begin
+      wait_cycles(40);
+      slot_round(wall, next, overlap, start);
+      while (cycle < start + target + offset - 2)
+        core_step();
+      #(CORE_DRIVE);    // clear of the consumer's own update
+      ready_percent = 0;
+      wait_cycles(300);
+      ready_percent = offset % 2 ? 30 : 100;
+      wait_drain($sformatf("slot sweep at offset %0d", offset), 20000);
+      ready_percent = 100;
+    end
+  endtask
+
   task automatic run_backpressure();
     int first;
     int count;
     load_set("small", first, count);
-    watchdog_ns = 60000.0;
+    watchdog_ns = 150000.0;
     configure(2, 1);
     ready_percent = 50;
     key_gap_percent = 15;
@@ -888,6 +988,8 @@ module rebun_oct_tb;
     send(find_brick("one_beat_four"));
     wait_drain("sparse back-pressure", 30000);
     ready_percent = 100;
+
+    slot_reuse_sweep(36, 6);
     check_status_idle("backpressure");
   endtask
 
@@ -1059,11 +1161,40 @@ module rebun_oct_tb;
     ready_percent = 100;
   endtask
 
+  // The key source is reset with the core, so it drops the cut brick and starts a new one.
+  task automatic reset_mid_brick(input int mode, input int taken);
+    int cut = find_brick("cut_200_beats");
+    int heard;
+    configure(mode, 1);
+    wait_drain("before the cut brick", 20000);
+    send(find_brick("slot_wall"));
+    send(cut);
+    while (!(sending_brick == cut && sending_beats == taken && driver_busy))
+      core_step();
+    if (expect_brick.size() != 2)
+      fail($sformatf("%0d bricks owe records at the cut, the wall and the cut brick should", expect_brick.size()));
+    core_reset(4);
+    plan.delete();
+
+    // Nothing of the wall or the cut brick may follow the reset.
+    heard = rec_beats;
+    wait_key_ready("after the cut", 3000);
+    wait_cycles(60);
+    if (rec_beats != heard)
+      fail($sformatf("%0d record beats after a reset with no brick sent", rec_beats - heard));
+
+    send(find_brick("after_cut"));
+    send(cut);
+    send(find_brick("single_core"));
+    wait_drain($sformatf("after a reset %0d beats into a brick", taken), 20000);
+  endtask
+
   task automatic run_core_reset();
     int first;
     int count;
     int wall;
     logic [31:0] readback;
+    load_set("directed", first, count);
     load_set("small", first, count);
     wall = find_brick("wall_dense");
     watchdog_ns = 90000.0;
@@ -1123,6 +1254,9 @@ module rebun_oct_tb;
       send(find_brick("single_core"));
       wait_drain("update during a core reset", 10000);
     end
+
+    reset_mid_brick(2, 100);
+    reset_mid_brick(0, 100);
     check_status_idle("core reset");
   endtask
 

@@ -192,6 +192,7 @@ def shape_set(rng):
         ("empty_again", [0]),
         ("one_per_window_dense_after", model.beats_from_keys(keys_of(one_per_window(rng)))),
         ("dense_cube_8_again", model.beats_from_keys(keys_of(cube((12, 2, 18), (20, 10, 26))))),
+        ("queue_reuse_seven", model.beats_from_keys([56, 57, 58, 59, 60, 120, 184])),
     ]
 
 
@@ -299,6 +300,52 @@ def rows_set(rng):
     return [(f"vine_rows_{index}", model.beats_from_keys(keys_of(vine_rows(rng, index)))) for index in range(6)]
 
 
+def plane(axis, position, low_u, low_v, size=14):
+    voxels = []
+    for u in range(low_u, low_u + size):
+        for v in range(low_v, low_v + size):
+            voxel = [u, v]
+            voxel.insert(axis, position)
+            voxels.append(tuple(voxel))
+    return voxels
+
+
+def planes_set(rng):
+    """Flat patches of 14 x 14 voxels, 196 keys, so P = 49 and T = 50 in submanifold mode."""
+    places = [(axis, position, low_u, low_v) for axis in range(3) for position in (2, 3, 28, 29)
+              for low_u in (2, 16) for low_v in (2, 16)]
+    chosen = rng.sample(places, 16)
+    return [(f"plane_{axis}_{position}_{low_u}_{low_v}", model.beats_from_keys(keys_of(plane(axis, position, low_u, low_v))))
+            for axis, position, low_u, low_v in chosen]
+
+
+def alternating_set(rng):
+    """Large and small bricks in turn: the first 2,048 Morton keys against one key, then a 1,024-key wall
+    against one beat of four keys."""
+    bricks = []
+    for index in range(4):
+        bricks.append((f"first_2048_{index}", model.beats_from_keys(list(range(2048)))))
+        bricks.append((f"one_key_{index}", model.beats_from_keys(keys_of(scatter(rng, 1, 2, 30)))))
+    for index in range(4):
+        bricks.append((f"wall_1024_{index}", model.beats_from_keys(keys_of(wall(rng, 9.0 + 4 * index, 1.0)))))
+        corner = [rng.randrange(2, 28) for _ in range(3)]
+        bricks.append((f"four_keys_{index}", model.beats_from_keys(keys_of(cube(corner, [corner[0] + 2, corner[1] + 2, corner[2] + 1])))))
+    return bricks
+
+
+def directed_set(rng):
+    """Bricks of the directed reset and bank slot cases."""
+    cut = thin(keys_of(ground(rng, 10.0, 0.1, 1.0) + wall(rng, 20.0, 0.9)), 800, rng)
+    last_window = [(x, y, z) for x in (12, 13) for y in range(24, 32) for z in range(24, 32) if (y + z) % 3]
+    return [
+        ("cut_200_beats", model.beats_from_keys(cut)),
+        ("after_cut", model.beats_from_keys(thin(keys_of(ground(rng, 12.0, -0.1, 0.9)), 300, rng))),
+        ("slot_wall", model.beats_from_keys(keys_of(wall(rng, 14.0, 1.0)))),
+        ("slot_next", model.beats_from_keys(keys_of(scatter(rng, 40, 2, 30)))),
+        ("slot_overlap", model.beats_from_keys(keys_of(last_window + scatter(rng, 20, 2, 30)))),
+    ]
+
+
 # FILES
 def write_set(name, bricks):
     lines = [HEADER, str(len(bricks))]
@@ -329,6 +376,9 @@ def main():
         "errors": error_set(random.Random(13)),
         "workload": workload_set(random.Random(14)),
         "rows": rows_set(random.Random(15)),
+        "planes": planes_set(random.Random(16)),
+        "alternating": alternating_set(random.Random(17)),
+        "directed": directed_set(random.Random(18)),
     }
     for name, bricks in sets.items():
         write_set(name, bricks)
