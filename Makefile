@@ -112,6 +112,8 @@ bench-mutants:
 	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_mutants
 
 include flow/stages.mk
+include flow/route.mk
+include flow/checks.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal

@@ -159,8 +159,8 @@ before the one-cycle selection loop.
      - ``rec_data`` and ``rec_valid`` registered at the pins
 
 **Measured.** The testbench's figures under sign-off (``signoff run --only
-lock,design,bench`` at commit cc3aa9e, ``LANES`` = 8) are below. Every bench
-run passed, and the RTL's latency assertion never fired.
+lock,design,bench,mutants,coverage`` at commit 5d5c888, ``LANES`` = 8) are
+below. Every bench run passed, and the RTL's latency assertion never fired.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +171,13 @@ run passed, and the RTL's latency assertion never fired.
      - Measured
    * - ``rate_pct``, lowest of the sustained segments
      - at least 95
-     - 99.71 (vine rows)
+     - 99.69 (large and small bricks in turn, stride-2)
    * - ``rate_pct`` in submanifold, stride-2 and dilating mode
      - at least 95
-     - 102.04, 100.6, 101.91
+     - 102.04, 100.60, 101.91
+   * - planar bricks (P = 49, T = 50)
+     - at least 95
+     - 100.76
    * - ``key_last`` beat to ``rec_valid`` at the ports, one-beat brick
      - at most 24
      - 19 cycles
@@ -187,9 +190,8 @@ beat. The rate bound counts neither.
 build until its closing window's banks are read and its group bits captured,
 or until its token is taken if it has no window. That is P + T + 5 cycles, so
 with two slots a brick whose T and P are close loses up to 2.5 cycles. Bricks
-of 196 keys in one plane (P = 49, T = 50) run at 96.4% of the bound in a
-scratch measurement of the whole block, against 93.6% with the earlier
-release. For a brick with one window or none the round trip is about 7
+of 196 keys in one plane (P = 49, T = 50) run at 100.76% of the bound in the
+bench's planar segment. For a brick with one window or none the round trip is about 7
 cycles, so a run of empty, dropped or one-key bricks goes at about one brick
 per 3.5 cycles, where the rate bound allows 1 to 2 cycles for each. The
 sustained workload of realistic bricks meets the goal.
@@ -264,6 +266,30 @@ core tree with the macros' clock pins planned in from the start, because a
 separate tree for sixteen spread macros would arrive far apart and cost hold
 buffers. Hold at a macro input (50 ps) is budgeted at three to five buffers.
 
+**Tree.** The clock-tree stage builds both trees from LVT buffers (BUFx4,
+BUFx8 and BUFx12 with a BUFx16f root) and estimates clock wires on M5, whose
+resistance is about a third of the kit's default clock estimate. Every macro
+clock pin sits behind its own clock gate, so a macro is the only sink of its
+gate's net. The RTL's ICGx1 drives a macro clock pin with about 390 ps of slew
+at SS, and the tree builder then delayed every register by about 220 ps to
+match the macros. The stage therefore sizes the 28 gates that drive macros to
+ICGx8DC before it builds the tree. The tree targets, checked by the project's
+clock check at SS and FF, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Figure, ``core_clk``
+     - Target
+   * - Insertion delay to the register clock pins, mean and worst, at SS
+     - at most 400 ps
+   * - Skew, latest less earliest register clock pin, without derates
+     - at most 60 ps
+
+The macros' clock pins are reported beside the registers and are not held to
+the skew target, since each lies one gate below the tree.
+
 Clock gates (``oct_clock_gate`` around ``ICGx1_ASAP7_75t_R``) sit on every
 macro clock pin, on the stages that stall together, and on the wide registers
 that idle often, such as the compactor's queue entries, the window block
@@ -314,7 +340,17 @@ after the release, which is why the ring counts its inputs from the third edge.
 **Test.** In ``shift`` mode ``scan_en`` is 1, both clocks run at 10 ns from
 the tester and both resets are held inactive. There are 15 core chains and one
 ring chain on ``scan_in[15]`` and ``scan_out[15]``, so no chain crosses a clock
-domain. We balance the core chains after synthesis.
+domain. After placement the stitching stage splits the core's scan flops into
+15 strips of equal count from west to east, in the order of the
+``scan_in`` pins along the south edge. Chain k runs from ``scan_in[k]`` north up
+its strip's western half and back south down the eastern half to
+``scan_out[k]``, so the core chains hold 375 to 378 flops and the ring chain 76.
+A synchronizer's first stage is always followed by its own second stage, so it
+never drives another register or a scan output. The two flops of each reset
+synchronizer have an asynchronous reset and no scan twin, and stay out of the
+chains. Each ``SDFHx*`` flop has only ``QN``, so every flop inverts the chain's
+data, and the stage writes the chains to ``scan_chains.json`` beside its
+reports.
 
 
 Timing budget
@@ -488,6 +524,18 @@ are centred under the central channel, from x = 74.5 to 105.3 um.
 **Placement.** The macros are placed by script from queries on the instance
 names, with halos that leave room for hold buffers at their pin edges. Signals
 route on M1 to M7.
+
+The synthesized central logic is about 5,500 um2, more than the 4,000 to 4,400
+um2 budgeted above, so the channel holds it at about 57% before the clock tree
+and repair. Global placement runs at a density of 0.75 without cell padding,
+which leaves the channel room for all of it. The compactor's 192 record
+registers feed the FIFOs west of the banks, and placed freely they moved there
+and pulled the crossbar's wide inner levels across the western bank column.
+They are therefore held in four columns beside the north end of that column
+during global placement and released for legalization and repair. The nets
+over the western bank column fell from 1,762 to 417 and those over the pair's
+eastern column from 1,355 to 129 (*Floorplan and placement of the full
+netlist*, section Keeping the crossbar between the banks).
 
 
 Power grid

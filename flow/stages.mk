@@ -59,6 +59,9 @@ $(eval $(call stage,7_placed,place,$(PLACE_DIR)/6_scan.odb,))
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/7_placed.odb
 	cp $< $@
 
+$(eval $(call stage,8_chains,scan_stitch,$(PLACE_DIR)/7_placed.odb,))
+$(eval $(call stage,9_cts,cts,$(PLACE_DIR)/8_chains.odb,))
+
 # CONGESTION
 $(PLACE_DIR)/reports/place_congestion.rpt: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/congestion.tcl
 	$(STAGE_ENV) IN_DB=$< $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(STAGE_DIR)/congestion.tcl \
@@ -75,10 +78,14 @@ $(PLACE_DIR)/reports/placed.png: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/picture.tc
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/placed.odb \
   --floorplan-report $(PLACE_DIR)/reports/floorplan.json --pin-order $(PIN_ORDER)
 
-.PHONY: floorplan place place_reports place_picture check_floorplan check_floorplan_bad place_early
+.PHONY: floorplan place chains cts place_reports place_picture check_floorplan check_floorplan_bad place_early
 floorplan: $(PLACE_DIR)/5_pdn.odb
 
 place: $(PLACE_DIR)/placed.odb
+
+chains: $(PLACE_DIR)/8_chains.odb
+
+cts: $(PLACE_DIR)/9_cts.odb
 
 place_reports: $(PLACE_DIR)/reports/place_congestion.rpt $(PLACE_DIR)/reports/placed.png
 

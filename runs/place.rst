@@ -136,6 +136,77 @@ the central channel and the port strip, for example by placement regions for
 the compactor and the output queue's read side, and it must be judged on the
 next congestion estimate before detailed routing.
 
+Keeping the crossbar between the banks
+--------------------------------------
+
+The crossing count of a placement (signal nets whose pins lie on both sides
+of a macro column) takes a minute, so we judged the fixes by it before paying
+for a global route. Each run below starts from the scan-swapped database of
+the flow at 4ccf16e, which matches place_5, with four threads.
+
+A placement region for the compute units failed twice. Labelling every gate
+with the unit of the nearest register or macro that it feeds put 38,924 cells
+(5,508 um2) into a region between the bank columns. With the stock padding of
+one site on each side the region read 76% full, and the global placer stopped::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+Without padding (place_A, density 0.72) and with one site on one side
+(place_B, 0.78) it ran past 2,000 iterations with its overflow stuck at 0.50
+and four times the usual wirelength, and we stopped both. A region holding only
+the compactor's 2,316 registers (place_E) placed, but detailed placement then
+refused to put any other cell inside it (DPL-0036 on 47 window registers and
+repair buffers), so a region here acts as a fence for everyone else.
+
+The crossing count showed the real cause. With no region and a density of
+0.75 without padding (place_C), which leaves the central channel room for all
+of its logic, 1,508 of the 1,648 nets over the western bank column still ran
+from compactor gates to compactor gates. 188 of the compactor's 192 record
+registers had been placed west of the banks, beside the FIFOs that they feed,
+and the crossbar's wide inner levels followed them across. A record register
+has one net toward the crossbar and one toward its FIFO, so wirelength alone
+does not care where it sits, but routing does.
+
+place_F holds the record registers (FIRM) during global placement in four
+columns beside the north end of the western bank column and releases them for
+legalization and repair. The records then cross and the crossbar stays put.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - nets over the western bank column
+     - over the pair's eastern column
+     - HPWL (um)
+     - setup WNS (ps)
+   * - place_5
+     - density 0.62, padding 1 + 1
+     - 1,762
+     - 1,355
+     - 514,794
+     - +0.2
+   * - place_C
+     - density 0.75, no padding
+     - 1,648
+     - 1,078
+     - 411,325
+     - +20.2
+   * - place_D
+     - density 0.80, padding 1 + 0
+     - 1,679
+     - 1,131
+     - 418,402
+     - +12.8
+   * - place_F
+     - place_C with the record registers held
+     - 417
+     - 129
+     - 362,609
+     - +0.4
+
+place_F's settings went into ``flow/stages/place.tcl``.
+
 Not checked yet
 ---------------
 

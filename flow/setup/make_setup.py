@@ -252,12 +252,12 @@ for name in reset_flops:
 for name in twinned:
     barred.pop(name, None)
 
+# The RTL instantiates ICGx1 only. The flow sizes a gate up where it drives a
+# macro's clock pin, which an ICGx1 reaches with about 390 ps of slew at SS.
 icgs = [name for name in names if library[name]["icg"]]
 for name in icgs:
-    if re.match(r"ICGx1_", name):
-        barred.pop(name, None)
-    else:
-        bar(name, "clock gate other than the RTL's ICGx1")
+    barred.pop(name, None)
+clock_gates = [name for name in icgs if vt_of(name) in args.synth_vt]
 
 # Delay cells serve hold repair, although the platform bars every xp cell.
 hold = [name for name in names if name.startswith("HB") and is_buffer(library[name], False)]
@@ -411,6 +411,7 @@ write_list("dont_use.txt", dont_use)
 write_list("synth_dont_use.txt", synth_dont_use)
 write_list("clock_buffers.txt", clock_buffers)
 write_list("clock_inverters.txt", clock_inverters)
+write_list("clock_gates.txt", clock_gates)
 write_list("hold_cells.txt", hold)
 write_list("tie_cells.txt", [f"{tie_high[0]} {tie_pin(tie_high[0])}", f"{tie_low[0]} {tie_pin(tie_low[0])}"])
 write_list("fill_cells.txt", fill)
@@ -469,6 +470,7 @@ lines += [
     f"set setup(dont_use) {tcl_list(dont_use)}",
     f"set setup(clock_buffers) {tcl_list(clock_buffers)}",
     f"set setup(clock_inverters) {tcl_list(clock_inverters)}",
+    f"set setup(clock_gates) {tcl_list(clock_gates)}",
     f"set setup(hold_cells) {tcl_list(hold)}",
     f"set setup(tie_high) {{{tie_high[0]} {tie_pin(tie_high[0])}}}",
     f"set setup(tie_low) {{{tie_low[0]} {tie_pin(tie_low[0])}}}",

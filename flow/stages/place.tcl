@@ -19,9 +19,48 @@ foreach tie [list $setup(tie_low) $setup(tie_high)] {
   repair_tie_fanout $library/$cell/$port
 }
 
+# COMPACTOR RECORD REGISTERS
+# The record registers pull equally toward the crossbar and the FIFOs, and
+# placed freely they sat west of the banks, so that about 1,500 of the
+# crossbar's inner nets crossed the western bank column (run place_C). They
+# are held during global placement in a column beside the banks' north end,
+# which keeps the crossbar between the banks and leaves the 192 record bits to
+# cross toward the FIFOs.
+set block [ord::get_db_block]
+set west_banks 0
+foreach inst [find_macros {u_bank_[0-3]\.u_macro}] {
+  set west_banks [expr {max($west_banks, [[$inst getBBox] xMax])}]
+}
+set records {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_compactor\.record_data\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> bit]} {
+    lappend records [list $bit $inst]
+  }
+}
+if {[llength $records] == 0} {
+  utl::error FLW 21 "no compactor record registers found"
+}
+set site_width 54
+set row_height 270
+set top [expr {[[$block getCoreArea] yMax] - 4 * $row_height}]
+foreach record [lsort -integer -index 0 $records] {
+  lassign $record bit inst
+  set slot [expr {$bit / 48}]
+  set row [expr {$bit % 48}]
+  set x [expr {$west_banks + (10 + 24 * $slot) * $site_width}]
+  set y [expr {$top - 2 * $row * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # GLOBAL PLACEMENT
+# The density leaves the central channel room for the whole compute logic,
+# about 5,500 um2 against 9,600 um2, so that it does not spill west.
 buffer_ports -inputs -outputs
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.75
+foreach record $records {
+  [lindex $record 1] setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZE

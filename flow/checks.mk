@@ -1,0 +1,125 @@
+THREADS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+SETUP_DIR ?= build/setup
+
+CHECKS_DIR = build/checks
+SPOILED_DIR = $(CHECKS_DIR)/spoiled
+MACRO_MODELS = models/fakeram_256x64.v models/fakeregfile_128x64.v
+CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
+
+FINAL_DB ?= build/final/rebun_oct.odb
+FINAL_NETLIST ?= build/final/rebun_oct.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= build/place/reports/scan_chains.json
+XCHECK_NETLIST ?= build/synth/rebun_oct.v
+TARGET_DB ?= $(FINAL_DB)
+FLOORPLAN_REPORT ?= build/place/reports/floorplan.json
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_SDC ?= constraints/func.sdc
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_FF ?=
+LATENCY_BENCH ?= build/signoff/rebun_oct/bench
+
+.PHONY: checks checks_bad scan_sim scan_sim_bad xcheck xcheck_final xcheck_bad check_targets check_targets_bad \
+  check_clock check_clock_bad check_latency check_latency_bad
+
+checks: scan_sim xcheck xcheck_final check_targets check_clock check_latency
+
+checks_bad: scan_sim_bad xcheck_bad check_targets_bad check_clock_bad check_latency_bad
+
+# CELL MODELS
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --out $@
+
+# SCAN SHIFT
+SCAN_SIM = $(PYTHON) scripts/scan_sim.py --setup $(SETUP_DIR) --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
+
+scan_sim: $(CELL_MODELS)
+	$(SCAN_SIM) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(CHECKS_DIR)/scan_sim
+
+# The check must fail on a netlist with one flop's clock cut and a report that leaves a flop out.
+scan_sim_bad: $(CELL_MODELS)
+	$(PYTHON) scripts/spoil.py netlist_clock $(SCAN_NETLIST) $(SPOILED_DIR)/scan.v --chains $(SCAN_CHAINS)
+	$(PYTHON) scripts/spoil.py chains $(SCAN_CHAINS) $(SPOILED_DIR)/scan_chains.json
+	@if $(SCAN_SIM) --netlist $(SPOILED_DIR)/scan.v --chains $(SPOILED_DIR)/scan_chains.json \
+	  --work $(CHECKS_DIR)/scan_sim_bad > $(CHECKS_DIR)/scan_sim_bad.log 2>&1; then \
+	  echo "scan_sim passed a spoiled netlist"; exit 1; fi
+	@grep "FAIL  chain 5: .* in the stitching report" $(CHECKS_DIR)/scan_sim_bad.log
+	@grep "FAIL  chain 0: shift of .* mismatches" $(CHECKS_DIR)/scan_sim_bad.log
+	@echo "scan_sim fails on the spoiled netlist as it should"
+
+# FOUR-STATE RESET
+XCHECK = $(PYTHON) scripts/xcheck.py --setup $(SETUP_DIR) --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
+
+xcheck: $(CELL_MODELS)
+	$(XCHECK) --netlist $(XCHECK_NETLIST) --work $(CHECKS_DIR)/xcheck
+
+xcheck_final: $(CELL_MODELS)
+	$(XCHECK) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/xcheck_final
+
+# The check must fail on a netlist whose core reset synchronizer never sees core_rst_n.
+xcheck_bad: $(CELL_MODELS)
+	$(PYTHON) scripts/spoil.py netlist_reset $(XCHECK_NETLIST) $(SPOILED_DIR)/reset.v
+	@if $(XCHECK) --netlist $(SPOILED_DIR)/reset.v --work $(CHECKS_DIR)/xcheck_bad > $(CHECKS_DIR)/xcheck_bad.log 2>&1; \
+	  then echo "xcheck passed a spoiled netlist"; exit 1; fi
+	@grep -A1 "FAIL  reset, resets ring first" $(CHECKS_DIR)/xcheck_bad.log
+	@grep -q "FAIL  queue, resets ring first" $(CHECKS_DIR)/xcheck_bad.log
+	@echo "xcheck fails on the spoiled netlist as it should"
+
+# SLVT, UTILIZATION AND LISTED CELLS
+CHECK_TARGETS = $(OPENROAD) -python -exit scripts/check_targets.py --setup $(SETUP_DIR)
+
+check_targets:
+	$(CHECK_TARGETS) $(TARGET_DB) --floorplan-report $(FLOORPLAN_REPORT)
+
+# The check must fail with a third of the cells on SLVT, a don't-use inverter and the start
+# utilization raised.
+check_targets_bad:
+	$(OPENROAD) -python -exit scripts/spoil.py database $(TARGET_DB) $(SPOILED_DIR)/targets.odb
+	$(PYTHON) scripts/spoil.py floorplan $(FLOORPLAN_REPORT) $(SPOILED_DIR)/floorplan.json
+	@if $(CHECK_TARGETS) $(SPOILED_DIR)/targets.odb --floorplan-report $(SPOILED_DIR)/floorplan.json \
+	  > $(CHECKS_DIR)/check_targets_bad.log 2>&1; then echo "check_targets passed a spoiled database"; exit 1; fi
+	@grep "FAIL  SLVT share" $(CHECKS_DIR)/check_targets_bad.log
+	@grep "FAIL  start utilization" $(CHECKS_DIR)/check_targets_bad.log
+	@grep "FAIL  listed cells: .* don't-use" $(CHECKS_DIR)/check_targets_bad.log
+	@echo "check_targets fails on the spoiled database as it should"
+
+# CLOCK TREE
+CHECK_CLOCK = SETUP_DIR=$(SETUP_DIR) SDC=$(CLOCK_SDC) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+  scripts/check_clock.tcl
+
+# Each corner runs in a session of its own, and only its result lines are printed.
+check_clock:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+	  spef=$(CLOCK_SPEF_SS); test $$corner = FF && spef=$(CLOCK_SPEF_FF); \
+	  CORNER=$$corner SPEF=$$spef IN_DB=$(CLOCK_DB) $(CHECK_CLOCK) > $(CHECKS_DIR)/check_clock_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -E "^(SS|FF) corner|^(PASS|FAIL|NOTE) |failed$$" $(CHECKS_DIR)/check_clock_$$corner.log \
+	    || { tail -5 $(CHECKS_DIR)/check_clock_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail with one register moved off its tree onto the core_clk port net.
+check_clock_bad:
+	$(OPENROAD) -python -exit scripts/spoil.py database $(CLOCK_DB) $(SPOILED_DIR)/clock.odb
+	@if CORNER=SS IN_DB=$(SPOILED_DIR)/clock.odb $(CHECK_CLOCK) > $(CHECKS_DIR)/check_clock_bad.log 2>&1; then \
+	  echo "check_clock passed a spoiled database"; exit 1; fi
+	@grep "FAIL  clock tree built" $(CHECKS_DIR)/check_clock_bad.log
+	@grep "FAIL  SS skew" $(CHECKS_DIR)/check_clock_bad.log
+	@echo "check_clock fails on the spoiled database as it should"
+
+# LATENCY BOUND
+check_latency:
+	$(PYTHON) scripts/check_latency.py $(LATENCY_BENCH)
+
+# The check must fail on a bench log with a latency over the bound and no figure line.
+check_latency_bad:
+	$(PYTHON) scripts/spoil.py bench $(LATENCY_BENCH) $(SPOILED_DIR)/bench
+	@if $(PYTHON) scripts/check_latency.py $(SPOILED_DIR)/bench > $(CHECKS_DIR)/check_latency_bad.log 2>&1; then \
+	  echo "check_latency passed a spoiled bench log"; exit 1; fi
+	@grep "FAIL  single_core in mode 2: 25 cycles" $(CHECKS_DIR)/check_latency_bad.log
+	@grep "FAIL  FIGURE latency_cycles missing" $(CHECKS_DIR)/check_latency_bad.log
+	@echo "check_latency fails on the spoiled bench log as it should"

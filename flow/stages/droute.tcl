@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage
+set report_dir $::env(REPORT_DIR)
+
+if {![grt::have_routes]} {
+  utl::error FLW 30 "[file tail $::env(IN_DB)] holds no global route guides"
+}
+
+# DETAILED ROUTE
+set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
+detailed_route \
+  -output_drc $report_dir/droute_violations.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+save_stage
+
+# REPORTS
+report_wire_length -detailed_route -summary
+check_antennas -report_file $report_dir/droute_antennas.rpt
+set report [open $report_dir/droute_summary.rpt w]
+puts $report "violations $violations"
+close $report
+puts "detailed route violations: $violations"
