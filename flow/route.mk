@@ -3,6 +3,10 @@ CTS_DB ?= build/place/9_cts.odb
 FINAL_DIR ?= build/final
 VIEW_DIR ?= $(FINAL_DIR)/views
 DROUTE_THREADS ?= 8
+
+# Both are for development runs on a placed database and stay 0 otherwise. ALLOW_OVERFLOW=1
+# lets global routing go on with overflow, and IDEAL_CLOCKS=1 times a database that has no
+# clock tree with ideal clocks.
 ALLOW_OVERFLOW ?= 0
 IDEAL_CLOCKS ?= 0
 FLOW_HOME ?= /opt/orfs/flow
@@ -44,9 +48,27 @@ $(ROUTE_DIR)/$(1).odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_C
 	@cat $(ROUTE_DIR)/logs/$(1).time
 endef
 
-$(eval $(call route_stage,10_groute,groute,$(CTS_DB),$(THREADS),))
+$(eval $(call route_stage,10_groute,groute,$(CTS_DB),$(THREADS),flow/setup/margins.tcl))
 $(eval $(call route_stage,11_droute,droute,$(ROUTE_DIR)/10_groute.odb,$(DROUTE_THREADS),))
-$(eval $(call route_stage,12_finish,finish,$(ROUTE_DIR)/11_droute.odb,$(THREADS),$(RCX_RULES)))
+# ECO
+# Repair on extracted parasitics. Extraction runs in a session of its own, because it
+# drops the router's patches from the database that it reads.
+ECO_SPEF = $(ROUTE_DIR)/reports/eco_before.spef
+$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb,$(eval $(call route_sum,$(f)): $(f)))
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb)
+	@mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
+	@echo "stage 12_eco"
+	@$(ROUTE_ENV) THREADS=$(THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb SPEF_OUT=$(ECO_SPEF) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(STAGE_DIR)/extract.tcl > $(ROUTE_DIR)/logs/12_eco_extract.log 2>&1 \
+	  || (tail -30 $(ROUTE_DIR)/logs/12_eco_extract.log; exit 1)
+	@$(ROUTE_ENV) THREADS=$(DROUTE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb ECO_SPEF=$(ECO_SPEF) OUT_DB=$@.tmp \
+	  /usr/bin/time -f "12_eco %e s %M kB" -o $(ROUTE_DIR)/logs/12_eco.time \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(DROUTE_THREADS) $(STAGE_DIR)/eco.tcl > $(ROUTE_DIR)/logs/12_eco.log 2>&1 \
+	  || (tail -30 $(ROUTE_DIR)/logs/12_eco.log; exit 1)
+	@mv $@.tmp $@
+	@cat $(ROUTE_DIR)/logs/12_eco.time
+
+$(eval $(call route_stage,13_finish,finish,$(ROUTE_DIR)/12_eco.odb,$(THREADS),$(RCX_RULES)))
 
 # The stage must stop on a spoiled run that overflows, with overflow not allowed.
 groute_bad: $(CTS_DB) $(STAGE_DIR)/groute.tcl
@@ -67,10 +89,10 @@ FINAL_CORNERS = WC BC TC
 FINAL_FILES = $(FINAL_DIR)/rebun_oct.def $(FINAL_DIR)/rebun_oct.v $(FINAL_DIR)/rebun_oct.sdc \
   $(foreach corner,$(FINAL_CORNERS),$(FINAL_DIR)/rebun_oct_$(corner).spef)
 
-$(FINAL_DIR)/rebun_oct.odb: $(ROUTE_DIR)/12_finish.odb
+$(FINAL_DIR)/rebun_oct.odb: $(ROUTE_DIR)/13_finish.odb
 	cp $< $@
 
-$(FINAL_FILES): $(ROUTE_DIR)/12_finish.odb
+$(FINAL_FILES): $(ROUTE_DIR)/13_finish.odb
 	@test -s $@
 
 # GDS
@@ -150,10 +172,12 @@ $(VIEW_DIR)/rebun_oct.gds: $(FINAL_DIR)/rebun_oct.gds
 	cp $< $@
 
 # TARGETS
-.PHONY: groute groute_bad droute finish gds gds_bad views route
+.PHONY: groute groute_bad droute eco finish gds gds_bad views route
 groute: $(ROUTE_DIR)/10_groute.odb
 
 droute: $(ROUTE_DIR)/11_droute.odb
+
+eco: $(ROUTE_DIR)/12_eco.odb
 
 finish: $(FINAL_DIR)/rebun_oct.odb $(FINAL_FILES)
 

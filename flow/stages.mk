@@ -54,13 +54,13 @@ $(eval $(call stage,3_pins,pins,$(PLACE_DIR)/2_macros.odb,$(PIN_ORDER)))
 $(eval $(call stage,4_taps,taps,$(PLACE_DIR)/3_pins.odb,))
 $(eval $(call stage,5_pdn,pdn,$(PLACE_DIR)/4_taps.odb,))
 $(eval $(call stage,6_scan,scan_swap,$(PLACE_DIR)/5_pdn.odb,))
-$(eval $(call stage,7_placed,place,$(PLACE_DIR)/6_scan.odb,))
+$(eval $(call stage,7_placed,place,$(PLACE_DIR)/6_scan.odb,flow/setup/margins.tcl))
 
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/7_placed.odb
 	cp $< $@
 
 $(eval $(call stage,8_chains,scan_stitch,$(PLACE_DIR)/7_placed.odb,))
-$(eval $(call stage,9_cts,cts,$(PLACE_DIR)/8_chains.odb,))
+$(eval $(call stage,9_cts,cts,$(PLACE_DIR)/8_chains.odb,flow/setup/margins.tcl))
 
 # CONGESTION
 $(PLACE_DIR)/reports/place_congestion.rpt: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/congestion.tcl
@@ -75,7 +75,7 @@ $(PLACE_DIR)/reports/placed.png: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/picture.tc
 	  -threads $(THREADS) $(STAGE_DIR)/picture.tcl > $(PLACE_DIR)/logs/picture.log 2>&1
 
 # CHECKS
-CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/placed.odb \
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py $(PLACE_DIR)/8_chains.odb \
   --floorplan-report $(PLACE_DIR)/reports/floorplan.json --pin-order $(PIN_ORDER)
 
 .PHONY: floorplan place chains cts place_reports place_picture check_floorplan check_floorplan_bad place_early
@@ -91,15 +91,16 @@ place_reports: $(PLACE_DIR)/reports/place_congestion.rpt $(PLACE_DIR)/reports/pl
 
 place_picture: $(PLACE_DIR)/reports/placed.png
 
-check_floorplan: $(PLACE_DIR)/placed.odb
+check_floorplan: $(PLACE_DIR)/8_chains.odb
 	$(CHECK_FLOORPLAN)
 
-# The check must fail on a database with one bank mirrored and a pin moved.
-check_floorplan_bad: $(PLACE_DIR)/placed.odb
+# The check must fail on a database with one bank mirrored, a pin moved and a chain cut.
+check_floorplan_bad: $(PLACE_DIR)/8_chains.odb
 	@if $(CHECK_FLOORPLAN) --spoil > $(PLACE_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled database"; exit 1; fi
 	@grep -q "FAIL  u_bank_4.u_macro orientation MY" $(PLACE_DIR)/logs/check_floorplan_bad.log
 	@grep -q "FAIL  .*west pins on their edge.*key_valid" $(PLACE_DIR)/logs/check_floorplan_bad.log
+	@grep -q "FAIL  15 of 16 chains run from scan_in to scan_out" $(PLACE_DIR)/logs/check_floorplan_bad.log
 	@echo "check_floorplan fails on the spoiled database as it should"
 
 place_early: $(PLACE_DIR)/placed.odb

@@ -83,6 +83,14 @@ if args.spoil:
     pin = odb.dbBPin.create(term)
     odb.dbBox.create(pin, layer, 20 * dbu, die.yMax() - 240, 20 * dbu + 24, die.yMax())
     pin.setPlacementStatus("PLACED")
+    # One chain cut in the middle: a flop's SI goes back to its own QN.
+    stitched = [i for i in insts if SCAN_MASTER.match(i.getMaster().getName())
+                and i.findITerm("SI").getNet() is not None and i.findITerm("QN").getNet() is not None
+                and i.findITerm("SI").getNet() != i.findITerm("QN").getNet()]
+    if stitched:
+        cut = stitched[len(stitched) // 2]
+        cut.findITerm("SI").disconnect()
+        cut.findITerm("SI").connect(cut.findITerm("QN").getNet())
 
 # OUTLINE AND UTILIZATION
 die_w, die_h = um(die.dx()), um(die.dy())

@@ -297,7 +297,8 @@ clock_inverters = [name for name in clock_inverters if vt_of(name) in args.synth
 hold = [name for name in hold if vt_of(name) == primary]
 tie_high = [name for name in by_class("CORE TIEHIGH") if vt_of(name) == primary]
 tie_low = [name for name in by_class("CORE TIELOW") if vt_of(name) == primary]
-fill = [name for name in by_class("CORE SPACER") if name not in barred and vt_of(name) in args.synth_vt]
+# Repair may place SLVT cells, and the filler needs a spacer of each flavour beside them.
+fill = [name for name in by_class("CORE SPACER") if name not in barred and vt_of(name) in args.vt]
 tap_cell = expand(make["TAP_CELL_NAME"], primary)
 taps = by_class("CORE WELLTAP")
 if tap_cell not in taps:

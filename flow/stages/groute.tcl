@@ -114,6 +114,11 @@ if {[info exists setup(margin,groute)]} {
 # the block keeps 6 ps of hold margin.
 set hold_margin 6
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Timing repair removes buffers where that helps setup, and the merged nets can
+# break the slew limit again (a crossbar data bit reached 480 ps at its far
+# loads), so the electrical repair runs once more.
+repair_design
 global_route -start_incremental
 detailed_placement
 tee -file $report_dir/groute_repaired.log \

@@ -1,4 +1,5 @@
 source $::env(SETUP_DIR)/setup.tcl
+source [file join [file dirname [info script]] .. setup margins.tcl]
 
 # Slow and fast corners in one session, macros in both
 proc read_libraries {} {

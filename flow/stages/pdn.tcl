@@ -11,6 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M6 and M7 stay free for signals. M5 reaches M8 through stacked vias, whose
 # V6 cuts need a wider pitch than pdngen's default to meet the deck's spacing.
+# A stack of more than seven cut rows leaves an M6 landing taller than M6's
+# widest shape (M6.W.2), so the rows are capped.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,7 +21,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.3 -pitch 5.0 -offset 1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -29,7 +31,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.88 -pitch 2.4 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 # Trimming would end each M8 strap at the last M9 strap, short of the bank
 # column flush with the core's east edge, so the straps keep their full length.

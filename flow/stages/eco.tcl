@@ -1,0 +1,108 @@
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+load_stage
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set_dont_use $setup(dont_use)
+set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# EXTRACTED PARASITICS
+# Repair on the routed database works from the same extraction that the
+# finishing stage and sign-off make, because the global-route estimate missed
+# by tens of picoseconds on the crossbar. Extraction drops the router's
+# patches from the database in memory, so it runs in a session of its own
+# (extract.tcl) and this one only reads the result.
+foreach corner {WC BC} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc report_slack {label} {
+  set report [open $::env(REPORT_DIR)/eco_slack.rpt a]
+  foreach corner {WC BC} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-7s %-3s setup %8.1f tns %9.1f hold %8.1f tns %9.1f" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  close $report
+}
+file delete $report_dir/eco_slack.rpt
+report_slack before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
+
+# SNAPSHOT
+array set before {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set before([$inst getName]) [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+
+# REPAIR
+# Existing cells stay where they are while new and resized ones are legalized.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+report_slack repaired
+foreach inst [$block getInsts] {
+  if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# REROUTE WHAT CHANGED
+# A net loses its wires when any of its cells is new, resized or moved, so the
+# router rebuilds it from the incremental guides.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] $x $y [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+array set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![info exists rerouted([$net getName])]} {
+      set rerouted([$net getName]) 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] cells new, resized or moved, [array size rerouted] nets rerouted"
+global_route -end_incremental
+
+if {[llength $changed] > 0} {
+  detailed_route -output_drc $report_dir/eco_violations.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set violations 0
+}
+global_connect
+save_stage
+
+# REPORTS
+set report [open $report_dir/eco_summary.rpt w]
+puts $report "cells changed [llength $changed]"
+puts $report "nets rerouted [array size rerouted]"
+puts $report "violations $violations"
+close $report
+puts [exec cat $report_dir/eco_slack.rpt]
