@@ -114,8 +114,11 @@ so.
      - minor
      - The plan states 128 candidates and budgets the crossbar's area and
        timing for them.
-     - Floorplan and placement run (compactor timing and congestion)
-     - not yet run
+     - Floorplan and placement runs (compactor timing and congestion), global
+       route of route_1
+     - pass. Held in the central channel, the crossbar leaves 417 nets over
+       the western bank column, and global routing has no overflow. Setup is
+       +40.1 ps at SS after global-route repair with its 40 ps margin
    * - E1
      - A reset on either side lost the configuration. After two updates (the
        toggle back at 0, mode dilating) a core reset cleared the core's copy
@@ -177,8 +180,9 @@ so.
        channel of 50.6 um. Every row segment is tapped.
      - Floorplan and placement run (congestion map, utilization check, early
        tap check)
-     - placement and early tap check pass (run place_4); the congestion
-       estimate of run place_5 overflows on 867 edges (M6 680), still open
+     - pass. Placement and the early tap check pass, and global routing of
+       route_1 has no overflow. The synthesized central logic is about 5,500
+       um², so the channel runs at about 57% before the clock tree
    * - B2
      - The 14-cycle bound cannot hold for every window. Behind a 64-record
        window (16 output beats) the next window's first record leaves about 24

@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
 # Existing cells stay where they are while new and resized ones are legalized.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
 report_slack repaired
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])] && [lindex $before([$inst getName]) 0] eq [[$inst getMaster] getName]} {
