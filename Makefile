@@ -10,7 +10,7 @@ SETUP_SCRATCH = build/flow_setup
 SYNTH_ROOT = build/synth
 HASH_DIR = build/hashes
 
-.PHONY: all setup synth synth-timing bench bench-mutants early-synth guard guard_bad ci
+.PHONY: all setup synth synth-timing bench bench-mutants early-synth guard guard_bad ci signoff
 all: synth
 
 # CONTENT HASHES
@@ -114,6 +114,7 @@ bench-mutants:
 include flow/stages.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/rc.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal
@@ -147,3 +148,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+
+# FULL RUN
+# From a clean checkout to GDS and the hand-off views, then the sign-off command and the
+# project's own checks. Every step runs even when an earlier one fails, and the target
+# fails if any did. It takes hours, so CI does not run it.
+SIGNOFF_STEPS = checks rc_check drift_check
+signoff:
+	@mkdir -p build/logs
+	@start=$$(date +%s); failed=0; \
+	$(MAKE) --no-print-directory route || failed=$$((failed + 1)); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) > build/logs/signoff.log 2>&1 || failed=$$((failed + 1)); \
+	tail -5 build/logs/signoff.log; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
+	done; \
+	echo "make signoff: $$failed steps failed, $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0

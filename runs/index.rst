@@ -79,3 +79,33 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - not run
      - die 125.928 x 188.892 um, 50,254 instances, placed utilization 54.7%
      - place
+   * - place_C
+     - 4ccf16e with density 0.75, no padding
+     - placement
+     - +20.2
+     - 0
+     - -2.1
+     - not run (1,648 nets over the western bank column)
+     - not run
+     - 54% utilization
+     - place
+   * - place_F
+     - e1579dd (record registers held)
+     - placement
+     - +0.4
+     - 0
+     - +1.2
+     - not run (417 nets over the western bank column)
+     - not run
+     - 54% utilization
+     - place
+   * - route_1
+     - 7c960bf, detailed route stopped after iteration 2
+     - sign-off
+     - +40.1 at global route
+     - 0 at global route
+     - +6.7 at global route (BC)
+     - 0
+     - see route
+     - 12,941 um² of cells at global route, 56% utilization
+     - route

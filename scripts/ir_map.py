@@ -29,8 +29,8 @@ def column(*names):
     sys.exit(f"{args.voltages} has none of the columns {', '.join(names)} (it has {', '.join(rows[0])})")
 
 
-x_name = column("x", "x_um")
-y_name = column("y", "y_um")
+x_name = column("x", "x_um", "x location")
+y_name = column("y", "y_um", "y location")
 v_name = column("voltage", "v", "voltage_v")
 layer_name = columns.get("layer")
 points = []

@@ -9,10 +9,16 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
+# DROUTE_END_ITER stops the router after that iteration, for a time-boxed run
+# whose violations are then reported and signed off as they stand.
+set end_iteration {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
 detailed_route \
   -output_drc $report_dir/droute_violations.rpt \
   -drc_report_iter_step 10 \
-  -verbose 1
+  -verbose 1 {*}$end_iteration
 set violations [drt::detailed_route_num_drvs]
 save_stage
 
