@@ -147,7 +147,11 @@ so.
      - Every clock gate's enable is ORed with its domain's reset.
      - test=core_reset (queue full under back-pressure), the four-state reset
        simulation, sign-off gate simulation from random starts
-     - test=core_reset pass. Four-state and gate simulation not yet run
+     - test=core_reset pass. Sign-off gate simulation on route_1 passes from
+       three random starts and all ones. The four-state simulation passes
+       with the queue full when the ring reset comes first, and fails with
+       both resets together (the core's request synchronizer stays unknown),
+       a miss that stands in the pending list
    * - E3
      - Ports took transfers in reset, and early ring shifts were lost.
        ``key_ready`` and ``rec_valid`` stayed high until the edge after
@@ -205,8 +209,9 @@ so.
        drop that sign-off reports, with at least two VDD and two VSS M5 straps
        over each macro and M8 at 5 um or less over the banks. The limits keep
        the specified figures at SS.
-     - Sign-off power and IR at SS, with the drop map kept with the runs
-     - not yet run
+     - Sign-off power and IR at SS, with the drop maps kept with the runs
+     - pass on route_1: 64.0 mW at SS, 53.5 mW of it in the macros, and a
+       drop of 0.59% on VDD and 0.55% on VSS, fed from the M9 pins
    * - C1
      - A queue entry of the compactor is reused in the cycle its last records
        are picked, but the crossbar cuts their masks one cycle later. With

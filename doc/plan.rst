@@ -559,8 +559,9 @@ a bank and M8 at a 10 um pitch, the drop would take the whole budget (*Rebun-OCT
 design review*, finding B3). We therefore gate each macro's clock with its own
 read or write enable, and we size the grid to the drop that sign-off reports,
 with at least two VDD and two VSS M5 straps over each macro and an M8 pitch of
-5 um or less over the bank columns. The final pitch is set from the first drop
-map.
+5 um or less over the bank columns. The first full run (route_1) measured
+64.0 mW at SS and a drop of 3.71 mV (0.59%) on VDD and 3.46 mV (0.55%) on VSS
+from the M9 pins, so the grid keeps these straps and the 5 um M8 pitch.
 
 The block's 18.9 mV is measured from its own M9 pins. How it adds to the top's
 drop is in the *Rebun-OCT integration notes*, section Power.

@@ -100,3 +100,113 @@ reached:
      - +294.4
      - 0
      - +6.7
+
+Detailed route
+--------------
+
+The full detailed route of this database did not converge in the time
+available. It started with 19,051 markers after the first iteration and was
+still at 2,950 after the twelfth, at about nine minutes an iteration::
+
+   [INFO DRT-0195] Start 12th optimization iteration.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   eolKeepOut           0    378      0    465      0    686      0    186
+
+(the table is the eighth iteration's). Counted in 10 um tiles, the markers of
+the tenth iteration's report cluster in the north of the central channel, x =
+70 to 110 um and y = 130 to 180 um (553 in the worst tile), where the crossbar
+sits beside the held record registers at the placement density of 0.75. The
+global route's average usage hides this because it is low elsewhere.
+
+We stopped that run and routed the same global-route database again with
+``DROUTE_END_ITER=2``, which ends after the third iteration (1,905 s, 11.0 GB)
+with 28,482 markers, and took that database on to GDS and sign-off. The ECO
+stage was not run on it. The next run should spread the crossbar: a lower
+density in the channel or padding on the compactor's cells, and the record
+registers held along the whole column rather than at its north end.
+
+Finish and sign-off
+-------------------
+
+The finishing stage filled every row, extracted and reported at SS (WC) and
+FF (BC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - WNS (ps)
+     - hold (ps)
+   * - WC
+     - +29.1
+     - +1.7
+   * - BC
+     - +301.2
+     - -10.4
+
+The setup margin of 40 ps at global route left +29.1 ps after extraction.
+``signoff run signoff/rebun_oct.toml -j 8 --record`` then took 12 minutes::
+
+   SIGNOFF FAIL rebun_oct (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on route_1
+   * - slack
+     - setup +29.1 ps at SS (``u_ingest.u_buffer_2.u_macro`` to
+       ``u_builder.write_data``), shift +701 ps; hold -4.0 ps at FF on one
+       endpoint (``scan_in[2]`` to ``u_builder.hold_key[0][5]`` SI)
+   * - clocks
+     - pass: latency 272.7 ps and skew 47.6 ps at SS, clock slew 52.0 ps,
+       port skew 19.2 ps
+   * - electrical
+     - fail: 154 pins over the 320 ps slew limit at SS, worst 375.5 ps, on
+       crossbar data nets with 17 or more loads
+   * - power, ir
+     - pass: 64.0 mW at SS (53.5 mW in the macros), drop 3.71 mV (0.59%) on
+       VDD and 3.46 mV (0.55%) on VSS from the M9 pins
+   * - routing, drc, lvs
+     - fail: 28,290 router markers, 3,148 deck markers in 50 of 247 windows
+       (M4.S.2 1,203, M5.S.2 470, M4.AUX.3 354), 215 shorts
+   * - every other check
+     - pass: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+       rtl, structure, crossings, placement, macros, grid, parasitics,
+       corners, sdc, constrained, exceptions, goals; antenna N/A (no rules)
+
+The drop maps of both rails (blue the least, red the most, each scaled to its
+own worst drop) are ``route_1_ir_vdd.png`` and ``route_1_ir_vss.png``. The
+drop is far inside the 3% limit with two VDD and two VSS M5 straps over each
+macro and M8 at 5 um, so the grid stays as the plan sets it. Fed from the top's
+bumps rather than from every M9 pin, the drop will be larger, which the
+integration notes leave to the top.
+
+.. image:: route_1.png
+   :width: 40%
+
+Own checks on route_1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan_sim``
+     - pass: 16 chains traced in the routed netlist, equal to the stitching
+       report, each flushed with 0 mismatches
+   * - ``make check_targets``
+     - pass: SLVT 1.24% (590 of 47,569 cells), start utilization 51.92%, no
+       unlisted or don't-use cell
+   * - ``make check_clock`` (finishing stage's SPEF)
+     - pass: insertion 280.9 ps mean and 310.6 ps worst at SS, skew 50.5 ps;
+       173.4, 191.7 and 32.6 ps at FF
+   * - ``make check_latency``
+     - pass: 19 cycles at the ports (limit 24), assertion silent
+   * - ``make xcheck_final``
+     - fail with both resets together (``key_ready`` unknown), pass with the
+       ring reset first; listed in ``signoff/pending``
+
+Not run on route_1: the ECO stage, the RC table fit and the slack-drift
+measurement on the final database.
