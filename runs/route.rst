@@ -185,6 +185,17 @@ integration notes leave to the top.
 .. image:: route_1.png
    :width: 40%
 
+Run time
+--------
+
+route_1 ran stage by stage rather than as one ``make signoff``, so its wall
+time is the sum of the stages' own times at four threads (eight for detailed
+routing and sign-off): synthesis 114 s, floorplan to placement about 480 s,
+stitching 15 s, clock tree 220 s, global route 336 s, three iterations of
+detailed route 1,905 s (11.0 GB), finish 117 s, GDS 10 s and sign-off 705 s,
+about 65 minutes in all. A full detailed route takes far longer on this
+placement (the stopped run was at its twelfth iteration after 105 minutes).
+
 Own checks on route_1
 ---------------------
 
