@@ -24,8 +24,8 @@ FIT_RC = $(OPENROAD) -python -exit scripts/fit_rc.py
 # The kit's rules hold one process corner, so one extraction serves every corner.
 # RC_SPEF reads a SPEF that sign-off wrote in its place.
 ifeq ($(RC_SPEF),)
-RC_SOURCE = --rules $(RC_RULES) --spef-out $(RC_DIR)/extracted.spef
-RC_SOURCE_FILES = $(RC_RULES)
+RC_SOURCE = --rules $(RC_RULES) --vias $(RC_KIT_TABLE) --spef-out $(RC_DIR)/extracted.spef
+RC_SOURCE_FILES = $(RC_RULES) $(RC_KIT_TABLE)
 else
 RC_SOURCE = --spef $(RC_SPEF)
 RC_SOURCE_FILES = $(RC_SPEF)
@@ -101,6 +101,7 @@ DRIFT_SPEF ?= build/signoff/rebun_oct/parasitics/SS.spef
 DRIFT_REPORT ?= build/signoff/rebun_oct/report.json
 DRIFT_RUN ?= $(DRIFT_FINAL_DB)
 DRIFT_MARGINS ?= flow/setup/margins.tcl
+DRIFT_WRITE ?= $(DRIFT_MARGINS)
 IDEAL_CLOCKS ?= 0
 
 STAGE_SLACKS = SETUP_DIR=$(SETUP_DIR) SDC=$(SDC) THREADS=$(THREADS) IDEAL_CLOCKS=$(IDEAL_CLOCKS) \
@@ -127,7 +128,7 @@ SLACK_DRIFT = $(PYTHON) scripts/slack_drift.py $(foreach stage,$(DRIFT_STAGES),-
 
 # The margins file is rewritten only on request, as the fitted table is.
 margins: $(DRIFT_INPUTS)
-	$(SLACK_DRIFT) --signoff $(DRIFT_DIR)/signoff.tsv --write $(DRIFT_MARGINS) --generator "make margins" \
+	$(SLACK_DRIFT) --signoff $(DRIFT_DIR)/signoff.tsv --write $(DRIFT_WRITE) --generator "make margins" \
 	  --run "$(DRIFT_RUN)" --report $(DRIFT_DIR)/measured.rpt
 
 drift_check: $(DRIFT_INPUTS)

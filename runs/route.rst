@@ -221,3 +221,96 @@ Own checks on route_1
 
 Not run on route_1: the ECO stage, the RC table fit and the slack-drift
 measurement on the final database.
+
+RC table and slack drift
+------------------------
+
+``make rc_check_kit`` and ``make rc_fit`` fitted every signal net's extracted
+R and C on route_1 (sign-off's SPEF at SS) by least squares against its routed
+length per layer and its vias. The kit's table, which the flow uses, misses on
+eight of twelve values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - R fit (ohm/um)
+     - kit R
+     - C fit (fF/um)
+     - kit C
+   * - M2
+     - 29.76
+     - 46.23
+     - 0.1509
+     - 0.1845
+   * - M3
+     - 31.28
+     - 36.33
+     - 0.1373
+     - 0.1540
+   * - M4
+     - 18.01
+     - 20.31
+     - 0.1747
+     - 0.1894
+   * - M5
+     - 18.98
+     - 19.30
+     - 0.1427
+     - 0.1716
+   * - M6
+     - 11.87
+     - 11.86
+     - 0.1697
+     - 0.1761
+   * - M7
+     - 12.50
+     - 12.53
+     - 0.1785
+     - 0.1470
+
+The fitted table is ``flow/setup/rc_fit.tcl``. It is not in force yet, and it
+meets 5% only against the extraction that it came from, so the next run must
+be routed with it to judge it. Of the 6,991 nets over 20 um, 65.8% have their
+global-route capacitance within 10% of extraction with the kit's table and
+70.7% with the fitted one, against the nine in ten of the specification. The
+global route predicts routed length within a few percent, so the spread is
+coupling between neighbours, which no per-layer table carries.
+
+``make drift_check`` compared each stage's setup slack on route_1's 1,000
+worst sign-off endpoints (29.1 to 126.4 ps) with sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - median drift (ps)
+     - 95th percentile (ps)
+     - margin in force (ps)
+     - inside
+   * - synthesis
+     - 84.5
+     - 265.4
+     - none
+     - 0.0%
+   * - placement
+     - -34.8
+     - 50.8
+     - 0
+     - 66.8%
+   * - clock tree
+     - -30.8
+     - 6.4
+     - 20
+     - 97.5%
+   * - global route
+     - -15.5
+     - 11.4
+     - 40
+     - 99.2%
+
+The measured margins are 266, 51, 7 and 12 ps. They come from a run made with
+0, 20 and 40 ps, so adopting them will change repair and the drift itself,
+and a synthesis margin needs a tighter synthesis target, which the flow does
+not set yet. Both checks fail on their spoiled inputs (``make rc_bad``,
+``make drift_bad``).

@@ -12,6 +12,7 @@ measure.add_argument("--db", required=True, help="routed database")
 measure.add_argument("--spef", help="extracted SPEF to read, in place of a fresh extraction")
 measure.add_argument("--rules", help="extraction rules for a fresh extraction")
 measure.add_argument("--spef-out", help="where the fresh extraction is written")
+measure.add_argument("--vias", help="kit table whose via resistances the fresh extraction takes")
 measure.add_argument("--threads", type=int, default=4)
 measure.add_argument("--out", required=True)
 
@@ -145,8 +146,13 @@ if args.command == "measure":
 
     spef = args.spef
     if not spef:
-        if not args.rules or not args.spef_out:
-            raise SystemExit("measure needs --spef, or --rules and --spef-out")
+        if not args.rules or not args.spef_out or not args.vias:
+            raise SystemExit("measure needs --spef, or --rules, --vias and --spef-out")
+
+        # The technology LEF gives the cuts no resistance, so they take the kit's
+        # table, in ohm, as sign-off's extraction does.
+        for cut, resistance in read_table(args.vias)["via"].items():
+            tech.getDB().getTech().findLayer(cut).setResistance(1e3 * resistance)
         design.evalTclString("define_process_corner -ext_model_index 0 rules")
         design.evalTclString(f"extract_parasitics -ext_model_file {args.rules}")
         Path(args.spef_out).parent.mkdir(parents=True, exist_ok=True)

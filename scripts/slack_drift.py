@@ -74,6 +74,7 @@ if args.margins:
 # drifts positive and needs that much margin.
 measured = {}
 results = []
+unset = []
 for entry in args.stage:
     name, path = entry.split("=", 1)
     slacks = read_slacks(path)
@@ -86,15 +87,17 @@ for entry in args.stage:
     # never leaves a path that the stage itself shows failing.
     measured[name] = max(0, math.ceil(percentile))
     if args.margins:
+        margin = in_force.get(name, 0.0)
         if name not in in_force:
-            fail(f"{args.margins} sets no setup(margin,{name})")
-        margin = in_force[name]
+            unset.append(name)
     else:
         margin = measured[name]
     share = 100 * sum(value <= margin for value in drift) / len(drift)
     results.append((name, drift[0], rank(drift, 0.5), percentile, drift[-1], measured[name], margin, share))
 
 lines.append(f"margins judged: {args.margins or 'the measured ones'}")
+if unset:
+    lines.append(f"{args.margins} sets no margin for {' '.join(unset)}, which the flow then takes as 0")
 lines.append("")
 lines.append(f"{'stage':<8} {'min':>8} {'median':>8} {'95th':>8} {'max':>8} {'measured':>9} {'judged':>7} {'inside':>7}")
 lines.append(f"{'':<8} {'ps':>8} {'ps':>8} {'ps':>8} {'ps':>8} {'margin':>9} {'margin':>7} {'%':>7}")

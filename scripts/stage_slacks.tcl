@@ -23,6 +23,13 @@ if {$stage eq "synth"} {
 # IDEAL_CLOCKS=1 keeps them ideal for a development database that has no tree.
 set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS)}]
 set ::clock_tree_built [expr {$stage in {cts groute signoff} && !$ideal_clocks}]
+
+# The port budgets take the mean clock arrival when the SDC is read, so sign-off
+# reads its SPEF first, and once more after the SDC because the timer keeps the
+# reduced nets of the first read, which a later set_load does not reach.
+if {$stage eq "signoff"} {
+  read_spef $::env(SPEF)
+}
 read_sdc $::env(SDC)
 
 # PARASITICS AS THE STAGE SAW THEM
@@ -42,7 +49,7 @@ switch $stage {
   groute {
     source $setup(rc)
     if {![grt::have_routes]} {
-      utl::error FLW 40 "[file tail $::env(IN_DB)] holds no global route guides"
+      utl::error FLW 60 "[file tail $::env(IN_DB)] holds no global route guides"
     }
     estimate_parasitics -global_routing
   }
@@ -50,7 +57,7 @@ switch $stage {
     read_spef $::env(SPEF)
   }
   default {
-    utl::error FLW 41 "unknown stage $stage"
+    utl::error FLW 61 "unknown stage $stage"
   }
 }
 
@@ -71,7 +78,7 @@ foreach pin [sta::endpoints] {
 }
 close $table
 if {$written == 0} {
-  utl::error FLW 42 "no $group endpoint has a setup slack at stage $stage"
+  utl::error FLW 62 "no $group endpoint has a setup slack at stage $stage"
 }
 file rename -force $::env(OUT).tmp $::env(OUT)
 
