@@ -43,7 +43,9 @@ with its figure. The figures below name their run.
 | routing, DRC, LVS | clean | 28,290 router markers, 3,148 deck markers, 215 shorts | route_1 sign-off |
 | scan chains | 16, flushed | 16, 0 mismatches | route_1, `make scan_sim` |
 | four-state reset | no unknown control output | fails with both resets together | route_1, `make xcheck_final` |
-| RC table, slack drift | 5%, 95% inside the margins | not measured on the final database | |
+| pre-route RC table, M2 to M7 | within 5% | kit table off by up to 55% (M2 R); fitted table not yet in force | route_1, `make rc_check_kit` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 65.8% (70.7% with the fitted table) | route_1, `make rc_check_kit` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 0%, placement 66.8%, clock tree 97.5%, global route 99.2% | route_1, `make drift_check` |
 
 **RTL freeze.** The RTL is frozen at commit cc3aa9e, the last one that
 changed `rtl/`. The bench of 5d5c888 covers 100% of its lines and branches,
@@ -79,6 +81,7 @@ Other targets:
 | `make groute`, `make droute`, `make eco`, `make finish` | routing stages in `build/route/`, final database, DEF, netlist, SDC and SPEF in `build/final/` |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/final/views/` |
 | `make checks`, `make checks_bad` | the own checks beside `signoff` and their spoiled-input failures |
+| `make rc_check`, `make drift_check` | pre-route RC table and slack drift against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff` run and the own checks (hours) |
 
 Every stage reruns when the content of its inputs changes. `build/` may be a
@@ -118,9 +121,9 @@ measure. Each has a target that shows it failing on a spoiled copy made under
 - The four-state reset simulation leaves `key_ready` unknown when both resets
   are asserted together, because the core's request synchronizer is not
   cleared by the core reset. Hardware settles either way, but the check fails.
-- The RC table fit and the slack-drift margins have not been measured on the
-  final database. The stage margins (0, 20 and 40 ps) come from a development
-  run.
+- The RC table fitted to route_1 (`flow/setup/rc_fit.tcl`) and the measured
+  stage margins (266, 51, 7 and 12 ps) are not yet in force. The margins in
+  force (0, 20 and 40 ps) come from a development run.
 - Eleven M5.AUX.3 markers come from the grid's via stacks where core M5 straps
   end beside macro-grid straps under an M8 strap.
 - A stream of empty, dropped or one-key bricks runs at about one brick per
