@@ -37,6 +37,64 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 # column flush with the core's east edge, so the straps keep their full length.
 pdngen -skip_trim
 
+# M5 STRAP ENDS
+# Where a core M5 strap ends under an M8 strap, the one-row via stack at its end
+# has an M5 pad that stands 5 nm past the strap's end, and the deck reads the
+# step as a bent M5 shape (M5.AUX.3). Such a strap is lengthened over the pad.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set lengthened 0
+foreach net_name {VDD VSS} {
+  set straps {}
+  set pads {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[$sbox getTechLayer] eq $m5} {
+          lappend straps $sbox
+        }
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $m5} {
+          lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+
+  set extent [dict create]
+  foreach pad $pads {
+    lassign $pad px0 py0 px1 py1
+    foreach strap $straps {
+      set sy0 [$strap yMin]
+      set sy1 [$strap yMax]
+      if {$px0 < [$strap xMin] || $px1 > [$strap xMax] || $py1 < $sy0 || $py0 > $sy1} {
+        continue
+      }
+      if {$py0 < $sy0 || $py1 > $sy1} {
+        lassign [expr {[dict exists $extent $strap] ? [dict get $extent $strap] : [list $sy0 $sy1]}] low high
+        dict set extent $strap [list [expr {min($low, $py0)}] [expr {max($high, $py1)}]]
+      }
+      break
+    }
+  }
+
+  dict for {strap range} $extent {
+    lassign $range low high
+    odb::dbSBox_create [$strap getSWire] $m5 [$strap xMin] $low [$strap xMax] $high [$strap getWireShapeType]
+    puts "$net_name M5 strap at x [expr {[$strap xMin] / 1000.0}] y [expr {[$strap yMin] / 1000.0}]-[expr {[$strap yMax] / 1000.0}] now [expr {$low / 1000.0}]-[expr {$high / 1000.0}]"
+    odb::dbSBox_destroy $strap
+    incr lengthened
+  }
+}
+puts "M5 straps lengthened over via pads: $lengthened"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
