@@ -232,8 +232,8 @@ module oct_window #(
   // SLOT RELEASE
   // A slot is released at the edge that reads its closing window's banks and loads its group bits, because the
   // raw stage holds both through stalls and a write does not disturb the macro output. The builder may claim the
-  // slot in the same cycle, clears its bits at the next edge and writes the banks one edge later. Token bricks
-  // hold no slot.
+  // slot in the same cycle, and its group and coarse bits are cleared at the edge of its first bank write, which
+  // sets the new bits on top. Token bricks hold no slot.
   assign slot_release = pipe_advance & address_has_window & address_close & ~address_half;
   assign slot_release_slot = address_slot;
 
