@@ -161,7 +161,7 @@ ci:
 # project's own checks. Every step runs even when an earlier one fails, and the target
 # fails if any did. It takes hours, so CI does not run it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_STEPS = checks views_check rc_check drift_check
+SIGNOFF_STEPS = scan_sim xcheck xcheck_final check_targets check_clock check_latency views_check rc_check drift_check
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p build/logs
