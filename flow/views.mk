@@ -6,6 +6,8 @@ SIGNOFF_REPORT ?= build/signoff/rebun_oct/report.json
 SETUP_DIR ?= build/setup
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_RC ?= $(PLATFORM_DIR)/setRC.tcl
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD ?= openroad
 STA ?= sta
@@ -19,7 +21,8 @@ VIEW_MODES = func shift
 
 # The read-back slack must equal sign-off's within this. Both read the same extraction and
 # the same resolved constraints and agreed to 0.001 ps, while a lost derate, load or net
-# moves a path by several ps.
+# moves a path by several ps. An extraction with other via resistances moved a port's hold
+# by 4.2 ps through the reference register of its budget.
 SLACK_TOLERANCE_PS = 1.0
 
 # The model is written without derates, so its setup and hold must equal the block's own
@@ -78,6 +81,13 @@ endef
 $(VIEW_DIR)/rebun_oct.lef: $(VIEW_INPUTS)
 	$(call view_session,view_abstract,VIEW=abstract)
 
+# PARASITICS
+# Extracted again at the kit's via resistances, as sign-off extracts. The finishing stage's
+# SPEF carries the fitted RC table's vias, and the constraints and models of every corner
+# are written from this one.
+$(VIEW_DIR)/rebun_oct_%.spef: $(VIEW_INPUTS) $(RCX_RULES) $(KIT_RC)
+	$(call view_session,view_parasitics_$*,VIEW=parasitics VIEW_CORNER=$* RCX_RULES=$(RCX_RULES) KIT_RC=$(KIT_RC))
+
 # TIMING MODELS
 # The models are written from the functional SDC without its driving cells, which every arc
 # would count, and without its loads. A load stays in the parasitics' reduced model after
@@ -88,14 +98,14 @@ $(MODEL_SDC): constraints/func.sdc
 	grep -Ev '^[[:space:]]*(set_driving_cell|set_load)[[:space:]]' $< > $@
 	@! grep -Eq 'set_driving_cell|set_load' $@
 
-$(VIEW_DIR)/rebun_oct_%.lib: $(VIEW_INPUTS) $(FINAL_DIR)/rebun_oct_%.spef $(MODEL_SDC)
+$(VIEW_DIR)/rebun_oct_%.lib: $(VIEW_INPUTS) $(VIEW_DIR)/rebun_oct_%.spef $(MODEL_SDC)
 	$(call view_session,view_timing_$*,VIEW=timing VIEW_CORNER=$* SDC=$(MODEL_SDC))
 
 # CONSTRAINTS
 # One SDC for each mode and corner, since the port budgets count from the mean clock
 # arrival of that corner.
 define constraints_view
-$(VIEW_DIR)/rebun_oct_$(1)_$(2).sdc: $(VIEW_INPUTS) $(FINAL_DIR)/rebun_oct_$(2).spef constraints/$(1).sdc
+$(VIEW_DIR)/rebun_oct_$(1)_$(2).sdc: $(VIEW_INPUTS) $(VIEW_DIR)/rebun_oct_$(2).spef constraints/$(1).sdc
 	$$(call view_session,view_constraints_$(1)_$(2),VIEW=constraints VIEW_MODE=$(1) VIEW_CORNER=$(2) SDC=constraints/$(1).sdc)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call constraints_view,$(mode),$(corner)))))
@@ -103,10 +113,6 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call cons
 # COPIES
 # The GDS is the finishing stage's own stream, with the kit's cells merged in and the fake
 # macros left empty.
-$(VIEW_DIR)/rebun_oct_%.spef: $(FINAL_DIR)/rebun_oct_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEW_DIR)/rebun_oct.v: $(FINAL_DIR)/rebun_oct.v
 	@mkdir -p $(@D)
 	cp $< $@

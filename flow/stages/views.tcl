@@ -23,13 +23,13 @@ proc corner_libs {corner} {
 }
 
 proc read_corner {corner} {
-  global final_dir
+  global final_dir view_dir
   define_corners $corner
   foreach lib [corner_libs $corner] {
     read_liberty -corner $corner $lib
   }
   read_db $final_dir/rebun_oct.odb
-  read_spef -corner $corner $final_dir/rebun_oct_$corner.spef
+  read_spef -corner $corner $view_dir/rebun_oct_$corner.spef
 }
 
 switch $::env(VIEW) {
@@ -79,6 +79,25 @@ switch $::env(VIEW) {
     close $target
   }
 
+  parasitics {
+    # PARASITICS OF ONE CORNER
+    # The database keeps the via resistances of the fitted RC table, 2 to 5% above the
+    # kit's, and sign-off extracts with the kit's. The port budgets pick their reference
+    # register by a mean clock arrival that a few tenths of a picosecond move, so the views
+    # are extracted with the kit's resistances to give sign-off's SPEF exactly.
+    set corner $::env(VIEW_CORNER)
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+    read_db $final_dir/rebun_oct.odb
+
+    # Liberty is read first because set_layer_rc takes its units.
+    source $::env(KIT_RC)
+    define_process_corner -ext_model_index 0 rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $view_dir/rebun_oct_$corner.spef
+  }
+
   constraints {
     # CONSTRAINTS OF ONE MODE AND CORNER
     # The port budgets count from the register nearest the mean clock arrival, and that
@@ -103,6 +122,6 @@ switch $::env(VIEW) {
   }
 
   default {
-    utl::error FLW 40 "VIEW must be abstract, constraints or timing, not $::env(VIEW)"
+    utl::error FLW 40 "VIEW must be abstract, parasitics, constraints or timing, not $::env(VIEW)"
   }
 }
