@@ -14,8 +14,9 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_VT ?= RVT LVT SLVT
 
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_RC = $(PLATFORM_DIR)/setRC.tcl
 ROUTE_ENV = SETUP_DIR=$(SETUP_DIR) SDC=$(SDC) REPORT_DIR=$(ROUTE_DIR)/reports FINAL_DIR=$(FINAL_DIR) \
-  RCX_RULES=$(RCX_RULES) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) IDEAL_CLOCKS=$(IDEAL_CLOCKS)
+  RCX_RULES=$(RCX_RULES) KIT_RC=$(KIT_RC) ALLOW_OVERFLOW=$(ALLOW_OVERFLOW) IDEAL_CLOCKS=$(IDEAL_CLOCKS)
 
 # CONTENT CHECKSUMS
 ROUTE_SUMS = $(ROUTE_DIR)/sums
@@ -53,8 +54,8 @@ $(eval $(call route_stage,11_droute,droute,$(ROUTE_DIR)/10_groute.odb,$(DROUTE_T
 # Repair on extracted parasitics. Extraction runs in a session of its own, because it
 # drops the router's patches from the database that it reads.
 ECO_SPEF = $(ROUTE_DIR)/reports/eco_before.spef
-$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb,$(eval $(call route_sum,$(f)): $(f)))
-$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb)
+$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC),$(eval $(call route_sum,$(f)): $(f)))
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC))
 	@mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
 	@echo "stage 12_eco"
 	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb SPEF_OUT=$(ECO_SPEF) \
@@ -67,7 +68,7 @@ $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE
 	@mv $@.tmp $@
 	@cat $(ROUTE_DIR)/logs/12_eco.time
 
-$(eval $(call route_stage,13_finish,finish,$(ROUTE_DIR)/12_eco.odb,$(STAGE_THREADS),$(RCX_RULES)))
+$(eval $(call route_stage,13_finish,finish,$(ROUTE_DIR)/12_eco.odb,$(STAGE_THREADS),$(RCX_RULES) $(KIT_RC)))
 
 # The stage must stop on a spoiled run that overflows, with overflow not allowed.
 groute_bad: $(CTS_DB) $(STAGE_DIR)/groute.tcl

@@ -22,6 +22,9 @@ write_sdc -no_timestamp $final_dir/rebun_oct.sdc
 # PARASITICS
 # The kit's extraction rules hold one process corner, so every corner's SPEF is that
 # one extraction under the corner's name.
+# The database holds the fitted table's via resistances, and sign-off extracts with
+# the kit's, so the kit's table is read again first.
+source $::env(KIT_RC)
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $setup(corners) {
