@@ -12,23 +12,62 @@ set_wire_rc -clock -layer M5
 # CLOCK GATES AT THE MACROS
 # An ICGx1 drives a macro's clock pin with about 390 ps of slew at SS, and the
 # tree builder then delays every register to match. Each gate whose output
-# reaches a macro is sized up first.
+# reaches a macro is sized up first. The placer leaves a few of them 20 to
+# 55 um from the macro's clock pin, and that wire with the pin's load breaks
+# the clock slew limit, so those are moved beside the pin. Gates already near
+# their pins stay, because moving every gate reshapes the gate tree and adds
+# latency at the macros.
 set macro_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_distance 20    ;# um, gate output to macro clock pin
 set sized 0
+set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
   foreach sink [$gated getITerms] {
-    if {[[[$sink getInst] getMaster] isBlock]} {
-      $inst swapMaster $macro_gate
-      incr sized
-      break
+    if {![[[$sink getInst] getMaster] isBlock]} {
+      continue
     }
+    $inst swapMaster $macro_gate
+    incr sized
+    lassign [$sink getAvgXY] found pin_x pin_y
+    lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+    if {[to_um [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]] > $gate_distance} {
+      set box [[$sink getInst] getBBox]
+      if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - [[$inst getMaster] getWidth]}]
+      } else {
+        set x [$box xMax]
+      }
+      $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+      incr moved
+    }
+    break
   }
 }
-puts "clock gates sized at macros: $sized"
+puts "clock gates sized at macros: $sized, moved to their pins: $moved"
+
+# RING RESET SYNCHRONIZER
+# The ring's reset synchronizer sits beside the ring pins at the south edge,
+# about 80 um from the other ring registers. Among them it would stretch the
+# ring tree's region, and the tree's leaf buffers would land far from their
+# sinks. Its clock pins are held off the tree and get a buffer of their own
+# from the port net once the tree is built.
+set ring_port_net [[[ord::get_db_block] findBTerm ring_clk] getNet]
+set ring_reset_pins {}
+foreach iterm [$ring_port_net getITerms] {
+  if {[string match u_ring_reset_sync.* [[$iterm getInst] getName]]} {
+    lappend ring_reset_pins $iterm
+  }
+}
+if {![llength $ring_reset_pins]} {
+  utl::error FLW 41 "no ring reset synchronizer clock pins on [$ring_port_net getName]"
+}
+foreach iterm $ring_reset_pins {
+  $iterm disconnect
+}
 detailed_placement
 
 # CLOCK TREE
@@ -38,7 +77,105 @@ detailed_placement
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -sink_clustering_enable
+
+# Ring reset synchronizer back on the port net, behind a buffer beside it
+set x 0.0
+set y 0.0
+set load_pins {}
+foreach iterm $ring_reset_pins {
+  $iterm connect $ring_port_net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set x [expr {$x + [to_um $pin_x] / [llength $ring_reset_pins]}]
+  set y [expr {$y + [to_um $pin_y] / [llength $ring_reset_pins]}]
+}
+foreach pin [get_pins -of_objects [get_nets [$ring_port_net getName]]] {
+  if {[sta::sta_to_db_pin $pin] in $ring_reset_pins} {
+    lappend load_pins $pin
+  }
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins -location [list $x $y] \
+  -buffer_name ring_reset_clock_buffer -net_name ring_reset_clock
+puts [format "ring reset synchronizer: %d clock pins on a buffer at (%.1f, %.1f)" [llength $load_pins] $x $y]
+
 repair_clock_nets
+
+# CLOCK SLEW
+# A leaf of the gate tree can reach a clock gate 40 um away. Each tree buffer
+# whose loads see more than the limit is swapped for the root buffer, which
+# also shortens that leaf's latency.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slew_limit 50    ;# ps at SS, clock wires on M5
+set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set upsized 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $slew_limit} {
+    [$driver getInst] swapMaster $strong_buffer
+    incr upsized
+  }
+}
+puts "clock buffers sized up for slew: $upsized"
+
+# SKEW BALANCE
+# The tree builder matches the gated branches to the free register tree with
+# its own wire estimate. Read with the fitted clock wires of the clock check,
+# the free registers arrive about 25 ps ahead of the gated ones, and one
+# register left on a trunk net 15 ps ahead of those. Every leaf net whose
+# register clock pins arrive more than the window ahead of the latest one gets
+# a buffer in front of those pins. Arrivals are read at SS without derates.
+set_propagated_clock [all_clocks]
+unset_timing_derate
+source $setup(rc)
+set skew_window 45    ;# ps, latest less earliest register clock pin
+set delay_buffer BUFx4_ASAP7_75t_L
+set added 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals {}
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals [list $pin $arrival]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  set target [expr {$latest - $skew_window}]
+  set early [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival < $target} {
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  puts [format "skew balance pass %d: latest %.1f ps, %d pins on %d nets before %.1f ps" \
+    $pass $latest [llength [concat {*}[dict values $early]]] [dict size $early] $target]
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net pins} $early {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + [to_um $pin_x] / [llength $pins]}]
+      set y [expr {$y + [to_um $pin_y] / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_delay -net_name clock_delay
+    incr added
+  }
+}
+puts "skew balance buffers: $added"
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which
