@@ -322,8 +322,26 @@ clock pin sits behind its own clock gate, so a macro is the only sink of its
 gate's net. The RTL's ICGx1 drives a macro clock pin with about 390 ps of slew
 at SS, and the tree builder then delayed every register by about 220 ps to
 match the macros. The stage therefore sizes the 28 gates that drive macros to
-ICGx8DC before it builds the tree. The tree targets, checked by the project's
-clock check at SS and FF, are:
+ICGx8DC before it builds the tree, and moves the few that the placer left
+more than 20 um from their macro pin beside it, since that wire with the pin's
+load breaks the 60 ps clock slew limit at TT.
+
+Three steps follow the tree builder:
+
+* The ring's reset synchronizer sits beside the ring pins at the south edge,
+  about 80 um from the other ring registers. It is kept off the ring tree,
+  whose leaves it would stretch, and hangs on a buffer of its own from the port
+  net.
+* A tree buffer whose loads see more than 50 ps of slew at SS is sized to
+  BUFx16f.
+* The tree builder balances the gated branches against the free registers
+  with its own wire estimate, which leaves the free registers about 25 ps
+  early. Every leaf net whose register pins arrive more than 45 ps ahead of the
+  latest gets a buffer in front of those pins. This also removes most of the
+  hold repair that early registers caused (route_2's placed database: 1,036
+  hold buffers before, 79 after).
+
+The tree targets, checked by the project's clock check at SS and FF, are:
 
 .. list-table::
    :header-rows: 1

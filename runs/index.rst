@@ -159,3 +159,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 2 deck markers (M5.AUX.3)
      - 38,265 instances at synthesis, start utilization 48.1%
      - route_2
+   * - cts_trials
+     - 8505657 (clock tree stage only, route_2's placed database)
+     - clock tree
+     - +16.9 (t10)
+     - 0
+     - +14.9
+     -
+     -
+     - 79 hold buffers (1,036 in route_2)
+     - clock_tree
