@@ -337,9 +337,7 @@ Three steps follow the tree builder:
 * The tree builder balances the gated branches against the free registers
   with its own wire estimate, which leaves the free registers about 25 ps
   early. Every leaf net whose register pins arrive more than 45 ps ahead of the
-  latest gets a buffer in front of those pins. This also removes most of the
-  hold repair that early registers caused (route_2's placed database: 1,036
-  hold buffers before, 79 after).
+  latest gets a buffer in front of those pins.
 
 The tree targets, checked by the project's clock check at SS and FF, are:
 

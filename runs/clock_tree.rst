@@ -24,8 +24,7 @@ Causes
   with its own wire estimate. Read with the fitted clock wires, the free
   registers arrive at 333 to 371 ps, the gated ones at 340 to 392 ps and the
   macro pins at 374 to 396 ps. One register, ``u_compactor.data_slot``, was
-  left alone on a trunk net at 317.9 ps. The early registers are what the
-  hold repair padded.
+  left alone on a trunk net at 317.9 ps.
 
 ::
 
@@ -112,7 +111,11 @@ Trials
      - +11.1
 
 The stage now equals t10, and a run of the committed script on the same
-input gave the same figures. A buffer inserted before the tree (t1) made the
+input gave the same figures. The hold buffer count fell, but the hold repair
+added 1.3% of area in t10 as in t0: most hold misses before repair are at the
+macro inputs (1,862 endpoints in t10, 2,098 in t0, worst -37.8 and -38.7 ps at
+``u_outq.u_fifo_1.u_macro/raddr_in[0]``), which need about 50 ps of hold
+whatever the skew, and t10's repair used fewer but larger cells. A buffer inserted before the tree (t1) made the
 tree builder skip ``ring_clk`` (CTS-0105), so the synchronizer goes back on
 the port net after the tree. ``-delay_buffer_derate 0.5`` changed nothing.
 

@@ -167,5 +167,5 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - +14.9
      -
      -
-     - 79 hold buffers (1,036 in route_2)
+     - hold repair +1.3% area, as in route_2
      - clock_tree
