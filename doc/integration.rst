@@ -275,8 +275,9 @@ BC is FF and TC is TT.
    * - Netlist
      - Routed gate netlist
    * - SPEF
-     - Extracted parasitics for each corner. The kit's extraction rules hold
-       one process corner, so the three files hold one extraction
+     - Extracted parasitics for each corner, with the kit's rules and via
+       resistances as sign-off extracts. The rules hold one process corner,
+       so the three files hold one extraction
    * - SDC
      - Constraints for each mode and corner (``rebun_oct_func_WC.sdc`` and so
        on)
