@@ -170,8 +170,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set x [expr {$x + [to_um $pin_x] / [llength $pins]}]
       set y [expr {$y + [to_um $pin_y] / [llength $pins]}]
     }
+    # Buffer and net names must differ, since both take the same appended
+    # number and a netlist cannot hold a cell and a wire of one name.
     insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_delay -net_name clock_delay
+      -buffer_name clock_delay_buffer -net_name clock_delay_net
     incr added
   }
 }
