@@ -17,8 +17,10 @@ TARGET_DB ?= $(FINAL_DB)
 FLOORPLAN_REPORT ?= build/place/reports/floorplan.json
 CLOCK_DB ?= $(FINAL_DB)
 CLOCK_SDC ?= constraints/func.sdc
-CLOCK_SPEF_SS ?=
-CLOCK_SPEF_FF ?=
+# The routed database is timed with its own extraction. An empty name gives the
+# placement estimate, for a database before routing.
+CLOCK_SPEF_SS ?= build/final/rebun_oct_WC.spef
+CLOCK_SPEF_FF ?= build/final/rebun_oct_BC.spef
 LATENCY_BENCH ?= build/signoff/rebun_oct/bench
 
 .PHONY: checks checks_bad scan_sim scan_sim_bad xcheck xcheck_final xcheck_bad check_targets check_targets_bad \
