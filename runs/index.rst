@@ -169,3 +169,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      -
      - hold repair +1.3% area, as in route_2
      - clock_tree
+   * - route_3
+     - abf0996 (clock tree onward; synthesis to scan at 6eaa27e)
+     - sign-off, netlist unreadable
+     - +20.4
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 38,265 instances at synthesis
+     - route_3
