@@ -179,3 +179,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers
      - 38,265 instances at synthesis
      - route_3
+   * - route_3b
+     - d31474a (clock tree onward; sign-off at f07e60e)
+     - sign-off, SIGNOFF OPEN (goal)
+     - +20.4
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 38,265 instances at synthesis, start utilization 48.1%
+     - route_3b
