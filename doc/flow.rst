@@ -32,11 +32,12 @@ lines.
        ``flow/setup/rc_model.tcl`` and ``flow/setup/wire_load.tcl``
      - ``scripts/fit_rc.py`` (``make rc_fit``, ``make rc_model``,
        ``make wire_load``)
-     - extraction and global route of run route_1
+     - extraction and global route of run route_2 (table and model), and
+       extraction of run route_1 (wire table)
    * - Stage margins
      - ``flow/setup/margins.tcl``
      - ``scripts/slack_drift.py`` (``make margins``)
-     - endpoint slacks of each stage of run route_1 against its sign-off
+     - endpoint slacks of each stage of run route_2 against its sign-off
 
 The two kit-derived parts are rebuilt whenever a kit file or a generator
 changes, and they are never committed. The two measured parts are committed
@@ -160,63 +161,70 @@ holds the block's average coupling on that layer, which is why every block must
 measure its own.
 
 The kit's table is a correlation of four other designs, and on route_1 it
-missed on eight of the twelve values, by up to 55% (M2 R). The fitted table
-meets 5% against route_1 by construction, so it is judged on route_2, the first
-run routed with it (``make rc_check``).
+missed on eight of the twelve values, by up to 55% (M2 R). A fitted table meets
+5% on its own run by construction (the table in force lies within 0.1% of
+route_2's extraction on every value), so it is judged on the next run routed
+with it (``make rc_check``). The first table, fitted on route_1, failed that
+judgement on route_2 with M6 C at +11.8% and M3 C at -5.0%. The table was
+therefore fitted again on route_2 and judged on route_3b:
 
 .. list-table::
    :header-rows: 1
    :widths: 10 14 12 14 12 19 19
 
    * - Layer
-     - R fit, route_1 (ohm/um)
+     - R fit, route_2 (ohm/um)
      - R kit
-     - C fit, route_1 (fF/um)
+     - C fit, route_2 (fF/um)
      - C kit
-     - R against route_2 (%)
-     - C against route_2 (%)
+     - C extracted, route_3b (fF/um)
+     - C fit against route_3b (%)
    * - M2
-     - 29.76
+     - 29.74
      - 46.23
-     - 0.1509
+     - 0.1481
      - 0.1845
-     - +0.1
-     - +1.9
+     - 0.1435
+     - +3.2
    * - M3
      - 31.28
      - 36.33
-     - 0.1373
+     - 0.1445
      - 0.1540
-     - +0.0
-     - -5.0
+     - 0.1458
+     - -0.9
    * - M4
-     - 18.01
+     - 18.00
      - 20.31
-     - 0.1747
+     - 0.1699
      - 0.1894
-     - +0.0
-     - +2.8
+     - 0.1710
+     - -0.6
    * - M5
      - 18.98
      - 19.30
-     - 0.1427
+     - 0.1469
      - 0.1716
-     - +0.0
-     - -2.9
+     - 0.1474
+     - -0.3
    * - M6
-     - 11.87
      - 11.86
-     - 0.1697
+     - 11.86
+     - 0.1518
      - 0.1761
-     - +0.1
-     - +11.8
+     - 0.1550
+     - -2.1
    * - M7
      - 12.50
      - 12.53
-     - 0.1785
+     - 0.1841
      - 0.1470
-     - +0.0
-     - -3.0
+     - 0.1832
+     - +0.5
+
+The fitted R agrees with route_3b's extraction on every layer (0.0% at one
+decimal), and every C lies within 5%, so the per-layer check passes on the
+closure run.
 
 **Net estimate.** The net check compares each net's global-route estimate
 (``estimate_parasitics -global_routing`` with the table) against its extracted
@@ -260,26 +268,39 @@ table alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 32 17 17 17 17
 
    * - Nets over 20 um within 10% of extraction
-     - route_1 (in-sample)
-     - route_2
+     - route_1, route_1 files (in-sample)
+     - route_2, route_1 files
+     - route_2, route_2 files (in-sample)
+     - route_3b, route_2 files
    * - Nets judged
      - 6,991
      - 5,437
+     - 5,434
+     - 5,413
    * - Kit table
      - 65.8%
      -
+     -
+     -
    * - Fitted table
      - 70.7%
-     - 73.3
+     - 73.3%
+     - 73.4%
+     - 73.6%
    * - Fitted table with the occupancy model
      - 84.1%
-     - 79.2
+     - 79.2%
+     - 78.7%
+     - 79.8%
 
-All three route_1 figures are in-sample, since the table and the model were
-fitted on that run, and none of them reaches nine in ten.
+The in-sample columns judge a table and model on the run they were fitted on.
+Fitted on one half of route_2's die and judged on the other, the model kept
+75.9% of the nets inside (west and east halves) and 77.8% (south and north).
+Out of sample the model adds about six points to the table alone, on route_2
+as on route_3b, and no run reaches nine in ten. This target is still open.
 
 **Synthesis wire table.** The synthesized netlist has no wires, and timed
 without them its 95th-percentile drift to sign-off was 265 ps on route_1.
@@ -289,6 +310,10 @@ one by one up to the first with fewer than 30 nets (27 on route_1), and all
 larger ones share one mean, because repair has split the synthesized netlist's
 wide nets by then. ``make synth-timing`` and the
 synthesis stage of the drift measurement put that load on every net.
+
+The wire table in force is still route_1's. Refitted on route_2 it gave a
+95th-percentile synthesis drift of 182.2 ps on route_2 itself, against
+112.8 ps with route_1's table, so the refit was not taken.
 
 
 Stage margins
@@ -329,48 +354,56 @@ measured under that repair and a smaller margin would change it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 14 16 16 16
+   :widths: 16 16 18 18 16 16
 
    * - Stage
-     - 95th percentile drift, route_1 (ps)
-     - Margin in force at route_1 (ps)
-     - Margin written (ps)
+     - Margin in force at route_2 (ps)
      - 95th percentile drift, route_2 (ps)
-     - Endpoints inside, route_2
+     - Margin written (ps)
+     - 95th percentile drift, route_3b (ps)
+     - Endpoints inside, route_3b
    * - synthesis
-     - 265 without wires, 79 with the wire table
-     - none
      - 79
      - 112.8
-     - 90.0
+     - 113
+     - 179.4
+     - 88.2%
    * - placement
-     - 50.8
-     - 0
      - 51
      - 59.6
-     - 92.7
+     - 60
+     - 78.0
+     - 82.4%
    * - clock tree
-     - 6.4
      - 20
-     - 20 (measured 7)
      - 13.8
-     - 97.5
+     - 20 (kept)
+     - 26.1
+     - 91.5%
    * - global route
-     - 11.4
      - 40
-     - 40 (measured 12)
      - 21.3
-     - 99.2
+     - 40 (kept)
+     - 21.9
+     - 99.9%
 
 The specification asks for 95% of the endpoints inside each stage's margin.
-The route_1 figures are in-sample, and the synthesis figure with the wire table
-too, because the table came from route_1's extraction. The new synthesis and
-placement margins change the netlist and the repair that the drift was
-measured on, so route_2, which runs with 79, 51, 20 and 40 ps, is the first
-judge of them (``make drift_check``). The synthesis margin acts only through
-ABC's target period (859 ps), whose own delay model is not the wire-table
-timing in which the drift was measured, so it moves the netlist in the right
-direction without bounding its slack.
+The margins in force at route_2 were measured on route_1 (95th percentiles of
+79 ps for synthesis with the wire table, 50.8, 6.4 and 11.4 ps), and route_2
+kept 90.0, 92.7, 97.5 and 99.2% of its endpoints inside them. The margins
+written from route_2 were judged on route_3b (``make drift_check``). Run route_3,
+which shares route_3b's stages up to scan stitching, gave 175.0, 75.0, 24.0 and
+23.1 ps, with 89.3, 83.5, 92.3 and 99.9% inside.
+
+The synthesis margin acts only through ABC's target period, now 825 ps. ABC
+meets the tighter target, but placement repairs only to its own margin, so the
+slack that synthesis gains is not carried to sign-off and the synthesis drift
+grows with the synthesis margin. With the wire table a margin of 0 gave a
+95th percentile of 79 ps (route_1, in-sample), 79 gave 112.8 ps (route_2) and
+113 gave 179.4 ps (route_3b). Setting each margin to the last run's 95th
+percentile therefore does not converge for synthesis. The placement drift rose
+as well, from 59.6 to 78.0 ps. On route_3b synthesis, placement and the clock
+tree miss the 95% target, and these misses remain open.
 
 
 Regenerating for a new block
@@ -395,14 +428,17 @@ from its own first routed run:
    drift_check``.
 #. Fit in this order, each rewriting its committed file: ``make rc_fit``, then
    ``make rc_model``, which fits the model on the new table's estimate, then
-   ``make wire_load``, then ``make margins``. ``RC_RUN`` and ``DRIFT_RUN`` name
+   ``make wire_load``, then ``make margins``. Keep a new wire table only if the
+   synthesis drift measured with it on the same run is smaller than with the
+   inherited one, as route_2's was not. ``RC_RUN`` and ``DRIFT_RUN`` name
    the run, which each file records in its first line.
 #. Commit the four files and run the flow again from synthesis. The table
    reaches every pre-route stage through ``build/setup/rc.tcl``, and the
    synthesis margin changes ABC's target.
 #. Judge the new files on that second run with ``make rc_check`` and ``make
    drift_check``. Only a run that the files did not come from can show that
-   they hold.
+   they hold. On this block that second run did not close the synthesis
+   margin, because its drift follows the margin itself (see Stage margins).
 
 Each check also has a target that must fail on a spoiled input: ``make rc_bad``
 doubles the fitted M4 capacitance, ``make drift_bad`` makes sign-off read a

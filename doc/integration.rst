@@ -6,8 +6,9 @@ unit on its west edge, where both streams enter and leave, and takes its
 clocks, resets, ring and test signals on its south edge. These notes list what
 the top must provide and what it receives. The behaviour at the ports is
 specified in the *Rebun-OCT interface*. Figures name the run that made them.
-Run route_1 is the first full run, and route_2 the run with the restructured
-crossbar, the fitted RC table and the measured stage margins.
+Run route_1 is the first full run, and route_3b the closure run, with the
+restructured crossbar, the refitted RC table and margins and the reworked clock
+tree.
 
 
 Placing the two copies
@@ -53,32 +54,37 @@ for its configuration from the ring before it raises ``key_ready``.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top balances its tree to that arrival and not to the clock pin. The
-block's insertion delay, as sign-off measures it, is:
+block's insertion delay, sign-off's mean clock arrival at the port registers,
+is:
 
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - Corner
-     - ``core_clk``, route_2 (ps)
+     - ``core_clk``, route_3b (ps)
      - ``core_clk``, route_1 (ps)
-     - ``ring_clk``, route_2 (ps)
+     - ``ring_clk``, route_3b (ps)
      - ``ring_clk``, route_1 (ps)
    * - SS
      - 281.3
      - 272.7
-     - 107.7
+     - 93.9
      - 113.3
    * - TT
-     - 213.1
+     - 212.6
      - 206.0
-     - 83.4
+     - 73.4
      - 88.6
    * - FF
-     - 175.0
+     - 174.5
      - 168.9
-     - 70.4
+     - 62.3
      - 75.3
+
+Across all registers of route_3b, the clock check with sign-off's SPEF
+(``make check_clock``) gives a mean insertion of 289.3 ps and a worst of
+313.3 ps at SS, and a register skew of 43.8 ps at SS and 30.2 ps at FF.
 
 The block's tree is not shared with the map unit's, so the top's 5% derate
 falls on all of it in every check across the stream ports.
@@ -172,7 +178,7 @@ Scan and test
      - Input
      - Output
      - Clock
-     - Flops, route_2
+     - Flops, route_3b
      - Flops, route_1
    * - 0 to 14
      - ``scan_in[k]``
@@ -221,25 +227,25 @@ block's M9 pins.
    :widths: 46 27 27
 
    * - Figure, SS
-     - route_2
+     - route_3b
      - route_1
    * - Power, functional workload
-     - 68.8 mW
+     - 69.1 mW
      - 64.0 mW
    * - of which in the macros
      - 57.4 mW
      - 53.5 mW
    * - Static drop inside the block, VDD
-     - 3.62 mV, 0.57%
+     - 3.86 mV, 0.61%
      - 3.71 mV, 0.59%
    * - Static drop inside the block, VSS
-     - 3.37 mV, 0.53%
+     - 4.69 mV, 0.74%
      - 3.46 mV, 0.55%
    * - Left to the top of the 3%, VDD
-     - 2.43%
+     - 2.39%
      - 2.41%
    * - Left to the top of the 3%, VSS
-     - 2.47%
+     - 2.26%
      - 2.45%
 
 The power comes from the testbench's sustained workload in ``func``, with
@@ -247,8 +253,9 @@ sign-off's added 2.0 mW on each bank and FIFO and 1.5 mW on each key buffer.
 The macros take most of it, and their share rests on their typical-only
 Liberty, so the power figures and the drops that follow from them are
 estimates. Power in
-``shift`` has not been measured. On route_1 the drop peaked at the FIFOs
-(``u_outq.u_fifo_3`` on VDD, ``u_outq.u_fifo_1`` on VSS).
+``shift`` has not been measured. On route_3b both rails peak at the clock
+buffer ``clkbuf_leaf_11_core_clk``, near (38.2, 66.7 um). On route_1 the drop
+peaked at the FIFOs (``u_outq.u_fifo_3`` on VDD, ``u_outq.u_fifo_1`` on VSS).
 
 
 Hand-off views
@@ -287,7 +294,8 @@ count from the register nearest the mean clock arrival, and that register
 differs from corner to corner. Each is written with its corner alone, as
 sign-off reads it. ``make views_check`` reads every view back: the abstract
 and each model in a one-instance top, and the netlist, SPEF and SDC against
-sign-off's own slacks.
+sign-off's own slacks. On route_3b they agree with sign-off within 0.001 ps in
+every mode and corner.
 
 
 Timing model

@@ -371,9 +371,9 @@ ports:
   the macro gates were missed. The first tree, on the database of run
   place_5 with ``ICGx1`` at the macros, put the registers at 476 to 564 ps.
 
-On route_1 the tree gave 280.9 ps mean and 310.6 ps worst insertion at SS and
-50.5 ps of skew (``make check_clock``), and sign-off's port registers lay
-within 19.2 ps of the mean.
+On route_3b the tree gave 289.3 ps mean and 313.3 ps worst insertion at SS,
+43.8 ps of skew at SS and 30.2 ps at FF (``make check_clock`` with the SPEF),
+and sign-off's port registers lay within 20.5 ps of the mean.
 
 Clock gates (``oct_clock_gate`` around ``ICGx1_ASAP7_75t_R``) sit on every
 macro clock pin, on the stages that stall together, and on the wide registers
@@ -762,11 +762,15 @@ four parts, and the next block inherits all of them:
   route, set from the measured slack drift to sign-off so that 95% of the
   1,000 worst sign-off endpoints drift by less than the margin
 
-**Stage margins.** The margins in force from route_2 on were measured on
-route_1: 79 ps for synthesis, whose mapping then aims at 859 ps, 51 ps for
-placement, 20 ps for the clock tree and 40 ps for global route. Global
-route also repairs hold to 6 ps, because hold inside a block reads some 4 to
-6 ps worse in flat timing at the top than alone. The derivation of the margins,
+**Stage margins.** The margins in force from route_3 on were measured on
+route_2: 113 ps for synthesis, whose mapping then aims at 825 ps, 60 ps for
+placement, 20 ps for the clock tree and 40 ps for global route. The last two
+keep the margins route_2 was repaired with, above its measured 13.8 and
+21.3 ps. On route_3b synthesis, placement and the clock tree still drift past
+their margins at more than 5% of the endpoints, and these misses stay open
+because the synthesis drift grows with the synthesis margin itself. Global
+route also repairs hold to 6 ps, because hold inside a block reads some 4 to 6
+ps worse in flat timing at the top than alone. The derivation of the margins,
 and of the set-up, the lists and the RC table, is in the *Rebun-OCT flow
 package*.
 
