@@ -54,9 +54,10 @@ Sign-off
 
 Every check passes but the throughput goal, which stands in the pending list
 (58.91% against 95 on the alternating segments, bounded by the two bank
-slots). The deck ran on 50 of the 247 windows, as in every run; the two other
-draws taken on route_2 (``--seed 2`` and ``--seed 3``) found no M5.AUX.3
-either, and the grid probe finds no via pad outside its strap after the fix.
+slots). The deck runs on 50 of the 247 windows. Two other draws on route_3b
+(``signoff run --only drc --seed 2`` and ``--seed 3``) passed as well, and a
+probe of the grid database finds no M5 via pad outside its strap after the
+fix (six before it).
 
 .. list-table::
    :header-rows: 1

@@ -141,9 +141,9 @@ measure. Each has a target that shows it failing on a spoiled copy.
   (clock tree) of the endpoints against 95%. The synthesis drift grows with
   the synthesis margin, so margins set from the last run's drift do not
   converge.
-- `signoff` runs the DRC deck on 50 of the 247 windows. Two other draws on
-  route_2 found no grid marker, and the grid script now leaves no via pad
-  outside its strap, but the other windows of route_3b were not run.
+- `signoff` runs the DRC deck on 50 of the 247 windows. Two other draws
+  (`--seed 2` and `--seed 3`) passed on route_3b too, but not every window
+  has been checked.
 - The timing model drops the derates and carries only the latest
   clock-to-output arrival, so hold across the stream ports needs flat timing
   at the top (*Rebun-OCT integration notes*).
