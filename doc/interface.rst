@@ -408,21 +408,25 @@ held the slot before it, so no brick waits for a whole walk to end.
 
 The rate is measured on sustained segments. A segment is a set of bricks
 sent back to back on ``key_valid``, with ``rec_ready`` held high, after the
-block has gone idle. The design must keep the pace S that the two statements
-above set, summed over the whole segment:
+block has gone idle. A brick is walked only once its last word is built, so
+the segment begins with the key beats of its first brick and ends with the
+walk of its last. The design must keep the pace S that these statements set:
 
-   S = max( P, W )
+   S = max over n of ( P(1) + ... + P(n) + W(n) + ... + W(N) )
 
-   W = sum over the occupied windows w of the segment of max( 8 / LANES, r(w) / 4 )
+   W(n) = sum over the occupied windows w of brick n of max( 8 / LANES, r(w) / 4 )
 
-* P is the number of key beats of the segment.
+* The segment's bricks are numbered 1 to N in the order sent.
+* P(n) is the number of key beats of brick n.
 * r(w) is the record count of window w. Each brick's closing marker counts as
   a record of the brick's last window, and a brick without an occupied window
   (empty or dropped) counts as one window without records.
-* W is rounded up to whole cycles.
+* The sum of the W terms is rounded up to whole cycles.
 * C counts the cycles from the segment's first accepted key beat to its last
   record beat, both included.
 
+As a segment repeats, S per brick tends to the larger of the key beats and the
+window pace per brick, so only the segment's own fill and drain come on top.
 The testbench reports each segment as ``FIGURE rate_<segment>_pct`` =
 100 * S / C and the lowest as ``FIGURE rate_pct``, which must be at least 95
 in every segment. S is a pace and not a lower bound on C, because the
@@ -442,10 +446,8 @@ lowest as ``FIGURE rate_bound_pct``, and fails a run in which a segment's B
 figure exceeds 100.
 
 The testbench repeats a segment's bricks until B reaches 6,400 cycles, so
-that the fill and drain of the pipeline (about 30 cycles) cost less than half
-a point. A segment that the key port binds also ends with the walk of its last
-brick, which C counts and S does not, up to about 400 cycles for a dense
-2,048-key brick in dilating mode. The mask builder's stall cycles (two keys of one beat in different
+that the pipeline's own fill and drain (about 30 cycles) cost less than half
+a point. The mask builder's stall cycles (two keys of one beat in different
 words of one bank) are not in S and count against the design. A long run of
 empty or dropped bricks goes at about 1.5 cycles a brick, because each takes
 an issue cycle as a token and the key port holds only two bricks. The

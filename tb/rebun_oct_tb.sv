@@ -832,8 +832,8 @@ module rebun_oct_tb;
   endtask
 
   // TESTS
-  // A segment repeats its bricks until its bound reaches SEGMENT_BOUND, so that the fill and drain of about
-  // 30 cycles cost less than half a point of the rate.
+  // A segment repeats its bricks until its bound reaches SEGMENT_BOUND, so that the pipeline's own fill and drain
+  // of about 30 cycles cost less than half a point of the rate.
   localparam int SEGMENT_BOUND = 6400;
 
   task automatic sustained_segment(input string name, input int first, input int count, input int mode,
@@ -846,6 +846,9 @@ module rebun_oct_tb;
     int passes;
     int bound;
     int span;
+    longint ahead;
+    longint behind;
+    longint worst_sum;
     real rate;
     real bound_rate;
 
@@ -853,7 +856,7 @@ module rebun_oct_tb;
       beats += brick_beats[b];
       windows += mode_windows[4 * b + mode];
       records += mode_records[4 * b + mode];
-      quarters += lanes == 4 ? mode_pace4[4 * b + mode] : mode_pace8[4 * b + mode];
+      quarters += brick_pace(b, mode);
     end
     passes = (SEGMENT_BOUND + rate_bound(beats, windows, records) - 1) / rate_bound(beats, windows, records);
     beats *= passes;
@@ -862,10 +865,19 @@ module rebun_oct_tb;
     quarters *= passes;
     bound = rate_bound(beats, windows, records);
 
-    // S is the larger of the key beats and the window pace, each summed over the whole segment
-    pace = (quarters + 3) / 4;
-    if (beats > pace)
-      pace = beats;
+    // A brick is walked only after its last word is built, so S is the largest, over the bricks n as sent, of the
+    // key beats of bricks 1 to n and the window pace of bricks n to the last. Both sums are in quarter cycles.
+    ahead = 0;
+    behind = quarters;
+    worst_sum = 0;
+    for (int n = 0; n < count * passes; n++) begin
+      int b = first + n % count;
+      ahead += 4 * brick_beats[b];
+      if (ahead + behind > worst_sum)
+        worst_sum = ahead + behind;
+      behind -= brick_pace(b, mode);
+    end
+    pace = int'((worst_sum + 3) / 4);
 
     measure_first = -1;
     measuring = 1;
@@ -888,6 +900,10 @@ module rebun_oct_tb;
     if (bound_rate > 100.0)
       fail($sformatf("rate_bound_%s_pct %0.2f is above 100, so B is no lower bound", name, bound_rate));
   endtask
+
+  function automatic int brick_pace(input int brick, input int mode);
+    return lanes == 4 ? mode_pace4[4 * brick + mode] : mode_pace8[4 * brick + mode];
+  endfunction
 
   // One key beat a cycle, one window per 8/LANES cycles, four records a beat
   function automatic int rate_bound(input int beats, input int windows, input int records);
@@ -912,11 +928,14 @@ module rebun_oct_tb;
     int planes_count;
     int sparse_first;
     int sparse_count;
+    int slots_first;
+    int slots_count;
     real worst = 1000.0;
     real worst_bound = 1000.0;
     real start_ns;
     string names[3] = '{"submanifold", "stride2", "dilating"};
     int alternating_modes[3] = '{1, 0, 2};
+    string slot_segments[3] = '{"w2", "w3", "w5"};
 
     load_set("workload", first, count);
     load_set("rows", rows_first, rows_count);
@@ -924,7 +943,8 @@ module rebun_oct_tb;
     load_set("medium", medium_first, medium_count);
     load_set("planes", planes_first, planes_count);
     load_set("sparse", sparse_first, sparse_count);
-    watchdog_ns = 250000.0;
+    load_set("slots", slots_first, slots_count);
+    watchdog_ns = 400000.0;
     wait_key_ready("start", 2000);
     start_ns = $realtime;
     for (int mode = 0; mode < 3; mode++) begin
@@ -945,6 +965,20 @@ module rebun_oct_tb;
       configure(alternating_modes[i], 1);
       sustained_segment({"alternating_medium_", names[alternating_modes[i]]}, medium_first, medium_count,
                         alternating_modes[i], worst, worst_bound);
+    end
+
+    // Bricks that take the bank slot of a brick still being walked
+    for (int mode = 0; mode < 3; mode++) begin
+      configure(mode, 1);
+      foreach (slot_segments[i]) begin
+        string prefix = {slot_segments[i], "_"};
+        int segment_first = find_brick({prefix, "low_corner"});
+        int segment_count = 1;
+        while (segment_first + segment_count < slots_first + slots_count &&
+               brick_name[segment_first + segment_count].substr(0, prefix.len() - 1) == prefix)
+          segment_count++;
+        sustained_segment({"slots_", prefix, names[mode]}, segment_first, segment_count, mode, worst, worst_bound);
+      end
     end
 
     configure(0, 1);
@@ -1696,7 +1730,7 @@ module rebun_oct_tb;
       foreach (packing_cases[c]) begin
         brick = find_brick(packing_cases[c]);
         records = mode_records[4 * brick + mode];
-        pace = ((lanes == 4 ? mode_pace4[4 * brick + mode] : mode_pace8[4 * brick + mode]) + 3) / 4;
+        pace = (brick_pace(brick, mode) + 3) / 4;
         wait_drain("before packing", 2000);
         wait_cycles(40);
         earlier = rec_records;

@@ -508,6 +508,28 @@ def packing_set(rng):
     ]
 
 
+def slots_set():
+    """Bricks that take the bank slot of a brick still being walked, one list for each sustained segment.
+
+    low_corner holds keys 0 to 2,047, which are groups 0 to 31, so every window of it has a code of 31 or less.
+    high_corner holds keys 30,720 to 32,767, groups 480 to 511. Bricks take the two slots in turn. In w2 the
+    second single key takes the large brick's slot, and its only word is its last. In w3 a slot's previous walk
+    ends while the other slot's brick arrives, so the key port binds and the segment ends with a large brick's
+    walk. In w5 high_corner takes low_corner's slot, although no window of low_corner reads its groups.
+    """
+    low = list(range(2048))
+    high = list(range(SIZE ** 3 - 2048, SIZE ** 3))
+    single_555 = keys_of([(5, 5, 5)])
+    single_655 = keys_of([(6, 5, 5)])
+    segments = {
+        "w2": [("low_corner", low), ("single_555", single_555), ("single_655", single_655)],
+        "w3": [("low_corner", low), ("high_corner", high)],
+        "w5": [("low_corner", low), ("single_555", single_555), ("high_corner", high), ("single_655", single_655)],
+    }
+    return [(f"{segment}_{name}", model.beats_from_keys(keys)) for segment, bricks in segments.items()
+            for name, keys in bricks]
+
+
 # FILES
 def write_set(name, bricks):
     lines = [HEADER, str(len(bricks))]
@@ -524,6 +546,20 @@ def write_set(name, bricks):
     return results
 
 
+def segment_pace(results, lanes):
+    """S for bricks sent back to back in this order: the largest, over the bricks n, of the key beats of bricks 1
+    to n and the window pace of bricks n to the last, because a brick is walked only after its last word is
+    built."""
+    ahead = 0
+    behind = sum(result.window_pace(lanes) for result in results)
+    worst = 0
+    for result in results:
+        ahead += result.beats
+        worst = max(worst, ahead + behind)
+        behind -= result.window_pace(lanes)
+    return math.ceil(worst)
+
+
 def report(name, bricks):
     for mode in range(3):
         results = [model.run_brick(beats, mode) for _, beats in bricks]
@@ -532,7 +568,7 @@ def report(name, bricks):
         records = sum(len(result.records) for result in results)
         print(f"{name:11s} {model.MODE_NAMES[mode]:12s} bricks {len(results):3d} beats {beats:6d} windows {windows:6d} "
               f"records {records:6d} B8 {model.segment_bound(results, 8):6d} B4 {model.segment_bound(results, 4):6d} "
-              f"S8 {model.segment_pace(results, 8):6d} S4 {model.segment_pace(results, 4):6d}")
+              f"S8 {segment_pace(results, 8):6d} S4 {segment_pace(results, 4):6d}")
 
 
 def main():
@@ -549,6 +585,7 @@ def main():
         "overlap": overlap_set(random.Random(21)),
         "sparse": sparse_set(random.Random(19)),
         "packing": packing_set(random.Random(22)),
+        "slots": slots_set(),
     }
     for name, bricks in sets.items():
         write_set(name, bricks)
