@@ -311,9 +311,20 @@ larger ones share one mean, because repair has split the synthesized netlist's
 wide nets by then. ``make synth-timing`` and the
 synthesis stage of the drift measurement put that load on every net.
 
+Synthesis hands placement unbuffered nets, and placement buffers the ports and
+the wide nets before its first timing. The drift measurement therefore times a
+copy of the netlist buffered the same way: ``buffer_ports`` and ``repair_design
+-pre_placement`` (buffering by fanout and load, without locations) on the
+netlist with the wire table, after which the new nets take the table's wire
+as well. ``make synth-timing`` runs in OpenSTA, which cannot buffer, so it
+still reports the unbuffered netlist.
+
 The wire table in force is still route_1's. Refitted on route_2 it gave a
 95th-percentile synthesis drift of 182.2 ps on route_2 itself, against
-112.8 ps with route_1's table, so the refit was not taken.
+112.8 ps with route_1's table, so the refit was not taken. On route_4c the
+table no longer helps the buffered copy: with every entry at zero the slack of
+the 1,000 worst endpoints correlates slightly better with sign-off (0.67
+against 0.64) and only the tail of the drift grows.
 
 
 Stage margins
@@ -331,9 +342,10 @@ database at SS with the functional constraints, as that stage saw it:
      - Timed with
      - Margin applied in
    * - synthesis
-     - the netlist, ideal clocks, the fanout wire table
-     - none, since ABC's speed script has no delay target; the margin is the
-       drift that the netlist's timing must stay inside
+     - a copy of the netlist buffered as placement buffers it, ideal clocks,
+       the fanout wire table
+     - none, because ABC's speed script has no delay target. The margin bounds
+       the drift of the netlist's own timing.
    * - placement
      - ideal clocks, the placement estimate with the table
      - ``repair_timing`` in ``flow/stages/place.tcl``
@@ -350,92 +362,104 @@ drifts positive. ``make margins`` takes the 1,000 worst sign-off endpoints of
 ``core_clk``, and a stage's margin is the 95th percentile of their drift,
 rounded up and never negative. It first checks that its own worst sign-off
 slack agrees with sign-off's report within 1 ps. A margin is never written
-below the one that the measured run was repaired with, because the drift was
-measured under that repair and a smaller margin would change it.
+below the one that the measured run was repaired with.
+
+**Synthesis timing.** Timed unbuffered, the synthesis netlist of route_4c read
+more than a period slow (95th-percentile drift -1,512.7 ps, worst slack
+-14,075 ps through the synchronized core reset with 1,258 loads), and its
+slack on the 1,000 worst endpoints ran against sign-off's (correlation
+-0.71). Its share of the
+drift check could not fail, even with the wire table zeroed.
+``repair_design`` without ``-pre_placement`` only resized cells on the
+unplaced copy and inserted no buffer. With pre-placement buffering (5,976
+buffers and 267 port buffers) the worst slack is -217.4 ps and the correlation
+with sign-off is 0.64 (rank correlation 0.56), so the synthesis drift is a
+measurement again. It is not a close one:
+
+* 79.8% of the endpoints drift by less than 25 ps, with a median of
+  -45.2 ps, because synthesis sees none of placement's timing repair.
+* The 188 endpoints past 100 ps are mostly compactor and walker registers
+  (138), whose crossbar wires are far longer than the fanout mean, and clock
+  gate enables and macro pins (35), whose clock arrives early once the tree
+  is built, which ideal clocks cannot show.
+
+**Margins from route_4c.** The margins in force were measured on route_4c's
+stage databases and sign-off (``make margins DRIFT_RUN=route_4c``). Judged on
+the same run they give:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 18 18 16 16
+   :widths: 16 17 17 17 17 16
 
    * - Stage
-     - Margin in force at route_2 (ps)
-     - 95th percentile drift, route_2 (ps)
-     - Margin written (ps)
-     - 95th percentile drift, route_3b (ps)
-     - Endpoints inside, route_3b
+     - Repaired with at route_4c (ps)
+     - 95th percentile drift, route_4c (ps)
+     - Margin in force (ps)
+     - Endpoints inside, route_4c
+     - Endpoints inside 100 ps
    * - synthesis
+     - none (113 written)
+     - 224.8
+     - 225
+     - 95.0%
+     - 81.2%
+   * - placement
+     - 60
+     - 78.3
      - 79
-     - 112.8
-     - 113
-     - 179.4
-     - 88.2%
-   * - placement
-     - 51
-     - 59.6
-     - 60
-     - 78.0
-     - 82.4%
-   * - clock tree
-     - 20
-     - 13.8
-     - 20 (kept)
-     - 26.1
-     - 91.5%
-   * - global route
-     - 40
-     - 21.3
-     - 40 (kept)
-     - 21.9
-     - 99.9%
-
-The specification asks for 95% of the endpoints inside each stage's margin.
-The margins in force at route_2 were measured on route_1 (95th percentiles of
-79 ps for synthesis with the wire table, 50.8, 6.4 and 11.4 ps), and route_2
-kept 90.0, 92.7, 97.5 and 99.2% of its endpoints inside them. The margins
-written from route_2 were judged on route_3b (``make drift_check``). Run route_3,
-which shares route_3b's stages up to scan stitching, gave 175.0, 75.0, 24.0 and
-23.1 ps, with 89.3, 83.5, 92.3 and 99.9% inside.
-
-The synthesis margin was meant to act through ABC's target period (825 ps),
-but ORFS's speed script has no place for a delay target, and route_3b's
-netlist mapped at 825 and at 938 ps came out the same cell for cell. The
-synthesis drift grew from run to run (79, 112.8 and 179.4 ps at the 95th
-percentile) because later stages repair only to their own margins. Traced
-path by path on route_3b, 59% of the drift past the synthesis margin was
-global placement rebuilding the synthesis buffer trees, 24% the clock tree
-and 23% the scan flop swap (``runs/route_4.rst``). Synthesis now runs the
-speed script without its buffer step and hands placement unbuffered nets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 22 22
-
-   * - Stage
-     - Margin (ps)
-     - 95th percentile drift, route_4 (ps)
-     - Endpoints inside, route_4
-   * - synthesis
-     - 113
-     - -1,512.7
-     - 100.0%
-   * - placement
-     - 60
-     - 77.7
-     - 84.9%
+     - 95.2%
+     - 96.6%
    * - clock tree
      - 20
      - 19.9
+     - 20
      - 95.0%
+     - 100.0%
    * - global route
      - 40
      - 22.1
+     - 40 (kept, 23 measured)
+     - 100.0%
      - 100.0%
 
-The unbuffered netlist reads far slower than sign-off, so its drift is
-negative and it is no guide to the final slack. The placement drift still
-misses its margin, mostly through the clock tree's balance buffers, which
-delay launch registers after placement has judged them. The margins file is
-unchanged (route_2's), and this miss stays open.
+The margins written from route_2 (113, 60, 20 and 40 ps) kept 82.2%, 84.7%,
+95.0% and 100.0% of route_4c's endpoints inside.
+
+**Convergence.** Margins set from the last run did not converge on route_3b,
+because later stages repair only to their own margins: a larger margin at one
+stage leaves less for the later stages to repair, so that stage's drift grows
+with it. On route_3b this was placement rebuilding the synthesis buffer
+trees. On route_4c the later stages did not act on the endpoints that set the
+placement drift. At the clock tree stage 999 of the 1,000 worst endpoints
+read above its 20 ps margin, and at global route every one read above 40 ps.
+The drift from placement to the clock tree stage alone has a 95th percentile
+of 79.0 ps, so the placement drift is the clock tree's degradation itself
+(balance buffers delaying launch registers), which placement does not see and
+no later repair took back. A larger placement margin lifts those endpoints at
+placement, and the same degradation follows them to sign-off. With each
+endpoint under 79 ps at placement lifted to 79 ps and its sign-off slack by
+the same amount, route_4c keeps 95.2% of its endpoints inside, and the 95th
+percentile stays at 78.3 ps. We therefore take the measured placement margin
+without an allowance.
+
+We keep the floor. Lowering the global-route margin from 40 to the measured
+23 ps would change the repair under which the drift was measured, and it
+would leave the final slack to the ECO stage, which repairs to 0 ps (route_4c
+signs off at +32.0 ps with global route repaired to 40 ps). The drift check
+would gain nothing, since 100% of the endpoints already lie inside 40 ps.
+Synthesis repairs nothing, so the floor does not apply to it.
+
+Synthesis, placement and the clock tree now sit at the 95th percentile of
+the run they were measured on, so any growth of their drift on the next run
+fails the check. A fix at the cause of the placement drift would be for
+placement to time with an estimate of each register's clock latency. The stage
+scripts do not do this, and it has not been tried in the flow.
+
+Both spoiled inputs fail the check on route_4c. ``make drift_bad`` (sign-off
+a full period worse) leaves 0.0% of the endpoints inside at every stage, and
+``make drift_bad_wire`` (wire table zeroed, judged against the margins that
+the good table measured) leaves synthesis at 86.7% inside 225 ps, with a
+95th percentile of 268.4 ps.
 
 
 Regenerating for a new block

@@ -43,6 +43,16 @@ switch $stage {
       set wire_table $::env(WIRE_LOAD)
       source [file join [file dirname [info script]] wire_load.tcl]
     }
+
+    # Synthesis leaves every net unbuffered, and placement buffers the ports and
+    # the wide nets before it times anything. A copy is buffered the same way by
+    # fanout, without locations, and its new nets take the table's wire in turn.
+    set_dont_use $setup(dont_use)
+    buffer_ports -inputs -outputs
+    repair_design -pre_placement
+    if {[info exists wire_table]} {
+      source [file join [file dirname [info script]] wire_load.tcl]
+    }
   }
   place {
     source $setup(rc)
