@@ -389,12 +389,14 @@ register. The bank reads hold because the bank macros' clocks are gated while
 the pipeline stands, so their read data stays on the outputs. The key port
 feels back-pressure only at a brick boundary, when the key slot that the next
 brick would fill still holds a brick that the builder has not read to its end.
-The builder reads one word behind the port. A word of a brick waits while
-the walk of the bank slot's previous brick has not passed the word's groups,
-and a brick's last word waits for that walk to end. The builder reads no
-further word meanwhile, so back-pressure on ``rec_ready`` reaches the key
-port through the walk, and the port stops at a boundary once both key buffer
-slots hold bricks that wait for the builder.
+The builder reads one word behind the port, and two words a cycle once the
+port has written the brick's last word. A word of a brick waits while the
+walk of the bank slot's previous brick has not passed those of the word's
+groups that the walked brick can still read, and a brick's last word waits
+for that walk to end and while two built bricks wait for the walker. The
+builder reads no further word meanwhile, so back-pressure on ``rec_ready``
+reaches the key port through the walk, and the port stops at a boundary once
+both key buffer slots hold bricks that wait for the builder.
 
 
 Throughput
@@ -404,7 +406,9 @@ The back end handles one window per 8/``LANES`` cycles or four records per
 cycle, whichever binds, window by window. The key port takes four keys per
 cycle, and the key buffers let it run two bricks ahead. A brick is built one
 word behind the port, into its bank slot behind the walk of the brick that
-held the slot before it, so no brick waits for a whole walk to end.
+held the slot before it, and the builder takes two words a cycle once the
+brick is in the buffers, so it makes up the cycles that it waited. Only a
+brick's last word waits for the whole walk of its slot's previous brick.
 
 The rate is measured on sustained segments. A segment is a set of bricks
 sent back to back on ``key_valid``, with ``rec_ready`` held high, after the
@@ -665,15 +669,17 @@ Where requests meet
    * - Bank write and read of the same word in one cycle
      - Cannot happen. A brick writes group g of its slot only after every
        window of the slot's previous brick up to code g has read the banks,
-       and the write reaches the banks two edges after that read at the
-       earliest. An assertion in the RTL checks every bank in every cycle.
+       or when no window of that brick reads g at all, and the write reaches
+       the banks two edges after that read at the earliest. An assertion in
+       the RTL checks every bank in every cycle.
    * - Key buffer write and read of one macro in one cycle
      - The write wins and the read is repeated in the next cycle, with no
        effect on the records. The builder reads a slot one word behind the
        port, and a slot keeps its even words in one macro and its odd words in
        the other, so the two meet only when the builder has fallen an even
-       number of words behind. A slot is written again only after the builder
-       releases it.
+       number of words behind. The builder reads both macros of a slot in one
+       cycle only once the slot holds its whole brick. A slot is written again
+       only after the builder releases it.
    * - FIFO read and write of the same entry in one cycle
      - Cannot happen. The FIFO reads only entries written in an earlier cycle.
        The macro model would return the old word.

@@ -63,7 +63,10 @@ Units and pipeline
   follows the slot's word count from then on.
 * **oct_builder** follows the key port one word (four keys) behind it,
   instead of waiting for a finished brick, and sets child bits in a bank slot
-  by masked writes. A brick takes its bank slot with its first bank write,
+  by masked writes. Once the port has written a brick's last word, the builder
+  reads two words a cycle from the brick's even and odd buffers, so it makes
+  up the cycles that a wait cost (up to eight keys and eight bank writes a
+  pass). A brick takes its bank slot with its first bank write,
   and the two slots are taken in turn. The slot's previous brick may still be
   walked, so the new brick is built behind that walk (see `Bank slot
   sharing`_). The first write of a group in a brick uses a full mask, so
@@ -78,9 +81,9 @@ Units and pipeline
   and the last word of a bad brick is not written, so a one-word bad brick
   never takes a slot. A brick found bad after its first write gives its slot
   back at its end, and the next brick takes that slot. All of these leave as
-  tokens (``built_token``). The builder holds a brick's last word while the
-  walker has not taken the brick before it, because a token waits for no
-  slot and the hand-off register holds one brick.
+  tokens (``built_token``). Built bricks wait for the walker in a two-entry
+  queue, and the builder holds a brick's last word only while both entries
+  are full, because a token waits for no slot.
 * **oct_walker** holds no copy of the window-occupancy vector. Each cycle it
   takes the lowest non-empty coarse group of the brick's 64 coarse bits,
   fetches that group's eight window bits from the builder into a four-entry
@@ -241,6 +244,18 @@ of the previous brick that reads g has been read. A word with any key at or
 above the position waits in the hold register as a refused pass, and no
 further word is read.
 
+*Group reach.* Once the walker has taken a brick, the builder also keeps the
+box of group coordinates that the brick's windows can still read. The
+windows of coarse group c read groups 2c to 2c+2 on each axis, so the box
+runs from twice the lowest occupied coarse coordinate to twice the highest
+plus 2, capped at 7, on each axis. A key outside the box never meets the
+walk and is written at once, whatever the position. A brick built in the
+other corner of the brick volume (bricks low, one-key, high, one-key in
+turn, review row W5) is then written during the whole walk of its slot's
+previous brick. A slot whose last brick was dropped after its first write
+gets no box, because that brick's bits are cleared only by the next brick's
+clears.
+
 *Order on the ports.* The window stage reads the eight banks and registers
 the eight group bits at one edge, and the position takes the new value at
 that edge. The builder's pass sees it in the next cycle, and its bank write
@@ -254,16 +269,21 @@ Each pass clears the bits between the last group that the brick has written
 and the highest group of the pass, and sets the pass's own groups at the same
 edge. The brick's last pass clears every bit above its last group, and it
 waits until the position is 512, so the walk of the previous brick has ended.
-Every cleared group is below the pass's highest group, so the clears obey the
-same rule as the writes. When a brick is offered to the walker, its slot's
-group bits are exactly its own groups.
+A pass that writes outside the box clears only below the position. The rest
+of its range outside the box holds no bit, because the walked brick's own
+groups all lie inside its box. The part inside the box is deferred: the
+builder keeps the lowest such group, keys inside the box wait while a clear
+is deferred, and once the walk has released the slot one cycle clears every
+group of the box from that group up, with every pass held for that cycle.
+The brick's last pass waits for that clear, so when a brick is offered to the
+walker, its slot's group bits are exactly its own groups.
 
 *Coarse summary.* The walker copies a brick's 64 coarse bits into its scan
 register when it takes the brick. The slot's coarse flops therefore serve
 only the brick being built. They are cleared at the claim and set with the
-writes. At a claim the slot's previous brick has always been taken, because
-the builder finishes a brick only after the walker has taken the brick
-before it, and the previous holder of a slot is two slot-holding bricks back.
+writes. At a claim the slot's previous brick has always been taken: a write
+below the position needs a window of that brick read, and a write outside
+the box needs the box, which is set when the walker takes the brick.
 The walker fetches the eight window bits of coarse group c live from the
 group bits. Those windows read only groups of code 8c or more, while the
 position of the brick being walked is at most 8c at that fetch, so the fetch
@@ -274,11 +294,17 @@ slot back, and the next brick's clears start again from group 0, so the bad
 brick's bits are gone before the next brick is offered. Tokens hold no slot
 and leave the positions as they are.
 
-*Pace.* A brick now waits only for the walk to pass its groups and, at its
-last word, for the walk to end. The walker reads the other slot's brick in
-between, so the next brick of a slot is offered within a few cycles of the
-end of that walk. The remaining per-brick cost is one issue cycle for a
-token, which the pace does not count once windows bind.
+*Pace.* A brick now waits only for the walk to pass the groups that it can
+still read and, at its last word, for the walk to end. The walker reads the
+other slot's brick in between, so the next brick of a slot is offered within
+a few cycles of the end of that walk, and the builder's two words a cycle
+make up the wait. A brick whose last word waits for that walk still holds
+the builder, so a one-key brick that takes the slot of a 2,048-key brick
+(bricks large, one-key, one-key in turn, review row W2) stops the build of
+the next large brick until the large walk ends. A third place for a small
+brick would be needed to remove that wait, and none of the sixteen memories
+provides one. The remaining per-brick cost is one issue cycle for a token,
+which the pace does not count once windows bind.
 
 
 Memories
@@ -314,7 +340,13 @@ The sizes follow from the brick.
   slot s and buffer 2s+1 the odd words, so the builder's read one word behind
   the port never meets a write in the same macro. If the builder falls an
   even distance behind, the write wins and the refused read is repeated in
-  the next cycle.
+  the next cycle. Once a slot holds its whole brick the port writes only the
+  other slot, so the builder reads a word from each of the slot's two buffers
+  in one cycle. Using the four buffers as one ring of 1,024 words would let
+  the port run further ahead of small bricks, but the port's write would then
+  meet one of the builder's two reads in half the cycles, and the brick
+  pipeline model put it below the two-slot split (run record *Brick pipeline
+  model*).
 * **Banks.** A brick has 512 groups of 4x4x4 voxels, one 64-bit word each.
   Split by coordinate parity over eight banks, that is 64 words per bank and
   brick, and two bricks fill the 128 words. Bank b = key[8:6] and its address
