@@ -19,9 +19,11 @@ module oct_builder (
 
   // KEY BUFFER READ PORT
   output logic          buffer_read,
+  output logic          buffer_pair,
   output logic          buffer_slot,
   output logic [8:0]    buffer_address,
   input  logic [63:0]   buffer_data,
+  input  logic [63:0]   buffer_data_next,
   input  logic          buffer_refused,
   output logic          buffer_release,
   output logic          buffer_release_slot,
@@ -89,6 +91,8 @@ module oct_builder (
   logic       read_bad;
   logic       read_available;
   logic       read_last;
+  logic       pair_available;
+  logic       pair_last;
   logic       read_drop;
   logic       retry;
   logic       start_valid;
@@ -104,6 +108,7 @@ module oct_builder (
   logic       command_valid;
   logic       command_first;
   logic       command_last;
+  logic       command_pair;
   logic       command_bad;
   logic [1:0] command_mode;
   logic [1:0] command_tag;
@@ -132,6 +137,12 @@ module oct_builder (
   assign read_available = read_active & ~read_drop & ((read_address < read_stored) | (read_writing & (read_address == read_stored)));
   assign read_last = read_complete_next & (read_writing ? read_address == read_stored : read_following == read_stored);
   assign retry = command_valid & buffer_read & buffer_refused;
+
+  // Once a slot holds its whole brick the port writes only the other slot, so two words can be read at a time
+  // without a refusal. A pair is the last read when its second word is the brick's last.
+  assign pair_available = read_available & read_complete_next &
+                          (read_writing ? read_following <= read_stored : read_following < read_stored);
+  assign pair_last = read_writing ? read_following == read_stored : read_following + 10'd1 == read_stored;
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -164,10 +175,12 @@ module oct_builder (
       command_valid <= 1'b0;
       command_first <= 1'b0;
       command_last <= 1'b0;
+      command_pair <= 1'b0;
       command_bad <= 1'b0;
       command_mode <= 2'd0;
       command_tag <= 2'd0;
       buffer_read <= 1'b0;
+      buffer_pair <= 1'b0;
       buffer_slot <= 1'b0;
       buffer_address <= '0;
       buffer_release <= 1'b0;
@@ -178,14 +191,33 @@ module oct_builder (
       command_valid <= 1'b0;
       buffer_read <= 1'b0;
       buffer_release <= 1'b0;
-    end else if (read_available) begin
+    end else if (pair_available) begin
       command_valid <= 1'b1;
       command_first <= 1'b0;
-      command_last <= read_last;
+      command_last <= pair_last;
+      command_pair <= 1'b1;
       command_bad <= 1'b0;
       command_mode <= read_mode;
       command_tag <= read_tag;
       buffer_read <= 1'b1;
+      buffer_pair <= 1'b1;
+      buffer_slot <= read_slot;
+      buffer_address <= read_address[8:0];
+      buffer_release <= pair_last;
+      buffer_release_slot <= read_slot;
+      read_active <= ~pair_last;
+      read_address <= read_following + 10'd1;
+      read_following <= read_following + 10'd2;
+    end else if (read_available) begin
+      command_valid <= 1'b1;
+      command_first <= 1'b0;
+      command_last <= read_last;
+      command_pair <= 1'b0;
+      command_bad <= 1'b0;
+      command_mode <= read_mode;
+      command_tag <= read_tag;
+      buffer_read <= 1'b1;
+      buffer_pair <= 1'b0;
       buffer_slot <= read_slot;
       buffer_address <= read_address[8:0];
       buffer_release <= read_last;
@@ -197,10 +229,12 @@ module oct_builder (
       command_valid <= 1'b1;
       command_first <= 1'b0;
       command_last <= 1'b1;
+      command_pair <= 1'b0;
       command_bad <= 1'b1;
       command_mode <= read_mode;
       command_tag <= read_tag;
       buffer_read <= 1'b0;
+      buffer_pair <= 1'b0;
       buffer_slot <= read_slot;
       buffer_release <= 1'b1;
       buffer_release_slot <= read_slot;
@@ -209,10 +243,12 @@ module oct_builder (
       command_valid <= 1'b1;
       command_first <= 1'b1;
       command_last <= start_last | start_drop;
+      command_pair <= 1'b0;
       command_bad <= start_drop;
       command_mode <= start_mode;
       command_tag <= start_tag;
       buffer_read <= ~start_drop;
+      buffer_pair <= 1'b0;
       buffer_slot <= start_slot;
       buffer_address <= '0;
       buffer_release <= start_last | start_drop;
@@ -238,30 +274,31 @@ module oct_builder (
   logic        fresh_data;
   logic        fresh_first;
   logic        fresh_last;
+  logic        fresh_pair;
   logic        fresh_bad;
   logic [1:0]  fresh_mode;
   logic [1:0]  fresh_tag;
   logic        hold_valid;
-  logic [14:0] hold_key [4];
-  logic [3:0]  hold_pending;
-  logic [3:0]  hold_first;
+  logic [14:0] hold_key [8];
+  logic [7:0]  hold_pending;
+  logic [7:0]  hold_first;
   logic        hold_last;
   logic        hold_bad;
   logic [1:0]  hold_mode;
   logic [1:0]  hold_tag;
 
-  logic [14:0] buffer_key [4];
-  logic [3:0]  buffer_present;
-  logic [3:0]  fresh_first_flag;
+  logic [14:0] buffer_key [8];
+  logic [7:0]  buffer_present;
+  logic [7:0]  fresh_first_flag;
   logic [8:0]  last_group;
   logic        group_known;
   logic        group_known_here;
   logic [8:0]  fresh_last_group;
 
   logic        source_valid;
-  logic [14:0] source_key [4];
-  logic [3:0]  source_pending;
-  logic [3:0]  source_first;
+  logic [14:0] source_key [8];
+  logic [7:0]  source_pending;
+  logic [7:0]  source_first;
   logic        source_last;
   logic        source_bad;
   logic [1:0]  source_mode;
@@ -273,6 +310,8 @@ module oct_builder (
     for (int k = 0; k < 4; k++) begin
       buffer_key[k] = buffer_data[16 * k +: 15];
       buffer_present[k] = buffer_data[16 * k + 15] & fresh_data & ~fresh_bad;
+      buffer_key[k + 4] = buffer_data_next[16 * k +: 15];
+      buffer_present[k + 4] = buffer_data_next[16 * k + 15] & fresh_pair & fresh_data & ~fresh_bad;
     end
   end
 
@@ -283,10 +322,10 @@ module oct_builder (
 
   always_comb begin
     fresh_first_flag[0] = ~group_known_here | (buffer_key[0][14:6] != last_group);
-    for (int k = 1; k < 4; k++)
+    for (int k = 1; k < 8; k++)
       fresh_first_flag[k] = buffer_key[k][14:6] != buffer_key[k - 1][14:6];
     fresh_last_group = last_group;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       if (buffer_present[k])
         fresh_last_group = buffer_key[k][14:6];
     end
@@ -298,24 +337,24 @@ module oct_builder (
   assign source_bad = hold_valid ? hold_bad : fresh_bad;
   assign source_mode = hold_valid ? hold_mode : fresh_mode;
   assign source_tag = hold_valid ? hold_tag : fresh_tag;
-  assign source_pending = hold_valid ? hold_pending : (buffer_present & {4{fresh_valid}});
+  assign source_pending = hold_valid ? hold_pending : (buffer_present & {8{fresh_valid}});
   assign source_first = hold_valid ? hold_first : fresh_first_flag;
 
   always_comb begin
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 8; k++)
       source_key[k] = hold_valid ? hold_key[k] : buffer_key[k];
   end
 
   // PASS SELECTION
   // Keys of one bank in one group merge into one write. A key whose bank already has an earlier key of another
   // group in this pass waits for the next pass.
-  logic [3:0]  pass_conflict;
+  logic [7:0]  pass_conflict;
   logic        pass_claim;
   logic        pass_blocked;
   logic        pass_stall;
-  logic [3:0]  pass_select;
-  logic [3:0]  pass_write;
-  logic [3:0]  pass_remaining;
+  logic [7:0]  pass_select;
+  logic [7:0]  pass_write;
+  logic [7:0]  pass_remaining;
   logic        pass_final;
   logic [7:0]  pass_enable;
   logic [5:0]  pass_address [8];
@@ -323,7 +362,7 @@ module oct_builder (
   logic [7:0]  pass_full;
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       pass_conflict[k] = 1'b0;
       for (int j = 0; j < k; j++) begin
         if (source_pending[j] && source_key[j][8:6] == source_key[k][8:6] && source_key[j][14:9] != source_key[k][14:9])
@@ -351,32 +390,71 @@ module oct_builder (
   // slot is left to walk.
   logic [9:0] walk_position [2];
   logic [9:0] walk_limit;
-  logic [3:0] pass_ahead;
+  logic [7:0] pass_ahead;
   logic       pass_hazard;
   logic       pass_owner;
   logic       pass_closing;
 
   assign walk_limit = walk_position[bank_slot];
 
+  // BUILT BRICK QUEUE STATE
+  logic       waiting_valid;
+  logic [6:0] waiting_brick;
+  logic [6:0] new_brick;
+  logic       built_pop;
+
+  // GROUP REACH OF THE WALKED BRICK
+  // The windows of a coarse group c read groups 2c to 2c+2 on each axis, so once the walker has taken a brick,
+  // a group outside the box of its coarse groups is never read by it and may be written at once. A dropped
+  // brick leaves stray group bits that only the next brick's clears remove, so its slot gets no box.
+  logic [1:0] walk_taken;
+  logic [7:0] reach_box [2][3];
+  logic [3:0] taken_axis [3];
+  logic [7:0] taken_box [3];
+  logic [7:0] key_outside;
+  logic       deferred_valid;
+  logic       deferred_slot;
+  logic [8:0] deferred_from;
+  logic       release_clearing;
+
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      pass_ahead[k] = source_pending[k] & ({1'b0, source_key[k][14:6]} >= walk_limit);
+    for (int a = 0; a < 3; a++) begin
+      taken_axis[a] = '0;
+      for (int c = 0; c < 64; c++)
+        if (coarse_occupied[64 * built_slot + c])
+          taken_axis[a][morton_axis(c, a, 2)] = 1'b1;
+      for (int x = 0; x < 8; x++)
+        taken_box[a][x] = (|(taken_axis[a] & ((4'd2 << (x / 2)) - 4'd1))) &
+                          (|(taken_axis[a] & ~((4'd1 << (x <= 2 ? 0 : (x - 1) / 2)) - 4'd1)));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      key_outside[k] = walk_taken[bank_slot] &
+                       ~(reach_box[bank_slot][0][{source_key[k][12], source_key[k][9], source_key[k][6]}] &
+                         reach_box[bank_slot][1][{source_key[k][13], source_key[k][10], source_key[k][7]}] &
+                         reach_box[bank_slot][2][{source_key[k][14], source_key[k][11], source_key[k][8]}]);
+      pass_ahead[k] = source_pending[k] & ~key_outside[k] &
+                      (({1'b0, source_key[k][14:6]} >= walk_limit) | deferred_valid);
+    end
   end
 
   // A word waits as a refused pass while it would write a group that the walk still reads, while it would
-  // finish a brick before the walk of the slot's previous brick has ended, or before the walker has taken the
-  // previous brick.
+  // finish a brick before the walk of the slot's previous brick has ended and its deferred clears are done, or
+  // while two built bricks wait for the walker. Every pass waits in the cycle of a deferred clear.
   assign pass_claim = ~bank_owned & (|source_pending);
   assign pass_owner = bank_owned | pass_claim;
   assign pass_hazard = |pass_ahead;
-  assign pass_closing = source_valid & source_last & ~source_bad & pass_owner & ~walk_limit[9];
-  assign pass_blocked = source_valid & source_last & built_valid & ~built_ready;
-  assign pass_stall = pass_hazard | pass_closing | pass_blocked;
+  assign pass_closing = source_valid & source_last & ~source_bad & pass_owner & (~walk_limit[9] | deferred_valid);
+  assign pass_blocked = source_valid & source_last & waiting_valid;
+  assign release_clearing = deferred_valid & walk_position[deferred_slot][9];
+  assign pass_stall = pass_hazard | pass_closing | pass_blocked | release_clearing;
   assign claim = pass_claim & ~pass_stall;
 
   // The stall gates only the bank enables and the pass result, so it stays off the key to write data path.
   assign pass_select = source_pending & ~pass_conflict;
-  assign pass_write = pass_select & {4{~pass_stall}};
+  assign pass_write = pass_select & {8{~pass_stall}};
   assign pass_remaining = source_pending & ~pass_write;
   assign pass_final = ~|pass_remaining & ~pass_stall;
   assign can_issue = pass_final;
@@ -387,7 +465,7 @@ module oct_builder (
 
   always_comb begin
     pass_high = '0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       if (source_pending[k])
         pass_high = source_key[k][14:6];
     end
@@ -399,7 +477,7 @@ module oct_builder (
       pass_address[b] = '0;
       pass_data[b] = '0;
       pass_full[b] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 8; k++) begin
         if (pass_select[k] && source_key[k][8:6] == b[2:0]) begin
           pass_enable[b] = ~pass_stall;
           pass_address[b] = pass_address[b] | source_key[k][14:9];
@@ -416,11 +494,12 @@ module oct_builder (
       fresh_data <= 1'b0;
       fresh_first <= 1'b0;
       fresh_last <= 1'b0;
+      fresh_pair <= 1'b0;
       fresh_bad <= 1'b0;
       fresh_mode <= 2'd0;
       fresh_tag <= 2'd0;
       hold_valid <= 1'b0;
-      hold_pending <= 4'd0;
+      hold_pending <= 8'd0;
       last_group <= '0;
       group_known <= 1'b0;
     end else begin
@@ -429,6 +508,7 @@ module oct_builder (
         fresh_data <= buffer_read;
         fresh_first <= command_first;
         fresh_last <= command_last;
+        fresh_pair <= command_pair;
         fresh_bad <= command_bad | (command_last & slot_bad[buffer_slot]);
         fresh_mode <= command_mode;
         fresh_tag <= command_tag;
@@ -446,7 +526,7 @@ module oct_builder (
 
   always_ff @(posedge clock) begin
     if (take_fresh) begin
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 8; k++)
         hold_key[k] <= buffer_key[k];
       hold_first <= fresh_first_flag;
       hold_last <= fresh_last;
@@ -471,29 +551,58 @@ module oct_builder (
   // GROUP CLEAR RANGE
   // A slot's group bits are not cleared at the claim, because the walk of its previous brick still reads them.
   // Each pass clears the groups after the brick's highest one so far up to the word's highest group, and the
-  // last pass clears up to group 511. All lie below the walk position, as the word's keys do.
+  // last pass clears up to group 511. A pass with keys outside the box clears only below the walk position.
+  // The rest of its range holds no stray bit outside the box, and the part inside is cleared, from the lowest
+  // group left, once the walk has released the slot and before the brick's last pass.
   logic       build_started;
   logic [8:0] build_high;
   logic       pass_clears;
   logic       pass_last_clear;
+  logic       pass_crossing;
+  logic [9:0] range_from;
   logic       clear_enable;
+  logic       clear_inside;
+  logic       clear_slot_range;
   logic [9:0] clear_from;
   logic [8:0] clear_to;
 
   assign pass_last_clear = built_set & ~source_bad & (bank_owned | claim);
   assign pass_clears = (|pass_write) | pass_last_clear;
+  assign range_from = build_started ? {1'b0, build_high} + 10'd1 : 10'd0;
+  assign pass_crossing = ~pass_last_clear & ({1'b0, pass_high} >= walk_limit);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       build_started <= 1'b0;
       build_high <= '0;
       clear_enable <= 1'b0;
+      clear_inside <= 1'b0;
+      clear_slot_range <= 1'b0;
       clear_from <= '0;
       clear_to <= '0;
+      deferred_valid <= 1'b0;
+      deferred_slot <= 1'b0;
+      deferred_from <= '0;
     end else begin
-      clear_enable <= pass_clears;
-      clear_from <= build_started ? {1'b0, build_high} + 10'd1 : 10'd0;
-      clear_to <= pass_last_clear ? 9'd511 : pass_high;
+      if (release_clearing) begin
+        clear_enable <= 1'b1;
+        clear_inside <= 1'b1;
+        clear_slot_range <= deferred_slot;
+        clear_from <= {1'b0, deferred_from};
+        clear_to <= 9'd511;
+        deferred_valid <= 1'b0;
+      end else begin
+        clear_enable <= pass_clears & ~(pass_crossing & (walk_limit <= range_from));
+        clear_inside <= 1'b0;
+        clear_slot_range <= bank_slot;
+        clear_from <= range_from;
+        clear_to <= pass_last_clear ? 9'd511 : pass_crossing ? walk_limit[8:0] - 9'd1 : pass_high;
+        if (pass_clears && pass_crossing && !deferred_valid) begin
+          deferred_valid <= 1'b1;
+          deferred_slot <= bank_slot;
+          deferred_from <= walk_limit > range_from ? walk_limit[8:0] : range_from[8:0];
+        end
+      end
       if (built_set)
         build_started <= 1'b0;
       else if (|pass_write)
@@ -505,6 +614,19 @@ module oct_builder (
 
   // WALK POSITIONS
   // A slot's position drops to 0 when a brick is finished in it, which waits for the position to reach 512.
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < 2; s++) begin
+      if (reset)
+        walk_taken[s] <= 1'b0;
+      else if ((pass_last_clear && bank_slot == s[0]) || (built_drop && bank_owned_slot == s[0]))
+        walk_taken[s] <= 1'b0;
+      else if (built_pop && !built_token && built_slot == s[0])
+        walk_taken[s] <= 1'b1;
+      if (built_pop && !built_token && built_slot == s[0])
+        reach_box[s] <= taken_box;
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int s = 0; s < 2; s++) begin
       if (reset)
@@ -630,7 +752,10 @@ module oct_builder (
 
   always_comb begin
     for (int g = 0; g < 512; g++)
-      clear_mask[g] = clear_enable & (10'(g) >= clear_from) & (9'(g) <= clear_to);
+      clear_mask[g] = clear_enable & (10'(g) >= clear_from) & (9'(g) <= clear_to) &
+                      (~clear_inside | (reach_box[clear_slot_range][0][morton_axis(g, 0, 3)] &
+                                        reach_box[clear_slot_range][1][morton_axis(g, 1, 3)] &
+                                        reach_box[clear_slot_range][2][morton_axis(g, 2, 3)]));
   end
 
   always_ff @(posedge clock) begin
@@ -639,10 +764,9 @@ module oct_builder (
       coarse_flops <= '0;
     end else begin
       coarse_flops <= coarse_next;
-      for (int s = 0; s < 2; s++) begin
-        if (write_slot == s[0])
-          group_occupied[512 * s +: 512] <= group_occupied[512 * s +: 512] & ~clear_mask | group_set;
-      end
+      for (int s = 0; s < 2; s++)
+        group_occupied[512 * s +: 512] <= group_occupied[512 * s +: 512] & ~(clear_mask & {512{clear_slot_range == s[0]}}) |
+                                          (group_set & {512{write_slot == s[0]}});
     end
   end
 
@@ -670,33 +794,40 @@ module oct_builder (
     end
   end
 
-  // BUILT BRICK
+  // BUILT BRICK QUEUE
   // The brick is offered as its last bank writes are loaded into the write registers. The walker looks up its
-  // first group a cycle after taking it, when the group flops hold every write.
+  // first group a cycle after taking it, when the group flops hold every write. A second built brick waits
+  // behind the first, so a brick finished during a long walk does not hold the builder.
+
+  assign new_brick = {bank_slot, ~(bank_owned | claim) | source_bad, source_mode, source_tag, source_bad};
+  assign built_pop = built_valid & built_ready;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       built_valid <= 1'b0;
-      built_slot <= 1'b0;
-      built_mode <= 2'd0;
-      built_tag <= 2'd0;
-      built_bad <= 1'b0;
-      built_token <= 1'b0;
-    end else if (built_set) begin
-      built_valid <= 1'b1;
-      built_slot <= bank_slot;
-      built_token <= ~(bank_owned | claim) | source_bad;
-      built_mode <= source_mode;
-      built_tag <= source_tag;
-      built_bad <= source_bad;
-    end else if (built_ready) begin
-      built_valid <= 1'b0;
+      waiting_valid <= 1'b0;
+      {built_slot, built_token, built_mode, built_tag, built_bad} <= '0;
+      waiting_brick <= '0;
+    end else begin
+      if (!built_valid || built_pop) begin
+        built_valid <= waiting_valid | built_set;
+        if (waiting_valid)
+          {built_slot, built_token, built_mode, built_tag, built_bad} <= waiting_brick;
+        else if (built_set)
+          {built_slot, built_token, built_mode, built_tag, built_bad} <= new_brick;
+      end
+      if (built_set && built_valid && (waiting_valid || !built_pop)) begin
+        waiting_valid <= 1'b1;
+        waiting_brick <= new_brick;
+      end else if (built_pop || !built_valid) begin
+        waiting_valid <= 1'b0;
+      end
     end
   end
 
-  // The walker takes a built brick before its bank slot can be released, so a second one never waits here.
   always_ff @(posedge clock) begin
     if (!reset)
-      assert (!(built_set && built_valid && !built_ready)) else $error("builder finished a brick while the previous one waits for the walker");
+      assert (!(built_set && waiting_valid && !built_pop)) else $error("builder finished a brick while two wait for the walker");
   end
 
 endmodule

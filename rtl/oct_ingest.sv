@@ -31,9 +31,11 @@ module oct_ingest (
 
   // BUFFER READ PORT
   input  logic        buffer_read,
+  input  logic        buffer_pair,
   input  logic        buffer_slot,
   input  logic [8:0]  buffer_address,
   output logic [63:0] buffer_data,
+  output logic [63:0] buffer_data_next,
   output logic        buffer_refused,
   input  logic        buffer_release,
   input  logic        buffer_release_slot
@@ -249,22 +251,30 @@ module oct_ingest (
   // BUFFER MACROS
   // Slot s keeps its even words in buffer 2s and its odd words in buffer 2s+1, so the builder reading one word
   // behind the port never meets a write. When it falls an even distance behind, the write wins that macro and the
-  // read is refused for one cycle, which makes the distance odd again.
+  // read is refused for one cycle, which makes the distance odd again. A pair read takes the word at the address
+  // from one macro and the word after it from the other.
   logic [3:0]  buffer_write;
   logic [3:0]  buffer_enable;
+  logic [3:0]  buffer_reading;
   logic [7:0]  buffer_word [4];
+  logic [7:0]  read_word [2];
   logic [63:0] buffer_out [4];
   logic [1:0]  read_select;
+
+  // The odd word at address a and the even word after it share a[8:1] and a[8:1] + 1.
+  assign read_word[0] = buffer_address[8:1] + {7'd0, buffer_address[0]};
+  assign read_word[1] = buffer_address[8:1];
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       buffer_write[m] = beat_store & (beat_slot == m[1]) & (beat_index[0] == m[0]);
-      buffer_enable[m] = buffer_write[m] | (buffer_read & (buffer_slot == m[1]) & (buffer_address[0] == m[0]));
-      buffer_word[m] = buffer_write[m] ? beat_index[8:1] : buffer_address[8:1];
+      buffer_reading[m] = buffer_read & (buffer_slot == m[1]) & (buffer_pair | (buffer_address[0] == m[0]));
+      buffer_enable[m] = buffer_write[m] | buffer_reading[m];
+      buffer_word[m] = buffer_write[m] ? beat_index[8:1] : read_word[m % 2];
     end
   end
 
-  assign buffer_refused = buffer_read & buffer_write[{buffer_slot, buffer_address[0]}];
+  assign buffer_refused = |(buffer_reading & buffer_write);
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -274,6 +284,7 @@ module oct_ingest (
   end
 
   assign buffer_data = buffer_out[read_select];
+  assign buffer_data_next = buffer_out[read_select ^ 2'd1];
 
   oct_sram_256x64 u_buffer_0 (
     .clock        (clock),

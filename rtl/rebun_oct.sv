@@ -98,9 +98,11 @@ module rebun_oct #(
   logic [1:0]  slot_writing;
   logic [1:0]  slot_finishing;
   logic        buffer_read;
+  logic        buffer_pair;
   logic        buffer_slot;
   logic [8:0]  buffer_address;
   logic [63:0] buffer_data;
+  logic [63:0] buffer_data_next;
   logic        buffer_refused;
   logic        buffer_release;
   logic        buffer_release_slot;
@@ -130,9 +132,11 @@ module rebun_oct #(
     .slot_writing        (slot_writing),
     .slot_finishing      (slot_finishing),
     .buffer_read         (buffer_read),
+    .buffer_pair         (buffer_pair),
     .buffer_slot         (buffer_slot),
     .buffer_address      (buffer_address),
     .buffer_data         (buffer_data),
+    .buffer_data_next    (buffer_data_next),
     .buffer_refused      (buffer_refused),
     .buffer_release      (buffer_release),
     .buffer_release_slot (buffer_release_slot)
@@ -174,9 +178,11 @@ module rebun_oct #(
     .slot_writing        (slot_writing),
     .slot_finishing      (slot_finishing),
     .buffer_read         (buffer_read),
+    .buffer_pair         (buffer_pair),
     .buffer_slot         (buffer_slot),
     .buffer_address      (buffer_address),
     .buffer_data         (buffer_data),
+    .buffer_data_next    (buffer_data_next),
     .buffer_refused      (buffer_refused),
     .buffer_release      (buffer_release),
     .buffer_release_slot (buffer_release_slot),
