@@ -239,3 +239,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers
      - 43,183 placed cells, skew 52.8 ps
      - route_4
+   * - brick_pipeline
+     - 0baf724 model, RTL at 5ccde9e
+     - cycle model of the brick pipeline, bench at both lane counts
+     - not timed
+     -
+     -
+     -
+     -
+     - rate_pct 76.34 (8 lanes) and 75.68 (4), slots_w2_dilating; model within 0.5
+     - brick_pipeline
