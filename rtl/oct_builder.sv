@@ -420,9 +420,11 @@ module oct_builder (
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       taken_axis[a] = '0;
-      for (int c = 0; c < 64; c++)
+      for (int c = 0; c < 64; c++) begin
+        automatic logic [5:0] coarse_code = 6'(c);
         if (coarse_occupied[64 * built_slot + c])
-          taken_axis[a][morton_axis(c, a, 2)] = 1'b1;
+          taken_axis[a][{coarse_code[3 + a], coarse_code[a]}] = 1'b1;
+      end
       for (int x = 0; x < 8; x++)
         taken_box[a][x] = (|(taken_axis[a] & ((4'd2 << (x / 2)) - 4'd1))) &
                           (|(taken_axis[a] & ~((4'd1 << (x <= 2 ? 0 : (x - 1) / 2)) - 4'd1)));
@@ -751,11 +753,13 @@ module oct_builder (
   logic [511:0] clear_mask;
 
   always_comb begin
-    for (int g = 0; g < 512; g++)
+    for (int g = 0; g < 512; g++) begin
+      automatic logic [8:0] code = 9'(g);
       clear_mask[g] = clear_enable & (10'(g) >= clear_from) & (9'(g) <= clear_to) &
-                      (~clear_inside | (reach_box[clear_slot_range][0][morton_axis(g, 0, 3)] &
-                                        reach_box[clear_slot_range][1][morton_axis(g, 1, 3)] &
-                                        reach_box[clear_slot_range][2][morton_axis(g, 2, 3)]));
+                      (~clear_inside | (reach_box[clear_slot_range][0][{code[6], code[3], code[0]}] &
+                                        reach_box[clear_slot_range][1][{code[7], code[4], code[1]}] &
+                                        reach_box[clear_slot_range][2][{code[8], code[5], code[2]}]));
+    end
   end
 
   always_ff @(posedge clock) begin
