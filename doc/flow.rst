@@ -462,6 +462,161 @@ the good table measured) leaves synthesis at 86.7% inside 225 ps, with a
 95th percentile of 268.4 ps.
 
 
+Clock tree
+----------
+
+The clock tree stage builds the core tree from LVT buffers (``BUFx4`` to
+``BUFx12``, a ``BUFx16f`` root) with the clock wires estimated at the fitted
+M5 values of the RC table (18.98 ohm/um, 0.1469 fF/um). Every macro clock pin
+sits behind its own clock gate, so the macros are sinks of their gates' nets.
+The builder balances the gated branches against the free registers only
+coarsely, so the stage then balances the leaves itself: every leaf net whose
+register clock pins arrive more than 45 ps before the latest one gets a
+``BUFx4`` delay buffer in front of those pins, in up to three passes, read at
+SS without derates. The ECO stage runs the same procedure
+(``flow/stages/clock_balance.tcl``) on the extraction with a 55 ps window, so
+it only trims what routing adds. Rerun on route_4c's routed database, the ECO
+stage with the shared procedure placed the same 27 buffers and again gave
+52.8 ps.
+
+The balance must read the clock nets with the per-layer M5 values. The table's
+single clock wire value (55.6 ohm/um) is the extracted resistance of the clock
+nets over their routed length, which the vias and pin access of the many short
+leaf nets raise. Applied to the long trunk and gate nets it triples their wire
+delay and ranks the leaves wrongly. We compared every register clock pin of
+route_4's tree at the clock tree stage against route_4's extraction before the
+ECO (5,696 pins, SS, no derate, each set centred on its own mean):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Estimate of route_4's tree
+     - Correlation with extraction
+     - rms error (ps)
+     - Range (ps)
+   * - Placement, table's clock wire value
+     - 0.55
+     - 9.7
+     - -34.9 to +22.6
+   * - Placement, fitted M5 values
+     - 0.977
+     - 2.4
+     - -6.2 to +8.3
+   * - Global route, per-layer table
+     - 0.991
+     - 1.5
+     - -4.0 to +5.1
+
+Balanced on the table's clock wire value, route_4's tree read 45.9 ps at the
+clock tree stage and 66.7 ps once routed, with the output queue's gated leaves
+earliest. ``make check_clock`` on a database without SPEF now also estimates
+the clock wires on M5. Skew at SS (latest less earliest register clock pin, no
+derate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Skew at SS
+     - route_4 tree
+     - Tree balanced on M5
+   * - Delay buffers placed by the balance
+     - 101 (855 pins)
+     - 15 (90 pins)
+   * - Clock tree stage, table's clock wire value
+     - 45.9 ps
+     - 64.9 ps
+   * - Clock tree stage, fitted M5 values
+     - 62.9 ps
+     - 44.4 ps
+   * - Global route estimate
+     - 61.4 ps
+     - 46.5 ps
+   * - Extraction after detailed routing, ``make check_clock``
+     - 66.7 ps
+     - 50.6 ps (35.1 ps at FF)
+   * - After the ECO stage, ``make check_clock``
+     - 52.8 ps (route_4c)
+     - not run
+
+The tree balanced on M5 was built from route_4c's placed database and routed
+to the end (no routing violations). It has not been through the ECO stage,
+finishing or sign-off.
+
+
+ECO
+---
+
+The ECO stage repairs the routed database on its own extraction, with both
+corners loaded in one session, and routes only the changed cells' nets. Its
+hold figures must match what sign-off reads one corner at a time, because the
+stage repairs to a margin of 5 ps and nothing repairs after it. On route_4c
+the stage read 5.0 ps of hold at FF and sign-off read 1.7 ps. Two causes were
+found, and the stage now avoids both:
+
+* Nets that the repair creates or changes had no parasitics (EST-0027, wire
+  load models), so the new clock leaves arrived early and hold read better.
+  The stage now makes the placement estimate before it reads the SPEF, so
+  every changed net is estimated from its pins while the others keep their
+  extracted values.
+* The SDC was read before the SPEF, and the port budgets count from the
+  register that the SDC finds nearest the mean clock arrival when it is read.
+  Chosen without wires, that register made hold on ``key_last`` and
+  ``key_valid`` read 8.3 ps worse than a session with the fast corner alone
+  on route_4's routed database. The SPEF is now read first, as at sign-off.
+  The two-corner session still picks one register for both corners, which
+  leaves those two inputs 3.8 ps pessimistic at FF.
+
+Timed on the same database and SPEF, the two-corner session and a session with
+one corner gave the same worst hold at SS and FF on route_4c, so corner
+mixing, derates and CRPR do not account for the difference. The constraints
+define no generated clock, so the latency mixing of several corners does not
+arise.
+
+Hold in the functional mode (ps), as the stage reads it and after its result
+is extracted. For route_4c the extracted figures are sign-off's. For the
+rerun on route_4c's routed database they come from ``flow/stages/extract.tcl``
+and one OpenSTA session per corner with the functional SDC, which reads
+exactly sign-off's figures on route_4c's final database. The rerun has not
+been through sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Run
+     - ECO, SS
+     - ECO, FF
+     - Extracted, SS
+     - Extracted, TT
+     - Extracted, FF
+     - FF gap
+   * - route_4c (sign-off)
+     - 23.7
+     - 5.0
+     - 20.0
+     - 8.9
+     - 1.7
+     - 3.3
+   * - Stage rerun with both changes
+     - 23.7
+     - 5.0
+     - 23.6
+     - 11.2
+     - 3.5
+     - 1.5
+
+The estimate was also run alone and gave the same figures, since the port
+paths did not bind there. Before its repair the stage now reads
+6.8 ps at FF on route_4's routed database, as a session with the fast corner
+alone does, where it read 4.2 ps. The rest of the gap lies on the new clock
+leaves (worst at ``u_compactor.g_entry[0].g_half[0].entry_rank[115]``), which
+are timed on the placement estimate until they are routed, and the 5 ps hold
+margin covers it. The ECO session does not load TT, which sits between the two
+corners.
+
+
 Regenerating for a new block
 ----------------------------
 

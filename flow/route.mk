@@ -54,8 +54,8 @@ $(eval $(call route_stage,11_droute,droute,$(ROUTE_DIR)/10_groute.odb,$(DROUTE_T
 # Repair on extracted parasitics. Extraction runs in a session of its own, because it
 # drops the router's patches from the database that it reads.
 ECO_SPEF = $(ROUTE_DIR)/reports/eco_before.spef
-$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC),$(eval $(call route_sum,$(f)): $(f)))
-$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC))
+$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC),$(eval $(call route_sum,$(f)): $(f)))
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC))
 	@mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
 	@echo "stage 12_eco"
 	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb SPEF_OUT=$(ECO_SPEF) \

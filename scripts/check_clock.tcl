@@ -36,8 +36,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
 } else {
+  # Clock wires take the fitted M5 values, as in the clock tree stage, since
+  # the table's single clock value ranks the leaves wrongly.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "placement estimate"
+  set parasitics "placement estimate, clock wires on M5"
 }
 
 # CLOCK PINS

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 load_stage
 pad_crossbar
@@ -129,53 +130,25 @@ puts "clock buffers sized up for slew: $upsized"
 
 # SKEW BALANCE
 # The tree builder matches the gated branches to the free register tree with
-# its own wire estimate. Read with the fitted clock wires of the clock check,
-# the free registers arrive about 25 ps ahead of the gated ones, and one
-# register left on a trunk net 15 ps ahead of those. Every leaf net whose
-# register clock pins arrive more than the window ahead of the latest one gets
-# a buffer in front of those pins. Arrivals are read at SS without derates.
+# its own wire estimate, and routed, the output queue's gated leaves arrived
+# earliest. The clock nets are estimated here with the fitted M5 values. The
+# table's single clock wire value (56 ohm/um) is the extracted total over the
+# routed length, which the vias and pin access of the short leaf nets raise,
+# and on the long trunk and gate nets it ranked the leaves wrongly (route_4:
+# 46 ps estimated, 67 ps routed). Arrivals are read at SS without derates.
 set_propagated_clock [all_clocks]
 unset_timing_derate
 source $setup(rc)
+set_wire_rc -clock -layer M5
 set skew_window 45    ;# ps, latest less earliest register clock pin
-set delay_buffer BUFx4_ASAP7_75t_L
 set added 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
-  set arrivals {}
-  set latest 0.0
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals [list $pin $arrival]
-    set latest [expr {max($latest, $arrival)}]
-  }
-  set target [expr {$latest - $skew_window}]
-  set early [dict create]
-  foreach entry $arrivals {
-    lassign $entry pin arrival
-    if {$arrival < $target} {
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  puts [format "skew balance pass %d: latest %.1f ps, %d pins on %d nets before %.1f ps" \
-    $pass $latest [llength [concat {*}[dict values $early]]] [dict size $early] $target]
-  if {![dict size $early]} {
+  set delayed [balance_clock_leaves $skew_window BUFx4_ASAP7_75t_L clock_delay]
+  if {!$delayed} {
     break
   }
-  dict for {net pins} $early {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + [to_um $pin_x] / [llength $pins]}]
-      set y [expr {$y + [to_um $pin_y] / [llength $pins]}]
-    }
-    # Buffer and net names must differ, since both take the same appended
-    # number and a netlist cannot hold a cell and a wire of one name.
-    insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_delay_buffer -net_name clock_delay_net
-    incr added
-  }
+  incr added $delayed
 }
 puts "skew balance buffers: $added"
 

@@ -1,14 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-
-set ::clock_tree_built 1
-load_stage
-pad_crossbar
-set block [ord::get_db_block]
-set report_dir $::env(REPORT_DIR)
-set_dont_use $setup(dont_use)
-set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # EXTRACTED PARASITICS
 # Repair on the routed database works from the same extraction that the
@@ -16,9 +7,35 @@ set_false_path -from [get_ports scan_en]
 # by tens of picoseconds on the crossbar. Extraction drops the router's
 # patches from the database in memory, so it runs in a session of its own
 # (extract.tcl) and this one only reads the result.
+#
+# The placement estimate is made first, so that every net which the repair
+# creates or changes is estimated again from its pins. Without it those nets
+# had no parasitics (EST-0027), the new clock leaves arrived early, and hold
+# read 3.3 ps better than at sign-off (route_4c at FF, 5.0 against 1.7 ps).
+#
+# The SPEF is read before the constraints, as at sign-off, because the port
+# budgets count from the register that the SDC finds nearest the mean clock
+# arrival when it is read. Chosen without wires, that register made hold on
+# key_last and key_valid read 8 ps worse at FF than a session with that corner
+# alone (route_4's routed database).
+set ::clock_tree_built 1
+set_thread_count $::env(THREADS)
+read_libraries
+read_db $::env(IN_DB)
+source $setup(rc)
+estimate_parasitics -placement
 foreach corner {WC BC} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+read_sdc $::env(SDC)
+
+pad_crossbar
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set_dont_use $setup(dont_use)
+set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 proc report_slack {label} {
   set report [open $::env(REPORT_DIR)/eco_slack.rpt a]
@@ -48,41 +65,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # CLOCK SKEW
-# The clock tree stage balances the leaves on the placement estimate. Read
-# from route_4's extraction, the output queue's gated leaves arrived 67 ps
-# ahead of the latest register, so each leaf net whose register clock pins
-# arrive more than the window ahead of the latest one gets a delay buffer in
-# front of those pins, as in the clock tree stage.
+# The clock tree stage balances the leaves on the placement estimate, and the
+# routed tree can still spread a little wider, so the leaves are trimmed here
+# on the extraction with a wider window.
 set skew_window 55    ;# ps, latest less earliest register clock pin
-set arrivals {}
-set latest 0.0
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  lappend arrivals [list $pin $arrival]
-  set latest [expr {max($latest, $arrival)}]
-}
-set early [dict create]
-foreach entry $arrivals {
-  lassign $entry pin arrival
-  if {$arrival < $latest - $skew_window} {
-    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set skew_buffers 0
-dict for {net pins} $early {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + [to_um $pin_x] / [llength $pins]}]
-    set y [expr {$y + [to_um $pin_y] / [llength $pins]}]
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_delay_buffer -net_name eco_clock_delay_net
-  incr skew_buffers
-}
-puts [format "eco: latest register clock pin %.1f ps, %d pins on %d leaf nets delayed" \
-  $latest [llength [concat {*}[dict values $early]]] $skew_buffers]
+set skew_buffers [balance_clock_leaves $skew_window BUFx4_ASAP7_75t_L eco_clock_delay]
 
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
