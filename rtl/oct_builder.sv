@@ -358,7 +358,7 @@ module oct_builder (
   logic        pass_final;
   logic [7:0]  pass_enable;
   logic [5:0]  pass_address [8];
-  logic [63:0] pass_data [8];
+  logic [7:0]  pass_pick [8];
   logic [7:0]  pass_full;
 
   always_comb begin
@@ -477,13 +477,12 @@ module oct_builder (
     for (int b = 0; b < 8; b++) begin
       pass_enable[b] = 1'b0;
       pass_address[b] = '0;
-      pass_data[b] = '0;
       pass_full[b] = 1'b0;
       for (int k = 0; k < 8; k++) begin
-        if (pass_select[k] && source_key[k][8:6] == b[2:0]) begin
+        pass_pick[b][k] = pass_select[k] && source_key[k][8:6] == b[2:0];
+        if (pass_pick[b][k]) begin
           pass_enable[b] = ~pass_stall;
           pass_address[b] = pass_address[b] | source_key[k][14:9];
-          pass_data[b] = pass_data[b] | (64'd1 << source_key[k][5:0]);
           pass_full[b] = pass_full[b] | source_first[k];
         end
       end
@@ -539,8 +538,12 @@ module oct_builder (
   end
 
   // BANK WRITE REGISTERS
+  // The registers hold each bank's picked keys and the keys' voxel bits, and the write word is decoded after
+  // them, so the key to register path ends at the pick.
   logic [7:0]  write_enable;
   logic [5:0]  write_address [8];
+  logic [7:0]  write_pick [8];
+  logic [5:0]  write_voxel [8];
   logic [63:0] write_data [8];
   logic [7:0]  write_full;
   logic        write_slot;
@@ -673,10 +676,20 @@ module oct_builder (
   always_ff @(posedge clock) begin
     for (int b = 0; b < 8; b++) begin
       write_address[b] <= pass_address[b];
-      write_data[b] <= pass_data[b];
+      write_pick[b] <= pass_pick[b];
+      write_voxel[b] <= source_key[b][5:0];
     end
     write_full <= pass_full;
     write_slot <= bank_slot;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      write_data[b] = '0;
+      for (int k = 0; k < 8; k++)
+        if (write_pick[b][k])
+          write_data[b] = write_data[b] | (64'd1 << write_voxel[k]);
+    end
   end
 
   always_comb begin
