@@ -483,7 +483,8 @@ core_reset, resets, latency) and at four (shapes, errors, backpressure,
 core_reset, latency), with the workload run below its rate goal (row W1), and
 ``latency_cycles`` is 19 at eight lanes and 23 at four. Rows W1 to W4 are
 faults, and row W5 is a limit of throughput that the walk position keeps by
-construction. W4 is fixed, and the others are open. Rates
+construction. W3, W4 and W5 are fixed (W3 by the pace, W5 by the group
+reach of the builder change below), and W1 and W2 are open. Rates
 are 100 S / C, with S as the *Rebun-OCT interface*, section Throughput, now
 defines it, and C from the runs named.
 
@@ -509,12 +510,23 @@ defines it, and C from the runs named.
        builder held last words 998 cycles for the hand-off register and 293
        for a walk end, and held words 474 cycles on a group, while the
        walker's issue register stood empty for 2,197 of 8,509 cycles.
+
+       On the RTL with the two-word builder, the group reach and the
+       two-entry built-brick queue, the same bench gives 92.09 (stride-2),
+       94.15 (alternating submanifold), 99.44 to 99.46 (the W5 segments) and
+       99.78 to 99.79 (the W3 segments) at ``LANES`` = 8, and ``rate_pct`` is
+       76.34, on the W2 segment in dilating mode. At ``LANES`` = 4 the bench
+       copy gives 75.68 on the same segment and 94.08 (alternating
+       submanifold).
      - serious
-     - Open. The design must reach the pace. Rows W2, W3 and W5 give three of
-       the causes, and the hand-off register that holds one brick is a
-       fourth.
-     - test=workload, ``rate_pct`` at least 95
-     - fails, 78.69
+     - Open. The design must reach the pace. The group reach fixes W5, the
+       pace of W3 is fixed in the specification, and the two-entry queue
+       removes the hand-off register as a cause. W2 remains the lowest
+       segment. The stride-2 and alternating submanifold segments also stay
+       below the goal, and their residue has not been traced.
+     - test=workload, ``rate_pct`` at least 95, and the same run on the bench
+       copy at ``LANES`` = 4
+     - fails, 76.34 (75.68 at four lanes)
    * - W2
      - A brick's last word still waits for the whole walk of its slot's
        previous brick. In the segment low, one key, one key, repeated, the
@@ -532,17 +544,23 @@ defines it, and C from the runs named.
        dilating mode. The *Rebun-OCT interface* (Throughput) says that no
        brick waits for a whole walk to end, and the plan (Bank slot sharing)
        gives a token's issue cycle as the only cost left.
+
+       With the two-word builder and the built-brick queue the segment
+       (``slots_w2``) gives 76.34 (dilating), 80.26 (submanifold) and 94.43
+       (stride-2) at ``LANES`` = 8, and 75.68, 79.75 and 94.12 at
+       ``LANES`` = 4. The second one-key brick still writes its only word as
+       its last pass, which waits for the low walk to end, and the builder
+       reads nothing else meanwhile.
      - serious
-     - Open. Proposed: offer a brick once its own writes are done, clear the
-       groups above its highest group at the release of the slot's previous
-       walk, through a clear path of their own, and hold ``built_ready`` for
-       a brick whose slot is still being walked. Its position is set to 0
-       when the walker takes it. The builder then goes on with the next brick
-       during the walk, and only that brick's last word waits for the hand-off
-       register.
-     - test=workload, a segment of one 2,048-key and two one-key bricks in
-       each mode, at least 95
-     - fails
+     - Open, as a limit of the two bank slots. A brick is offered only once
+       its slot's group bits are exactly its own, so its last pass must wait
+       for the previous walk of the slot, and the brick holds the builder
+       until then. Letting the builder go on needs a third place for a small
+       brick, and none of the sixteen memories provides one (*Rebun-OCT
+       plan*, section Bank slot sharing).
+     - test=workload, segment ``slots_w2`` (one 2,048-key and two one-key
+       bricks) in each mode, at least 95
+     - fails, 76.34 (75.68 at four lanes)
    * - W3
      - The pace leaves out the walk that must follow the last key beat. A
        segment that the key port binds ends with the walk of its last brick,
@@ -554,13 +572,15 @@ defines it, and C from the runs named.
        fill and drain at about 30 cycles, which holds only for a last brick
        with a short walk.
      - serious
-     - Open. Proposed: S is the largest, over the segment's bricks n, of
-       the key beats of bricks 1 to n plus the walk cycles of bricks n to the
-       last, because a brick is walked only after its last word is built.
-       This counts the first brick's build and the last brick's walk, so a
-       segment without a lost cycle meets it.
-     - test=workload, segments that end in a large brick, at least 95
-     - fails, 94.59
+     - Fixed. The *Rebun-OCT interface*, section Throughput, takes S as the
+       largest, over the segment's bricks n, of the key beats of bricks 1 to
+       n plus the window pace of bricks n to the last, because a brick is
+       walked only after its last word is built, and the bench computes S
+       that way. A segment without a lost cycle now meets it.
+     - test=workload, segment ``slots_w3`` (low and high bricks in turn) in
+       each mode, at least 95, at both lane counts
+     - pass, 99.79 (submanifold), 99.78 (stride-2) and 99.79 (dilating) at
+       ``LANES`` = 8, and 99.77, 99.77 and 99.78 at four lanes
    * - W4
      - Stale reasons. The *Rebun-OCT interface*, section Where requests meet,
        rules out a bank write and read of one word because the builder's
@@ -592,13 +612,152 @@ defines it, and C from the runs named.
        of 10,114 cycles in dilating mode, and 59.80, 66.64 and 90.97 on the
        RTL before the change.
      - serious
-     - Open, and no fix is proposed. The position counts the windows read,
-       not the windows that still read a group, and each pass also clears
-       every group between the brick's groups, from group 0 on. A relief
-       would have to know which groups the walked brick can still read (from
-       its highest coarse group, for example) and defer the clears that fall
-       among them, which needs a bit for each group. The high brick's last
-       word would still wait for the walk end, as in W2.
-     - test=workload, a segment of low, one-key, high and one-key bricks in
-       each mode, at least 95
-     - fails
+     - Fixed by the group reach (*Rebun-OCT plan*, section Bank slot
+       sharing). When the walker takes a brick, the builder keeps the box of
+       group coordinates that the brick's coarse groups can read. A key
+       outside the box is written at once, the clears that fall inside the
+       box above the position are deferred, and one cycle clears them after
+       the walk releases the slot. The high brick's last word still waits for
+       the low walk to end.
+     - test=workload, segment ``slots_w5`` (low, one-key, high and one-key
+       bricks) in each mode, at least 95, at both lane counts
+     - pass, 99.46 (submanifold), 99.44 (stride-2) and 99.46 (dilating) at
+       both lane counts
+   * - Y1
+     - Synthesis of the two-word builder. The clear mask of the deferred
+       clear calls ``morton_axis`` three times for each of the 512 groups in
+       one loop, and slang stops elaborating the block at its unroll limit
+       (``unroll limit of 4000 exhausted``, at that loop). ORFS synthesis
+       then gives no netlist, so ``make synth``, the CI flow and every stage
+       after synthesis stop. The Verilator bench and the design check accept
+       the loop, which is why every bench run still passed.
+     - serious
+     - Fixed in the builder change that follows it, which slices the group
+       and coarse coordinates from the code bits in both box loops. That form
+       elaborates in slang with the default limit.
+     - ORFS synthesis with the slang front end, on the change and on the fix
+     - fails on the change, passes on the fix
+   * - Y2
+     - Longer paths from the key buffer outputs. A pass now takes eight keys
+       from two macros, checks each against the walked brick's box and against
+       the deferred clear, and its result still decides in the same cycle
+       whether the sequencer issues the next read and whether the bank write
+       enables load. The change itself does not synthesize (Y1), so we timed
+       two netlists of it with the Y1 fix, the committed one and a generate
+       loop of the same logic, at SS with the flow's wire loads and ideal
+       clocks. A key buffer output reaches ``command_valid`` at 1,441 to 1,486
+       ps and ``bank_write_enable`` at 1,446 to 1,716 ps, against 939 ps and
+       1,090 ps on the RTL before the change. Both paths start with the macro's
+       240 ps clock to output and pass the read-select and hold muxes, the
+       eight-key conflict compare and the eight-way final OR. They hold about
+       one cell more than before, and the growth comes from the loads. The load
+       of ``read_select`` grows from 209 to 589 pins, every key bit drives
+       about twice the compares, and the pass result also drives the new queue,
+       clear and box registers. The worst path from the key buffers into the
+       builder does not grow (slack -1,152 ps before, -888 to -1,163 ps now),
+       but the paths into the write-enable, clear and queue registers, which
+       had 600 to 950 ps more slack than that path before, now have 170 to 330
+       ps more.
+     - minor
+     - Open. The netlist is unbuffered, so it shows the growth and not a
+       failure. The bank write registers now hold the picked keys and their
+       voxel bits, and the write word is decoded after them, which takes the
+       64-bit word OR and its pick broadcast off the key path (trial
+       placement before that change: +49.2 ps at SS, key buffer to
+       ``write_data``). If placement timing misses on the remaining paths,
+       register the key words before the pass logic. The reads would then be issued against
+       the free entries of a two-entry word register rather than against
+       ``pass_final``, so that neither the sequencer nor the write enables
+       sees a macro output in the cycle it arrives.
+     - Placement and sign-off timing of the change, not run. Synthesis
+       timing of the RTL before the change and of both netlists, run
+     - open
+   * - Y3
+     - The *Rebun-OCT interface*, section Throughput, says that only a
+       brick's last word waits for the whole walk of its slot's previous
+       brick. In the segment low, one key, then keys 12,288 to 14,335 (groups
+       192 to 223), then one key, the third brick's first groups (4, 4, 0)
+       to (4, 4, 2) lie inside the low brick's box and are read by its windows
+       of code 27 and 31, the closing window being 31. The position passes 192
+       only when the walk ends, so the third brick's first word waits for the
+       whole walk, and the segment gives 85.63 (dilating), 88.14
+       (submanifold) and 96.74 (stride-2) at ``LANES`` = 8. The same segment
+       with the third brick at groups 256 to 287, outside the box, gives
+       97.30, 99.46 and 99.44. The section Back-pressure also leaves out that
+       every key inside the box waits while a clear is deferred, even one
+       below the position.
+     - minor
+     - Fixed in the specification. Throughput and Back-pressure now state
+       both waits. The first is nearly a true dependency, since window 27 is
+       read only four windows before the end, so it stays as a limit of the
+       two bank slots, as in W2. The second costs nothing in the bench's
+       segments, where no key below the deferred range waited.
+     - test=workload on a bench copy whose slot segments carry these bricks
+     - pass (the text now states the measured waits)
+   * - Y4
+     - Pair reads. A pair issued in the cycle that the port writes the
+       brick's last word, with the builder one or two words behind, must not
+       meet a port write, must read word a from one macro of the slot and
+       a + 1 from the other (row a[8:1] + a[0] in the even macro), and must
+       be the last read exactly when a + 1 is the last word. A pair that is
+       the last command of a brick found bad masks both words, and a pair is
+       never issued as the first read of a brick.
+     - serious
+     - None needed. A pair needs the slot complete or finishing, after which
+       the port writes only the other slot until the release, which travels
+       with the last command. ``pair_last`` compares ``read_following`` with
+       the stored count, or with the word being written, and word 511 is
+       never paired. A bad brick is dropped whole, so masking the first word
+       of its last pair changes no record.
+     - A monitor copy of the builder over the bench's twelve runs and the
+       directed and random slot segments of Y5, at both lane counts
+     - pass. 19,873 pairs in the bench's runs and more than 150,000 in the
+       copies, none refused. A pair ended a bad brick once (test=modes,
+       seed 3)
+   * - Y5
+     - Group reach and deferred clears. Cases: a claim by a key outside the
+       box while the position is still 0, a crossing pass with the position
+       at or below the range start (clear left off), a second crossing pass
+       in one build, a conflicting key inside the box and below the deferred
+       range held by the deferral, a brick that defers a clear and is then
+       dropped, and the next brick in that slot, which gets no box. Stale bits
+       would show as group bits at the take that the brick did not write, or
+       as a window byte fetched for the walked brick that its own groups do
+       not give.
+     - serious
+     - None needed. The walked brick's groups all lie inside its box, so the
+       uncleared part of a crossing pass outside the box holds no bit. The
+       deferred range starts at the higher of the position and the range
+       start, every key inside the box waits while it is pending, and the
+       brick's last pass waits for the clear. A drop leaves the deferral for
+       the next brick of the slot, whose keys all wait for the clear, and
+       that brick's own clears start again from group 0.
+     - The monitor copy checks at every take that the slot's group bits
+       equal the brick's own writes, and every walker fetch against the
+       walked brick's own groups. Directed slot segments (a deferral then a
+       drop, a word of group 10 before an outside word, a conflicting key of
+       group 8), and random segments of 18 bricks behind low, high and middle
+       bricks, three seeds, in each mode at both lane counts
+     - pass, every record matched. 36 drops with a deferral pending, 39
+       crossings with 0 < position at or below the range start, and 6,994
+       cycles with a key below the deferred range held, none of which the
+       bench's own runs reach
+   * - Y6
+     - Built-brick queue, reset and unknown values. Cases: a pop and a push
+       in one cycle, a token in either entry, a last word while both entries
+       are full, a core reset with a deferral pending or both entries full,
+       and the box registers, which have no reset.
+     - serious
+     - None needed. The head loads from the waiting entry before a new
+       brick, so order holds. ``pass_blocked`` holds every last word while
+       the waiting entry is full, also in a cycle with a pop, so the
+       assertion can fire only if that hold is changed. The reset clears the
+       queue, ``walk_taken``, ``deferred_valid`` and the positions. The box
+       is read only under ``walk_taken`` or ``clear_inside``, both reset to
+       0, and it is loaded at every take.
+     - The bench's twelve runs (3,104 pops with a push, 27,391 cycles with
+       both entries full, 16,359 held last words, 6 deferrals cut by a core
+       reset), the monitor copies, and
+       the four-state reset check on the synthesis netlist with the fix of Y1
+     - pass, the assertion never fired, and the four-state check passed with
+       no unknown control output

@@ -392,8 +392,10 @@ brick would fill still holds a brick that the builder has not read to its end.
 The builder reads one word behind the port, and two words a cycle once the
 port has written the brick's last word. A word of a brick waits while the
 walk of the bank slot's previous brick has not passed those of the word's
-groups that the walked brick can still read, and a brick's last word waits
-for that walk to end and while two built bricks wait for the walker. The
+groups that the walked brick can still read. While a clear inside the
+walked brick's reach is deferred, every key inside that reach waits, even
+below the position. A brick's last word waits for that walk to end and while
+two built bricks wait for the walker. The
 builder reads no further word meanwhile, so back-pressure on ``rec_ready``
 reaches the key port through the walk, and the port stops at a boundary once
 both key buffer slots hold bricks that wait for the builder.
@@ -407,8 +409,10 @@ cycle, whichever binds, window by window. The key port takes four keys per
 cycle, and the key buffers let it run two bricks ahead. A brick is built one
 word behind the port, into its bank slot behind the walk of the brick that
 held the slot before it, and the builder takes two words a cycle once the
-brick is in the buffers, so it makes up the cycles that it waited. Only a
-brick's last word waits for the whole walk of its slot's previous brick.
+brick is in the buffers, so it makes up the cycles that it waited. A brick's
+last word waits for the whole walk of its slot's previous brick, and so does
+a word whose groups that brick's last windows read, because the two bank
+slots hold two bricks.
 
 The rate is measured on sustained segments. A segment is a set of bricks
 sent back to back on ``key_valid``, with ``rec_ready`` held high, after the
