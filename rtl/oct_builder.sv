@@ -163,7 +163,9 @@ module oct_builder (
 
   // A refused read is issued again in the next cycle. The word before it has left the buffer output by then,
   // so the repeat needs no pass check. The pass check arrives late from the buffer output, so it is tested once
-  // and selects between choices made from registers alone.
+  // and selects between choices made from registers alone. It gates only the sequencer and the command's valid
+  // and release bits, and the command's address and flags load without it, because they are read only with a
+  // valid command.
   always_ff @(posedge clock) begin
     if (reset) begin
       read_active <= 1'b0;
@@ -173,18 +175,8 @@ module oct_builder (
       read_mode <= 2'd0;
       read_tag <= 2'd0;
       command_valid <= 1'b0;
-      command_first <= 1'b0;
-      command_last <= 1'b0;
-      command_pair <= 1'b0;
-      command_bad <= 1'b0;
-      command_mode <= 2'd0;
-      command_tag <= 2'd0;
       buffer_read <= 1'b0;
-      buffer_pair <= 1'b0;
-      buffer_slot <= 1'b0;
-      buffer_address <= '0;
       buffer_release <= 1'b0;
-      buffer_release_slot <= 1'b0;
     end else if (retry) begin
       buffer_release <= 1'b0;
     end else if (!can_issue) begin
@@ -193,66 +185,27 @@ module oct_builder (
       buffer_release <= 1'b0;
     end else if (pair_available) begin
       command_valid <= 1'b1;
-      command_first <= 1'b0;
-      command_last <= pair_last;
-      command_pair <= 1'b1;
-      command_bad <= 1'b0;
-      command_mode <= read_mode;
-      command_tag <= read_tag;
       buffer_read <= 1'b1;
-      buffer_pair <= 1'b1;
-      buffer_slot <= read_slot;
-      buffer_address <= read_address[8:0];
       buffer_release <= pair_last;
-      buffer_release_slot <= read_slot;
       read_active <= ~pair_last;
       read_address <= read_following + 10'd1;
       read_following <= read_following + 10'd2;
     end else if (read_available) begin
       command_valid <= 1'b1;
-      command_first <= 1'b0;
-      command_last <= read_last;
-      command_pair <= 1'b0;
-      command_bad <= 1'b0;
-      command_mode <= read_mode;
-      command_tag <= read_tag;
       buffer_read <= 1'b1;
-      buffer_pair <= 1'b0;
-      buffer_slot <= read_slot;
-      buffer_address <= read_address[8:0];
       buffer_release <= read_last;
-      buffer_release_slot <= read_slot;
       read_active <= ~read_last;
       read_address <= read_following;
       read_following <= read_following + 10'd1;
     end else if (read_drop) begin
       command_valid <= 1'b1;
-      command_first <= 1'b0;
-      command_last <= 1'b1;
-      command_pair <= 1'b0;
-      command_bad <= 1'b1;
-      command_mode <= read_mode;
-      command_tag <= read_tag;
       buffer_read <= 1'b0;
-      buffer_pair <= 1'b0;
-      buffer_slot <= read_slot;
       buffer_release <= 1'b1;
-      buffer_release_slot <= read_slot;
       read_active <= 1'b0;
     end else if (start_ready) begin
       command_valid <= 1'b1;
-      command_first <= 1'b1;
-      command_last <= start_last | start_drop;
-      command_pair <= 1'b0;
-      command_bad <= start_drop;
-      command_mode <= start_mode;
-      command_tag <= start_tag;
       buffer_read <= ~start_drop;
-      buffer_pair <= 1'b0;
-      buffer_slot <= start_slot;
-      buffer_address <= '0;
       buffer_release <= start_last | start_drop;
-      buffer_release_slot <= start_slot;
       read_active <= ~(start_last | start_drop);
       read_address <= 10'd1;
       read_following <= 10'd2;
@@ -263,6 +216,56 @@ module oct_builder (
       command_valid <= 1'b0;
       buffer_read <= 1'b0;
       buffer_release <= 1'b0;
+    end
+  end
+
+  // COMMAND ADDRESS AND FLAGS
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      command_first <= 1'b0;
+      command_last <= 1'b0;
+      command_pair <= 1'b0;
+      command_bad <= 1'b0;
+      command_mode <= 2'd0;
+      command_tag <= 2'd0;
+      buffer_pair <= 1'b0;
+      buffer_slot <= 1'b0;
+      buffer_address <= '0;
+      buffer_release_slot <= 1'b0;
+    end else if (!retry) begin
+      if (read_available) begin
+        command_first <= 1'b0;
+        command_last <= pair_available ? pair_last : read_last;
+        command_pair <= pair_available;
+        command_bad <= 1'b0;
+        command_mode <= read_mode;
+        command_tag <= read_tag;
+        buffer_pair <= pair_available;
+        buffer_slot <= read_slot;
+        buffer_address <= read_address[8:0];
+        buffer_release_slot <= read_slot;
+      end else if (read_drop) begin
+        command_first <= 1'b0;
+        command_last <= 1'b1;
+        command_pair <= 1'b0;
+        command_bad <= 1'b1;
+        command_mode <= read_mode;
+        command_tag <= read_tag;
+        buffer_pair <= 1'b0;
+        buffer_slot <= read_slot;
+        buffer_release_slot <= read_slot;
+      end else if (start_ready) begin
+        command_first <= 1'b1;
+        command_last <= start_last | start_drop;
+        command_pair <= 1'b0;
+        command_bad <= start_drop;
+        command_mode <= start_mode;
+        command_tag <= start_tag;
+        buffer_pair <= 1'b0;
+        buffer_slot <= start_slot;
+        buffer_address <= '0;
+        buffer_release_slot <= start_slot;
+      end
     end
   end
 
