@@ -15,7 +15,7 @@ Placing the two copies
 ----------------------
 
 Both copies are instances of one abstract, ``rebun_oct``, a block of
-120.960 x 181.440 um.
+123.984 x 185.976 um.
 
 * **Orientation.** Both copies are placed in R0, so the streams face west
   and the other pins south. A copy mirrored about the x axis (MX) keeps the

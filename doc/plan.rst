@@ -6,7 +6,7 @@ It takes one lidar brick at a time as a sorted list of voxel keys, builds an
 occupancy bitmap of the brick in SRAM, walks the occupied regions in Morton
 order, and emits one record for each output site of the selected convolution.
 The block is flat, on ASAP7, with a 1.066 GHz core clock (the LPDDR5X-8533
-command clock of the NPU fabric), 37,130 instances after synthesis and 16 SRAM
+command clock of the NPU fabric), 42,179 instances after synthesis and 16 SRAM
 macros.
 The NPU holds two copies, both from this GDS.
 
@@ -554,15 +554,16 @@ output through masking and swaps into the window block register, and the
 west-edge output fed from the FIFOs.
 
 The requirements planned about 48,000 instances, an estimate made before the
-RTL. The frozen RTL gives 37,130 instances at ``LANES`` = 8, the top of its
-range, for two reasons: the crossbar restructure that detailed routing called
-for removed about 7,900 instances, and synthesis now leaves the buffering of
-wide nets to placement, which rebuilt almost all of it anyway (3,950
-buffers). No logic is added to reach a size.
+RTL. The frozen RTL gives 42,179 instances at ``LANES`` = 8, for three
+reasons: the crossbar restructure that detailed routing called for removed
+about 7,900 instances, synthesis now leaves the buffering of wide nets to
+placement, which rebuilt almost all of it anyway (3,950 buffers), and the
+two-word builder added about 5,050 (eight keys a pass, the group reach and
+the deferred clear). No logic is added to reach a size.
 
-At most 28% of the cells may be SLVT, which is about 10,400 of the 37,130
-instances that synthesis gives. Synthesis maps to RVT and LVT (5,828 and
-31,286 cells, since ABC sizes the drivers of the unbuffered nets into LVT),
+At most 28% of the cells may be SLVT, which is about 11,800 of the 42,179
+instances that synthesis gives. Synthesis maps to RVT and LVT (5,562 and
+36,617 cells, since ABC sizes the drivers of the unbuffered nets into LVT),
 and only repair may use SLVT.
 
 
@@ -595,20 +596,22 @@ rW stays on the 1 nm grid, cuts the core to whole sites (0.054 um) and rows
    * - Macros, four buffers of 702.2 um² and twelve regfiles of 280.9 um²
      - 6,179.7 um²
    * - Cell area of the frozen netlist, A
-     - 4,877.3 um²
+     - 5,417.0 um²
    * - Core area needed, C
-     - 21,263.5 um²
+     - 22,301.4 um²
    * - W from the formula
-     - 120.86 um
+     - 123.73 um
    * - Die
-     - 120.960 x 181.440 um (21,947.0 um²)
+     - 123.984 x 185.976 um (23,058.0 um²)
    * - Core, x and y from 1.08 um
-     - 118.800 x 179.280 um (21,298.5 um²)
+     - 121.824 x 183.600 um (22,366.9 um²)
    * - Start utilization
-     - 51.91%
+     - 51.85%
 
-The frozen netlist has 37,130 instances and 4,877.3 um² of cells. The outline
-was judged before the freeze on route_3b's netlist, sized for an estimate of
+The frozen netlist has 42,179 instances and 5,417.0 um² of cells (RTL frozen
+at 1fbb938). The previous outline, 120.960 x 181.440 um for the 4,877.3 um²
+of the RTL frozen at 21bf4f8, left 54.45% for this netlist. That outline
+was judged before its freeze on route_3b's netlist, sized for an estimate of
 5,150 um² (die 122.472 x 183.708 um): global route without overflow,
 placement WNS +58.8 ps against route_3b's +56.9, and a trial detailed route
 whose markers followed route_3b's iteration by iteration (runs/floorplan_52.rst).
@@ -675,13 +678,13 @@ so it is the only strip that changes with the die.
    * - Western bank column, after a 0.02 um gap
      - 8.36
    * - Central channel
-     - 46.504
+     - 49.528
    * - Eastern bank column, with 0.01 um to the core edge
      - 8.36
    * - Core margin
      - 1.08
    * - Die
-     - 120.960
+     - 123.984
 
 The FIFOs are half as wide as the buffers and keep to the east side of their
 columns. In the north half this widens the port strip to 16.4 um and the FIFO
@@ -702,13 +705,13 @@ with the die.
      - 1.1 to 91.6
    * - FIFOs
      - from the north edge, 2 x 33.6 + 6.48 = 73.7 um
-     - 106.7 to 180.3
+     - 111.0 to 184.7
    * - Gap at the stream pins
      - the rest of the west columns
-     - 91.6 to 106.7 (15.1 um)
+     - 91.6 to 111.0 (19.4 um)
    * - Bank columns
      - centred, 4 x 33.6 + 3 x 6.48 = 153.8 um
-     - 13.8 to 167.6
+     - 16.0 to 169.8
 
 A macro moves by up to 0.024 um (half an M4 pitch) when the macro script puts
 its pins on the M4 tracks, so the FIFOs keep one M4 pitch from the north edge.
@@ -736,8 +739,9 @@ without taps. The outline above has 1,925 row segments, every one with a tap,
 the narrowest 7.07 um (the port strip beside the buffers) and the longest run
 without a tap 49.8 um (run floorplan_52, the same as route_3b).
 
-The central channel, 46.5 x 179.3 um = 8,337 um² on the frozen outline, is
-the one that the outline shrinks. In run floorplan_52a (48.0 um wide) it held
+The central channel, 49.5 x 183.6 um = 9,093 um² on the frozen outline
+(46.5 x 179.3 um = 8,337 um² on the previous one), is the one that the
+outline resizes. In run floorplan_52a (48.0 um wide) it held
 4,046 um² of cells after placement of route_3b's netlist (46.4%, against
 42.8% in the 51.5 um channel of route_3b), and the builder change adds its
 cells there.

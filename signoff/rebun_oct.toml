@@ -59,8 +59,8 @@ from = ["u_config_cdc.status_word"]
 reason = "status snapshot held by the core side until the ring acknowledges it, captured on the synchronized request"
 
 # OUTLINE
-# Sized at RTL freeze (21bf4f8) for 52% start utilization of its netlist at 1.5 tall to 1 wide, 120.960 x 181.440 um
+# Sized at RTL freeze (1fbb938) for 52% start utilization of its netlist at 1.5 tall to 1 wide, 123.984 x 185.976 um
 [[goal]]
 figure = "die_area_um2"
-min = 21940
-max = 21955
+min = 23050
+max = 23065

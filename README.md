@@ -6,7 +6,7 @@ brick's occupancy in eight SRAM banks, walks the occupied 8x8x8 windows in
 Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
-configuration ring, 16 SRAM macros and 37,130 instances after synthesis
+configuration ring, 16 SRAM macros and 42,179 instances after synthesis
 (route_4).
 
 ![Routed layout, run route_4](runs/route_4.png)
@@ -60,15 +60,16 @@ either.
 | routed netlist on the flow's lists | only listed cells | 0 unlisted, 0 don't-use | route_4c, `make check_targets` |
 | views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner | route_4c, `make views_check` |
 
-**RTL freeze.** The RTL is frozen again at commit 21bf4f8. The change since
-the previous freeze (a95e544) builds each brick into its bank slot behind the
-walk of the slot's previous brick, because the route_3b bench left the
-alternating segments at 58.9 to 82.4% (commit 4a57579, `runs/slot_sharing.rst`),
-and adds an assertion on the bank ports after the review of that change
-(`doc/design_review.rst`, rows W1 to W5). The frozen netlist has 37,130
-instances and 4,877.3 um² of cells, and the outline is sized from it for 52%
-(`doc/plan.rst`, Floorplan). The bench of c4e480c covers 100% of the RTL's
-lines and branches, coverage and mutants run in CI, and an RTL change needs a
+**RTL freeze.** The RTL is frozen again at commit 1fbb938. The change since
+the previous freeze (21bf4f8) lets the builder take two key words a cycle once
+a brick is in the buffers, write the keys outside the walked brick's reach at
+once, and queue two built bricks, because the route_4c bench under the pace
+that counts the last walk gave 61.87% on its lowest segment and the brick
+pipeline model traced the misses to these causes (commit 5ccde9e,
+`runs/brick_pipeline.rst`, review rows Y1 to Y6 in `doc/design_review.rst`).
+The frozen netlist has 42,179 instances and 5,417.0 um² of cells, and the
+outline is sized from it for 52% (`doc/plan.rst`, Floorplan). Coverage and
+mutants run in CI and in sign-off, and an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 ## Build and test
