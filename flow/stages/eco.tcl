@@ -102,8 +102,8 @@ foreach inst $locked {
 # that it never had, and where an old wire ends at a worker edge on a pin's M2
 # strap it takes that pin into a worker holding none of its access points
 # (DRT-1231). The unchanged wires are therefore given to it as special wiring,
-# so that only the changed cells' nets and the nets crossing those cells are
-# routed.
+# so that only the changed cells' nets and the nets crossing those cells or
+# the guides of those nets are routed.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -134,6 +134,19 @@ set areas {}
 foreach inst $changed {
   set box [$inst getBBox]
   lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# The router spaces new wires from special wiring by the rules of special nets,
+# which leave out end-of-line keep-outs and corner spacing. Read back as signal
+# wires, new wires beside shielded ones then broke those rules (route_5: 15
+# markers on M2 and M4, none reported by the router). Every net with a wire in
+# a rerouted net's guides, widened by one micron, is therefore routed too.
+set halo [$block getDbUnitsPerMicron]
+foreach name [array names rerouted] {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
 }
 # Vias are given as {via x y} and wire shapes as {layer x1 y1 x2 y2}.
 proc wire_boxes {net} {
