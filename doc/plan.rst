@@ -6,7 +6,7 @@ It takes one lidar brick at a time as a sorted list of voxel keys, builds an
 occupancy bitmap of the brick in SRAM, walks the occupied regions in Morton
 order, and emits one record for each output site of the selected convolution.
 The block is flat, on ASAP7, with a 1.066 GHz core clock (the LPDDR5X-8533
-command clock of the NPU fabric), 42,179 instances after synthesis and 16 SRAM
+command clock of the NPU fabric), 42,195 instances after synthesis and 16 SRAM
 macros.
 The NPU holds two copies, both from this GDS.
 
@@ -554,14 +554,14 @@ output through masking and swaps into the window block register, and the
 west-edge output fed from the FIFOs.
 
 The requirements planned about 48,000 instances, an estimate made before the
-RTL. The frozen RTL gives 42,179 instances at ``LANES`` = 8, for three
+RTL. The frozen RTL gives 42,195 instances at ``LANES`` = 8, for three
 reasons: the crossbar restructure that detailed routing called for removed
 about 7,900 instances, synthesis now leaves the buffering of wide nets to
 placement, which rebuilt almost all of it anyway (3,950 buffers), and the
-two-word builder added about 5,050 (eight keys a pass, the group reach and
+two-word builder added about 5,065 (eight keys a pass, the group reach and
 the deferred clear). No logic is added to reach a size.
 
-At most 28% of the cells may be SLVT, which is about 11,800 of the 42,179
+At most 28% of the cells may be SLVT, which is about 11,800 of the 42,195
 instances that synthesis gives. Synthesis maps to RVT and LVT (5,562 and
 36,617 cells, since ABC sizes the drivers of the unbuffered nets into LVT),
 and only repair may use SLVT.
@@ -608,7 +608,7 @@ rW stays on the 1 nm grid, cuts the core to whole sites (0.054 um) and rows
    * - Start utilization
      - 51.85%
 
-The frozen netlist has 42,179 instances and 5,417.0 um² of cells (RTL frozen
+The frozen netlist has 42,195 instances and 5,417.0 um² of cells (RTL frozen
 at 1fbb938). The previous outline, 120.960 x 181.440 um for the 4,877.3 um²
 of the RTL frozen at 21bf4f8, left 54.45% for this netlist. That outline
 was judged before its freeze on route_3b's netlist, sized for an estimate of

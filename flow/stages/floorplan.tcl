@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 # columns, channels, pins and straps from the core. It is sized for a given
 # cell area, not the netlist's own, so that the outline stays put while the
 # netlist changes. The figure is the cell area of the netlist of the RTL frozen
-# at 1fbb938, 42,179 instances.
+# at 1fbb938, 42,195 instances.
 set sized_cell_area 5417.009
 set target_utilization 0.52
 set aspect 1.5

@@ -6,7 +6,7 @@ brick's occupancy in eight SRAM banks, walks the occupied 8x8x8 windows in
 Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
-configuration ring, 16 SRAM macros and 42,179 instances after synthesis
+configuration ring, 16 SRAM macros and 42,195 instances after synthesis
 (route_4).
 
 ![Routed layout, run route_4](runs/route_4.png)
@@ -67,7 +67,7 @@ once, and queue two built bricks, because the route_4c bench under the pace
 that counts the last walk gave 61.87% on its lowest segment and the brick
 pipeline model traced the misses to these causes (commit 5ccde9e,
 `runs/brick_pipeline.rst`, review rows Y1 to Y6 in `doc/design_review.rst`).
-The frozen netlist has 42,179 instances and 5,417.0 um² of cells, and the
+The frozen netlist has 42,195 instances and 5,417.0 um² of cells, and the
 outline is sized from it for 52% (`doc/plan.rst`, Floorplan). Coverage and
 mutants run in CI and in sign-off, and an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
