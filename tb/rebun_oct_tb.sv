@@ -998,8 +998,9 @@ module rebun_oct_tb;
   task automatic run_shapes();
     int first;
     int count;
+    string lagging[$];
     load_set("shapes", first, count);
-    watchdog_ns = 100000.0;
+    watchdog_ns = 300000.0;
     for (int round = 0; round < 3; round++) begin
       int mode = round == 0 ? 2 : round == 1 ? 0 : 1;
       configure(mode, 1);
@@ -1019,6 +1020,18 @@ module rebun_oct_tb;
       run_names("catch-up", catch_up, mode);
       run_names("short and long bricks", short_long, mode);
     end
+
+    // Group reach of the walked brick, and pair reads with two groups of one bank in one pass
+    run_sequences("group reach and pair reads", {reach_sequences, pair_sequences}, '{2, 0});
+    for (int stalls = 0; stalls < 6; stalls++) begin
+      lagging.push_back($sformatf("pair_lag_%0d_20", stalls));
+      lagging.push_back($sformatf("pair_lag_%0d_21", stalls));
+    end
+    for (int back = 3; back <= 6; back++) begin
+      lagging.push_back($sformatf("pair_tail_1_%0d", back));
+      lagging.push_back($sformatf("pair_tail_2_%0d", back));
+    end
+    run_lagging(lagging, '{0, 2});
     check_status_idle("shapes");
   endtask
 
@@ -1027,9 +1040,10 @@ module rebun_oct_tb;
     int count;
     int small_first;
     int small_count;
+    string lagging[$];
     load_set("errors", first, count);
     load_set("small", small_first, small_count);
-    watchdog_ns = 80000.0;
+    watchdog_ns = 200000.0;
     configure(0, 1);
     send_set(first, count);
     wait_drain("errors in submanifold", 30000);
@@ -1053,6 +1067,25 @@ module rebun_oct_tb;
     // Bricks dropped after writing behind a walk, and tokens, between bricks that share a slot
     run_names("drops behind a walk", drops, 2);
     run_names("drops behind a walk", drops, 0);
+
+    // Drops after writes outside the walked brick's box, tokens that fill the built-brick queue, and bricks found
+    // bad at their end while the builder reads pairs
+    run_sequences("drops and the built-brick queue", {drop_sequences, queue_sequences}, '{2, 0, 1});
+    for (int stalls = 1; stalls <= 4; stalls++) begin
+      lagging.push_back($sformatf("pair_lag_order_%0d", stalls));
+      lagging.push_back($sformatf("pair_lag_gap_%0d", stalls));
+      lagging.push_back($sformatf("pair_lag_across_%0d", stalls));
+      lagging.push_back($sformatf("pair_lag_short_%0d", stalls));
+      lagging.push_back($sformatf("pair_lag_%0d_21", stalls));
+    end
+    for (int back = 3; back <= 6; back++) begin
+      lagging.push_back($sformatf("pair_tail_order_1_%0d", back));
+      lagging.push_back($sformatf("pair_tail_gap_2_%0d", back));
+      lagging.push_back($sformatf("pair_tail_gap_1_%0d", back));
+      lagging.push_back($sformatf("pair_tail_order_2_%0d", back));
+      lagging.push_back($sformatf("pair_tail_1_%0d", back));
+    end
+    run_lagging(lagging, '{2});
     check_status_idle("errors");
   endtask
 
@@ -1134,13 +1167,76 @@ module rebun_oct_tb;
   // Bits left behind by the walked brick or by a brick cut in a reset would add records to these bricks.
   string after_disturbance[$] = '{"short_low", "every_group", "one_key", "high_groups"};
 
+  // GROUP REACH AND THE BUILT-BRICK QUEUE
+  // In each list a walked brick is followed by a one-key brick in the other bank slot, so the third brick takes
+  // the walked brick's slot during its walk. The edge bricks sit at the box of the walked brick's coarse groups,
+  // one axis at a time. The first two drops write outside that box before they are found bad at their end, and
+  // the lagging bad bricks of the third are read in pairs as their last beat arrives.
+  string reach_sequences[$] = '{
+    "reach_low_walk one_key reach_edge_in_x sparse_after",
+    "reach_low_walk one_key reach_edge_in_y sparse_after",
+    "reach_low_walk one_key reach_edge_in_z sparse_after",
+    "reach_low_walk one_key reach_edge_out_x sparse_after",
+    "reach_low_walk one_key reach_edge_out_y sparse_after",
+    "reach_low_walk one_key reach_edge_out_z sparse_after",
+    "reach_high_walk one_key reach_edge_low_x sparse_after",
+    "reach_high_walk one_key reach_edge_low_y sparse_after",
+    "reach_high_walk one_key reach_edge_low_z sparse_after",
+    "reach_low_walk one_key reach_outside_early sparse_after",
+    "reach_low_walk one_key reach_mixed sparse_after",
+    "reach_slab_walk one_key reach_slab_mixed sparse_after"
+  };
+  string drop_sequences[$] = '{
+    "reach_low_walk one_key drop_strays_high drop_next_high sparse_after",
+    "reach_high_walk one_key drop_strays_low drop_next_low sparse_after",
+    "walk_all_2048 one_key pair_lag_order_3 pair_lag_across_1 pair_lag_gap_2 pair_lag_short_4 sparse_after"
+  };
+
+  // Tokens and a one-key brick fill both queue entries during the slab's walk, so the last word of the dropped
+  // brick behind them waits for the walker.
+  string queue_sequences[$] = '{
+    "reach_slab_walk empty one_key drop_strays_slab bad_one_word empty queue_after sparse_after"
+  };
+
+  // The second walk_all_2048 fills the other bank slot, so every bank word of both slots holds keys of an older
+  // brick, and the pair bricks wait complete in the key buffer while one_key waits for the first walk.
+  string pair_sequences[$] = '{
+    "walk_all_2048 walk_all_2048 one_key pair_banks_one pair_banks_two pair_banks_merge sparse_after"
+  };
+
+  // Lists swept with each disturbance
+  string overlap_sequences[$] = '{
+    "reach_low_walk one_key reach_mixed sparse_after",
+    "reach_slab_walk one_key reach_slab_mixed sparse_after",
+    "reach_low_walk one_key drop_strays_high drop_next_high sparse_after",
+    "reach_high_walk one_key drop_strays_low drop_next_low sparse_after",
+    "reach_slab_walk empty one_key drop_strays_slab bad_one_word empty queue_after sparse_after",
+    "walk_all_2048 walk_all_2048 one_key pair_banks_one pair_banks_two pair_banks_merge sparse_after"
+  };
+
   int overlap_first = -1;
   int overlap_count = 0;
+  int builder_first = -1;
+  int builder_count = 0;
 
   task automatic load_overlap();
-    if (overlap_first < 0)
+    if (overlap_first < 0) begin
       load_set("overlap", overlap_first, overlap_count);
+      load_set("builder", builder_first, builder_count);
+    end
   endtask
+
+  function automatic void split_names(input string text, output string names[$]);
+    int start = 0;
+    names.delete();
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        if (i > start)
+          names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   task automatic send_names(input string names[$]);
     foreach (names[i])
@@ -1155,7 +1251,39 @@ module rebun_oct_tb;
     wait_drain($sformatf("%s in mode %0d", what, mode), 60000);
   endtask
 
-  // Waits for the first beat of the third brick of catch_up, which is built behind the walk of the first.
+  // Every list runs in each mode given, from an idle block.
+  task automatic run_sequences(input string what, input string sequences[$], input int modes[$]);
+    string names[$];
+    load_overlap();
+    foreach (modes[m]) begin
+      configure(modes[m], 1);
+      foreach (sequences[i]) begin
+        split_names(sequences[i], names);
+        wait_drain({"before ", what}, 40000);
+        send_names(names);
+        wait_drain($sformatf("%s, list %0d in mode %0d", what, i, modes[m]), 60000);
+      end
+    end
+  endtask
+
+  // Each lagging brick goes to an idle block, so the builder falls behind the port by its own stalls alone and
+  // reads what is left in pairs once the last word is written. Then they follow each other back to back.
+  task automatic run_lagging(input string names[$], input int modes[$]);
+    load_overlap();
+    foreach (modes[m]) begin
+      configure(modes[m], 1);
+      foreach (names[i]) begin
+        wait_drain("before a lagging brick", 20000);
+        wait_cycles(20);
+        send(find_brick(names[i]));
+      end
+      wait_drain("lagging bricks one at a time", 20000);
+      send_names(names);
+      wait_drain("lagging bricks back to back", 20000);
+    end
+  endtask
+
+  // Waits for the first beat of the third brick of a list, which is built behind the walk of the first.
   task automatic catch_up_start(input int taken, output int opening);
     int start = cycle;
     while (bricks_accepted < taken + 3) begin
@@ -1168,9 +1296,9 @@ module rebun_oct_tb;
     opening = first_accept_edge;
   endtask
 
-  // The overlap runs from the first beat of every_group to the closing marker of walk_all_2048 at the port, as
-  // timed by a pass without disturbance.
-  task automatic overlap_window(input int mode, output int length);
+  // The overlap runs from the first beat of the list's third brick to the closing marker of its first brick at
+  // the port, as timed by a pass without disturbance.
+  task automatic overlap_window(input string names[$], input int mode, output int length);
     int markers;
     int taken;
     int opening;
@@ -1180,28 +1308,30 @@ module rebun_oct_tb;
     key_gap_percent = 0;
     markers = marker_time.size();
     taken = bricks_accepted;
-    send_names(catch_up);
+    send_names(names);
     catch_up_start(taken, opening);
 
-    // The builder never stalls on these bricks, and high_groups was built into the other bank slot at once, so
-    // its key buffer is free, and the port must take sparse_after right behind every_group although every_group
-    // still waits for the walk. Built into the walked slot instead, high_groups would wait for the walk to pass
-    // group 448 and hold that key buffer.
-    while (bricks_accepted < taken + 4 && cycle - opening < 40000)
-      core_step();
-    if (first_accept_edge - last_accept_edge != 1)
-      fail($sformatf("the key port stopped %0d cycles at a boundary with a free key buffer",
-                     first_accept_edge - last_accept_edge - 1));
+    // In catch_up the builder never stalls, and high_groups was built into the other bank slot at once, so its
+    // key buffer is free, and the port must take sparse_after right behind every_group although every_group still
+    // waits for the walk. Built into the walked slot instead, high_groups would wait for the walk to pass group
+    // 448 and hold that key buffer.
+    if (names[1] == "high_groups") begin
+      while (bricks_accepted < taken + 4 && cycle - opening < 40000)
+        core_step();
+      if (first_accept_edge - last_accept_edge != 1)
+        fail($sformatf("the key port stopped %0d cycles at a boundary with a free key buffer",
+                       first_accept_edge - last_accept_edge - 1));
+    end
 
     while (marker_time.size() == markers && cycle - opening < 40000)
       core_step();
     length = cycle - opening;
     wait_drain($sformatf("overlap pass in mode %0d", mode), 40000);
-    $display("overlap in mode %0d: %0d cycles from the first beat behind the walk to the end of the walk",
-             mode, length);
+    $display("overlap of %s in mode %0d: %0d cycles from the first beat behind the walk to the end of the walk",
+             names[2], mode, length);
   endtask
 
-  task automatic overlap_disturbed(input int kind, input int delay, input int mode);
+  task automatic overlap_disturbed(input string names[$], input int kind, input int delay, input int mode);
     int taken;
     int opening;
     string what = kind == READY_LOW ? "rec_ready low" : kind == CORE_ALONE ? "core reset" :
@@ -1210,7 +1340,7 @@ module rebun_oct_tb;
     wait_drain("before the disturbed overlap", 40000);
     key_gap_percent = 0;
     taken = bricks_accepted;
-    send_names(catch_up);
+    send_names(names);
     catch_up_start(taken, opening);
     while (cycle < opening + delay)
       core_step();
@@ -1224,31 +1354,46 @@ module rebun_oct_tb;
       if (kind != RING_ALONE)
         plan.delete();
     end
-    wait_drain($sformatf("%s %0d cycles into the overlap", what, delay), 60000);
+    wait_drain($sformatf("%s %0d cycles into the overlap of %s", what, delay, names[2]), 60000);
     ready_percent = 100;
     if (kind != CORE_ALONE)
       repeat (8) ring_step();
     configure(mode, 1);
     send_names(after_disturbance);
-    wait_drain($sformatf("after %s %0d cycles into the overlap", what, delay), 40000);
+    wait_drain($sformatf("after %s %0d cycles into the overlap of %s", what, delay, names[2]), 40000);
   endtask
 
   // Offsets spread over the overlap, and a few at its end, where the last word of the brick behind waits for the
-  // walk to finish.
-  task automatic overlap_sweep(input int kind, input int mode, input int points, input int near_end);
+  // walk to finish. catch_up takes its own number of points, and each list is timed once for all kinds.
+  task automatic overlap_sweeps(input int kinds[$], input int mode, input int catch_up_points,
+                                input int catch_up_near_end, input int points, input int near_end);
+    string names[$];
     int length;
-    overlap_window(mode, length);
-    for (int i = 1; i <= points; i++)
-      overlap_disturbed(kind, length * i / (points + 1) + pick(0, 5), mode);
-    for (int i = 0; i < near_end; i++)
-      overlap_disturbed(kind, length - pick(4, 24), mode);
+    int spread;
+    int count;
+    int delay;
+    for (int i = -1; i < overlap_sequences.size(); i++) begin
+      if (i < 0)
+        names = catch_up;
+      else
+        split_names(overlap_sequences[i], names);
+      spread = i < 0 ? catch_up_points : points;
+      count = spread + (i < 0 ? catch_up_near_end : near_end);
+      overlap_window(names, mode, length);
+      foreach (kinds[k]) begin
+        for (int n = 1; n <= count; n++) begin
+          delay = n <= spread ? length * n / (spread + 1) + pick(0, 5) : length - pick(4, 24);
+          overlap_disturbed(names, kinds[k], delay, mode);
+        end
+      end
+    end
   endtask
 
   task automatic run_backpressure();
     int first;
     int count;
     load_set("small", first, count);
-    watchdog_ns = 400000.0;
+    watchdog_ns = 600000.0;
     configure(2, 1);
     ready_percent = 50;
     key_gap_percent = 15;
@@ -1282,7 +1427,7 @@ module rebun_oct_tb;
     slot_reuse_sweep(36, 6);
 
     // rec_ready low while a brick is built behind the walk of its slot
-    overlap_sweep(READY_LOW, 2, 6, 2);
+    overlap_sweeps('{READY_LOW}, 2, 6, 2, 1, 1);
     ready_percent = 40;
     run_names("random back-pressure behind a walk", drops, 1);
     ready_percent = 100;
@@ -1493,7 +1638,7 @@ module rebun_oct_tb;
     load_set("directed", first, count);
     load_set("small", first, count);
     wall = find_brick("wall_dense");
-    watchdog_ns = 100000.0;
+    watchdog_ns = 200000.0;
     configure(2, 1);
 
     send(wall);
@@ -1553,7 +1698,7 @@ module rebun_oct_tb;
 
     reset_mid_brick(2, 100);
     reset_mid_brick(0, 100);
-    overlap_sweep(CORE_ALONE, 2, 2, 1);
+    overlap_sweeps('{CORE_ALONE}, 2, 2, 1, 1, 0);
     check_status_idle("core reset");
   endtask
 
@@ -1588,8 +1733,7 @@ module rebun_oct_tb;
     end
 
     // BANK SLOT SHARING
-    foreach (reset_names[kind])
-      overlap_sweep(kind, 2, 1, 1);
+    overlap_sweeps('{CORE_ALONE, RING_ALONE, BOTH}, 2, 1, 1, 1, 0);
     check_status_idle("resets behind a walk");
 
     // CONFIGURATION TRANSFER

@@ -530,6 +530,169 @@ def slots_set():
             for name, keys in bricks]
 
 
+def voxel_keys(voxels):
+    return sorted(model.voxel_key(*voxel) for voxel in voxels)
+
+
+def boundary_banks(rng, first, overlap, same_group_every=0):
+    """Keys whose words meet in one bank. The last overlap keys of every word share key[8:6] with the first
+    overlap keys of the next word and differ in key[14:9], so a pair read puts two groups of one bank into one
+    pass. Every same_group_every-th boundary instead carries the last group into the next word, so that pair
+    merges two keys into one write."""
+    keys = []
+    group = first
+    boundary = 0
+    while group + 3 <= 511:
+        codes = [group + i for i in range(4)]
+        for code in codes:
+            low = keys[-1] + 1 if keys and keys[-1] >> 6 == code else code << 6
+            keys.append(rng.randrange(low, (code << 6) + 64))
+        boundary += 1
+        if same_group_every and boundary % same_group_every == 0 and keys[-1] & 63 < 63:
+            group = codes[-1]
+        else:
+            group = codes[4 - overlap] + 8
+    return keys
+
+
+def lagging_brick(rng, stalls, words, at=2):
+    """A brick that the builder reads stalls words behind the port from word at on. Words at and at + 1 hold keys
+    of one bank in different groups, which take one pass each, and every later boundary meets in one bank, as in
+    boundary_banks. The builder still lags when the port writes the last word, so it reads the rest in pairs."""
+    keys = []
+    group = 0
+    for word in range(words):
+        extra = 0
+        if word == at:
+            extra = min(3, stalls)
+        elif word == at + 1:
+            extra = max(0, stalls - 3)
+        codes = [group + 8 * i for i in range(extra + 1)]
+        codes += [codes[-1] + 1 + i for i in range(3 - extra)]
+        group = codes[-1] + 8
+        keys.extend((code << 6) | rng.randrange(64) for code in codes)
+    assert keys[-1] >> 6 <= 511
+    return keys
+
+
+def groups_outside(low, high, count, rng, below=512):
+    """count group codes under below that lie outside the box of group coordinates low to high on every axis."""
+    codes = [code for code in range(below) if not all(low <= c <= high for c in model.deinterleave(code, 3))]
+    return sorted(rng.sample(codes, count))
+
+
+def last_beat_order(keys):
+    broken = keys[:]
+    broken[-1], broken[-2] = broken[-2], broken[-1]
+    return model.beats_from_keys(broken)
+
+
+def last_beat_gap(keys):
+    """The last beat leaves slot 1 empty below valid slots 2 and 3."""
+    beats = model.beats_from_keys(keys)
+    tail = keys[4 * (len(beats) - 1):]
+    assert len(tail) >= 3
+    beats[-1] = model.pack_beat(tail[:1]) | (model.pack_beat(tail[1:3]) << 32)
+    return beats
+
+
+def builder_set(rng):
+    """Bricks of the two-word builder, the group reach of a walked brick and the built-brick queue.
+
+    reach_low_walk holds groups 0 to 3 on every axis, so its windows are 0 to 3 and its coarse groups 0 and 1, and
+    the box of groups that its windows read runs from 0 to 4 on each axis. reach_high_walk holds groups 5 to 7,
+    windows 4 to 6, and its box runs from 4 to 7. reach_slab_walk holds groups 0 to 3 on x only, so its box is 0
+    to 4 on x and the whole brick on y and z. An edge brick puts a key at 4 (just inside) and 5 (just outside) on
+    one axis of reach_low_walk's box, or at 4 and 3 on one axis of reach_high_walk's, with the other axes well
+    inside, in a word that a later word follows, because a brick's last word waits for the whole walk anyway.
+
+    The walker scans only the coarse groups of the brick that it takes, so a group bit left behind shows only in
+    those windows. A brick that checks a clear therefore has a key beside the bits that must be gone: the key in
+    group 0 of reach_edge_out, and the strays just below drop_next_high's first group.
+    """
+    outside_x = [(x, y, z) for x in range(20, 32) for y in range(32) for z in range(32)]
+    far_word = [(20, 20, 20), (21, 21, 21), (28, 28, 28), (29, 29, 29)]
+    keys = {
+        "reach_low_walk": sorted(rng.sample(keys_of(cube((0, 0, 0), (16, 16, 16))), 2048)),
+        "reach_high_walk": keys_of(cube((20, 20, 20), (32, 32, 32))),
+        "reach_slab_walk": sorted(rng.sample(keys_of(cube((0, 0, 0), (16, 32, 32))), 2048)),
+    }
+
+    # EDGES OF THE BOX
+    for axis, name in enumerate("xyz"):
+        def place(position, others):
+            voxel = [others] * 3
+            voxel[axis] = position
+            return tuple(voxel)
+
+        keys[f"reach_edge_in_{name}"] = voxel_keys([place(16, 14), place(20, 14), place(24, 14), place(28, 14)]
+                                                   + far_word)
+        keys[f"reach_edge_out_{name}"] = voxel_keys([(2, 2, 2), place(20, 14), place(21, 14), place(20, 15),
+                                                     place(21, 15)] + far_word)
+        keys[f"reach_edge_low_{name}"] = voxel_keys([place(12, 26), place(13, 26), place(14, 26), place(18, 26),
+                                                     place(22, 26), place(26, 26), place(30, 26), (30, 30, 30)])
+
+    # OUTSIDE AND INSIDE THE BOX
+    keys["reach_outside_early"] = voxel_keys(rng.sample(outside_x, 240))
+    keys["reach_mixed"] = voxel_keys([(2, 2, 2), (5, 2, 2), (20, 2, 2), (24, 2, 2), (2, 17, 2), (3, 17, 3),
+                                      (17, 17, 17), (18, 17, 17), (29, 29, 29)])
+    keys["reach_slab_mixed"] = voxel_keys([(20, 2, 2), (21, 2, 2), (24, 2, 2), (28, 2, 2), (2, 17, 2), (3, 17, 2),
+                                           (2, 18, 2), (3, 18, 3)] + far_word)
+
+    # DROPS BEHIND A WALK
+    keys["drop_next_high"] = voxel_keys([(20, 20, 20), (21, 20, 20), (20, 21, 20), (21, 21, 21), (28, 28, 28),
+                                         (29, 28, 28), (28, 29, 29), (29, 29, 29)])
+    keys["drop_next_low"] = voxel_keys([(2, 2, 2), (3, 2, 2), (2, 3, 2), (3, 3, 3), (2, 2, 14), (13, 13, 14),
+                                        (14, 14, 14), (15, 14, 14)])
+    keys["queue_after"] = voxel_keys(rng.sample(outside_x, 20) + [(5, 5, 5), (9, 9, 9)])
+
+    # TWO WORDS A PASS
+    keys["pair_banks_one"] = boundary_banks(rng, 0, 1)
+    keys["pair_banks_two"] = boundary_banks(rng, 3, 2)
+    keys["pair_banks_merge"] = boundary_banks(rng, 1, 1, same_group_every=3)
+    for stalls in range(6):
+        for words in (20, 21):
+            keys[f"pair_lag_{stalls}_{words}"] = lagging_brick(rng, stalls, words)
+
+    # One stall a few words before the end leaves the builder one word behind as the port writes the last word,
+    # so the last two words are read as one pair in that cycle.
+    for stalls in (1, 2):
+        for back in (3, 4, 5, 6):
+            keys[f"pair_tail_{stalls}_{back}"] = lagging_brick(rng, stalls, 20, at=20 - back)
+
+    bricks = [(name, model.beats_from_keys(brick)) for name, brick in keys.items()]
+
+    # BAD BRICKS
+    # drop_next_high's first word holds group 455, and the strays in groups 449 to 454 lie in its windows.
+    near_strays = voxel_keys([(20, 18, 18), (18, 20, 18), (20, 20, 18), (18, 18, 20), (20, 18, 20), (18, 20, 20)])
+    strays_high = group_keys(rng, groups_outside(0, 4, 12, rng, below=449), 3) + near_strays
+    strays_high += group_keys(rng, [504], 4)
+    strays_low = group_keys(rng, [code for code in range(64) if code % 5 == 0], 3)
+    bricks += [
+        ("drop_strays_high", last_beat_order(strays_high)),
+        ("drop_strays_low", last_beat_gap(strays_low)),
+        ("drop_strays_slab", last_beat_order(voxel_keys(rng.sample(outside_x, 120)))),
+    ]
+    for stalls in (1, 2, 3, 4):
+        lagging = lagging_brick(rng, stalls, 21 + stalls % 2)
+        across = lagging[:]
+        across[-4], across[-5] = across[-5], across[-4]
+        bricks += [
+            (f"pair_lag_order_{stalls}", last_beat_order(lagging)),
+            (f"pair_lag_gap_{stalls}", last_beat_gap(lagging)),
+            (f"pair_lag_across_{stalls}", model.beats_from_keys(across)),
+            (f"pair_lag_short_{stalls}", beats_by_counts(lagging, [4] * (len(lagging) // 4 - 2) + [3, 4, 1])),
+        ]
+    for stalls in (1, 2):
+        for back in (3, 4, 5, 6):
+            tail = lagging_brick(rng, stalls, 20, at=20 - back)
+            bricks += [
+                (f"pair_tail_order_{stalls}_{back}", last_beat_order(tail)),
+                (f"pair_tail_gap_{stalls}_{back}", last_beat_gap(tail)),
+            ]
+    return bricks
+
+
 # FILES
 def write_set(name, bricks):
     lines = [HEADER, str(len(bricks))]
@@ -586,6 +749,7 @@ def main():
         "sparse": sparse_set(random.Random(19)),
         "packing": packing_set(random.Random(22)),
         "slots": slots_set(),
+        "builder": builder_set(random.Random(23)),
     }
     for name, bricks in sets.items():
         write_set(name, bricks)
