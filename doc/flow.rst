@@ -616,6 +616,19 @@ are timed on the placement estimate until they are routed, and the 5 ps hold
 margin covers it. The ECO session does not load TT, which sits between the two
 corners.
 
+On route_5 the stage read +5.6 ps of hold at FF after its repair and sign-off
+read +5.3 ps.
+
+**Routing the changed nets.** The unchanged wires are handed to the router as
+special wiring for the run and restored afterwards. The router spaces new
+wires from special wiring by the rules of special nets, which leave out the
+end-of-line keep-outs and corner spacing, so on route_5 sign-off read 15
+router markers and 4 deck markers between the nets that the stage routed and
+their neighbours, while the router had reported none. Every net with a wire
+inside a rerouted net's guides, widened by one micron, is now routed with
+them (3,700 nets on route_5b, 1,238 s): the deck is clean, and 2 Corner_Spacing
+markers are left.
+
 
 Regenerating for a new block
 ----------------------------

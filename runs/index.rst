@@ -249,3 +249,23 @@ pin registers. Overflow is the global-route estimate, where it was run.
      -
      - rate_pct 76.34 (8 lanes) and 75.68 (4), slots_w2_dilating; model within 0.5
      - brick_pipeline
+   * - route_5
+     - f15ec9e, clean checkout, ``make signoff``
+     - sign-off, SIGNOFF FAIL (routing, drc; goal open)
+     - +23.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 15 router markers, 4 deck markers after the ECO
+     - 42,195 instances at synthesis, start utilization 51.85%
+     - route_5
+   * - route_5b
+     - route_5's detailed route, ECO stage of 25235af onward
+     - sign-off, SIGNOFF FAIL (routing; goal open)
+     - +23.5
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 2 router markers, 0 deck markers
+     - die 123.984 x 185.976 um, skew 52.5 ps
+     - route_5

@@ -7,9 +7,9 @@ Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
 configuration ring, 16 SRAM macros and 42,195 instances after synthesis
-(route_4).
+(route_5).
 
-![Routed layout, run route_4](runs/route_4.png)
+![Routed layout, run route_5](runs/route_5.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
 notes, the design review and the flow package). Runs that decided something
@@ -17,48 +17,48 @@ are recorded in `runs/`, with the table in `runs/index.rst`.
 
 ## State
 
-The block is **not signed off**. Run route_4, the first full run on the
-outline sized at the RTL freeze (`make signoff` from a clean checkout of
-7c8c4c0, 5,468 s), gives `SIGNOFF OPEN`: all 26 checks of `signoff` pass and
-only the throughput goal is open, at 78.69% of the pace on the lowest
-segment. Its own clock check read 66.7 ps of skew at SS. Run route_4c reruns
-route_4's database from the ECO stage of 3f8444d, which balances the clock
-leaves on the routed extraction, and is the best database: `SIGNOFF OPEN`
-with the same 26 checks passing and only the goal open, and the own checks
-pass except the net capacitance estimate (77.9% against 90%) and the
-placement margin (84.7% of the endpoints against 95%). Both runs are in
-`runs/route_4.rst`, and each miss stands in `signoff/pending` with its figure
-and cause. Release 1.0 is tagged on route_2's state and is not signed off
-either.
+The block is **not signed off**. Run route_5, the first full run of the RTL
+frozen at 1fbb938 on the outline sized from its netlist (`make signoff` from a
+clean checkout of f15ec9e, 5,143 s), gives `SIGNOFF FAIL`: 24 checks of
+`signoff` pass, the throughput goal is open at 76.34% of the pace on its
+lowest segment, and routing (15 markers) and DRC (4) fail on wires that the
+ECO stage routed beside unchanged ones. Run route_5b reruns route_5's
+database from the ECO stage of 25235af and is the best database: DRC is
+clean and 2 router markers are left, so it also gives `SIGNOFF FAIL`, with
+25 checks passing. Setup is +23.5 ps at SS and hold +5.3 ps at FF, and the
+routed clock tree met 60 ps of skew before the ECO (52.5 ps at SS). Both
+runs are in `runs/route_5.rst`, and each miss stands in `signoff/pending`
+with its figure and cause. Release 1.0 is tagged on route_2's state and is
+not signed off either.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all sixteen runs | pass | pass | route_4c sign-off |
-| `bench_rate_pct`, pace S = max(P, W) per segment | at least 95 | 78.69 (stride2 mixed workload); strict bound 67.75 | route_4c sign-off |
-| window issue to first record | at most 14 cycles | 10 | route_4c, `make check_latency` |
-| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_4c sign-off |
-| mutants | 85% all, 70% control | 30 of 30, 20 of 20 (route_4, before the packing test: 29 of 30) | route_4c sign-off |
-| coverage | 90% lines and branches | 100% and 100% | route_4c sign-off |
-| instances | at most 96,000 | 37,130 after synthesis, 43,183 placed | route_4c |
-| setup at SS, extracted | 0 | +32.0 ps (func), +662.7 ps (shift) | route_4c sign-off |
-| hold at SS, TT and FF | 0 | +20.0, +8.9, +1.7 ps | route_4c sign-off |
-| slew, capacitance | 320 ps, limits | 249.7 ps worst, none over | route_4c sign-off |
-| clock slew at TT | 60 ps | 33.9 ps worst | route_4c sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 334.5 ps worst, 52.8 ps skew (33.4 ps at FF); route_4 66.7 ps | route_4c, `make check_clock` |
-| port skew at SS | 46.9 ps | 15.2 ps | route_4c sign-off |
-| SLVT share | at most 28% | 0.56% | route_4c, `make check_targets` |
-| start utilization | 52% | 51.91% | route_4c, `make check_targets` |
-| die area | 21,940 to 21,955 um² (sized at freeze) | 21,947.0 um² (120.960 x 181.440 um) | route_4c sign-off |
-| static IR drop per rail | 3% | 0.64% VDD, 0.68% VSS (estimate) | route_4c sign-off |
-| routing, LVS | clean | 0 markers, 0 shorts | route_4c sign-off |
-| DRC beyond a stock block | none | 0 | route_4c sign-off |
-| scan chains | 16, flushed | 16 (376 to 380 flops, ring 76), 0 mismatches | route_4c, `make scan_sim` |
-| four-state reset | no unknown control output | pass, both resets together and each alone | route_4c, `make xcheck_final` |
-| pre-route RC table, M2 to M7 | within 5% | R within 0.1%, C within 2.8% (M5) | route_4c, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 77.9% | route_4c, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 100%, placement 84.7%, clock tree 95.0%, global route 100% | route_4c, `make drift_check` |
-| routed netlist on the flow's lists | only listed cells | 0 unlisted, 0 don't-use | route_4c, `make check_targets` |
-| views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner | route_4c, `make views_check` |
+| bench, all sixteen runs | pass | pass | route_5 sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 76.34 (slots_w2_dilating); strict bound 71.93; 75.68 at `LANES` = 4 | route_5 sign-off, `make bench-lanes4` |
+| window issue to first record | at most 14 cycles | 10 | route_5, `make check_latency` |
+| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_5 sign-off |
+| mutants | 85% all, 70% control | 27 of 30, 19 of 20 (one equivalent) | route_5 sign-off |
+| coverage | 90% lines and branches | 100% and 100% | route_5 sign-off |
+| instances | at most 96,000 | 42,195 after synthesis, 49,327 placed standard cells | route_5 |
+| setup at SS, extracted | 0 | +23.5 ps (func), +647.6 ps (shift) | route_5b sign-off |
+| hold at SS, TT and FF | 0 | +18.6, +13.6, +5.3 ps | route_5b sign-off |
+| slew, capacitance | 320 ps, limits | 252.8 ps worst, none over | route_5 sign-off |
+| clock slew at TT | 60 ps | 30.9 ps worst | route_5 sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 354.1 ps worst, 52.5 ps skew (34.5 ps at FF), no ECO balance buffer | route_5, `make check_clock` |
+| port skew at SS | 46.9 ps | 14.7 ps | route_5 sign-off |
+| SLVT share | at most 28% | 1.52% | route_5, `make check_targets` |
+| start utilization | 52% | 51.85% | route_5, `make check_targets` |
+| die area | 23,050 to 23,065 um² (sized at freeze) | 23,058.0 um² (123.984 x 185.976 um) | route_5 sign-off |
+| static IR drop per rail | 3% | 0.59% VDD, 0.60% VSS (estimate) | route_5 sign-off |
+| routing, LVS | clean | 2 router markers (route_5: 15), 0 shorts | route_5b sign-off |
+| DRC beyond a stock block | none | 0 (route_5: 4 M4.S.2) | route_5b sign-off |
+| scan chains | 16, flushed | 16 (553 to 555 bits, chain 15 839 bits), 0 mismatches | route_5, `make scan_sim` |
+| four-state reset | no unknown control output | pass, both resets together and each alone | route_5, `make xcheck_final` |
+| pre-route RC table, M2 to M7 | within 5% | M2 C -6.1%, M6 C +5.0%, others within 5% | route_5, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 79.0% | route_5, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 93.9%, placement 94.9%, clock tree 95.6%, global route 100% | route_5, `make drift_check` |
+| routed netlist on the flow's lists | only listed cells | 0 unlisted, 0 don't-use | route_5, `make check_targets` |
+| views read back | sign-off slack within 1 ps | pass in every mode and corner | route_5, `make views_check` |
 
 **RTL freeze.** The RTL is frozen again at commit 1fbb938. The change since
 the previous freeze (21bf4f8) lets the builder take two key words a cycle once
@@ -102,7 +102,7 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make views_check`, `make views_bad` | the views read back by OpenROAD and OpenSTA against sign-off's slack, and their spoiled-input failures |
 | `make checks`, `make checks_bad` | the own checks beside `signoff` and their spoiled-input failures |
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (about 90 minutes on route_4) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (about 86 minutes on route_5) |
 
 Stage thread counts are fixed in the makefiles (four, eight for detailed
 routing), and every stage reruns when the content of its inputs
@@ -133,29 +133,26 @@ measure. Each has a target that shows it failing on a spoiled copy.
 
 ## Known gaps
 
-- Throughput reaches 78.69% of the pace on the lowest segment (stride2,
-  mixed workload) and stays under 95% on four more. The banks hold two
-  bricks, so the builder runs at most two bricks ahead of the walker, and it
-  takes one word a cycle, no more than the key port gives. A brick built
-  behind the walk of its slot's previous brick waits for the walk to pass each
-  group, and the builder cannot make those cycles up (`runs/slot_sharing.rst`,
-  design review rows W1 to W5). Even with every wait for the walk removed the
-  mixed stride2 workload reaches only 81.3%.
-- Clock skew at SS met 60 ps only through the ECO stage (route_4c, 52.8 ps).
-  The clock tree stage still balances on the placement estimate and left
-  66.7 ps on route_4. Hold at FF is +1.7 ps on route_4c.
-- The net estimate reaches 77.9% against 90%. Coupling set by detailed track
-  assignment is the largest error part, and no per-layer table carries it.
-- The placement margin holds 84.7% of the endpoints (route_4c) against 95%, mostly
-  through the clock tree's balance buffers. Synthesis hands placement
-  unbuffered nets, so the synthesis netlist reads more than a period slow,
-  its share of the drift check cannot fail, and `make drift_bad_wire` now
-  reports that the check passed a spoiled wire table.
-- `make bench-lanes4` passes every run at four lanes but fails on the rate
-  (83.86%).
-- `signoff` runs the DRC deck on 50 of the 247 windows. On route_4 only
-  the default draw was run (two more draws passed on route_3b), so not every
-  window has been checked.
+- Throughput reaches 76.34% of the pace on its lowest segment (a 2,048-key
+  brick and two one-key bricks, repeated, dilating) and stays under 95% on
+  four more (stride2 92.09, alternating_submanifold 94.15). The two bank
+  slots bind: the next large brick takes a slot only behind the second
+  one-key brick, whose last word waits for the whole large walk, and none of
+  the sixteen memories gives a third place for a small brick. The brick
+  pipeline model found no studied change that reaches 95 there
+  (`runs/brick_pipeline.rst`, design review rows W1 and W2). `make
+  bench-lanes4` passes every run and fails on the rate (75.68%).
+- route_5b has 2 router markers (Corner_Spacing on M4 and M5) after the ECO's
+  incremental route, not yet traced.
+- The net estimate reaches 79.0% against 90%, and the RC table, fitted on
+  route_2, now misses M2 and M6 capacitance by 6.1% and 5.0%.
+- The drift check misses by under a point at synthesis (93.9%) and
+  placement (94.9%) with margins measured on route_4c.
+- Surviving mutants: a key buffer clock gate held on, the release clear's
+  box select (two), and a single read that also enables an odd buffer (a
+  cost in time only).
+- `signoff` runs the DRC deck on 50 of the 247 windows. On route_5 only
+  the default draw was run, so not every window has been checked.
 - The timing model drops the derates and carries only the latest
   clock-to-output arrival, so hold across the stream ports needs flat timing
   at the top (*Rebun-OCT integration notes*).
