@@ -50,6 +50,11 @@ macros' clocks are the latest sinks (359 ps nominal against about 300 ps at
 the builder's registers, more with the 5% derate), so those two changes took
 the 64-bit word decode and most of the command registers off that path.
 
+Placement and global route were read before detailed routing began (WNS at
+SS with scan flops, clock gates, 5% OCV and the clock uncertainty, and
+overflow); the cell density over the builder and the crossbar was not
+measured.
+
 The routed tree met the skew target before the ECO: the ECO's leaf balance,
 read on the routed extraction, found no leaf more than 55 ps early and added
 no buffer (route_4: 27).
