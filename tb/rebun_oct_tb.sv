@@ -1169,7 +1169,9 @@ module rebun_oct_tb;
 
   // GROUP REACH AND THE BUILT-BRICK QUEUE
   // In each list a walked brick is followed by a one-key brick in the other bank slot, so the third brick takes
-  // the walked brick's slot during its walk. The edge bricks sit at the box of the walked brick's coarse groups,
+  // the walked brick's slot during its walk. In the last four lists both bricks of the other slot lie in the far
+  // corner, so the box held for that slot misses the walked brick's groups that a deferred clear must remove. Each
+  // of them runs twice, because five bricks move the walked brick to the other slot. The edge bricks sit at the box of the walked brick's coarse groups,
   // one axis at a time. The first two drops write outside that box before they are found bad at their end, and
   // the lagging bad bricks of the third are read in pairs as their last beat arrives.
   string reach_sequences[$] = '{
@@ -1184,7 +1186,11 @@ module rebun_oct_tb;
     "reach_high_walk one_key reach_edge_low_z sparse_after",
     "reach_low_walk one_key reach_outside_early sparse_after",
     "reach_low_walk one_key reach_mixed sparse_after",
-    "reach_slab_walk one_key reach_slab_mixed sparse_after"
+    "reach_slab_walk one_key reach_slab_mixed sparse_after",
+    "short_high reach_low_walk short_high reach_mixed sparse_after",
+    "short_high reach_low_walk short_high reach_mixed sparse_after",
+    "short_low reach_high_walk short_low reach_edge_low_x sparse_after",
+    "short_low reach_high_walk short_low reach_edge_low_x sparse_after"
   };
   string drop_sequences[$] = '{
     "reach_low_walk one_key drop_strays_high drop_next_high sparse_after",
@@ -1804,8 +1810,9 @@ module rebun_oct_tb;
     int count;
     int latency;
     string cases[4] = '{"single_core", "empty", "one_beat_four", "margin_one_beat"};
+    string paced[3] = '{"paced_8", "paced_40", "paced_200"};
     load_set("small", first, count);
-    watchdog_ns = 60000.0;
+    watchdog_ns = 120000.0;
     for (int mode = 0; mode < 4; mode++) begin
       configure(mode, 1);
       foreach (cases[c]) begin
@@ -1844,6 +1851,29 @@ module rebun_oct_tb;
         if (latency > 24)
           fail($sformatf("short_high after full slots in mode %0d took %0d cycles from key_last to rec_valid, over 24",
                          mode, latency));
+      end
+    end
+
+    // Every beat of these bricks is one bank word, so the builder stays one word behind the port and reaches the
+    // last word in the cycle after its beat, as for a one-beat brick, and the same 24-cycle bound holds. Each brick
+    // goes once into each key buffer slot.
+    for (int mode = 0; mode < 4; mode++) begin
+      configure(mode, 1);
+      foreach (paced[c]) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          wait_drain("latency", 20000);
+          wait_cycles(40);
+          watch_rise = 1;
+          send(find_brick(paced[c]));
+          wait_drain("latency", 20000);
+          latency = rise_edge - last_accept_edge;
+          $display("latency %s mode %0d: %0d cycles from key_last to rec_valid", paced[c], mode, latency);
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency > 24)
+            fail($sformatf("%s in mode %0d took %0d cycles from key_last to rec_valid, over 24", paced[c], mode,
+                           latency));
+        end
       end
     end
     $display("FIGURE latency_cycles %0d", latency_worst);

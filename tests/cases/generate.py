@@ -148,7 +148,13 @@ def small_set(rng):
         ("bad_order_small", model.beats_from_keys(list(reversed(keys_of(scatter(rng, 8)))))),
         ("long_block", model.beats_from_keys(keys_of(cube((8, 8, 12), (24, 24, 20))))),
         ("bad_one_beat", [model.pack_beat([700, 300])]),
-    ]
+    ] + [(f"paced_{beats}", model.beats_from_keys(paced_keys(beats))) for beats in (8, 40, 200)]
+
+
+def paced_keys(beats):
+    """Four keys of one group in every beat, so each beat is one bank word and costs the builder no stall. Group 0
+    holds the core voxel (3, 3, 3), so the first window has a record in every mode."""
+    return [(group << 6) | child for group in range(beats) for child in (0, 21, 42, 63)]
 
 
 def shape_set(rng):
