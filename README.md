@@ -148,9 +148,12 @@ measure. Each has a target that shows it failing on a spoiled copy.
   route_2, now misses M2 and M6 capacitance by 6.1% and 5.0%.
 - The drift check misses by under a point at synthesis (93.9%) and
   placement (94.9%) with margins measured on route_4c.
-- Surviving mutants: a key buffer clock gate held on, the release clear's
-  box select (two), and a single read that also enables an odd buffer (a
-  cost in time only).
+- Mutants: 27 of 30 in the full draw (route_5 sign-off, and again after
+  a5aa4e5), control 20 of 20 after a5aa4e5 (19 of 20 on route_5). Survivors:
+  the release clear's box select for one group (two mutants, not yet hit by
+  a test) and key buffer 1's clock gate held on at the macro's enable pin,
+  which acts only while the core is held in reset (no test, not proved
+  equivalent).
 - `signoff` runs the DRC deck on 50 of the 247 windows. On route_5 only
   the default draw was run, so not every window has been checked.
 - The timing model drops the derates and carries only the latest
