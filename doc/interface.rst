@@ -479,7 +479,11 @@ testbench measures it in two ways:
 * From the ports, on a one-beat brick sent to an idle block. The walker issues
   such a brick's first window or token at most 10 cycles after its
   ``key_last`` beat is taken, so ``rec_valid`` rises at most 24 cycles after
-  that beat.
+  that beat. The same holds for a longer brick sent to an idle block whose
+  beats cost the builder no stall (each beat's keys in one bank word),
+  because the builder then follows the port one word behind and writes the
+  last word in the cycle after the ``key_last`` beat, as for a one-beat
+  brick. The testbench sends such bricks of 8, 40 and 200 beats.
 * With a probe on the walker's issue register, which the latency check binds
   into a second build of the testbench. In every run it times each window or
   token that the walker registers while every earlier brick has sent its
