@@ -74,3 +74,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_rate_pct"
 min = 95
+
+# OUTLINE
+# 52% starting utilization of the netlist frozen at 1fbb938, 1.5 tall to 1 wide: 123.984 x 185.976 um
+[[goal]]
+figure = "die_area_um2"
+min = 23050
+max = 23065

@@ -57,10 +57,3 @@ reason = "configuration word held by the ring side until the core acknowledges i
 scheme = "qualified"
 from = ["u_config_cdc.status_word"]
 reason = "status snapshot held by the core side until the ring acknowledges it, captured on the synchronized request"
-
-# OUTLINE
-# Sized at RTL freeze (1fbb938) for 52% start utilization of its netlist at 1.5 tall to 1 wide, 123.984 x 185.976 um
-[[goal]]
-figure = "die_area_um2"
-min = 23050
-max = 23065
