@@ -32,12 +32,13 @@ lines.
        ``flow/setup/rc_model.tcl`` and ``flow/setup/wire_load.tcl``
      - ``scripts/fit_rc.py`` (``make rc_fit``, ``make rc_model``,
        ``make wire_load``)
-     - extraction and global route of run route_2 (table and model), and
+     - extraction and global route of run route_5 (table and model), and
        extraction of run route_1 (wire table)
    * - Stage margins
      - ``flow/setup/margins.tcl``
      - ``scripts/slack_drift.py`` (``make margins``)
-     - endpoint slacks of each stage of run route_2 against its sign-off
+     - endpoint slacks of each stage of runs route_4c and route_5, pooled,
+       against their sign-off
 
 The two kit-derived parts are rebuilt whenever a kit file or a generator
 changes, and they are never committed. The two measured parts are committed
@@ -162,69 +163,68 @@ measure its own.
 
 The kit's table is a correlation of four other designs, and on route_1 it
 missed on eight of the twelve values, by up to 55% (M2 R). A fitted table meets
-5% on its own run by construction (the table in force lies within 0.1% of
-route_2's extraction on every value), so it is judged on the next run routed
-with it (``make rc_check``). The first table, fitted on route_1, failed that
-judgement on route_2 with M6 C at +11.8% and M3 C at -5.0%. The table was
-therefore fitted again on route_2 and judged on route_3b:
+5% on its own run by construction, so it is judged on the next run routed
+with it (``make rc_check``). The table fitted on route_1 failed that judgement
+on route_2 (M6 C +11.8%, M3 C -5.0%). The table fitted on route_2 passed on
+route_3b (within 3.2%) and route_4c (within 2.8%), but failed on route_5 with
+M2 C at -6.1% and M6 C at +5.0%, the first run of the RTL frozen at 1fbb938.
+The table in force is
+therefore fitted on route_5's final database alone (49,013 signal nets,
+416,983 um routed, and the C fit explains 97.8% of the variance). It is
+judged on route_6, which routes the same netlist:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 12 14 12 19 19
+   :widths: 12 18 14 20 20 16
 
    * - Layer
-     - R fit, route_2 (ohm/um)
+     - R fit, route_5 (ohm/um)
      - R kit
+     - C fit, route_5 (fF/um)
      - C fit, route_2 (fF/um)
      - C kit
-     - C extracted, route_3b (fF/um)
-     - C fit against route_3b (%)
    * - M2
      - 29.74
      - 46.23
+     - 0.1577
      - 0.1481
      - 0.1845
-     - 0.1435
-     - +3.2
    * - M3
-     - 31.28
+     - 31.29
      - 36.33
+     - 0.1401
      - 0.1445
      - 0.1540
-     - 0.1458
-     - -0.9
    * - M4
      - 18.00
      - 20.31
+     - 0.1759
      - 0.1699
      - 0.1894
-     - 0.1710
-     - -0.6
    * - M5
      - 18.98
      - 19.30
+     - 0.1449
      - 0.1469
      - 0.1716
-     - 0.1474
-     - -0.3
    * - M6
      - 11.86
      - 11.86
+     - 0.1445
      - 0.1518
      - 0.1761
-     - 0.1550
-     - -2.1
    * - M7
      - 12.50
      - 12.53
+     - 0.1816
      - 0.1841
      - 0.1470
-     - 0.1832
-     - +0.5
 
-The fitted R agrees with route_3b's extraction on every layer (0.0% at one
-decimal), and every C lies within 5%, so the per-layer check passes on the
-closure run.
+The R fitted on route_2 read within 0.1% on route_5 on every layer, since
+resistance per micron follows the wire's width alone. The vias keep the
+fitted per-cut values (V1 to V3 17.6 to 17.8 ohm, V4 and V5 12.2 ohm, V6 8.5
+ohm). The clock wire value of the placement estimate is 56.97 ohm/um and
+0.1494 fF/um, but the clock tree stage balances on the M5 values.
 
 **Net estimate.** The net check compares each net's global-route estimate
 (``estimate_parasitics -global_routing`` with the table) against its extracted
@@ -300,7 +300,12 @@ The in-sample columns judge a table and model on the run they were fitted on.
 Fitted on one half of route_2's die and judged on the other, the model kept
 75.9% of the nets inside (west and east halves) and 77.8% (south and north).
 Out of sample the model adds about six points to the table alone, on route_2
-as on route_3b, and no run reaches nine in ten. This target is still open.
+as on route_3b, and no run reaches nine in ten. On route_5, with the table and
+model fitted on route_2, 79.0% of the 6,862 nets over 20 um lay inside. The
+table and model were fitted again on route_5 with the table: in sample the
+table alone keeps 73.5% inside and the model 79.6%, and the model fitted on
+one half of the die keeps 76.9% (west and east) and 79.3% (south and north)
+of the other half inside. This target is still open.
 
 **Synthesis wire table.** The synthesized netlist has no wires, and timed
 without them its 95th-percentile drift to sign-off was 265 ps on route_1.
@@ -383,47 +388,59 @@ measurement again. It is not a close one:
   gate enables and macro pins (35), whose clock arrives early once the tree
   is built, which ideal clocks cannot show.
 
-**Margins from route_4c.** The margins in force were measured on route_4c's
-stage databases and sign-off (``make margins DRIFT_RUN=route_4c``). Judged on
-the same run they give:
+**Margins from route_4c and route_5.** Margins set at one run's 95th
+percentile sit where about half of the next runs will read more. Those
+measured on route_4c (225, 79, 20 and 40 ps) kept 93.9%, 94.9%, 95.6% and
+100% of route_5's endpoints inside, so synthesis and placement missed by
+under a point. The margins in force are therefore measured on both runs
+together (``make margins DRIFT_RUN=route_5 DRIFT_POOL=route_4c=FOLDER``),
+2,000 endpoints in all, with a guard for the spread between runs. At the
+pooled 95th percentile each run keeps a share of its own endpoints inside,
+and the two runs' shares differ by 0.1 (synthesis), 0.3 (placement), 0.6
+(clock tree) and 1.8 points (global route). Two runs give a poor estimate of
+each stage's own spread, so the largest, 1.8 points, guards every stage, and
+each margin is the pooled 96.8th percentile:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 17 17 17 17 16
+   :widths: 16 16 16 16 18 18
 
    * - Stage
-     - Repaired with at route_4c (ps)
-     - 95th percentile drift, route_4c (ps)
+     - 95th percentile, route_4c (ps)
+     - 95th percentile, route_5 (ps)
+     - 95th percentile, pooled (ps)
      - Margin in force (ps)
-     - Endpoints inside, route_4c
-     - Endpoints inside 100 ps
+     - Before (route_4c alone, ps)
    * - synthesis
-     - none (113 written)
      - 224.8
+     - 237.4
+     - 237.4
+     - 274
      - 225
-     - 95.0%
-     - 81.2%
    * - placement
-     - 60
      - 78.3
+     - 79.2
+     - 78.6
+     - 105
      - 79
-     - 95.2%
-     - 96.6%
    * - clock tree
-     - 20
      - 19.9
+     - 18.9
+     - 19.4
+     - 23
      - 20
-     - 95.0%
-     - 100.0%
    * - global route
-     - 40
      - 22.1
-     - 40 (kept, 23 measured)
-     - 100.0%
-     - 100.0%
+     - 17.1
+     - 19.7
+     - 40 (kept, 25 measured)
+     - 40
 
-The margins written from route_2 (113, 60, 20 and 40 ps) kept 82.2%, 84.7%,
-95.0% and 100.0% of route_4c's endpoints inside.
+The drift of placement has a steep tail above its 95th percentile (96th
+percentile 93.1 ps on route_4c, 88.5 ps on route_5), so the guard costs it 26
+ps. The placement stage repairs to its margin, so the larger margin adds
+repair there. Placed area and SLVT share are judged beside the drift on
+route_6.
 
 **Convergence.** Margins set from the last run did not converge on route_3b,
 because later stages repair only to their own margins: a larger margin at one
@@ -439,19 +456,20 @@ no later repair took back. A larger placement margin lifts those endpoints at
 placement, and the same degradation follows them to sign-off. With each
 endpoint under 79 ps at placement lifted to 79 ps and its sign-off slack by
 the same amount, route_4c keeps 95.2% of its endpoints inside, and the 95th
-percentile stays at 78.3 ps. We therefore take the measured placement margin
-without an allowance.
+percentile stays at 78.3 ps. The larger placement margin of the pooled
+measurement is taken on the same reasoning, since the degradation that it
+covers is carried to sign-off rather than repaired.
 
 We keep the floor. Lowering the global-route margin from 40 to the measured
-23 ps would change the repair under which the drift was measured, and it
+25 ps would change the repair under which the drift was measured, and it
 would leave the final slack to the ECO stage, which repairs to 0 ps (route_4c
 signs off at +32.0 ps with global route repaired to 40 ps). The drift check
 would gain nothing, since 100% of the endpoints already lie inside 40 ps.
 Synthesis repairs nothing, so the floor does not apply to it.
 
-Synthesis, placement and the clock tree now sit at the 95th percentile of
-the run they were measured on, so any growth of their drift on the next run
-fails the check. A fix at the cause of the placement drift would be for
+Without the guard, synthesis, placement and the clock tree sat at the 95th
+percentile of one run, and any growth of their drift on the next run failed
+the check. A fix at the cause of the placement drift would be for
 placement to time with an estimate of each register's clock latency. The stage
 scripts do not do this, and it has not been tried in the flow.
 

@@ -137,6 +137,8 @@ DRIFT_MARGINS ?= flow/setup/margins.tcl
 DRIFT_WRITE ?= $(DRIFT_MARGINS)
 DRIFT_CANDIDATES ?= 25 50 75 100
 DRIFT_FLOOR ?= $(DRIFT_MARGINS)
+# Drift folders of earlier runs pooled with this one, as RUN=FOLDER.
+DRIFT_POOL ?=
 IDEAL_CLOCKS ?= 0
 
 # WIRE TABLE FOR SYNTHESIS
@@ -174,7 +176,7 @@ SLACK_DRIFT = $(PYTHON) scripts/slack_drift.py $(foreach stage,$(DRIFT_STAGES),-
 # The margins file is rewritten only on request, as the fitted table is.
 margins: $(DRIFT_INPUTS)
 	$(SLACK_DRIFT) --signoff $(DRIFT_DIR)/signoff.tsv --write $(DRIFT_WRITE) --generator "make margins" \
-	  $(if $(DRIFT_FLOOR),--floor $(DRIFT_FLOOR)) \
+	  $(if $(DRIFT_FLOOR),--floor $(DRIFT_FLOOR)) $(foreach run,$(DRIFT_POOL),--pool $(run)) \
 	  --run "$(DRIFT_RUN)" --report $(DRIFT_DIR)/measured.rpt
 
 drift_check: $(DRIFT_INPUTS)
