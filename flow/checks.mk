@@ -144,3 +144,14 @@ check_latency_bad:
 	@grep "FAIL  test=latency: FIGURE window_latency_cycles 15" $(CHECKS_DIR)/check_latency_bad.log
 	@grep "FAIL  test=workload: FIGURE window_latency_cycles missing" $(CHECKS_DIR)/check_latency_bad.log
 	@echo "check_latency fails on the spoiled logs as it should"
+
+# DRC WINDOWS
+# Which of the die's windows sign-off's deck ran on, over the default draw and any
+# runs of other seeds (signoff run --only drc --seed N --out FOLDER).
+DRC_RUNS ?= build/signoff/rebun_oct/drc
+FINAL_DEF ?= build/final/rebun_oct.def
+
+.PHONY: drc_windows
+drc_windows:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(FINAL_DEF) --report $(CHECKS_DIR)/drc_windows.rpt
