@@ -155,3 +155,17 @@ FINAL_DEF ?= build/final/rebun_oct.def
 drc_windows:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(FINAL_DEF) --report $(CHECKS_DIR)/drc_windows.rpt
+
+# DENSITY AND GUIDE USE
+# Cell density and global-route guide use in 5 um tiles, over the regions of the
+# builder, the compactor's crossbar and the walker, found from their named cells.
+DENSITY_DB ?= build/route/10_groute.odb
+DENSITY_UNITS = builder=u_builder crossbar=u_compactor walker=u_walker
+
+.PHONY: density_map
+density_map:
+	@mkdir -p $(CHECKS_DIR)
+	$(OPENROAD) -python -exit scripts/density_map.py --db $(DENSITY_DB) $(foreach unit,$(DENSITY_UNITS),--module $(unit)) \
+	  --report $(CHECKS_DIR)/density.rpt --png $(CHECKS_DIR)/density.png > $(CHECKS_DIR)/density.log 2>&1 \
+	  || (tail -20 $(CHECKS_DIR)/density.log; exit 1)
+	@cat $(CHECKS_DIR)/density.rpt

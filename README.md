@@ -102,6 +102,7 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make views_check`, `make views_bad` | the views read back by OpenROAD and OpenSTA against sign-off's slack, and their spoiled-input failures |
 | `make checks`, `make checks_bad` | the own checks beside `signoff` and their spoiled-input failures |
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
+| `make density_map` | cell density and global-route guide use in 5 um tiles over the builder, crossbar and walker regions, as a report and a picture (`DENSITY_DB`, global route by default) |
 | `make drc_windows` | which of the die's windows the DRC deck of `signoff` ran on, over the default draw and the folders of any further seeds given in `DRC_RUNS` |
 | `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (about 86 minutes on route_5) |
 
