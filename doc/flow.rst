@@ -638,14 +638,18 @@ On route_5 the stage read +5.6 ps of hold at FF after its repair and sign-off
 read +5.3 ps.
 
 **Routing the changed nets.** The unchanged wires are handed to the router as
-special wiring for the run and restored afterwards. The router spaces new
-wires from special wiring by the rules of special nets, which leave out the
-end-of-line keep-outs and corner spacing, so on route_5 sign-off read 15
-router markers and 4 deck markers between the nets that the stage routed and
-their neighbours, while the router had reported none. Every net with a wire
-inside a rerouted net's guides, widened by one micron, is now routed with
-them (3,700 nets on route_5b, 1,238 s): the deck is clean, and 2 Corner_Spacing
-markers are left.
+special wiring for the run and restored afterwards, so that only the changed
+cells' nets and the nets crossing those cells are routed (129 nets on
+route_5's database, 630 s). The copy must carry the router's patches as well
+as the paths and vias, because the wire path iterator leaves the patches
+out, and the router then laid new wires into the corner spacing of patches
+that it could not see (route_5: 15 router markers, route_5b: 2, each at a
+patch). The stage stops if it finds a different number of patches in the
+decoder than in the wire's opcodes. The router's own incremental path, with
+every other wire left as ordinary wiring, also routed clean, but its first
+pass read the finished wires back with 282 markers and it moved 136 untouched
+nets to clear them, in 1,772 s (``runs/eco_incremental.rst``). Should markers
+remain after the ECO's route, every net is routed again from its guides.
 
 
 Regenerating for a new block

@@ -98,12 +98,13 @@ foreach inst $locked {
 }
 
 # REROUTE
-# A new router session reads its own finished wires back with some 200 markers
-# that it never had, and where an old wire ends at a worker edge on a pin's M2
-# strap it takes that pin into a worker holding none of its access points
-# (DRT-1231). The unchanged wires are therefore given to it as special wiring,
-# so that only the changed cells' nets and the nets crossing those cells or
-# the guides of those nets are routed.
+# A new router session reads its own finished wires back with markers that it
+# never had (route_5's detailed route: 282 in the first pass, and 136 untouched
+# nets moved before they cleared, in a 30-minute stage), and where an old wire
+# ends at a worker edge on a pin's M2 strap it can take that pin into a worker
+# holding none of its access points (DRT-1231). The unchanged wires are
+# therefore given to it as special wiring, so that only the changed cells'
+# nets and the nets crossing those cells are routed.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -135,20 +136,7 @@ foreach inst $changed {
   set box [$inst getBBox]
   lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-# The router spaces new wires from special wiring by the rules of special nets,
-# which leave out end-of-line keep-outs and corner spacing. Read back as signal
-# wires, new wires beside shielded ones then broke those rules (route_5: 15
-# markers on M2 and M4, none reported by the router). Every net with a wire in
-# a rerouted net's guides, widened by one micron, is therefore routed too.
-set halo [$block getDbUnitsPerMicron]
-foreach name [array names rerouted] {
-  foreach guide [[$block findNet $name] getGuides] {
-    set box [$guide getBox]
-    lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-# Vias are given as {via x y} and wire shapes as {layer x1 y1 x2 y2}.
+# Vias are given as {via x y}, wire shapes and patches as {layer x1 y1 x2 y2}.
 proc wire_boxes {net} {
   set path_iterator [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
@@ -172,6 +160,40 @@ proc wire_boxes {net} {
   odb::delete_dbWirePathItr $path_iterator
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
+
+  # The path iterator leaves out the router's patches (RECT in DEF). Shielded
+  # without them, a kept net hid its patches from the router, which then laid
+  # new wires into their corner and end-of-line spacing (route_5: 15 markers,
+  # route_5b: 2, each at a patch). The decoder gives each patch's layer and
+  # origin, and its offsets are read from the opcode stream (14, then three
+  # operands), because the decoder's getRect returns them by reference, which
+  # Tcl can't take.
+  set wire [$net getWire]
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set origins {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend origins [list [$decoder getLayer] {*}$point]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {[llength $origins] != [llength $offsets]} {
+    error "eco: [$net getName] has [llength $origins] patches, [llength $offsets] found in its opcodes"
+  }
+  foreach origin $origins offset $offsets {
+    lassign $origin layer x y
+    lassign $offset dx1 dy1 dx2 dy2
+    lappend boxes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+  }
   return $boxes
 }
 set shielded {}
@@ -276,6 +298,7 @@ set report [open $report_dir/eco_summary.rpt w]
 puts $report "cells changed [llength $changed]"
 puts $report "nets routed [array size rerouted]"
 puts $report "nets crossing changed cells [array size crossing], rerouted by the router $moved_crossing"
+puts $report "nets released [expr {[array size rerouted] + [array size crossing]}]"
 puts $report "clock skew delay buffers $skew_buffers"
 puts $report "every net routed again $full_route"
 puts $report "violations $violations"
