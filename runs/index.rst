@@ -269,3 +269,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 2 router markers, 0 deck markers
      - die 123.984 x 185.976 um, skew 52.5 ps
      - route_5
+   * - eco_patches
+     - route_5's detailed route, ECO stage of 2367273 (shields with patches)
+     - ECO, finishing, ``signoff run --only routing,drc,timing``
+     - +23.4
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 129 nets released (route_5b 3,712); incremental path also clean, 136 untouched nets moved
+     - eco_incremental
