@@ -1023,6 +1023,7 @@ module rebun_oct_tb;
 
     // Group reach of the walked brick, and pair reads with two groups of one bank in one pass
     run_sequences("group reach and pair reads", {reach_sequences, pair_sequences}, '{2, 0});
+    run_sequences("deferred clears", clear_sequences, '{2});
     for (int stalls = 0; stalls < 6; stalls++) begin
       lagging.push_back($sformatf("pair_lag_%0d_20", stalls));
       lagging.push_back($sformatf("pair_lag_%0d_21", stalls));
@@ -1191,6 +1192,16 @@ module rebun_oct_tb;
     "short_high reach_low_walk short_high reach_mixed sparse_after",
     "short_low reach_high_walk short_low reach_edge_low_x sparse_after",
     "short_low reach_high_walk short_low reach_edge_low_x sparse_after"
+  };
+  // DEFERRED CLEARS
+  // The fill brick writes every group outside the half brick's box on y while the half brick is walked, so the
+  // release clear at the end of that walk must use the half brick's box and not span_y's, which covers those
+  // groups. Three bricks move each brick to the other slot, so each list runs twice.
+  string clear_sequences[$] = '{
+    "reach_upper_half span_y fill_lower_half",
+    "reach_upper_half span_y fill_lower_half",
+    "reach_lower_half span_y fill_upper_half",
+    "reach_lower_half span_y fill_upper_half"
   };
   string drop_sequences[$] = '{
     "reach_low_walk one_key drop_strays_high drop_next_high sparse_after",
@@ -1805,6 +1816,22 @@ module rebun_oct_tb;
     end
   endtask
 
+  // One brick into an idle block, timed from its key_last beat to the rise of rec_valid
+  task automatic time_brick(input string name, input int mode, input int limit);
+    int latency;
+    wait_drain("latency", limit);
+    wait_cycles(40);
+    watch_rise = 1;
+    send(find_brick(name));
+    wait_drain("latency", limit);
+    latency = rise_edge - last_accept_edge;
+    $display("latency %s mode %0d: %0d cycles from key_last to rec_valid", name, mode, latency);
+    if (latency > latency_worst)
+      latency_worst = latency;
+    if (latency > 24)
+      fail($sformatf("%s in mode %0d took %0d cycles from key_last to rec_valid, over 24", name, mode, latency));
+  endtask
+
   task automatic run_latency();
     int first;
     int count;
@@ -1815,19 +1842,8 @@ module rebun_oct_tb;
     watchdog_ns = 120000.0;
     for (int mode = 0; mode < 4; mode++) begin
       configure(mode, 1);
-      foreach (cases[c]) begin
-        wait_drain("latency", 2000);
-        wait_cycles(40);
-        watch_rise = 1;
-        send(find_brick(cases[c]));
-        wait_drain("latency", 2000);
-        latency = rise_edge - last_accept_edge;
-        $display("latency %s mode %0d: %0d cycles from key_last to rec_valid", cases[c], mode, latency);
-        if (latency > latency_worst)
-          latency_worst = latency;
-        if (latency > 24)
-          fail($sformatf("%s in mode %0d took %0d cycles from key_last to rec_valid, over 24", cases[c], mode, latency));
-      end
+      foreach (cases[c])
+        time_brick(cases[c], mode, 2000);
     end
 
     // A one-beat brick in each bank slot after bricks that occupied every window of both slots. Nothing of the
@@ -1860,20 +1876,8 @@ module rebun_oct_tb;
     for (int mode = 0; mode < 4; mode++) begin
       configure(mode, 1);
       foreach (paced[c]) begin
-        for (int slot = 0; slot < 2; slot++) begin
-          wait_drain("latency", 20000);
-          wait_cycles(40);
-          watch_rise = 1;
-          send(find_brick(paced[c]));
-          wait_drain("latency", 20000);
-          latency = rise_edge - last_accept_edge;
-          $display("latency %s mode %0d: %0d cycles from key_last to rec_valid", paced[c], mode, latency);
-          if (latency > latency_worst)
-            latency_worst = latency;
-          if (latency > 24)
-            fail($sformatf("%s in mode %0d took %0d cycles from key_last to rec_valid, over 24", paced[c], mode,
-                           latency));
-        end
+        for (int slot = 0; slot < 2; slot++)
+          time_brick(paced[c], mode, 20000);
       end
     end
     $display("FIGURE latency_cycles %0d", latency_worst);

@@ -696,6 +696,25 @@ def builder_set(rng):
                 (f"pair_tail_order_{stalls}_{back}", last_beat_order(tail)),
                 (f"pair_tail_gap_{stalls}_{back}", last_beat_gap(tail)),
             ]
+
+    # DEFERRED CLEARS
+    # The half bricks hold 64 keys each, spread over x and z, at y 21 to 30 or 1 to 7, so their boxes cover the
+    # brick on x and z but only groups 4 to 7 or 0 to 2 on y. While a half brick is walked, the fill brick of its
+    # slot writes one key into every group outside that box, each key in a core voxel so that every group gives
+    # records. span_y takes the other slot between them, with a box over all of y.
+    def core_voxel(group):
+        return tuple(29 if g == 7 else 4 * g + 2 for g in group)
+
+    spread = (2, 10, 18, 26)
+    halves = {"upper": (21, 24, 27, 30), "lower": (1, 3, 5, 7)}
+    for name, rows in halves.items():
+        voxels = [(x, y, z) for x in spread for y in rows for z in spread]
+        bricks.append((f"reach_{name}_half", model.beats_from_keys(voxel_keys(voxels))))
+    bricks.append(("span_y", model.beats_from_keys(voxel_keys([(13, 2, 13), (13, 29, 13)]))))
+    fills = {"lower": range(4), "upper": range(3, 8)}
+    for name, rows in fills.items():
+        groups = [(x, y, z) for x in range(8) for y in rows for z in range(8)]
+        bricks.append((f"fill_{name}_half", model.beats_from_keys(voxel_keys(core_voxel(g) for g in groups))))
     return bricks
 
 
