@@ -175,7 +175,7 @@ judged on route_6, which routes the same netlist:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 14 20 20 16
+   :widths: 10 14 12 14 14 12 12 12
 
    * - Layer
      - R fit, route_5 (ohm/um)
@@ -183,45 +183,61 @@ judged on route_6, which routes the same netlist:
      - C fit, route_5 (fF/um)
      - C fit, route_2 (fF/um)
      - C kit
+     - C extracted, route_6 (fF/um)
+     - C fit against route_6 (%)
    * - M2
      - 29.74
      - 46.23
      - 0.1577
      - 0.1481
      - 0.1845
+     - 0.1573
+     - +0.2
    * - M3
      - 31.29
      - 36.33
      - 0.1401
      - 0.1445
      - 0.1540
+     - 0.1407
+     - -0.4
    * - M4
      - 18.00
      - 20.31
      - 0.1759
      - 0.1699
      - 0.1894
+     - 0.1750
+     - +0.5
    * - M5
      - 18.98
      - 19.30
      - 0.1449
      - 0.1469
      - 0.1716
+     - 0.1455
+     - -0.4
    * - M6
      - 11.86
      - 11.86
      - 0.1445
      - 0.1518
      - 0.1761
+     - 0.1461
+     - -1.0
    * - M7
      - 12.50
      - 12.53
      - 0.1816
      - 0.1841
      - 0.1470
+     - 0.1809
+     - +0.4
 
-The R fitted on route_2 read within 0.1% on route_5 on every layer, since
-resistance per micron follows the wire's width alone. The vias keep the
+Every layer's C lies within 1.0% of route_6's extraction, and R within 0.0%,
+so the per-layer check passes on route_6. The R fitted on route_2 had also
+read within 0.1% on route_5, since resistance per micron follows the wire's
+width alone. The vias keep the
 fitted per-cut values (V1 to V3 17.6 to 17.8 ohm, V4 and V5 12.2 ohm, V6 8.5
 ohm). The clock wire value of the placement estimate is 56.97 ohm/um and
 0.1494 fF/um, but the clock tree stage balances on the M5 values.
@@ -305,7 +321,8 @@ model fitted on route_2, 79.0% of the 6,862 nets over 20 um lay inside. The
 table and model were fitted again on route_5 with the table: in sample the
 table alone keeps 73.5% inside and the model 79.6%, and the model fitted on
 one half of the die keeps 76.9% (west and east) and 79.3% (south and north)
-of the other half inside. This target is still open.
+of the other half inside. On route_6, with both in force, 80.2% of the 6,938
+nets over 20 um lay inside. This target is still open.
 
 **Synthesis wire table.** The synthesized netlist has no wires, and timed
 without them its 95th-percentile drift to sign-off was 265 ps on route_1.
@@ -439,8 +456,18 @@ each margin is the pooled 96.8th percentile:
 The drift of placement has a steep tail above its 95th percentile (96th
 percentile 93.1 ps on route_4c, 88.5 ps on route_5), so the guard costs it 26
 ps. The placement stage repairs to its margin, so the larger margin adds
-repair there. Placed area and SLVT share are judged beside the drift on
-route_6.
+repair there.
+
+**Judged on route_6.** The pooled margins did not hold: synthesis kept 94.5%
+of the endpoints inside (95th percentile 277.4 ps against 274), placement
+91.4% (152.1 ps against 105), the clock tree 88.2% (32.6 ps against 23) and
+global route 98.5%. Placement read +81.1 ps at its stage (route_5: +76.7 ps
+at a margin of 79) while sign-off read +19.8 ps (route_5: +23.5), so the
+extra repair raised the placement slack and not sign-off's, and the drift
+grew by more than the margin did. The larger margin doubled the SLVT cells
+after placement (1,336 against 644) and added 13 um² of area. The clock tree
+stage stayed 20 ps short of its margin, because its hold repair put a delay
+cell on its worst setup path. ``runs/route_6.rst`` has the figures.
 
 **Convergence.** Margins set from the last run did not converge on route_3b,
 because later stages repair only to their own margins: a larger margin at one
@@ -457,8 +484,9 @@ placement, and the same degradation follows them to sign-off. With each
 endpoint under 79 ps at placement lifted to 79 ps and its sign-off slack by
 the same amount, route_4c keeps 95.2% of its endpoints inside, and the 95th
 percentile stays at 78.3 ps. The larger placement margin of the pooled
-measurement is taken on the same reasoning, since the degradation that it
-covers is carried to sign-off rather than repaired.
+measurement was taken on that reasoning, and route_6 did not bear it out
+(see Judged on route_6 above): the endpoints lifted at placement did not
+carry their gain to sign-off.
 
 We keep the floor. Lowering the global-route margin from 40 to the measured
 25 ps would change the repair under which the drift was measured, and it
@@ -677,20 +705,20 @@ from its own first routed run:
    ``make wire_load``, then ``make margins``. Keep a new wire table only if the
    synthesis drift measured with it on the same run is smaller than with the
    inherited one, as route_2's was not. ``RC_RUN`` and ``DRIFT_RUN`` name
-   the run, which each file records in its first line.
+   the run, which each file records in its first line. ``DRIFT_POOL`` adds
+   the drift folders of earlier runs (``RUN=FOLDER``) to ``make margins``,
+   which then writes the pooled percentile with the guard.
 #. Commit the four files and run the flow again from synthesis. The table
    reaches every pre-route stage through ``build/setup/rc.tcl``.
 #. Judge the new files on that second run with ``make rc_check`` and ``make
    drift_check``. Only a run that the files did not come from can show that
-   they hold. On this block the placement margin is still open (see Stage
-   margins).
+   they hold. On this block the stage margins are still open (see Stage
+   margins), while the table fitted on route_5 held within 1.0% on route_6.
 
 Each check also has a target that must fail on a spoiled input: ``make rc_bad``
 doubles the fitted M4 capacitance, ``make drift_bad`` makes sign-off read a
-full period worse, and ``make drift_bad_wire`` zeroes the wire table. On
-route_4 ``make drift_bad`` failed for placement, the clock tree and global
-route but not for synthesis, whose drift stayed negative, and ``make
-drift_bad_wire`` reported that the check passed the zeroed table. The
-unbuffered netlist reads more than a period slow, so the synthesis share of
-the drift check can no longer fail, and it judges nothing until synthesis
-has a timing model that predicts placement's trees.
+full period worse, and ``make drift_bad_wire`` zeroes the wire table. Since
+synthesis is timed on a copy buffered as placement buffers it (route_4c
+on), both fail as they should: on route_4c ``make drift_bad`` left 0.0% of
+the endpoints inside at every stage, and ``make drift_bad_wire`` left
+synthesis at 86.7% inside its margin.

@@ -6,9 +6,9 @@ unit on its west edge, where both streams enter and leave, and takes its
 clocks, resets, ring and test signals on its south edge. These notes list what
 the top must provide and what it receives. The behaviour at the ports is
 specified in the *Rebun-OCT interface*. Figures name the run that made them.
-Run route_1 is the first full run, and route_3b the closure run, with the
-restructured crossbar, the refitted RC table and margins and the reworked clock
-tree.
+Run route_6 is the closure run of the RTL frozen at 1fbb938 and the database
+of release 1.1. Figures of route_3b, the closure run of the previous RTL, are
+kept beside some of them for comparison.
 
 
 Placing the two copies
@@ -28,8 +28,8 @@ Both copies are instances of one abstract, ``rebun_oct``, a block of
   over the block, and M8 and M9 inside it hold only the block's supply pins,
   so the top places no cell and routes no signal over it. The west edge
   belongs to the map unit's abutment. On the south edge the top needs room to
-  reach the 41 pins on M5 between x = 75.0 and 105.7 um from the block's
-  origin, and to place hold buffers near ``ring_si`` (see Configuration ring).
+  reach the 41 pins on M5 between x = 74.0 and 104.7 um (pin centres,
+  route_6) from the block's origin, and to place hold buffers near ``ring_si`` (see Configuration ring).
 * **Supply.** VDD and VSS are pins on M9 and on M8, all inside the block's
   core, 1.08 um from its edges. On M9 they are vertical straps 1.6 um wide,
   VDD and VSS alternating 5 um apart (12 VDD and 13 VSS). On M8 they are
@@ -62,29 +62,33 @@ is:
    :widths: 16 21 21 21 21
 
    * - Corner
+     - ``core_clk``, route_6 (ps)
      - ``core_clk``, route_3b (ps)
-     - ``core_clk``, route_1 (ps)
+     - ``ring_clk``, route_6 (ps)
      - ``ring_clk``, route_3b (ps)
-     - ``ring_clk``, route_1 (ps)
    * - SS
+     - 318.0
      - 281.3
-     - 272.7
+     - 68.0
      - 93.9
-     - 113.3
    * - TT
+     - 239.5
      - 212.6
-     - 206.0
+     - 51.1
      - 73.4
-     - 88.6
    * - FF
+     - 195.8
      - 174.5
-     - 168.9
+     - 41.6
      - 62.3
-     - 75.3
 
-Across all registers of route_3b, the clock check with sign-off's SPEF
-(``make check_clock``) gives a mean insertion of 289.3 ps and a worst of
-313.3 ps at SS, and a register skew of 43.8 ps at SS and 30.2 ps at FF.
+Across all registers of route_6, the clock check with the final database's
+SPEF (``make check_clock``) gives a mean insertion of 326.5 ps and a worst of
+360.1 ps at SS, and a register skew of 55.2 ps at SS and 46.0 ps at FF.
+Sign-off's port skew, the spread of the port registers' arrivals about their
+mean, is 13.5 ps at SS against a budget of 46.9 ps. Sign-off's worst hold at
+FF is +5.2 ps (route_6), which is the margin that the block keeps for the
+top's flat timing (see Timing model).
 
 The block's tree is not shared with the map unit's, so the top's 5% derate
 falls on all of it in every check across the stream ports.
@@ -147,7 +151,7 @@ frozen ports. The order is data, in ``constraints/pin_order.csv``, which the
 pin script, the floorplan check and the abstract all follow, so transcribing
 the map unit's order changes that table and no script. The pin script places
 the key pins and, north of them, the record pins near the middle of the edge,
-from y = 89.9 to 139.8 um on the fixed outline (route_1).
+from y = 88.4 to 138.3 um (pin centres, route_6).
 
 * **Open.** The order in the table is interim. It has not yet been transcribed
   from the map unit's frozen ports, and the pins are not frozen until it has.
@@ -178,14 +182,14 @@ Scan and test
      - Input
      - Output
      - Clock
+     - Flops, route_6
      - Flops, route_3b
-     - Flops, route_1
    * - 0 to 14
      - ``scan_in[k]``
      - ``scan_out[k]``
      - ``core_clk``
+     - 360 to 363
      - 375 to 376
-     - 375 to 378
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
@@ -227,35 +231,36 @@ block's M9 pins.
    :widths: 46 27 27
 
    * - Figure, SS
+     - route_6
      - route_3b
-     - route_1
    * - Power, functional workload
+     - 68.9 mW
      - 69.1 mW
-     - 64.0 mW
    * - of which in the macros
+     - 57.0 mW
      - 57.4 mW
-     - 53.5 mW
    * - Static drop inside the block, VDD
+     - 3.72 mV, 0.59%
      - 3.86 mV, 0.61%
-     - 3.71 mV, 0.59%
    * - Static drop inside the block, VSS
+     - 3.43 mV, 0.54%
      - 4.69 mV, 0.74%
-     - 3.46 mV, 0.55%
    * - Left to the top of the 3%, VDD
-     - 2.39%
      - 2.41%
+     - 2.39%
    * - Left to the top of the 3%, VSS
+     - 2.46%
      - 2.26%
-     - 2.45%
 
 The power comes from the testbench's sustained workload in ``func``, with
 sign-off's added 2.0 mW on each bank and FIFO and 1.5 mW on each key buffer.
 The macros take most of it, and their share rests on their typical-only
 Liberty, so the power figures and the drops that follow from them are
 estimates. Power in
-``shift`` has not been measured. On route_3b both rails peak at the clock
-buffer ``clkbuf_leaf_11_core_clk``, near (38.2, 66.7 um). On route_1 the drop
-peaked at the FIFOs (``u_outq.u_fifo_3`` on VDD, ``u_outq.u_fifo_1`` on VSS).
+``shift`` has not been measured. On route_6 the drop peaks at the FIFOs,
+``u_outq.u_fifo_3`` on VDD near (52.4, 127.9 um) and ``u_outq.u_fifo_0`` on
+VSS near (21.7, 167.6 um). On route_3b both rails peaked at the clock buffer
+``clkbuf_leaf_11_core_clk``, near (38.2, 66.7 um).
 
 
 Hand-off views
@@ -294,8 +299,10 @@ count from the register nearest the mean clock arrival, and that register
 differs from corner to corner. Each is written with its corner alone, as
 sign-off reads it. ``make views_check`` reads every view back: the abstract
 and each model in a one-instance top, and the netlist, SPEF and SDC against
-sign-off's own slacks. On route_3b they agree with sign-off within 0.001 ps in
-every mode and corner.
+sign-off's own slacks. On route_6 they agree with sign-off within 0.001 ps in
+every mode and corner, and the models' 1,566 port arcs lie within 0.5 ps
+(setup, hold) and 20 ps (clock to output) of the block's own timing without
+derates.
 
 
 Timing model
@@ -321,7 +328,15 @@ and SPEF (the ring's arcs were not compared):
 The model serves floorplanning and early timing of the top, with the gaps
 above held back on the stream ports. Hold across the stream ports can't be
 judged with it, so the top's sign-off times those ports flat, with the block's
-netlist and SPEF. Shift mode needs the library copies described under Scan and
+netlist and SPEF.
+
+Timed flat, with the top's clock tree and wires in place of the block's own
+budgets, a block's inner hold paths can read a few picoseconds worse than in
+the block's own sign-off. The block therefore keeps hold margin for the top:
+its ECO stage repairs hold to 5 ps at every corner, and sign-off read the
+worst hold at +5.2 ps at FF on route_6. An inner hold path
+that reads under 0 ps in the top's flat timing needs an ECO of the block, not
+of the top. Shift mode needs the library copies described under Scan and
 test.
 
 No stream-port path passes through an SRAM macro, so these port figures do
