@@ -7,9 +7,9 @@ Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
 configuration ring, 16 SRAM macros and 42,195 instances after synthesis
-(route_5).
+(49,799 placed standard cells on route_6).
 
-![Routed layout, run route_5](runs/route_5.png)
+![Routed layout, run route_6](runs/route_6.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
 notes, the design review and the flow package). Runs that decided something
@@ -17,48 +17,58 @@ are recorded in `runs/`, with the table in `runs/index.rst`.
 
 ## State
 
-The block is **not signed off**. Run route_5, the first full run of the RTL
-frozen at 1fbb938 on the outline sized from its netlist (`make signoff` from a
-clean checkout of f15ec9e, 5,143 s), gives `SIGNOFF FAIL`: 24 checks of
-`signoff` pass, the throughput goal is open at 76.34% of the pace on its
-lowest segment, and routing (15 markers) and DRC (4) fail on wires that the
-ECO stage routed beside unchanged ones. Run route_5b reruns route_5's
-database from the ECO stage of 25235af and is the best database: DRC is
-clean and 2 router markers are left, so it also gives `SIGNOFF FAIL`, with
-25 checks passing. Setup is +23.5 ps at SS and hold +5.3 ps at FF, and the
-routed clock tree met 60 ps of skew before the ECO (52.5 ps at SS). Both
-runs are in `runs/route_5.rst`, and each miss stands in `signoff/pending`
-with its figure and cause. Release 1.0 is tagged on route_2's state and is
-not signed off either.
+The block is **not signed off**. Run route_6 (`make signoff` from a clean
+checkout of 358133e with an empty build folder, 6,844 s, `runs/route_6.rst`)
+gives `SIGNOFF OPEN`: 26 checks of `signoff` pass, routing, DRC and LVS are
+clean, and the only open item is the throughput goal, at 76.34% of the pace
+on its lowest segment. Two of the project's own checks miss and are listed
+with their figures and causes in `signoff/pending`: the net capacitance
+estimate (80.2% against 90%) and the slack drift inside the stage margins
+(placement 91.4%, clock tree 88.2%, synthesis 94.5%, against 95%). route_6 is
+the database of release 1.1.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all sixteen runs | pass | pass | route_5 sign-off |
-| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 76.34 (slots_w2_dilating); strict bound 71.93; 75.68 at `LANES` = 4 | route_5 sign-off, `make bench-lanes4` |
-| window issue to first record | at most 14 cycles | 10 | route_5, `make check_latency` |
-| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_5 sign-off |
-| mutants | 85% all, 70% control | 27 of 30, 19 of 20 (one equivalent) | route_5 sign-off |
-| coverage | 90% lines and branches | 100% and 100% | route_5 sign-off |
-| instances | at most 96,000 | 42,195 after synthesis, 49,327 placed standard cells | route_5 |
-| setup at SS, extracted | 0 | +23.5 ps (func), +647.6 ps (shift) | route_5b sign-off |
-| hold at SS, TT and FF | 0 | +18.6, +13.6, +5.3 ps | route_5b sign-off |
-| slew, capacitance | 320 ps, limits | 252.8 ps worst, none over | route_5 sign-off |
-| clock slew at TT | 60 ps | 30.9 ps worst | route_5 sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 354.1 ps worst, 52.5 ps skew (34.5 ps at FF), no ECO balance buffer | route_5, `make check_clock` |
-| port skew at SS | 46.9 ps | 14.7 ps | route_5 sign-off |
-| SLVT share | at most 28% | 1.52% | route_5, `make check_targets` |
-| start utilization | 52% | 51.85% | route_5, `make check_targets` |
-| die area | 23,050 to 23,065 um² (sized at freeze) | 23,058.0 um² (123.984 x 185.976 um) | route_5 sign-off |
-| static IR drop per rail | 3% | 0.59% VDD, 0.60% VSS (estimate) | route_5 sign-off |
-| routing, LVS | clean | 2 router markers (route_5: 15), 0 shorts | route_5b sign-off |
-| DRC beyond a stock block | none | 0 (route_5: 4 M4.S.2) | route_5b sign-off |
-| scan chains | 16, flushed | 16 (553 to 555 bits, chain 15 839 bits), 0 mismatches | route_5, `make scan_sim` |
-| four-state reset | no unknown control output | pass, both resets together and each alone | route_5, `make xcheck_final` |
-| pre-route RC table, M2 to M7 | within 5% | M2 C -6.1%, M6 C +5.0%, others within 5% | route_5, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 79.0% | route_5, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 93.9%, placement 94.9%, clock tree 95.6%, global route 100% | route_5, `make drift_check` |
-| routed netlist on the flow's lists | only listed cells | 0 unlisted, 0 don't-use | route_5, `make check_targets` |
-| views read back | sign-off slack within 1 ps | pass in every mode and corner | route_5, `make views_check` |
+| bench, all twelve runs | pass | pass | route_6 sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 76.34 (slots_w2_dilating); strict bound 71.93; 75.68 at `LANES` = 4 | route_6 sign-off; `make bench-lanes4` on 358133e's bench |
+| window issue to first record | at most 14 cycles | 10 | route_6, `make check_latency` |
+| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_6 sign-off |
+| mutants | 85% all, 70% control | 29 of 30, 20 of 20 (one equivalent); the survivor proved equivalent on the ingest and builder by `make mutant9_equiv` | route_6 sign-off |
+| coverage | 90% lines and branches | 100% and 100% | route_6 sign-off |
+| instances | at most 96,000 | 42,195 after synthesis, 49,799 placed standard cells | route_6 |
+| setup at SS, extracted | 0 | +19.8 ps (func), +624.5 ps (shift) | route_6 sign-off |
+| hold at SS, TT and FF | 0 | +19.4, +12.3, +5.2 ps | route_6 sign-off |
+| slew, capacitance | 320 ps, limits | 254.2 ps worst, none over | route_6 sign-off |
+| clock slew at TT | 60 ps | 33.1 ps worst | route_6 sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 360.1 ps worst, 55.2 ps skew (46.0 ps at FF) | route_6, `make check_clock` |
+| port skew at SS | 46.9 ps | 13.5 ps | route_6 sign-off |
+| SLVT share | at most 28% | 3.39% | route_6, `make check_targets` |
+| start utilization | 52% | 51.85% | route_6, `make check_targets` |
+| die area | 23,050 to 23,065 um² | 23,058.0 um² (123.984 x 185.976 um) | route_6 sign-off |
+| static IR drop per rail | 3% | 0.59% VDD, 0.54% VSS (estimate) | route_6 sign-off |
+| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_6 sign-off |
+| DRC beyond a stock block | none | 0 on the windows checked (DRC_WINDOWS) | route_6 sign-off and seeds 2 to 4 |
+| scan chains | 16, flushed | 16 (360 to 363 flops, chain 15 76), 0 mismatches | route_6, `make scan_sim` |
+| four-state reset | no unknown control output | pass, both resets together and ring first | route_6, `make xcheck_final` |
+| pre-route RC table, M2 to M7 | within 5% | within 1.0% on every layer | route_6, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 80.2% | route_6, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 94.5%, placement 91.4%, clock tree 88.2%, global route 98.5% | route_6, `make drift_check` |
+| routed netlist on the flow's lists | only listed cells | 0 unlisted, 0 don't-use | route_6, `make check_targets` |
+| views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner | route_6, `make views_check` |
+
+## Releases
+
+A tag alone does not carry a release, so each is recorded here with the
+commit and the run that its figures come from.
+
+| release | tag, commit | run | verdict |
+|---|---|---|---|
+| 1.0 | `v1.0`, f3b3053 | route_2 (stages of a252582, sign-off at 974fd6b) | `SIGNOFF FAIL`, 20 checks passing; not signed off; `--release` was not run on it |
+| 1.1 | `v1.1`, RELEASE_COMMIT | route_6 (358133e, clean checkout) | `SIGNOFF OPEN` with only the throughput goal open; `signoff run --release`: RELEASE_VERDICT |
+
+Release 1.1 adds nothing to the RTL frozen at 1fbb938. Its commits after
+358133e change only the records, the documents, the pending list and the
+own checks' make targets, so route_6's databases and views stand for it.
 
 **RTL freeze.** The RTL is frozen again at commit 1fbb938. The change since
 the previous freeze (21bf4f8) lets the builder take two key words a cycle once
@@ -104,7 +114,7 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
 | `make density_map` | cell density and global-route guide use in 5 um tiles over the builder, crossbar and walker regions, as a report and a picture (`DENSITY_DB`, global route by default) |
 | `make drc_windows` | which of the die's windows the DRC deck of `signoff` ran on, over the default draw and the folders of any further seeds given in `DRC_RUNS` |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (about 86 minutes on route_5) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (about 114 minutes on route_6) |
 
 Stage thread counts are fixed in the makefiles (four, eight for detailed
 routing), and every stage reruns when the content of its inputs
@@ -132,6 +142,7 @@ measure. Each has a target that shows it failing on a spoiled copy.
 | `make check_latency` | the bench's port latency against 24 cycles, and a probed bench's largest window-issue-to-first-record count against 14 | `make check_latency_bad` |
 | `make views_check` | abstract and timing models read back, the views' slack against sign-off's within 1 ps, model port arcs against the block | `make views_bad` |
 | `make rc_check`, `make drift_check` | RC table per layer within 5%, nine in ten nets over 20 um within 10%, 95% of the 1,000 worst endpoints inside each stage's margin | `make rc_bad`, `make drift_bad` |
+| `make mutant9_equiv` | the surviving mutant 9 equivalent to the RTL on the key ingest and builder, by induction | `make mutant9_equiv_bad` |
 
 ## Known gaps
 
@@ -144,20 +155,39 @@ measure. Each has a target that shows it failing on a spoiled copy.
   pipeline model found no studied change that reaches 95 there
   (`runs/brick_pipeline.rst`, design review rows W1 and W2). `make
   bench-lanes4` passes every run and fails on the rate (75.68%).
-- route_5b has 2 router markers (Corner_Spacing on M4 and M5) after the ECO's
-  incremental route, not yet traced.
-- The net estimate reaches 79.0% against 90%, and the RC table, fitted on
-  route_2, now misses M2 and M6 capacitance by 6.1% and 5.0%.
-- The drift check misses by under a point at synthesis (93.9%) and
-  placement (94.9%) with margins measured on route_4c.
-- Mutants: 27 of 30 in the full draw (route_5 sign-off, and again after
-  a5aa4e5), control 20 of 20 after a5aa4e5 (19 of 20 on route_5). Survivors:
-  the release clear's box select for one group (two mutants, not yet hit by
-  a test) and key buffer 1's clock gate held on at the macro's enable pin,
-  which acts only while the core is held in reset (no test, not proved
-  equivalent).
-- `signoff` runs the DRC deck on 50 of the 247 windows. On route_5 only
-  the default draw was run, so not every window has been checked.
+- The net estimate reaches 80.2% against 90% on route_6, after three
+  attempts. Coupling that detailed track assignment sets is the largest part
+  of the error.
+- The drift check misses on route_6 at placement (91.4%), the clock tree
+  (88.2%) and synthesis (94.5%). Margins pooled from route_4c and route_5 with
+  a guard grew the placement drift instead of covering it, because the
+  extra repair at placement did not carry to sign-off (`runs/route_6.rst`,
+  section Drift). A fix at the cause (placement timed with each register's
+  expected clock latency, hold repair that keeps setup margin at the clock
+  tree stage) has not been tried.
+- Mutants: 29 of 30 in the full draw and 20 of 20 in control (route_6). The
+  survivor, mutant 9, ties key buffer 1's macro enable pin high. It only
+  makes that buffer read while a core reset holds its clock gate open, and
+  the builder takes that word only after the next read of the buffer. `make
+  mutant9_equiv` proves it equivalent on the key ingest and the builder: the
+  original and mutated RTL, every input free, the core reset free in every
+  cycle and `scan_en` held low, keep every output and every shared register
+  equal in every cycle from an all-zero start (signal correspondence and PDR
+  in ABC, about 4 minutes). The buffer's array is replaced by a word that
+  both designs share, so the proof holds for any content, and the clock gate
+  and macro are cycle models of the proof's own rather than the bench's
+  models. That the rest of the core follows is argued, not proved: it is
+  identical in both designs and sees only the ingest's and builder's
+  outputs. `make mutant9_equiv_bad` shows the proof failing with a trace
+  when `we_in` is tied high instead, when `scan_en` is free, and when the
+  buffer's read port itself is compared. `signoff`'s own proof of this
+  mutant stays undecided, so its draw still counts it as a survivor.
+- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
+  route_6's final GDS the default draw and seeds 2 to 4 together checked
+  DRC_COVERAGE; the rest were never checked (`make drc_windows` lists them).
+- The bench's twelve runs took 41.9 s of simulation in route_6's sign-off,
+  over the 40 s that `signoff` asks for, on a loaded machine (24.2 s on
+  route_5b). The check passed, but the margin is thin.
 - The timing model drops the derates and carries only the latest
   clock-to-output arrival, so hold across the stream ports needs flat timing
   at the top (*Rebun-OCT integration notes*).
