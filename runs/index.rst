@@ -279,3 +279,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers
      - 129 nets released (route_5b 3,712); incremental path also clean, 136 untouched nets moved
      - eco_incremental
+   * - route_6
+     - 358133e, clean checkout, ``make signoff`` (synthesis to global route judged first in a clean clone of ed4932f)
+     - sign-off, SIGNOFF OPEN (goal)
+     - +19.8
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0 router markers, 0 deck markers (default draw and seeds 2 to 4)
+     - 49,799 placed cells, skew 55.2 ps, RC table within 1.0%
+     - route_6

@@ -165,6 +165,24 @@ the mutant draw. The bench check passed and printed no note about it. The
 deferred-clear lists added 0.4% of simulated cycles, so most of the rise
 from route_5b's 24.2 s is machine load, but the margin under 40 s is thin.
 
+Release bars
+------------
+
+``signoff run --release --out FOLDER -j 6`` on route_6's build folder gave
+``SIGNOFF FAIL``: 27 checks pass, and ``goals`` fails on ``bench_rate_pct``
+(76.34 against 95), which the release bars do not let stand as open. The
+``record`` check compared 66 figures with ``runs/signoff.csv`` and passed.
+
+DRC windows
+-----------
+
+``signoff`` runs the deck on 50 of the die's 247 windows of about 10 um a
+draw. On route_6's final GDS the sign-off's default draw and ``signoff run
+--only drc --seed N`` for seeds 2, 3 and 4 each passed with no marker beyond a
+stock block, and together they checked 113 windows (``make drc_windows``,
+``route_6_drc_windows.txt``). The other 134 windows were never checked. Most
+lie in columns 0 to 2, 4 to 6 and 12 of the 13, which the draws seldom reach.
+
 Own checks
 ----------
 

@@ -47,7 +47,7 @@ the database of release 1.1.
 | die area | 23,050 to 23,065 um² | 23,058.0 um² (123.984 x 185.976 um) | route_6 sign-off |
 | static IR drop per rail | 3% | 0.59% VDD, 0.54% VSS (estimate) | route_6 sign-off |
 | routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_6 sign-off |
-| DRC beyond a stock block | none | 0 on the windows checked (DRC_WINDOWS) | route_6 sign-off and seeds 2 to 4 |
+| DRC beyond a stock block | none | 0 on the 113 of 247 windows checked | route_6 sign-off and seeds 2 to 4 |
 | scan chains | 16, flushed | 16 (360 to 363 flops, chain 15 76), 0 mismatches | route_6, `make scan_sim` |
 | four-state reset | no unknown control output | pass, both resets together and ring first | route_6, `make xcheck_final` |
 | pre-route RC table, M2 to M7 | within 5% | within 1.0% on every layer | route_6, `make rc_check` |
@@ -61,14 +61,15 @@ the database of release 1.1.
 A tag alone does not carry a release, so each is recorded here with the
 commit and the run that its figures come from.
 
-| release | tag, commit | run | verdict |
+| release | tag | figures from | verdict |
 |---|---|---|---|
-| 1.0 | `v1.0`, f3b3053 | route_2 (stages of a252582, sign-off at 974fd6b) | `SIGNOFF FAIL`, 20 checks passing; not signed off; `--release` was not run on it |
-| 1.1 | `v1.1`, RELEASE_COMMIT | route_6 (358133e, clean checkout) | `SIGNOFF OPEN` with only the throughput goal open; `signoff run --release`: RELEASE_VERDICT |
+| 1.0 | `v1.0`, on f3b3053 | route_2 (stages of a252582, sign-off at 974fd6b) | `SIGNOFF FAIL`, 20 checks passing; not signed off; `--release` was not run on it |
+| 1.1 | `v1.1`, on the commit that adds this row | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 
 Release 1.1 adds nothing to the RTL frozen at 1fbb938. Its commits after
-358133e change only the records, the documents, the pending list and the
-own checks' make targets, so route_6's databases and views stand for it.
+358133e change only the records, the documents, the pending list, the own
+checks' make targets and the mutant 9 proof (`formal/`), none of which is an
+input of a flow stage, so route_6's databases and views stand for it.
 
 **RTL freeze.** The RTL is frozen again at commit 1fbb938. The change since
 the previous freeze (21bf4f8) lets the builder take two key words a cycle once
@@ -183,8 +184,10 @@ measure. Each has a target that shows it failing on a spoiled copy.
   buffer's read port itself is compared. `signoff`'s own proof of this
   mutant stays undecided, so its draw still counts it as a survivor.
 - `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
-  route_6's final GDS the default draw and seeds 2 to 4 together checked
-  DRC_COVERAGE; the rest were never checked (`make drc_windows` lists them).
+  route_6's final GDS the default draw and seeds 2 to 4 together checked 113
+  windows with no marker beyond a stock block. The other 134 were never
+  checked, most of them in columns 0 to 2, 4 to 6 and 12 of the 13, which
+  the draws seldom reach (`runs/route_6_drc_windows.txt`).
 - The bench's twelve runs took 41.9 s of simulation in route_6's sign-off,
   over the 40 s that `signoff` asks for, on a loaded machine (24.2 s on
   route_5b). The check passed, but the margin is thin.
