@@ -80,81 +80,9 @@ module mutant9_ingest_builder (
   logic        buffer_release;
   logic        buffer_release_slot;
 
-  oct_ingest u_ingest (
-    .clock               (clock),
-    .reset               (reset),
-    .scan_en             (scan_en),
-    .key_valid           (key_valid),
-    .key_ready           (key_ready),
-    .key_last            (key_last),
-    .key_data            (key_data),
-    .config_valid        (config_valid),
-    .config_mode         (config_mode),
-    .config_enable       (config_enable),
-    .brick_valid         (brick_valid),
-    .brick_ready         (brick_ready),
-    .brick_slot          (brick_slot),
-    .brick_mode          (brick_mode),
-    .brick_tag           (brick_tag),
-    .slot_stored         (slot_stored),
-    .slot_complete       (slot_complete),
-    .slot_bad            (slot_bad),
-    .slot_writing        (slot_writing),
-    .slot_finishing      (slot_finishing),
-    .buffer_read         (buffer_read),
-    .buffer_pair         (buffer_pair),
-    .buffer_slot         (buffer_slot),
-    .buffer_address      (buffer_address),
-    .buffer_data         (buffer_data),
-    .buffer_data_next    (buffer_data_next),
-    .buffer_refused      (buffer_refused),
-    .buffer_release      (buffer_release),
-    .buffer_release_slot (buffer_release_slot)
-  );
+  oct_ingest u_ingest (.*);
 
-  oct_builder u_builder (
-    .clock               (clock),
-    .reset               (reset),
-    .brick_valid         (brick_valid),
-    .brick_ready         (brick_ready),
-    .brick_slot          (brick_slot),
-    .brick_mode          (brick_mode),
-    .brick_tag           (brick_tag),
-    .slot_stored         (slot_stored),
-    .slot_complete       (slot_complete),
-    .slot_bad            (slot_bad),
-    .slot_writing        (slot_writing),
-    .slot_finishing      (slot_finishing),
-    .buffer_read         (buffer_read),
-    .buffer_pair         (buffer_pair),
-    .buffer_slot         (buffer_slot),
-    .buffer_address      (buffer_address),
-    .buffer_data         (buffer_data),
-    .buffer_data_next    (buffer_data_next),
-    .buffer_refused      (buffer_refused),
-    .buffer_release      (buffer_release),
-    .buffer_release_slot (buffer_release_slot),
-    .bank_write_enable   (bank_write_enable),
-    .bank_write_address  (bank_write_address),
-    .bank_write_data     (bank_write_data),
-    .bank_write_mask     (bank_write_mask),
-    .group_occupied      (group_occupied),
-    .coarse_occupied     (coarse_occupied),
-    .window_slot         (window_slot),
-    .window_occupied     (window_occupied),
-    .built_valid         (built_valid),
-    .built_ready         (built_ready),
-    .built_slot          (built_slot),
-    .built_mode          (built_mode),
-    .built_tag           (built_tag),
-    .built_bad           (built_bad),
-    .built_token         (built_token),
-    .walk_read           (walk_read),
-    .walk_read_slot      (walk_read_slot),
-    .walk_read_window    (walk_read_window),
-    .slot_release        (slot_release),
-    .slot_release_slot   (slot_release_slot)
-  );
+  oct_builder u_builder (.*);
 
   // STALE WORDS
   // These registers may hold a word that differs between the two designs after a core reset, because the

@@ -64,7 +64,7 @@ commit and the run that its figures come from.
 | release | tag | figures from | verdict |
 |---|---|---|---|
 | 1.0 | `v1.0`, on f3b3053 | route_2 (stages of a252582, sign-off at 974fd6b) | `SIGNOFF FAIL`, 20 checks passing; not signed off; `--release` was not run on it |
-| 1.1 | `v1.1`, on the commit that adds this row | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
+| 1.1 | `v1.1`, on the commit that closes the release | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 
 Release 1.1 adds nothing to the RTL frozen at 1fbb938. Its commits after
 358133e change only the records, the documents, the pending list, the own
