@@ -211,7 +211,9 @@ The deck is clean on route_5b, and two router markers are left, both
 Corner_Spacing: M4 at (87.5, 57.6) um (``_18874_`` and ``_33905_``) and M5 at
 (72.0, 100.8) um (``net9338`` and ``net9346``). They were not traced in this
 run. route_5b is the best database, and the routing miss stands in
-``signoff/pending``.
+``signoff/pending``. Both were later traced to router patches that the
+ECO's shields left out (``eco_incremental.rst``), and route_6 routes clean
+with the fixed stage.
 
 Not run: the release bars (``--release``), and DRC beyond the default draw
 of 50 windows.
