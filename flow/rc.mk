@@ -20,7 +20,7 @@ RC_KIT_TABLE ?= $(firstword $(wildcard $(SETUP_DIR)/rc_kit.tcl) $(SETUP_DIR)/rc.
 
 FIT_RC = $(OPENROAD) -python -exit scripts/fit_rc.py
 
-.PHONY: rc_fit rc_model rc_split rc_check rc_check_kit rc_check_fit rc_check_model rc_bad wire_load margins \
+.PHONY: rc_fit rc_model rc_split rc_check rc_check_kit rc_check_fit rc_check_model rc_bad net_classes wire_load margins \
   drift_check drift_bad drift_bad_wire
 
 # EXTRACTION
@@ -93,6 +93,21 @@ $(eval $(call rc_judge,table,$(RC_TABLE),$(RC_MODEL_IN_FORCE)))
 $(eval $(call rc_judge,spoiled,$(RC_DIR)/spoiled/table.tcl,$(RC_MODEL_IN_FORCE)))
 
 rc_check: rc_check_table
+
+# MISSES BY CLASS
+# The net check's misses in force by unit, layer, length, macro crossing and sign.
+# A net's unit is that of its driver cell, found on the routed database.
+$(RC_DIR)/units.tsv: $(RC_ROUTED_DB) scripts/net_estimate_classes.py
+	@mkdir -p $(RC_DIR)
+	$(OPENROAD) -python -exit scripts/net_estimate_classes.py units --db $(RC_ROUTED_DB) --out $@.tmp > $(RC_DIR)/units.log 2>&1 \
+	  || (tail -20 $(RC_DIR)/units.log; exit 1)
+	@mv $@.tmp $@
+	@tail -1 $(RC_DIR)/units.log
+
+net_classes: $(RC_DIR)/nets.tsv $(RC_DIR)/table/estimate.tsv $(RC_DIR)/units.tsv $(RC_MODEL_IN_FORCE)
+	$(PYTHON) scripts/net_estimate_classes.py classes --nets $(RC_DIR)/nets.tsv --estimate $(RC_DIR)/table/estimate.tsv \
+	  --units $(RC_DIR)/units.tsv --table $(RC_TABLE) $(if $(RC_MODEL_IN_FORCE),--model $(RC_MODEL_IN_FORCE)) \
+	  --report $(RC_DIR)/classes.rpt
 
 # The fitted table through the model, on the fitted table's own estimate.
 rc_check_model: $(RC_DIR)/nets.tsv $(RC_DIR)/fit/estimate.tsv $(RC_MODEL)
