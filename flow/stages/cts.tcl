@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] hold_pins.tcl]
 
 load_stage
 pad_crossbar
@@ -178,7 +179,11 @@ if {[info exists setup(margin,cts)]} {
 set hold_margin 15
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair keeps the stage's setup margin, and its delay goes on the violating
+# pins first, so that it stays off setup paths that share their drivers.
+repair_hold_at_pins core_clk $hold_margin $setup_margin hold_pin $::env(REPORT_DIR)/cts_hold_pins.rpt
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect
