@@ -14,9 +14,17 @@ SEGMENT_BOUND = 6400
 MODE_NAMES = ["submanifold", "stride2", "dilating"]
 
 # Changes that the model can add to the pipeline of route_4c
-CHANGES = ["early_offer", "group_reach", "handoff_queue", "two_words", "ring", "follow"]
+CHANGES = ["early_offer", "group_reach", "handoff_queue", "two_words", "ring", "follow", "small_store", "build_ahead",
+           "write_queue"]
+EARLIER_CHANGES = CHANGES[:6]
 SHORT = {"early_offer": "W2", "group_reach": "W5", "handoff_queue": "HQ", "two_words": "2W", "ring": "RG",
-         "follow": "FW"}
+         "follow": "FW", "small_store": "SS", "build_ahead": "BA", "write_queue": "WQ"}
+
+# Store and write queue sizes, and the slot number that marks a stored brick
+STORE_BEATS = 1
+STORE_DEPTH = 1
+QUEUE_DEPTH = 3
+STORE = 2
 
 # Measured C of the sign-off bench on the RTL of route_4c
 MEASURED = {
@@ -208,7 +216,8 @@ class Result:
         self.stats = stats
 
 
-def simulate(bricks, lanes, changes=(), limit=400000):
+def simulate(bricks, lanes, changes=(), limit=400000, trace=False, store_beats=STORE_BEATS, store_depth=STORE_DEPTH,
+             queue_depth=QUEUE_DEPTH):
     """Cycles from the first accepted key beat to the last record beat, for bricks sent back to back into an idle
     block with rec_ready high."""
     changes = set(changes)
@@ -216,8 +225,11 @@ def simulate(bricks, lanes, changes=(), limit=400000):
     group_reach = "group_reach" in changes
     handoff_depth = 2 if "handoff_queue" in changes else 1
     two_words = "two_words" in changes
-    ring = "ring" in changes
+    write_queue = "write_queue" in changes
+    ring = "ring" in changes or write_queue         # the write queue serves the ring
     follow = "follow" in changes
+    small_store = "small_store" in changes
+    build_ahead = "build_ahead" in changes and small_store
     eight = lanes == 8
     count = len(bricks)
     stats = {}
@@ -226,6 +238,14 @@ def simulate(bricks, lanes, changes=(), limit=400000):
 
     def note(name):
         stats[name] = stats.get(name, 0) + 1
+
+    # CRITICAL PATH LOG
+    log_port = {}
+    log_pass = {}
+    log_issue = {}
+    log_walker = {}
+    built_at = {}
+    taken_at = {}
 
     # KEY PORT AND KEY BUFFERS
     ring_words = 1024
@@ -237,8 +257,10 @@ def simulate(bricks, lanes, changes=(), limit=400000):
     ring_used = 0                   # ring words written and not yet read
     descriptors = 0                 # bricks in the ring that the builder has not released
     ring_base = {}
+    ring_bricks = deque()           # bricks in the ring that the builder has not released, in order
     ring_write = 0
     beat = None                     # (brick, word, last) in the buffer write stage
+    pending = deque()               # accepted beats not yet written (write queue)
     stored = {}                     # brick -> words written before this cycle
     offered = deque()               # bricks offered to the builder, in order
     first_accept = None
@@ -254,15 +276,17 @@ def simulate(bricks, lanes, changes=(), limit=400000):
     bank_owned = False
     owned_slot = 0
     build_brick = None
-    walk_position = [512, 512]
-    walk_brick = [None, None]       # brick whose walk each position follows
-    waiting = [None, None]          # built brick whose slot is still walked (early offer)
-    deferred = [None, None]         # lowest group whose clear waits for the walk to release the slot
+    walk_position = [512] * 3       # slot 2, the store, keeps no position
+    walk_brick = [None] * 3         # brick whose walk each position follows
+    waiting = [None] * 3            # built brick whose slot is still walked (early offer)
+    deferred = [None] * 3           # lowest group whose clear waits for the walk to release the slot
     build_high = -1
     handoff = deque()               # bricks offered to the walker: (brick, slot, token)
     progress = {}                   # brick -> groups final, as the walker sees them (follow)
     progress_delay = deque()
     taken = set()                   # bricks the walker has taken
+    store_free = store_depth if small_store else 0
+    in_store = set()                # bricks built into the store and not yet walked
 
     # WALKER
     scan = None                     # [brick, slot, next coarse index]
@@ -301,6 +325,15 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                          owned=(bank_owned, owned_slot, bank_fill), progress=dict(list(progress.items())[-3:]))
             raise RuntimeError(f"no end after {limit} cycles, {closed} of {count} bricks closed: {state}")
 
+        if trace:
+            if issue is not None:
+                log_issue[cycle] = (issue[5], issue[0], pipe_advance)
+            inside = [entry[4] for entry in queue] + [entry[4] for entry in (fetch,) if entry is not None]
+            inside += [entry[3] for entry in (current,) if entry is not None]
+            inside += [scan[0]] if scan is not None else []
+            if inside:
+                log_walker[cycle] = min(inside)
+
         # WALKER TAKE
         credit = len(queue) + (1 if fetch is not None else 0) < 4
         take = None
@@ -318,8 +351,9 @@ def simulate(bricks, lanes, changes=(), limit=400000):
 
         # BUILDER PASS
         source = hold if hold is not None else fresh
-        pending = source[1] if source is not None else []
+        keys = source[1] if source is not None else []
         last = source is not None and source[2]
+        to_store = source is not None and source[0] in in_store
         bank_slot = owned_slot if bank_owned else bank_fill
         position = walk_position[bank_slot]
         if waiting[bank_slot] is not None:
@@ -327,33 +361,56 @@ def simulate(bricks, lanes, changes=(), limit=400000):
         elif follow and source is not None and walk_brick[bank_slot] == source[0]:
             position = 512
         ahead = False
+        behind_clear = False
         box = None
         if (group_reach and walk_brick[bank_slot] is not None and waiting[bank_slot] is None and position < 512
                 and walk_brick[bank_slot] in taken):
             box = bricks[walk_brick[bank_slot]].box
-        for key in pending:
+        for key in ([] if to_store else keys):
             group = key >> 6
             if box is not None and in_box(group, box):
                 if group >= position or deferred[bank_slot] is not None:
                     ahead = True
+                    behind_clear = group < position
                     break
             elif group >= position and box is None:
                 ahead = True
                 break
-        claim_wanted = not bank_owned and bool(pending)
+        claim_wanted = not bank_owned and bool(keys) and not to_store
         owner = bank_owned or claim_wanted
         if early_offer:
             closing = last and owner and waiting[bank_slot] is not None
         else:
             closing = last and owner and position < 512
-        full = len(handoff) >= handoff_depth and not built_ready
+        if build_ahead:
+            # Stored bricks wait in the store itself, so only bank bricks and tokens fill the queue
+            queued = sum(1 for entry in handoff if entry[1] != STORE)
+            freed = built_ready and handoff[0][1] != STORE
+            full = not to_store and queued >= handoff_depth and not freed
+        else:
+            full = len(handoff) >= handoff_depth and not built_ready
         blocked = last and full and not (source[0] in taken or (take is not None and take[0] == source[0]))
         stall = ahead or closing or blocked
-        written = [] if stall else passes_of(pending)
-        remaining = [key for key in pending if key not in written]
+        if to_store:
+            written = [] if stall else list(keys)
+        else:
+            written = [] if stall else passes_of(keys)
+        remaining = [key for key in keys if key not in written]
         pass_final = not remaining and not stall
         claim = claim_wanted and not stall
         built_set = source is not None and pass_final and last
+        if trace and source is not None:
+            if ahead:
+                reason = "deferred" if behind_clear else "group"
+            elif closing:
+                reason = "walk_end"
+            elif blocked:
+                reason = "handoff"
+            elif remaining:
+                reason = "extra"
+            else:
+                reason = "write"
+            log_pass[cycle] = (source[0], reason, bank_owned, walk_brick[bank_slot])
         if source is not None:
             if ahead:
                 note("held_group")
@@ -368,14 +425,25 @@ def simulate(bricks, lanes, changes=(), limit=400000):
         accept = send_brick < count and key_ready
         if accept and first_accept is None:
             first_accept = cycle
-        write_macro = macro_of(beat[0], beat[1]) if beat is not None else None
+        if trace:
+            if accept:
+                log_port[cycle] = ("accept", send_brick)
+            elif write_queue and len(pending) >= queue_depth:
+                log_port[cycle] = ("refused", send_brick, None)
+            elif send_brick < count:
+                holder = slot_busy[send_brick % 2] if not ring else ring_bricks[0] if ring_bricks else None
+                log_port[cycle] = ("refused", send_brick, holder)
+        writes = [] if write_queue or beat is None else [beat]
+        write_macro = macro_of(beat[0], beat[1]) if writes else None
 
         # BUFFER READ OF THIS CYCLE
         retry = False
         read = None
         if command is not None:
             macros = [macro_of(command[0], word) for word in command[1]]
-            if macros[0] == write_macro:
+            if write_queue:
+                read = command
+            elif macros[0] == write_macro:
                 retry = True
                 note("refused_read")
             elif write_macro in macros:
@@ -392,14 +460,36 @@ def simulate(bricks, lanes, changes=(), limit=400000):
         if read is not None and ring:
             ring_used -= len(read[1])
 
+        # QUEUED WRITES
+        # The builder's reads win. Queued beats go in order into buffers that no read of this cycle uses.
+        if write_queue:
+            busy = [macro_of(read[0], word) for word in read[1]] if read is not None else []
+            while pending and len(writes) < 2 and macro_of(pending[0][0], pending[0][1]) not in busy:
+                busy.append(macro_of(pending[0][0], pending[0][1]))
+                writes.append(pending.popleft())
+            if pending:
+                note("write_waits")
+
         # SEQUENCER
         def available(brick_index, word):
             if word < stored.get(brick_index, 0):
                 return True
-            return beat is not None and beat[0] == brick_index and beat[1] == word
+            return any(entry[0] == brick_index and entry[1] == word for entry in writes)
 
         def whole(brick_index):
-            return brick_index in port_done or (beat is not None and beat[0] == brick_index and beat[2])
+            return brick_index in port_done or any(entry[0] == brick_index and entry[2] for entry in writes)
+
+        def pairs(brick_index, word):
+            return two_words and available(brick_index, word) and (whole(brick_index) or write_queue)
+
+        def small(brick_index):
+            return small_store and not bricks[brick_index].token and bricks[brick_index].beats <= store_beats
+
+        # A brick goes to the store only once its size is known, and to a bank slot when the store is full
+        def startable(brick_index):
+            if not available(brick_index, 0):
+                return False
+            return not small_store or whole(brick_index) or available(brick_index, store_beats - 1)
 
         new_command = None
         if retry:
@@ -408,17 +498,20 @@ def simulate(bricks, lanes, changes=(), limit=400000):
             if read_brick is not None:
                 if available(read_brick, read_address):
                     words = [read_address]
-                    if two_words and available(read_brick, read_address + 1) and whole(read_brick):
+                    if pairs(read_brick, read_address + 1):
                         words.append(read_address + 1)
                     is_last = words[-1] == bricks[read_brick].beats - 1
                     new_command = (read_brick, words, is_last)
                     read_address = words[-1] + 1
                     if is_last:
                         read_brick = None
-            elif offered:
+            elif offered and startable(offered[0]):
                 start = offered.popleft()
+                if small(start) and store_free > 0:
+                    in_store.add(start)
+                    store_free -= 1
                 words = [0]
-                if two_words and available(start, 1) and whole(start):
+                if pairs(start, 1):
                     words.append(1)
                 is_last = words[-1] == bricks[start].beats - 1
                 new_command = (start, words, is_last)
@@ -427,10 +520,10 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                     read_address = words[-1] + 1
 
         # KEY PORT STATE
-        if beat is not None:
-            stored[beat[0]] = beat[1] + 1
-            if beat[2]:
-                port_done[beat[0]] = cycle
+        for entry in writes:
+            stored[entry[0]] = entry[1] + 1
+            if entry[2]:
+                port_done[entry[0]] = cycle
         new_beat = None
         starts = False
         if accept:
@@ -441,6 +534,7 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                 offered.append(send_brick)
                 if ring:
                     ring_base[send_brick] = ring_write
+                    ring_bricks.append(send_brick)
                     descriptors += 1
                 else:
                     slot_busy[send_brick % 2] = send_brick
@@ -454,11 +548,17 @@ def simulate(bricks, lanes, changes=(), limit=400000):
         if released is not None:
             if ring:
                 descriptors -= 1
+                ring_bricks.remove(released)
             else:
                 slot_busy[released % 2] = None
         # key_ready is a register, decided from this cycle's transfer and release
+        if write_queue and new_beat is not None:
+            pending.append(new_beat)
+            new_beat = None
         if ring:
             key_ready = ring_used < ring_words and (send_beat > 0 or descriptors < descriptor_limit)
+            if write_queue:
+                key_ready = key_ready and len(pending) < queue_depth
         else:
             key_ready = send_beat > 0 or slot_busy[send_brick % 2] is None
         if not key_ready and send_brick < count:
@@ -511,6 +611,9 @@ def simulate(bricks, lanes, changes=(), limit=400000):
         walk_read = None
         if pipe_advance and address is not None and address[0] and not address_half:
             walk_read = address
+        if walk_read is not None and walk_read[2] == STORE and walk_read[1]:
+            in_store.discard(walk_read[5])
+            store_free += 1
         for slot in (0, 1):
             if built_set and (bank_owned or claim) and bank_slot == slot:
                 brick_index = source[0]
@@ -521,7 +624,7 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                 else:
                     walk_position[slot] = 0
                     walk_brick[slot] = brick_index
-            if walk_read is not None and walk_read[2] == slot:
+            if walk_read is not None and walk_read[2] == slot and slot != STORE:
                 if walk_read[1]:
                     if waiting[slot] is not None:
                         walk_position[slot] = 0
@@ -536,11 +639,12 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                         walk_brick[slot] = walk_read[5]
                     walk_position[slot] = walk_read[3] + 1
         if built_set:
-            token = not (bank_owned or claim)
-            if follow and not token:
+            built_at[source[0]] = cycle
+            token = not (bank_owned or claim or to_store)
+            if follow and not token and not to_store:
                 progress_delay.append((cycle + 2, source[0], 511))
             if not (source[0] in taken or (take is not None and take[0] == source[0])):
-                handoff.append((source[0], bank_slot, token))
+                handoff.append((source[0], STORE if to_store else bank_slot, token))
             if bank_owned or claim:
                 bank_owned = False
                 build_brick = None
@@ -555,6 +659,7 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                 if handoff and handoff[0][0] == take[0]:
                     handoff.popleft()
                 taken.add(take[0])
+                taken_at[take[0]] = cycle
                 brick_index, slot, token = take
                 if token:
                     new_fetch = ([], True, True, slot, brick_index)
@@ -564,7 +669,7 @@ def simulate(bricks, lanes, changes=(), limit=400000):
                 brick_index, slot, index = scan
                 brick = bricks[brick_index]
                 ready = True
-                if follow:
+                if follow and slot != STORE:
                     final = progress.get(brick_index, -1)
                     is_end = index == len(brick.coarse) - 1
                     if is_end:
@@ -658,15 +763,99 @@ def simulate(bricks, lanes, changes=(), limit=400000):
             entry_input, input_half = new_entry_input, new_input_half
         pipe_advance = advance_next
 
+    if trace:
+        stats.update(critical_path(count, first_accept, last_emit + 5, port_done, built_at, taken_at, log_port,
+                                   log_pass, log_issue, log_walker))
     return Result(last_emit + 5 - first_accept + 1, stats)
+
+
+# CRITICAL PATH
+CAUSES = ["key beats", "key slot", "write queue", "port checks", "build", "build passes", "claim", "clears", "hand-off",
+          "coarse scan", "issue", "walk", "records", "drain"]
+
+
+def critical_path(count, first_accept, end, port_done, built_at, taken_at, log_port, log_pass, log_issue,
+                  log_walker):
+    """Every cycle of C on the critical path, traced back from the last record beat, with the cause it spent."""
+    never = end + 1
+    last_issue = {}
+    for cycle, entry in log_issue.items():
+        last_issue[entry[0]] = max(last_issue.get(entry[0], 0), cycle)
+
+    def port(brick, cycle):
+        entry = log_port.get(cycle)
+        if entry is None or (entry[0] == "accept" and entry[1] > brick):
+            return "port checks", ("port", brick)
+        if entry[0] == "accept":
+            return "key beats", ("port", brick)
+        if entry[2] is None:
+            return "write queue", ("port", brick)
+        return "key slot", ("port", brick, builder(entry[2], cycle)[0])
+
+    def builder(brick, cycle):
+        entry = log_pass.get(cycle)
+        if entry is not None and entry[0] < brick:
+            return builder(entry[0], cycle)
+        if entry is None or entry[0] > brick:
+            if port_done.get(brick, never) >= cycle:
+                return port(brick, cycle)
+            return "build", ("builder", brick)
+        _, reason, owned, blocker = entry
+        if reason == "write":
+            if port_done.get(brick, never) >= cycle:
+                return port(brick, cycle)
+            return "build", ("builder", brick)
+        if reason == "extra":
+            return "build passes", ("builder", brick)
+        if reason == "handoff":
+            return "hand-off", ("builder", brick)
+        if reason == "deferred":
+            return "clears", ("builder", brick)
+        if blocker is not None and blocker < brick and last_issue.get(blocker, never) >= cycle:
+            return walker(blocker, cycle)
+        return ("clears" if owned else "claim"), ("builder", brick)
+
+    def walker(brick, cycle):
+        entry = log_issue.get(cycle)
+        if entry is not None and entry[0] == brick:
+            if not entry[1]:
+                return "issue", ("walker", brick)
+            return ("walk" if entry[2] else "records"), ("walker", brick)
+        if entry is not None and entry[0] < brick:
+            return walker(entry[0], cycle)
+        inside = log_walker.get(cycle)
+        if inside is not None and inside < brick:
+            return walker(inside, cycle)
+        if taken_at.get(brick, never) <= cycle:
+            return "coarse scan", ("walker", brick)
+        if built_at.get(brick, never) < cycle:
+            return "hand-off", ("walker", brick)
+        return builder(brick, cycle)
+
+    path = {cause: 0 for cause in CAUSES}
+    final = last_issue[count - 1]
+    path["drain"] = end - final
+    held = {cause: 0 for cause in CAUSES}
+    place = ("walker", count - 1)
+    for cycle in range(final, first_accept - 1, -1):
+        cause, place = {"port": port, "builder": builder, "walker": walker}[place[0]](place[1], cycle)
+        path[cause] += 1
+        if len(place) > 2:
+            held[place[2]] += 1
+            place = place[:2]
+    if sum(path.values()) != end - first_accept + 1:
+        raise RuntimeError(f"critical path holds {sum(path.values())} cycles of {end - first_accept + 1}")
+    return dict([("path " + cause, value) for cause, value in path.items()]
+                + [("held " + cause, value) for cause, value in held.items() if value])
 
 
 # RUNS
 def run_one(job):
-    name, set_name, mode, lanes, changes = job
+    name, set_name, mode, lanes, changes, sizes, trace = job
     bricks, passes = sent_bricks(set_name, mode, lanes)
     pace_cycles, bound, beats, window_cycles = pace(bricks, lanes)
-    result = simulate(bricks, lanes, changes)
+    result = simulate(bricks, lanes, changes, trace=trace, store_beats=sizes[0], store_depth=sizes[1],
+                      queue_depth=sizes[2])
     return dict(name=name, lanes=lanes, changes=tuple(changes), bricks=len(bricks), beats=beats,
                 windows=window_cycles, pace=pace_cycles, bound=bound, cycles=result.cycles,
                 rate=100.0 * pace_cycles / result.cycles, stats=result.stats)
@@ -696,30 +885,54 @@ def print_calibration(results):
               f"{row['pace']:6d} {row['bound']:6d} {row['cycles']:8d} {row['rate']:7.2f} {bench}")
 
 
+def print_causes(results):
+    """Critical path cycles per brick by cause, and the key port's refused beats by what held the key slot."""
+    print(f"{'cycles per brick':34s} {'L':>1s} " + " ".join(f"{cause:>8.8s}" for cause in CAUSES)
+          + f" {'sum':>8s} {'C':>8s}")
+    for row in results:
+        path = [row["stats"].get("path " + cause, 0) for cause in CAUSES]
+        print(f"{row['name']:34s} {row['lanes']:1d} " + " ".join(f"{value / row['bricks']:8.2f}" for value in path)
+              + f" {sum(path) / row['bricks']:8.2f} {row['cycles'] / row['bricks']:8.2f}")
+    print()
+    print(f"{'key slot held by':34s} {'L':>1s} " + " ".join(f"{cause:>8.8s}" for cause in CAUSES))
+    for row in results:
+        held = [row["stats"].get("held " + cause, 0) for cause in CAUSES]
+        print(f"{row['name']:34s} {row['lanes']:1d} " + " ".join(f"{value / row['bricks']:8.2f}" for value in held))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cycle model of the Rebun-OCT brick pipeline")
     parser.add_argument("--changes", default="", help="comma list of: " + ", ".join(CHANGES))
     parser.add_argument("--lanes", default="8,4")
     parser.add_argument("--segment", action="append", help="run only these segments")
     parser.add_argument("--search", action="store_true", help="every combination of the changes")
+    parser.add_argument("--vary", default=",".join(EARLIER_CHANGES),
+                        help="changes that --search combines, on top of --changes")
     parser.add_argument("--compare", action="append", default=[], help="a change set for the table, repeatable")
-    parser.add_argument("--stats", action="store_true", help="print the wait counters")
+    parser.add_argument("--stats", action="store_true", help="print the wait counters and the critical path")
+    parser.add_argument("--store-beats", type=int, default=STORE_BEATS, help="largest brick of the store, in beats")
+    parser.add_argument("--store-depth", type=int, default=STORE_DEPTH, help="bricks the store holds")
+    parser.add_argument("--queue-depth", type=int, default=QUEUE_DEPTH, help="beats the write queue holds")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     lanes_list = [int(value) for value in args.lanes.split(",")]
     table = [entry for entry in segments() if not args.segment or entry[0] in args.segment]
+    sizes = (args.store_beats, args.store_depth, args.queue_depth)
+    base = [c for c in CHANGES if c in args.changes.split(",")]
 
     if args.search or args.compare:
         if args.search:
-            sets = [tuple(c for c in CHANGES if mask >> CHANGES.index(c) & 1) for mask in range(1 << len(CHANGES))]
+            vary = [c for c in CHANGES if c in args.vary.split(",") and c not in base]
+            sets = [tuple(c for c in CHANGES if c in base or (c in vary and mask >> vary.index(c) & 1))
+                    for mask in range(1 << len(vary))]
         else:
             sets = [tuple(c for c in CHANGES if c in text.split(",")) for text in args.compare]
-        jobs = [(name, set_name, mode, lanes, changes) for changes in sets for lanes in lanes_list
+        jobs = [(name, set_name, mode, lanes, changes, sizes, False) for changes in sets for lanes in lanes_list
                 for name, set_name, mode in table]
         results = run_jobs(jobs, args.jobs)
         rates = {(row["changes"], row["lanes"], row["name"]): row["rate"] for row in results}
-        if args.search:
+        if args.search and not base and args.vary == ",".join(EARLIER_CHANGES):
             # The w2 segments are held by the bank slots themselves, so they are listed apart
             others = [entry for entry in table if not entry[0].startswith("slots_w2")]
             held = [entry for entry in table if entry[0].startswith("slots_w2")]
@@ -735,21 +948,38 @@ def main():
                     if held:
                         cells.append(f"{min(rates[(changes, lanes, entry[0])] for entry in held):8.2f}")
                 print(f"{label(changes):18s} " + " ".join(cells))
+        elif args.search:
+            width = max(len(label(changes)) for changes in sets)
+            print(f"{'changes':{width}s} " + " ".join(f"{'L' + str(lanes) + ' min':>8s} {'lowest segment':31s}"
+                                                      for lanes in lanes_list))
+            for changes in sets:
+                cells = []
+                for lanes in lanes_list:
+                    worst = min(table, key=lambda entry: rates[(changes, lanes, entry[0])])
+                    cells.append(f"{rates[(changes, lanes, worst[0])]:8.2f} {worst[0]:31s}")
+                print(f"{label(changes):{width}s} " + " ".join(cells))
         else:
-            print(f"{'segment':34s} {'L':>1s} " + " ".join(f"{label(changes):>12s}" for changes in sets))
+            width = max([12] + [len(label(changes)) for changes in sets])
+            print(f"{'segment':34s} {'L':>1s} " + " ".join(f"{label(changes):>{width}s}" for changes in sets))
             for lanes in lanes_list:
                 for name, _, _ in table:
-                    print(f"{name:34s} {lanes:1d} " + " ".join(f"{rates[(changes, lanes, name)]:12.2f}" for changes in sets))
+                    print(f"{name:34s} {lanes:1d} "
+                          + " ".join(f"{rates[(changes, lanes, name)]:{width}.2f}" for changes in sets))
         return
 
-    changes = tuple(c for c in CHANGES if c in args.changes.split(","))
-    jobs = [(name, set_name, mode, lanes, changes) for lanes in lanes_list for name, set_name, mode in table]
+    changes = tuple(base)
+    jobs = [(name, set_name, mode, lanes, changes, sizes, args.stats) for lanes in lanes_list
+            for name, set_name, mode in table]
     results = run_jobs(jobs, args.jobs)
     print(f"changes: {label(changes)}")
     print_calibration(results)
     if args.stats:
         for row in results:
-            print(f"{row['name']:34s} {row['lanes']:1d} " + " ".join(f"{key} {value}" for key, value in sorted(row["stats"].items())))
+            counters = sorted((key, value) for key, value in row["stats"].items()
+                              if not key.startswith(("path ", "held ")))
+            print(f"{row['name']:34s} {row['lanes']:1d} " + " ".join(f"{key} {value}" for key, value in counters))
+        print()
+        print_causes(results)
 
 
 if __name__ == "__main__":

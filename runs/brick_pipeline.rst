@@ -220,3 +220,215 @@ sparse_dilating                     8725    8716  105.81  105.92    9038    9037
 Not checked: the model checks no data, so the safety of the box, the
 deferred clears and the pairing rests on the RTL's bench and review. Bad and
 dropped bricks are not modelled, since the sustained segments hold none.
+
+Fourth attempt
+--------------
+
+The chosen set leaves two limits, the bank slots in the w2 segments and the
+key slots in stride2 and the alternating segments. The model now has a flag
+for a change at each of them, on top of ``group_reach``, ``handoff_queue``
+and ``two_words``. The six earlier flags keep their behaviour, and their figures
+above are unchanged.
+
+* ``small_store``: a store in flops for one brick of one key beat (K = 1
+  beat, D = 1 entry). The builder reads such a brick as usual and writes its
+  keys into the store instead of a bank slot, so it claims no slot and
+  leaves the walk positions alone. It is handed off in order, so its walk and
+  records follow the previous brick. The port marks a slot complete with
+  its last word, so the builder knows the size at the brick's first read.
+  A one-beat brick that
+  finds the store full takes a bank slot as before. The entry is freed when
+  the walker reads the brick's closing window. At the window read the four
+  keys are registered at the edge at which the banks load their output
+  registers, and the window's words are formed from them in the next cycle
+  beside the macros' clock-to-output, so a stored window costs exactly the
+  cycles of a bank read.
+* ``build_ahead``: stored bricks wait in the store instead of the two-entry
+  hand-off queue, so a large brick's last word no longer waits while stored
+  bricks fill that queue. The walk order stays brick order.
+* ``write_queue``: the ring of the ``ring`` flag, in which the builder's
+  reads always win. The port's beats wait in a queue of three (the write stage and two
+  more), and each cycle up to two of them are written in order into buffers
+  that no read of that cycle uses. ``key_ready`` falls while the queue is
+  full. The builder pairs words whenever both are written.
+
+*Critical path.* ``--stats`` now traces every cycle of C back from the last
+record beat. In each cycle the path sits on one brick at the walker, the
+builder or the key port. At the walker a window in the issue register counts
+as walk (records while the compactor holds the stage, issue for a token), a
+taken brick not yet issued as coarse scan and a built brick not yet taken as
+hand-off. Otherwise the path moves to the builder, where a pass held behind a
+walk that still issues moves it to that walk, and the same hold after the
+walk has issued counts as clears (claim before the brick's first write). A
+pass held for the queue counts as hand-off, an extra pass for two groups of
+one bank as build passes, and reading a brick that is all in the buffers as build. A brick
+still arriving moves the path to the port, where an accepted beat counts as
+key beats, a beat accepted but not yet written as port checks and a refused
+first beat as key slot. The path stays at the port through a refusal, and
+the brick that held the slot is classified separately. The model checks
+that the causes sum to C, and a run with the drain count off by one fails
+that check.
+
+The cycles per brick with the chosen set are below. The sum equals C per
+brick in every case, and S per brick is given for comparison.
+
+================ ========== ========== ========== ==========
+Cause            stride2, 8 alt_sub, 8 stride2, 4 alt_sub, 4
+================ ========== ========== ========== ==========
+key beats            122.23     192.48      17.25     187.12
+key slot              12.48      12.81       0.00      15.50
+port checks            0.02       0.02       0.03       0.02
+build                  0.65       0.65       0.06       1.62
+claim                  0.00       0.00       0.00       0.00
+clears                 0.00       0.00       0.00       0.00
+hand-off               0.00       0.00       0.00       0.00
+coarse scan            0.04       0.04       0.06       0.08
+issue                  0.02       0.00       0.25       0.00
+walk                  23.85       2.29     235.31       8.46
+records                2.00       2.04       0.00       2.98
+drain                  0.25       0.21       0.34       0.21
+sum, C               161.54     210.54     253.31     216.00
+S                    148.83     198.58     252.84     203.63
+================ ========== ========== ========== ==========
+
+Apart from the work itself, the key slot is the largest cause, and it
+accounts for the whole gap between C and S (12.7 cycles a brick in stride2,
+12.0 in alternating_submanifold at eight lanes). The named per-brick costs
+(port checks, claim, clears, hand-off, coarse scan, issue) add at most 0.34
+cycles a brick together. At four lanes stride2 is held by the walker alone
+(99.81). The refused beats are held by a brick that the builder is still
+reading after a wait behind a walk (3.90 of the 12.48 in stride2, 11.56 of
+12.81 in alternating_submanifold) or that still waits behind the walk of its
+bank slot's previous brick (7.96 and 0.93). The key slots bind because the
+bank slots bind. ``write_queue`` removes the key slot cause, because the ring
+holds up to four bricks when they fit in its 1,024 words, and with the queue
+its reads are never refused.
+
+*Sizes.* We swept K over 1, 2, 4 and 8 beats and D over 1, 2 and 4 entries.
+With ``write_queue`` the lowest segment at eight lanes is 99.43 for K = 1 and
+D = 1, 99.36 for D = 2 (alternating_dilating, since two stored bricks then
+fill the hand-off queue) and 99.62 for D = 4. K = 2, 4 and 8 give 99.11 to
+99.75. A larger store lifts only the sparse segments, whose bricks of two to
+four beats it then takes as well, by at most 0.35 points. The bricks that
+held the other segments all have one beat. A store that made a one-beat brick
+wait for its entry instead of taking a bank slot fell to 79.59 in
+slots_w2_dilating with one entry and the write queue. A queue of two left stride2 at 95.22, as
+did one write a cycle with a queue of three, and four or eight entries gave
+the figures of three.
+
+Lowest segment of each combination, the chosen set included:
+
+====================== ======= ================================ ======= ================================
+Changes                  L = 8 Segment                            L = 4 Segment
+====================== ======= ================================ ======= ================================
+chosen                   76.35 slots_w2_dilating                  75.69 slots_w2_dilating
++SS                      92.13 stride2                            97.34 alternating_dilating
++BA                      76.35 slots_w2_dilating                  75.69 slots_w2_dilating
++SS+BA                   92.13 stride2                            97.34 alternating_dilating
++WQ                      83.93 slots_w2_dilating                  82.77 slots_w2_dilating
++SS+WQ                   99.43 sparse_submanifold                 99.78 slots_w3_stride2
++BA+WQ                   83.93 slots_w2_dilating                  82.77 slots_w2_dilating
++SS+BA+WQ                99.43 sparse_submanifold                 99.78 slots_w3_stride2
+====================== ======= ================================ ======= ================================
+
+``build_ahead`` acts only with the store, and with one entry it changes no
+figure. Each segment with the chosen set, with each change and with both:
+
+================================ ======== ======== ======== ======== ======== ========
+Segment                          chosen 8    +SS 8    +WQ 8 +SS+WQ 8 chosen 4 +SS+WQ 4
+================================ ======== ======== ======== ======== ======== ========
+submanifold                        101.14   101.14   104.50   104.50   102.31   102.31
+stride2                             92.13    92.13   100.25   100.25    99.81    99.81
+dilating                           101.61   101.61   101.61   101.61   101.59   101.59
+rows                                99.81    99.81    99.81    99.81   105.80   105.80
+alternating_stride2                 98.07    99.61    99.85    99.85    97.23    99.84
+alternating_submanifold             94.32    99.46    99.72   100.74    94.27   101.02
+alternating_dilating                95.72    97.06    98.69   100.03    95.92   100.07
+alternating_medium_stride2          99.80    99.80    99.83    99.83    98.39    99.79
+alternating_medium_submanifold      96.02    96.02   100.25   100.25    98.72   100.66
+alternating_medium_dilating        101.11   101.11   101.11   101.11   101.30   101.30
+slots_w2_submanifold                80.38    99.46    95.69    99.80    79.87    99.80
+slots_w3_submanifold                99.80    99.80    99.80    99.80    99.79    99.79
+slots_w5_submanifold                99.64    99.64    99.81    99.81    99.64    99.81
+slots_w2_stride2                    94.60    99.44    99.79    99.79    94.14    99.79
+slots_w3_stride2                    99.79    99.79    99.79    99.79    99.78    99.78
+slots_w5_stride2                    99.63    99.63    99.81    99.81    99.63    99.81
+slots_w2_dilating                   76.35    99.48    83.93    99.82    75.69    99.80
+slots_w3_dilating                   99.80    99.80    99.80    99.80    99.79    99.79
+slots_w5_dilating                   99.65    99.65    99.82    99.82    99.65    99.82
+planes                              99.75    99.75    99.75    99.75   100.36   100.36
+sparse_submanifold                  99.07    99.43    99.07    99.43    99.80    99.80
+sparse_stride2                      99.87   100.23    99.87   100.23    99.80    99.80
+sparse_dilating                    105.92   106.13   105.92   106.13   104.18   104.18
+================================ ======== ======== ======== ======== ======== ========
+
+``small_store`` and ``write_queue`` together give the best figure of all
+eight combinations in every segment, at both lane counts. Every segment then
+reaches 96 at eight lanes, the lowest being sparse_submanifold at 99.43,
+which runs at the walker's pace. In the segments that missed 96 before, the
+critical path now holds only key beats, the walk and the drain, apart from
+0.2 cycles a brick.
+
+* With the store alone stride2 stays at 92.13, because the workload has no
+  one-beat brick with windows and its key slots still bind.
+* With the write queue alone the w2 segments stay under 96 (83.93 in
+  dilating mode), because the one-key brick still takes the bank slot behind
+  the large brick's walk.
+* ``early_offer``, ``follow`` and ``ring`` beside the new flags were run for
+  reference (64 combinations). ``ring`` adds nothing to ``write_queue``,
+  which contains it, and ``early_offer`` with ``follow`` lifts the lowest
+  segment from 99.43 to 99.65.
+
+*Cost.* The store holds D x K x 4 keys x 15 bits = 60 flops, with 4 key
+valid bits, one full bit and the brick's 64 coarse bits, which the builder
+sets from the keys as it does for a slot. The window stage registers a copy
+of the keys and their valid bits at the bank read (65 flops), so that the
+entry can be freed while the closing window waits in the raw stage, and
+five flops carry the store flag (two hand-off entries, the scan register and
+the issue and address stages). That is 199 flops. The ring replaces the two
+slot records (about 31 flops) with four descriptors of a 10-bit base, a
+10-bit count and 4 flag bits (96 flops) and adds 25 flops of pointers and
+counts. The queue adds two entries of 64 data bits, a 10-bit address and two
+flags (152 flops), so the ring side adds 242 flops. Together that is 441 flops, 8.0% of the
+design's 5,490.
+
+================================================ ======
+Logic, estimated in standard cells                Cells
+================================================ ======
+Store: window block from four keys                1,380
+Store: merge into the block, group bits masked      224
+Store: window byte for the walker's fetch           150
+Store: third source of the scan register             64
+Store: entry and coarse writes, control             250
+Ring: write data and address to four macros         484
+Ring: two read words from any buffer                256
+Ring: addresses, descriptor compares, arbiter       240
+Flops                                               441
+Total before placement buffering                  3,489
+================================================ ======
+
+The store forms only the 216 bits of the window block (each key's offset in
+the window decoded per axis, and 216 AND terms of four keys), which equal the
+masked and reordered bank words. Forming all eight 64-bit words would add
+about 1,150 cells. With the buffering that placement adds in this design
+(about 9%), the change comes to about 3,800 placed cells, 7.7% of 49,800. Two
+paths gain one gate: the macro output through the mask and swaps into the
+block register takes an OR with the stored block, and the walker's one-cycle
+step takes an OR with the stored window byte. Neither was timed.
+
+Not checked: the model checks no data, so the store's block, the ring's
+order and the queue's writes rest on review. Bad bricks are not modelled, and
+a one-beat bad brick is a token, so it never reaches the store. The model
+reads up to 0.5 points fast against the RTL, which leaves the lowest segment
+well above 96. The cell counts are an estimate, not a synthesis.
+
+::
+
+   python3 model/brick_pipeline.py --changes group_reach,handoff_queue,two_words --stats \
+       --segment stride2 --segment alternating_submanifold
+   python3 model/brick_pipeline.py --changes group_reach,handoff_queue,two_words --search \
+       --vary small_store,build_ahead,write_queue                  # about 20 s
+   python3 model/brick_pipeline.py --changes group_reach,handoff_queue,two_words --search \
+       --vary early_offer,ring,follow,small_store,build_ahead,write_queue   # about 100 s
+   python3 model/brick_pipeline.py --changes group_reach,handoff_queue,two_words --search \
+       --vary small_store,build_ahead,write_queue --store-beats 2 --store-depth 4
