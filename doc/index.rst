@@ -6,6 +6,8 @@ a flat ASAP7 block at 1.066 GHz with 16 SRAM macros. Its documents are:
 
 * *Rebun-OCT plan*, the specification with the units, memories, clocking,
   timing budget, floorplan, power grid and flow
+* *Small-brick store and key ring*, the planned change for the throughput
+  goal, which is not in the RTL of this release
 * *Rebun-OCT interface*, everything seen at the ports and in the ring, to
   verify from
 * *Rebun-OCT integration notes*, what the NPU top and the map unit must
@@ -20,6 +22,7 @@ a flat ASAP7 block at 1.066 GHz with 16 SRAM macros. Its documents are:
    :hidden:
 
    plan
+   store_ring
    interface
    integration
    design_review
