@@ -20,7 +20,7 @@ RC_KIT_TABLE ?= $(firstword $(wildcard $(SETUP_DIR)/rc_kit.tcl) $(SETUP_DIR)/rc.
 
 FIT_RC = $(OPENROAD) -python -exit scripts/fit_rc.py
 
-.PHONY: rc_fit rc_model rc_split rc_check rc_check_kit rc_check_fit rc_check_model rc_bad net_classes wire_load margins \
+.PHONY: rc_fit rc_model rc_split rc_check rc_check_kit rc_check_fit rc_check_model rc_bad net_classes wire_load margins clock_latency \
   drift_check drift_bad drift_bad_wire
 
 # EXTRACTION
@@ -154,6 +154,8 @@ DRIFT_CANDIDATES ?= 25 50 75 100
 DRIFT_FLOOR ?= $(DRIFT_MARGINS)
 # Drift folders of earlier runs pooled with this one, as RUN=FOLDER.
 DRIFT_POOL ?=
+# Pooled margins take the worst run's own percentile (worst) or the pooled one raised by the runs' spread.
+DRIFT_GUARD ?= worst
 IDEAL_CLOCKS ?= 0
 
 # WIRE TABLE FOR SYNTHESIS
@@ -171,7 +173,7 @@ STAGE_SLACKS = SETUP_DIR=$(SETUP_DIR) SDC=$(SDC) THREADS=$(THREADS) IDEAL_CLOCKS
 
 # drift_stage(stage, input variable, input, SPEF, wire table)
 define drift_stage
-$(DRIFT_DIR)/$(1).tsv: $(3) $(SETUP_DIR)/setup.tcl $(SDC) scripts/stage_slacks.tcl scripts/wire_load.tcl $(4) $(5)
+$(DRIFT_DIR)/$(1).tsv: $(3) $(SETUP_DIR)/setup.tcl $(SDC) scripts/stage_slacks.tcl scripts/wire_load.tcl flow/setup/clock_latency.tcl $(4) $(5)
 	@mkdir -p $(DRIFT_DIR)
 	STAGE=$(1) $(2)=$(3) SPEF=$(4) WIRE_LOAD=$(5) OUT=$$@ $(STAGE_SLACKS) > $(DRIFT_DIR)/$(1).log 2>&1 \
 	  || (tail -20 $(DRIFT_DIR)/$(1).log; exit 1)
@@ -184,6 +186,24 @@ $(eval $(call drift_stage,cts,IN_DB,$(DRIFT_CTS_DB)))
 $(eval $(call drift_stage,groute,IN_DB,$(DRIFT_GROUTE_DB)))
 $(eval $(call drift_stage,signoff,IN_DB,$(DRIFT_FINAL_DB),$(DRIFT_SPEF)))
 
+# EXPECTED CLOCK LATENCY
+# Register groups with the early and late clock latency of the routed run, for
+# placement, which times ideal clocks. Rewritten only on request, like the margins.
+CLOCK_LATENCY ?= flow/setup/clock_latency.tcl
+
+$(DRIFT_DIR)/signoff_clock_pins.tsv: $(DRIFT_FINAL_DB) $(DRIFT_SPEF) $(SETUP_DIR)/setup.tcl $(SDC) scripts/drift_paths.tcl scripts/stage_slacks.tcl
+	@mkdir -p $(DRIFT_DIR)
+	STAGE=signoff IN_DB=$(DRIFT_FINAL_DB) SPEF=$(DRIFT_SPEF) OUT=$(DRIFT_DIR)/signoff_pins_slacks.tsv CLOCK_PINS_OUT=$@.tmp \
+	  SETUP_DIR=$(SETUP_DIR) SDC=$(SDC) THREADS=$(THREADS) IDEAL_CLOCKS=0 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/drift_paths.tcl > $(DRIFT_DIR)/clock_pins.log 2>&1 \
+	  || (tail -20 $(DRIFT_DIR)/clock_pins.log; exit 1)
+	@mv $@.tmp $@
+
+clock_latency: $(DRIFT_DIR)/signoff_clock_pins.tsv scripts/clock_latency.py
+	$(PYTHON) scripts/clock_latency.py --signoff $< --target $< --min-max --run "$(DRIFT_RUN)" \
+	  --generator "make clock_latency (scripts/clock_latency.py --min-max)" --write $(CLOCK_LATENCY) \
+	  --groups $(DRIFT_DIR)/latency_groups.tsv
+
 DRIFT_INPUTS = $(foreach stage,$(DRIFT_STAGES),$(DRIFT_DIR)/$(stage).tsv) $(DRIFT_DIR)/signoff.tsv
 SLACK_DRIFT = $(PYTHON) scripts/slack_drift.py $(foreach stage,$(DRIFT_STAGES),--stage $(stage)=$(DRIFT_DIR)/$(stage).tsv) \
   $(if $(DRIFT_REPORT),--signoff-report $(DRIFT_REPORT)) --candidates $(DRIFT_CANDIDATES)
@@ -191,7 +211,7 @@ SLACK_DRIFT = $(PYTHON) scripts/slack_drift.py $(foreach stage,$(DRIFT_STAGES),-
 # The margins file is rewritten only on request, as the fitted table is.
 margins: $(DRIFT_INPUTS)
 	$(SLACK_DRIFT) --signoff $(DRIFT_DIR)/signoff.tsv --write $(DRIFT_WRITE) --generator "make margins" \
-	  $(if $(DRIFT_FLOOR),--floor $(DRIFT_FLOOR)) $(foreach run,$(DRIFT_POOL),--pool $(run)) \
+	  $(if $(DRIFT_FLOOR),--floor $(DRIFT_FLOOR)) $(foreach run,$(DRIFT_POOL),--pool $(run)) --guard $(DRIFT_GUARD) \
 	  --run "$(DRIFT_RUN)" --report $(DRIFT_DIR)/measured.rpt
 
 drift_check: $(DRIFT_INPUTS)

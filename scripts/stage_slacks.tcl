@@ -78,6 +78,13 @@ switch $stage {
   }
 }
 
+# EXPECTED CLOCK LATENCY
+# Placement times its ideal clocks with the latency of the last routed tree,
+# and synthesis is read the same way.
+if {$stage in {synth place}} {
+  source [file join [file dirname [info script]] .. flow setup clock_latency.tcl]
+}
+
 # ENDPOINT SLACKS
 # Setup slack of every endpoint in the core_clk group, in ps. Endpoints of other
 # groups report no slack here and are left out.

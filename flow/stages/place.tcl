@@ -10,6 +10,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(clock_layers) -]
 
+# EXPECTED CLOCK LATENCY
+# Clocks stay ideal until the tree is built, and ideal clocks read route_6's
+# placement 62 ps optimistic at the median endpoint, mostly at the macros and
+# their neighbours. Each register group takes the early and late latency that
+# the last routed tree gave it (make clock_latency).
+source [file join [file dirname [info script]] .. setup clock_latency.tcl]
+
 # TIE CELLS
 # Synthesis drives every constant from one tie cell, and repair leaves
 # constant nets alone, so each load gets its own tie cell beside it.

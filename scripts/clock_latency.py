@@ -1,0 +1,145 @@
+import argparse
+import statistics
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+COLUMNS = ["pin", "kind", "source", "leaf", "unit", "x_um", "y_um", "latency_ps", "early_ps", "late_ps"]
+LATENCIES = ["latency_ps", "early_ps", "late_ps"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--signoff", required=True,
+                    help="clock pins of the routed database with sign-off's SPEF, from drift_paths.tcl")
+parser.add_argument("--target", required=True, help="clock pins of the database or netlist to be timed")
+parser.add_argument("--region", type=float, default=20.0, help="side in um of the square regions of ungated registers")
+parser.add_argument("--per-pin", action="store_true", help="each pin takes its own latency instead of its group's")
+parser.add_argument("--min-max", action="store_true",
+                    help="early and late latencies apart, so that a launch takes the late one and a capture the early")
+parser.add_argument("--generator", help="command named in the file's header")
+parser.add_argument("--run", required=True, help="run whose sign-off latencies are read")
+parser.add_argument("--write", required=True, help="Tcl file of set_clock_latency commands")
+parser.add_argument("--groups", help="table of the groups with their pins and latencies")
+args = parser.parse_args()
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def read_pins(path):
+    if not Path(path).is_file():
+        fail(f"no clock pin table {path}")
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != COLUMNS:
+        fail(f"{path} is not a clock pin table")
+    pins = {}
+    for line in lines[1:]:
+        row = dict(zip(COLUMNS, line.replace("\\", "").split("\t")))
+        pins[row["pin"]] = row
+    if not pins:
+        fail(f"{path} holds no clock pin")
+    return pins
+
+
+# Macros and clock gates each form their own group, registers behind a clock
+# gate share the gate's, and the other registers share their unit's region.
+def group_of(row, place):
+    if args.per_pin:
+        return f"pin {row['pin']}"
+    if row["kind"] == "macro":
+        return f"macro {row['pin']}"
+    if row["kind"] == "clock_gate":
+        return f"clock gate {row['pin']}"
+    if row["source"] != "-":
+        return f"gate {row['source']}"
+    x, y = place
+    return f"unit {row['unit']} region {int(x // args.region)},{int(y // args.region)}"
+
+
+def place_of(row):
+    if row["x_um"] == "-" or row["y_um"] == "-":
+        return None
+    return float(row["x_um"]), float(row["y_um"])
+
+
+def mean_of(rows):
+    return [statistics.mean(float(row[column]) for row in rows) for column in LATENCIES]
+
+
+# SIGN-OFF LATENCIES
+signoff = read_pins(args.signoff)
+unset = [pin for pin, row in signoff.items() if row["latency_ps"] == "-"]
+if unset:
+    fail(f"{args.signoff} has no latency for {len(unset)} pins, first {unset[0]}: its clocks were not propagated")
+grouped = defaultdict(list)
+for pin, row in signoff.items():
+    where = place_of(row)
+    if where is None:
+        fail(f"{args.signoff} has no place for {pin}")
+    grouped[group_of(row, where)].append(row)
+means = {group: mean_of(rows) for group, rows in grouped.items()}
+
+# Ports launch and capture at the registers' mean arrival at sign-off, through
+# the SDC's reference pin, and ideal clocks give them only the clock's own latency.
+port = mean_of([row for row in signoff.values() if row["kind"] == "register"])
+
+# TARGET PINS
+# A netlist has no places, so its ungated registers take the place of the
+# pin of the same name at sign-off.
+target = read_pins(args.target)
+members = defaultdict(list)
+unmatched = []
+borrowed = 0
+for pin, row in target.items():
+    where = place_of(row)
+    if where is None and row["kind"] == "register" and row["source"] == "-" and not args.per_pin:
+        if pin not in signoff:
+            unmatched.append(pin)
+            continue
+        where = place_of(signoff[pin])
+        borrowed += 1
+    group = group_of(row, where)
+    if group not in means:
+        unmatched.append(pin)
+        continue
+    members[group].append(pin)
+if unmatched:
+    fail(f"{len(unmatched)} of the {len(target)} target clock pins have no group at sign-off, first {unmatched[0]}")
+named = sum(pin in signoff for pin in target)
+
+
+# LATENCY FILE
+def commands(values, objects):
+    latency, early, late = values
+    # OpenSTA takes -early and -late only for source latency, and an ideal clock
+    # launches at its -max latency and captures at its -min.
+    if args.min_max:
+        return [f"set_clock_latency -min {early:.3f} {objects}", f"set_clock_latency -max {late:.3f} {objects}"]
+    return [f"set_clock_latency {latency:.3f} {objects}"]
+
+
+generator = args.generator or "scripts/clock_latency.py" + (" --per-pin" if args.per_pin else "") + \
+    (" --min-max" if args.min_max else "")
+text = [f"# Generated by {generator} from the sign-off clock pins of run {args.run}.",
+        f"# {'Each pin' if args.per_pin else 'Each group'} takes the mean sign-off latency in ps of its pins, " +
+        ("early and late apart." if args.min_max else "midway between early and late.")]
+text += commands(port, "[get_clocks core_clk]")
+for group in sorted(members):
+    text += commands(means[group], f"[get_pins {{{' '.join(sorted(members[group]))}}}]")
+Path(args.write).write_text("\n".join(text) + "\n")
+
+if args.groups:
+    rows = ["group\tpins\tlatency_ps\tsignoff_low_ps\tsignoff_high_ps"]
+    for group in sorted(members):
+        values = [float(row["latency_ps"]) for row in grouped[group]]
+        rows.append(f"{group}\t{len(members[group])}\t{means[group][0]:.3f}\t{min(values):.3f}\t{max(values):.3f}")
+    Path(args.groups).write_text("\n".join(rows) + "\n")
+
+kinds = defaultdict(int)
+for group in members:
+    kinds[group.rsplit(" ", 1)[0] if group.startswith("clock gate") else group.split(" ")[0]] += 1
+print(f"{len(target)} target clock pins in {len(members)} groups "
+      f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
+      f"{named} named as at sign-off, {borrowed} placed from sign-off; ports at {port[0]:.1f} ps")
+print(f"latencies written to {args.write}")
