@@ -75,8 +75,9 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
 # Hold is repaired to 5 ps, because the new clock leaves are timed on the
 # estimate here and read about 2 ps worse once routed (route_4b: -2.0 ps at FF
-# on the output queue's shift paths with a margin of 0).
-repair_timing -hold -hold_margin 5
+# on the output queue's shift paths with a margin of 0). Its delay cells keep
+# 10 ps of setup slack, because this is the last repair before sign-off.
+repair_timing -hold -hold_margin 5 -setup_margin 10
 report_slack repaired
 
 # New and resized cells keep a free site on each side, so that they leave the
