@@ -93,9 +93,9 @@ if {[info exists ::env(INSTANCES_OUT)] && $::env(INSTANCES_OUT) ne ""} {
   close $table
 }
 
-# NETS
-# Drive resistance of each output on the reported paths is read from the
-# library, so that the load effect of a net on its driver can be separated.
+# DRIVE RESISTANCE
+# Every library output's drive resistance, so that the load effect of a net on
+# its driver can be told apart from the driver's own change.
 if {[info exists ::env(DRIVERS_OUT)] && $::env(DRIVERS_OUT) ne ""} {
   set table [open $::env(DRIVERS_OUT) w]
   puts $table "master_pin\tdrive_kohm"
