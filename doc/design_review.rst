@@ -761,3 +761,329 @@ defines it, and C from the runs named.
        the four-state reset check on the synthesis netlist with the fix of Y1
      - pass, the assertion never fired, and the four-state check passed with
        no unknown control output
+
+
+Later review: small-brick store and key ring
+--------------------------------------------
+
+The *Small-brick store and key ring* note, as committed at 1479650, plans a
+store in flops for one brick of one key beat beside the two bank slots, and a
+ring of 1,024 words over the four key buffers with a write queue. It is a
+planned change and is not in the RTL, which stays at release 1.2 (frozen at
+1fbb938). We read it against the *Rebun-OCT plan* (sections Units and
+pipeline, Bank slot sharing, Memories, Clocks, reset and test, and Timing
+budget), the whole *Rebun-OCT interface*, the frozen RTL of the ingest,
+builder, walker and window stage, and the brick pipeline model's flags
+``small_store`` and ``write_queue`` (run record *Brick pipeline model*,
+section Fourth attempt).
+
+Six cases were worked through cycle by cycle: a one-beat brick between two
+2,048-key bricks with both bank slots held, bad bricks beside the store,
+resets at their minimum lengths, the store full with the key port still
+sending, the walker step around a stored brick, and the ring wrap with four
+bricks in flight. No RTL of the change exists, so nothing was simulated on it.
+The store's coarse bits, window bytes and blocks were computed again from the
+frozen RTL's bank path, the write queue's arbitration was searched over every
+legal read sequence, the model was run again at both lane counts with a
+counter on its write queue and on refused beats inside a brick, and three
+store blocks were mapped onto the cell library to check the cell estimate.
+Rows Z1 to Z6 are faults, Z1 and Z2 serious, and rows Z7 to Z13 show none. The
+note now carries the fixes of Z1 and Z2, and the other fixes are left to the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+     - Result
+   * - Z1
+     - Stale keys in a bank window. The raw copy loads only at a stored
+       window's read, and the block register loads ``block_next |
+       store_block`` for every window, but the note's formula for
+       ``store_block`` had no store bit. A one-beat brick of key 455 goes to
+       the store and is walked (windows 0 to 7). The next brick has two beats
+       with keys 0, 1, 2, 3 and 7, all outside every core, so in submanifold
+       mode the model gives it only its closing marker. Its one window, code
+       0, is read from the banks while the raw copy still holds key 455, so
+       block bit 172 (voxel (5, 5, 5)) is set, and the brick sends a site
+       record 455 with mask bit 13 ahead of its marker. Every later bank
+       window whose block holds a voxel of the last stored brick is hit the
+       same way.
+     - serious
+     - Fixed in the note. Each term of ``store_block`` also takes the raw
+       stage's store bit (``raw_store & raw_store_valid[k]``), so a bank
+       window adds nothing to its block, and the Window stage section says
+       so. The cost is four AND gates.
+     - The plan's unit bench of the window stage must put a bank window right
+       behind a stored window whose keys lie in its block, and its order test
+       must hold the pair of bricks above. Not written yet
+     - open
+   * - Z2
+     - Store decision and empty bricks. Among the conditions for the store
+       the note lists at least one valid key slot, yet it said that the pass
+       decides from registers alone (``fresh_first``, ``fresh_last``,
+       ``fresh_bad``, ``bank_owned``, the full bit and the release). None of
+       these shows that condition, which only the word at the buffer output
+       gives. Decided from that list, the workload's ``sky`` (one beat, no
+       key) takes the store with no valid key and no coarse bit. The walker
+       issues it as a token, no stored window is ever read, so
+       ``store_release`` never comes and the store stays full until the next
+       core reset. Every later one-beat brick then takes a bank slot, and the
+       w2 segments that follow in test=workload fall to the figure of the
+       write queue alone (83.93 in slots_w2_dilating in the model).
+     - serious
+     - Fixed in the note. What the decision masks (bank enables, claim and
+       pass result) stays on the registers, because an empty one-beat brick
+       gets the same pass on either path (no bank enable, ``pass_final``
+       equal to ``~pass_blocked``). ``store_write`` and the new entry's store
+       and token bits also take slot 0's valid bit of the word, which the
+       frozen claim already takes from the buffer output, and all three end
+       in registers.
+     - The plan's store decision test must send an empty brick before a
+       one-beat brick and check that the empty one leaves ``store_full`` low
+       and the next one takes the store. Not written yet
+     - open
+   * - Z3
+     - The write queue never holds three beats. A cycle writes no place only
+       when the oldest place lies in the buffer of a single read (d = 0) or
+       of either word of a pair (d = 0 or 1). The reads then move on by one or
+       two words while that place waits, so the next cycle has d = 3 or 2 and
+       writes at least one place, and from two queued beats the queue drains
+       before d can return to 0 or 1. A search of every legal read sequence
+       (none, one word, a pair, and a jump over a dropped brick's words)
+       finds at most two beats queued at the end of any cycle, even with no
+       queue term in ``key_ready``, and the model's queue never holds more
+       than two in any of its 23 segments at either lane count. So the queue
+       term of ``key_ready``, the stop for a full queue in the note's
+       Interface changes (Keys, Back-pressure) and the hold of up to 512
+       cycles by pair reads never occur. Pair reads hold the queue one cycle
+       at a time. The planned test "Queue full with the key port still
+       sending" can never reach three beats, and with the builder held, as
+       that test sets it up, no write is held at all, so it would pass without
+       meeting its condition. Only one write a cycle, which the sizing sweep
+       rejected, reaches three.
+     - minor
+     - Not fixed in the note. The section Write queue should state the bound
+       and its reason, and the queue stop should go from ``key_ready`` and
+       from the Interface changes. Two places (the write stage and one
+       entry) then hold every beat, which saves 76 flops and one input of
+       each buffer's write-data select. The sizing line should say that its queue of two
+       is ``key_ready`` falling at two beats, not a place fewer. The test is
+       replaced by an assertion that no cycle ends with more than two beats
+       queued, seen to fire on a copy limited to one write a cycle.
+     - The plan's write arbitration test with that assertion. Not written
+       yet. Run: the search and the model with its queue counter
+     - open
+   * - Z4
+     - Over-long bricks against a full ring. ``key_ready`` needs a free ring
+       word for every next beat, and a beat past the 512th holds a word from
+       its acceptance to its check, while the note's Interface changes say
+       that such beats stop the port only while the queue holds the brick's
+       earlier words. A one-beat brick waits on the bank path because the
+       store is full and its slot's previous brick, a large one, cannot end
+       its walk with ``rec_ready`` low. Behind it come a 2,048-key brick and
+       ``length_600_beats_of_3``. The builder reads nothing, so their first
+       1,024 words fill the ring at the 600-beat brick's 512th beat, and
+       beats 513 to 600, which take no word, are refused until the walk ends.
+       The frozen interface takes them at once.
+     - minor
+     - Not fixed in the note. ``key_ready`` should leave out the ring term
+       when the brick's next beat is past the 512th, which the beat count
+       gives from a register. With Z3 such beats then never stop the port, so
+       the frozen Key errors row can stay as it is and its row in the
+       Interface changes can go.
+     - The plan's over-long test must hold the 600-beat brick behind a full
+       ring with the builder held, and see ``key_ready`` high from beat 513
+       to ``key_last``. Not written yet
+     - open
+   * - Z5
+     - Cost. The flop table leaves out the write queue's occupancy, the
+       valid bits of its two entries and the bit of a beat that still waits
+       in the write stage, 3 flops (462 in all). The cell row for two read
+       words from any buffer (256 cells) counts selects that the frozen
+       ingest already has, since ``buffer_data`` and ``buffer_data_next`` are
+       both 4:1 selects over the four buffers and the ring changes only their
+       select. With 462 flops and 2,792 added cells at the note's prices, A is
+       5,842.1 um², C 23,118.9 um² and the die 126.144 x 189.216 um (core
+       123.984 x 186.840 um, 51.90%), one width step below the note's
+       126.360 x 189.540 um. The note's own figures recompute as given:
+       133.8 and 317.0 um², 53.86% on the locked outline (2.01 points up), C
+       23,168.5 um² (23,168.7 from A rounded to 5,868), die 23,950.3 um²,
+       51.77%, central channel 51.9 um wide and 9,726 um², gap 23.2 um. Its
+       rule that a move of more than 0.3 points resizes the outline has no
+       source, but the floorplan check's 51 to 52% fails on the locked
+       outline in either count. Three store blocks mapped by Yosys and ABC's
+       default script onto the SS RVT cells, not by the flow's synthesis,
+       give 962 cells for the block from four keys (1,380 in the note), 233
+       for the window byte (150) and 354 for the coarse reach, which the note
+       counts within its 250 for the entry, coarse writes and control, so the
+       store's logic stays near the estimate.
+     - minor
+     - Not fixed in the note. The flop count takes the three bits, and the
+       read-word row goes or is marked as existing logic. The outline is
+       sized again from the netlist at the change's freeze, so the die above
+       stays a projection either way.
+     - The floorplan stage and the floorplan check on the netlist of the
+       change (start utilization 51 to 52%)
+     - open
+   * - Z6
+     - Checks of the released bench. The note names two checks that fail by
+       design on this RTL, and both are confirmed. The port monitor's check
+       that ``key_ready`` never falls inside a brick (``tb/rebun_oct_tb.sv``
+       line 353, message at line 354) fires wherever the ring fills inside a
+       brick, and the model gives 674 such cycles in the segment
+       alternating_medium_dilating of test=workload. The check of
+       test=backpressure at lines 1428 and 1429 fires, because after
+       wall_dense, dense_cube_8, surface_small, wall_dense and single_core
+       with ``rec_ready`` low the first two bricks have released their
+       descriptors at their last reads, at most three are in use and fewer
+       than 300 of the 1,024 words are taken, so ``key_ready`` is high at the
+       boundary. No other check fails by design. The catch-up boundary check
+       (line 1339) passes, since its four bricks take 710 words, the enable
+       checks (lines 1501 and 1514) hold because a boundary still waits for
+       the enable, and the latency checks (lines 1832 and 1868) see 19
+       cycles. The check of short_high after full slots (lines 1849 to 1869)
+       still passes but no longer times a bank slot, because short_high now
+       goes to the store both times.
+     - minor
+     - None for the two checks, which the new bench replaces as the note
+       says. Its latency test should send, after the full slots, a brick of
+       two beats with each beat in one bank word, so that a bank slot is
+       still timed there.
+     - The new bench's latency test
+     - confirmed by reading the bench, not run
+   * - Z7
+     - Store formulas against a bank read. The store's coarse bits, window
+       bytes and 216-bit blocks were computed for 804 one-beat bricks of one
+       to four keys (300 random, 300 with every voxel coordinate in 0 to 5 or
+       27 to 31, 200 clustered, the corners 0 and 32,767 and the interface's
+       example) and compared over every window with the bank path written
+       from the frozen RTL: each key's bank and address, the window stage's
+       addresses, group bits and three swaps, ``group_of`` and ``bit_of``,
+       and the builder's coarse reach and window occupancy.
+     - serious
+     - None needed. All three agree for every brick and window, no fetched
+       byte of a set coarse bit is empty, so the walker's assertion holds,
+       and the worked example's table matches bit for bit. The comparison
+       fails 772 bricks with the block offset at 0 and 520 without the
+       window 7 rule.
+     - The plan's unit benches of the window stage and of ``oct_store``, on
+       the RTL
+     - no fault, desk check
+   * - Z8
+     - A one-beat brick between two 2,048-key bricks with both bank slots
+       held. L0 is walked in slot 0 and L1 is built into slot 1, then S (one
+       beat, key 455) and L2 (2,048 keys) follow back to back. S's beat is
+       accepted in cycle a, checked and written in a + 1 (d = 1 against the
+       builder's read of L1's word 511), started in a + 1, read in a + 2 and
+       passed in a + 3, when L1 heads the hand-off queue and the waiting
+       entry is free. The pass loads the store (full bit, one valid key,
+       coarse bit 0) and the waiting entry, with no bank enable, no claim and
+       no change of position. L2 starts in a + 2, and its first pass in
+       a + 4 claims slot 0, since S took no slot, and trails L0's walk. The
+       walker takes L1 when L0's scan runs out, S from ``store_coarse`` when
+       L1's scan runs out, and L2 once it is built, at the earliest in the
+       cycle after S's one coarse group. L2's last pass waits only for L0's
+       closing read. Without the store, S would take slot 0 behind L0's walk
+       and L2 slot 1 behind L1's, which is row W2.
+     - serious
+     - None needed. Walk and records follow brick order, L0, L1, S (site 455
+       and its marker in submanifold mode) and L2, as the model gives them.
+     - The plan's order and store full tests, and the w2 segments of
+       test=workload
+     - no fault, desk check
+   * - Z9
+     - Bad bricks beside the store. A one-beat brick with two keys out of
+       order is checked in a + 1, which loads its bad bit with its complete
+       bit. Started in a + 1, its command carries ``command_last``, so
+       ``fresh_bad`` takes the bad bit with the read in a + 2, the keys are
+       masked, and the pass in a + 3 fails the good-brick condition and
+       leaves a token. Started later, ``start_drop`` gives the same token
+       without a read. A 16-beat brick with an order error in its last beat,
+       sent while a one-beat brick waits in the store, claims a bank slot,
+       writes 15 words and drops at its last pass, which returns the slot and
+       clears that slot's ``walk_taken`` without touching the store.
+     - serious
+     - None needed. The stored brick's records and then the dropped brick's
+       marker with the error bit leave, with no record of either bad brick,
+       as in the model.
+     - The plan's bad one-beat test (each class) and its order test with a
+       bad brick behind a stored one
+     - no fault, desk check
+   * - Z10
+     - Resets with a brick in the store and two beats in the write queue. A
+       core reset of 4 edges drops ``key_ready`` and ``rec_valid`` at its
+       assertion, and its first edge clears the store's full, valid and
+       coarse bits, every store bit of the hand-off queue, walker and window
+       stage, the ring's pointers, full bit, descriptor counts and flags, the
+       offer and write indices and the queue's occupancy. The gates of the
+       store entry, raw copy and queue entries open with the reset, so those
+       words load but are never read. After the release, the two
+       synchronizer edges and the configuration's return, a beat offered from
+       the first cycle after the release is taken as tag 0 at ring address 0
+       (buffer 0, row 0), and nothing of the stored or queued bricks leaves.
+       A ring reset of 3 edges alone leaves the store and queue running, and
+       the stored brick keeps the mode in its hand-off entry. Both together
+       act as the core reset with the ring's reset configuration, under the
+       interface's rule on the core reset's length.
+     - serious
+     - None needed. No register that the change adds stays set, and the
+       first bricks after each reset match the model.
+     - The plan's core reset, ring reset and both-resets tests, with the
+       four-state check on the new registers
+     - no fault, desk check
+   * - Z11
+     - Store full with the key port still sending. S1 takes the store in
+       cycle p and waits behind a large brick's walk. S2's pass in p + 1
+       finds the store full and no release, so it takes the bank path, and
+       its last pass waits for that walk in the hold register with
+       ``hold_single`` set, decided again each cycle. The builder reads
+       nothing, so each beat of the 2,048-key brick behind it is written in
+       its check cycle and the queue holds one beat. The ring fills at 1,024
+       unread words, and ``key_ready`` falls for the ring alone. After the
+       walk's closing read S2 takes its bank slot in the next cycle, because
+       S1's windows still follow, and the builder then reads the large brick
+       in pairs, held back one cycle at a time (row Z3).
+     - serious
+     - None needed beyond Z3. The order is S1, S2, then the large brick, as
+       in the model, and no beat is lost.
+     - The plan's store full and four descriptors tests
+     - no fault, desk check
+   * - Z12
+     - Walker step and latency around a stored brick. A bank brick's last
+       coarse group leaves the scan in cycle n, the stored brick at the head
+       of the hand-off queue is taken in n + 1 from ``store_coarse`` (the
+       head's store bit is a register), and a bank brick waiting behind it in
+       n + 2, since the head reloads from the waiting entry at the end of
+       n + 1, so every step takes one cycle. A stored window issued in cycle 0 has its
+       address stage in cycle 1 (no bank enable, group bits forced to 0, raw
+       copy loaded, entry freed if it closes the brick), its block formed
+       from the raw copy in 2 and registered in 3, and ``rec_valid`` in 10,
+       as for a bank window. At the ports a one-beat brick keeps 19 cycles,
+       or 20 if the count loop must be registered.
+     - serious
+     - None needed.
+     - The plan's latency test (window bound 14, port side at most 24) and
+       the RTL's latency assertion
+     - no fault, desk check
+   * - Z13
+     - Ring wrap with four bricks in flight. Bricks of 20, 8, 1 and 512 words
+       have bases 1,000, 1,020, 4 and 5, so the second straddles the wrap
+       (words 0 to 3 in buffers 0 to 3 of row 255, words 4 to 7 in row 0),
+       and a fifth brick waits at its boundary for the first one's release.
+       The pair of the second brick's words 3 and 4 reads buffer 3 at row 255
+       and buffer 0 at row 0 while the oldest queued word, ring word 8, lies
+       in buffer 0 (d = 1, nothing written). The next pair (ring words 1 and
+       2) has d = 3 and writes ring word 8, the single read of word 7 (ring
+       word 3) has d = 2 and writes ring words 9 and 10, and the release moves
+       ``ring_free`` to 1,028 mod 1,024 = 4.
+     - serious
+     - None needed. No word is read before it is written or written before
+       it is read, and every pair reads two buffers.
+     - The plan's ring wrap and write arbitration tests
+     - no fault, desk check

@@ -112,11 +112,17 @@ than the cycle its first word is written, so a one-beat brick's start command
 already carries first and last (``start_last``). The bad bit loads no later
 than the complete bit, and the fresh word register takes it with the read
 (``fresh_bad``). The pass comes two cycles after the start, when the word is
-at the buffer output, and it decides from registers alone (``fresh_first``,
+at the buffer output. What the decision masks (the bank enables, the claim and
+the pass result) is decided from registers alone (``fresh_first``,
 ``fresh_last``, ``fresh_bad``, ``bank_owned``, the store's full bit and the
-window stage's release), so the decision never waits for the key buffer
-output. Only its use, masking the bank enables, the claim and the pass
-result, adds a gate on the late path (see `Paths that gain a gate`_).
+window stage's release), so that part never waits for the key buffer output.
+An empty one-beat brick gets the same pass on either path, with no bank enable
+and ``pass_final`` equal to ``~pass_blocked``. Only ``store_write`` and the
+store and token bits of the new hand-off entry also take slot 0's valid bit of
+the word, which the claim already takes from the buffer output, and all three
+end in registers. An empty brick that took the store would never be released,
+because it has no window to read. The masking alone adds a gate on the late
+path (see `Paths that gain a gate`_).
 
 A word held in the hold register (the hand-off queue full, or a bank-path
 wait) is decided again in each cycle. The hold register therefore keeps one
@@ -278,7 +284,7 @@ window still waits in the raw stage through a stall. In the raw stage the store
 block is formed from the raw copy and ``raw_code``, with window w = (wx, wy,
 wz) and block voxel (a, b, c), each 0 to 5:
 
-   ``store_block[a + 6b + 36c] = OR over keys k of raw_store_valid[k] & (x_k == 4wx + 1 + a) & (y_k == 4wy + 1 + b) & (z_k == 4wz + 1 + c)``
+   ``store_block[a + 6b + 36c] = OR over keys k of raw_store & raw_store_valid[k] & (x_k == 4wx + 1 + a) & (y_k == 4wy + 1 + b) & (z_k == 4wz + 1 + c)``
 
 with the voxel coordinates taken from the key (bits 12, 9, 6, 3 and 0 for x).
 Each key
@@ -286,7 +292,9 @@ is decoded per axis into six one-hot bits (x_k - 4wx - 1 from 0 to 5, none
 when outside), and the block takes 216 AND terms of three bits for each key
 and a four-input OR. The block register then loads ``block_next | store_block``,
 where ``block_next`` is the masked and reordered bank block, 0 for a stored
-window. Forming the eight 64-bit group words instead and passing them through
+window. ``store_block`` is 0 for a bank window through ``raw_store``, because
+the raw copy keeps the keys of the last stored window until the next one.
+Forming the eight 64-bit group words instead and passing them through
 the existing mask and swaps would cost about 1,150 cells more.
 
 *Why it equals a bank read.* A bank read of window w gives the words of groups
