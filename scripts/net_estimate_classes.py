@@ -260,13 +260,17 @@ if unmeasured:
 # Error in % of the extracted net capacitance, pins included, as the net check
 # reads it. The layer is the one that carries most of the net's routed length,
 # and the share over a macro is taken on its global-route guides.
+# A net that global routing left without a guide has no estimate. The net check
+# counts it as a miss, and here it is counted apart, outside the class tables.
 judged = []
+unestimated = []
 for name, row in measured.items():
     length = sum(row[f"length_{metal}"] for metal in METALS)
     if length <= args.min_length:
         continue
     if name not in estimated:
-        fail(f"{name} in {args.nets} has no estimate in {args.estimate}")
+        unestimated.append(name)
+        continue
     if name not in assigned:
         fail(f"{name} in {args.nets} has no unit in {args.units}, which must come from the same routed database")
     estimate = estimated[name]
@@ -345,6 +349,8 @@ lines = [f"{len(judged)} nets over {args.min_length:g} um routed, {len(misses)} 
          f"estimate: {args.estimate} with {args.table}" + (f" and the model {args.model}" if args.model else ""),
          "A net's unit is that of its driver cell, and clock nets stand apart. Errors are in % of the extracted net "
          "capacitance, pins included.",
+         f"{len(unestimated)} further nets have no estimate and are misses of the net check, outside these tables"
+         + (f", first {unestimated[0]}" if unestimated else ""),
          f"crossbar ({CROSSBAR}) by driver: {concentration('unit')}",
          f"crossbar ({CROSSBAR}) by most pins: {concentration('pin_unit')}"]
 lines += section("BY UNIT", "unit")
