@@ -37,11 +37,16 @@ lines.
    * - Stage margins
      - ``flow/setup/margins.tcl``
      - ``scripts/slack_drift.py`` (``make margins``)
-     - endpoint slacks of each stage of runs route_4c and route_5, pooled,
-       against their sign-off
+     - endpoint slacks of each stage of runs route_5 and route_6, synthesis
+       and placement timed with the expected clock latency, against their
+       sign-off
+   * - Expected clock latency
+     - ``flow/setup/clock_latency.tcl``
+     - ``scripts/clock_latency.py`` (``make clock_latency``)
+     - clock pin arrivals of run route_6's final database with sign-off's SPEF
 
 The two kit-derived parts are rebuilt whenever a kit file or a generator
-changes, and they are never committed. The two measured parts are committed
+changes, and they are never committed. The measured parts are committed
 and rewritten only on request, because a table that the flow reads cannot also
 be an output of the routed run that it shapes.
 
@@ -369,7 +374,8 @@ database at SS with the functional constraints, as that stage saw it:
      - none, because ABC's speed script has no delay target. The margin bounds
        the drift of the netlist's own timing.
    * - placement
-     - ideal clocks, the placement estimate with the table
+     - ideal clocks with each register group's expected latency, the
+       placement estimate with the table
      - ``repair_timing`` in ``flow/stages/place.tcl``
    * - clock tree
      - propagated clocks, clock wires estimated on M5
@@ -497,9 +503,87 @@ Synthesis repairs nothing, so the floor does not apply to it.
 
 Without the guard, synthesis, placement and the clock tree sat at the 95th
 percentile of one run, and any growth of their drift on the next run failed
-the check. A fix at the cause of the placement drift would be for
-placement to time with an estimate of each register's clock latency. The stage
-scripts do not do this, and it has not been tried in the flow.
+the check.
+
+**Causes on route_6.** ``scripts/drift_classes.py`` splits each endpoint's
+drift into the parts of its paths (``runs/route_6_drift_classes.txt``, table in
+``runs/route_7.rst``). Outside route_6's margins, placement's misses were hold
+delay cells that later stages added on setup paths (60 of 86, 47 of them from
+the clock tree stage) and clock latency that ideal clocks do not see (26, most
+at the macros). The clock tree stage's were long nets estimated on the
+placement (85 of 118, 52 on the core reset fan-out) and macro clock latency
+(25), and global route's were the ECO's hold cells (15). We fixed the first
+two where they arise:
+
+* Placement times its ideal clocks with ``flow/setup/clock_latency.tcl``, which
+  ``make clock_latency`` writes from a routed run. Each macro and each clock
+  gate is a group of its own, the registers behind a clock gate share one, and
+  the other registers are grouped by unit and 20 um region (157 groups on
+  route_6, a register within 5.2 ps rms of its group). A group takes its mean
+  early and late sign-off latency as ``-min`` and ``-max``, so an ideal clock
+  launches late and captures early, as at sign-off. The file carries no
+  common-path credit, so it reads deep common paths up to about 34 ps
+  pessimistic. The drift readings of synthesis and placement take it too.
+* The clock tree stage gives each violating register or macro pin delay cells
+  of its own before ``repair_timing -hold``, which then keeps the stage's
+  setup margin (``flow/stages/hold_pins.tcl``), and the ECO's hold repair
+  keeps 10 ps of setup slack.
+
+Global route already times the built tree, and its long nets are estimated on
+its own guides, so its reading needs neither fix.
+
+**Margins with the fixes in.** Re-timed with the latency file, route_6's
+placed database reads a median drift of -0.4 ps (ideal clocks: +62.5 ps) and
+a 95th percentile of 124.8 ps, and route_5's 29.4 ps. The hold fix cannot be
+replayed on an earlier run, so the margins are derived from route_5 and route_6
+with the latency in and the old hold repair (``make margins
+DRIFT_RUN=route_6 DRIFT_POOL=route_5=FOLDER``). The spread of the two runs'
+shares inside the pooled 95th percentile is 4.8 points, and the spread guard
+would then take the pooled 99.8th percentile, which is one run's tail (271 ps
+at placement, 111 ps at the clock tree). Each margin is instead the worse
+run's own 95th percentile (``DRIFT_GUARD=worst``), with the floor kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Stage
+     - route_6 (ps)
+     - route_5 (ps)
+     - Margin in force (ps)
+     - Before (ps)
+   * - synthesis
+     - 239.2
+     - 188.0
+     - 274 (floor, 240 measured)
+     - 274
+   * - placement
+     - 124.8
+     - 29.4
+     - 125
+     - 105
+   * - clock tree
+     - 32.6
+     - 18.9
+     - 33
+     - 23
+   * - global route
+     - 26.2
+     - 17.1
+     - 40 (floor, 27 measured)
+     - 40
+
+**Judged on route_7.** With the latency file, the hold change and these
+margins, every stage held on a run that they were not measured on:
+synthesis kept 99.9% of the 1,000 worst endpoints inside 274 ps (95th
+percentile 198.2 ps), placement 98.8% inside 125 ps (72.8 ps, median
+-13.4 ps against +62.5 on route_6), the clock tree 99.8% inside 33 ps
+(21.3 ps) and global route 99.8% inside 40 ps (25.9 ps). Placement read
++14.8 ps at its stage and sign-off +27.5 ps, so the placement reading now
+lies below sign-off's, and the stage did not reach its margin (485 endpoints
+under 125 ps at the stage). SLVT fell from 2.9% to 2.5% after placement and
+from 3.39% to 2.48% routed, and the placed area rose from 12,514 to 12,553 um²
+of cells and macros. ``runs/route_7.rst`` has the figures.
 
 Both spoiled inputs fail the check on route_4c. ``make drift_bad`` (sign-off
 a full period worse) leaves 0.0% of the endpoints inside at every stage, and
@@ -707,13 +791,17 @@ from its own first routed run:
    inherited one, as route_2's was not. ``RC_RUN`` and ``DRIFT_RUN`` name
    the run, which each file records in its first line. ``DRIFT_POOL`` adds
    the drift folders of earlier runs (``RUN=FOLDER``) to ``make margins``,
-   which then writes the pooled percentile with the guard.
-#. Commit the four files and run the flow again from synthesis. The table
+   which then writes the worse run's percentile (``DRIFT_GUARD=worst``) or
+   the pooled one raised by the runs' spread (``DRIFT_GUARD=spread``). Run
+   ``make clock_latency`` on the same run before the margins, because the
+   drift of synthesis and placement is read with the latency file.
+#. Commit the files and run the flow again from synthesis. The table
    reaches every pre-route stage through ``build/setup/rc.tcl``.
 #. Judge the new files on that second run with ``make rc_check`` and ``make
    drift_check``. Only a run that the files did not come from can show that
-   they hold. On this block the stage margins are still open (see Stage
-   margins), while the table fitted on route_5 held within 1.0% on route_6.
+   they hold. On this block the margins derived with the latency file held on
+   route_7 (see Stage margins), and the table fitted on route_5 held within
+   1.1% on route_6 and route_7.
 
 Each check also has a target that must fail on a spoiled input: ``make rc_bad``
 doubles the fitted M4 capacitance, ``make drift_bad`` makes sign-off read a

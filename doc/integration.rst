@@ -6,8 +6,8 @@ unit on its west edge, where both streams enter and leave, and takes its
 clocks, resets, ring and test signals on its south edge. These notes list what
 the top must provide and what it receives. The behaviour at the ports is
 specified in the *Rebun-OCT interface*. Figures name the run that made them.
-Run route_6 is the closure run of the RTL frozen at 1fbb938 and the database
-of release 1.1. Figures of route_3b, the closure run of the previous RTL, are
+Run route_7 is the closure run of the RTL frozen at 1fbb938 and the database
+of release 1.2. Figures of route_3b, the closure run of the previous RTL, are
 kept beside some of them for comparison.
 
 
@@ -29,7 +29,7 @@ Both copies are instances of one abstract, ``rebun_oct``, a block of
   so the top places no cell and routes no signal over it. The west edge
   belongs to the map unit's abutment. On the south edge the top needs room to
   reach the 41 pins on M5 between x = 74.0 and 104.7 um (pin centres,
-  route_6) from the block's origin, and to place hold buffers near ``ring_si`` (see Configuration ring).
+  route_7) from the block's origin, and to place hold buffers near ``ring_si`` (see Configuration ring).
 * **Supply.** VDD and VSS are pins on M9 and on M8, all inside the block's
   core, 1.08 um from its edges. On M9 they are vertical straps 1.6 um wide,
   VDD and VSS alternating 5 um apart (12 VDD and 13 VSS). On M8 they are
@@ -62,32 +62,32 @@ is:
    :widths: 16 21 21 21 21
 
    * - Corner
-     - ``core_clk``, route_6 (ps)
+     - ``core_clk``, route_7 (ps)
      - ``core_clk``, route_3b (ps)
-     - ``ring_clk``, route_6 (ps)
+     - ``ring_clk``, route_7 (ps)
      - ``ring_clk``, route_3b (ps)
    * - SS
-     - 318.0
+     - 315.2
      - 281.3
-     - 68.0
+     - 68.8
      - 93.9
    * - TT
-     - 239.5
+     - 237.6
      - 212.6
-     - 51.1
+     - 51.9
      - 73.4
    * - FF
-     - 195.8
+     - 194.5
      - 174.5
-     - 41.6
+     - 42.6
      - 62.3
 
-Across all registers of route_6, the clock check with the final database's
-SPEF (``make check_clock``) gives a mean insertion of 326.5 ps and a worst of
-360.1 ps at SS, and a register skew of 55.2 ps at SS and 46.0 ps at FF.
+Across all registers of route_7, the clock check with the final database's
+SPEF (``make check_clock``) gives a mean insertion of 323.6 ps and a worst of
+350.0 ps at SS, and a register skew of 46.9 ps at SS and 31.4 ps at FF.
 Sign-off's port skew, the spread of the port registers' arrivals about their
-mean, is 13.5 ps at SS against a budget of 46.9 ps. Sign-off's worst hold at
-FF is +5.2 ps (route_6), which is the margin that the block keeps for the
+mean, is 15.5 ps at SS against a budget of 46.9 ps. Sign-off's worst hold at
+FF is +5.4 ps (route_7), which is the margin that the block keeps for the
 top's flat timing (see Timing model).
 
 The block's tree is not shared with the map unit's, so the top's 5% derate
@@ -151,7 +151,7 @@ frozen ports. The order is data, in ``constraints/pin_order.csv``, which the
 pin script, the floorplan check and the abstract all follow, so transcribing
 the map unit's order changes that table and no script. The pin script places
 the key pins and, north of them, the record pins near the middle of the edge,
-from y = 88.4 to 138.3 um (pin centres, route_6).
+from y = 88.4 to 138.3 um (pin centres, route_7, as on route_6).
 
 * **Open.** The order in the table is interim. It has not yet been transcribed
   from the map unit's frozen ports, and the pins are not frozen until it has.
@@ -182,7 +182,7 @@ Scan and test
      - Input
      - Output
      - Clock
-     - Flops, route_6
+     - Flops, route_7
      - Flops, route_3b
    * - 0 to 14
      - ``scan_in[k]``
@@ -231,7 +231,7 @@ block's M9 pins.
    :widths: 46 27 27
 
    * - Figure, SS
-     - route_6
+     - route_7
      - route_3b
    * - Power, functional workload
      - 68.9 mW
@@ -257,7 +257,7 @@ sign-off's added 2.0 mW on each bank and FIFO and 1.5 mW on each key buffer.
 The macros take most of it, and their share rests on their typical-only
 Liberty, so the power figures and the drops that follow from them are
 estimates. Power in
-``shift`` has not been measured. On route_6 the drop peaks at the FIFOs,
+``shift`` has not been measured. On route_7 the drop peaks at the FIFOs,
 ``u_outq.u_fifo_3`` on VDD near (52.4, 127.9 um) and ``u_outq.u_fifo_0`` on
 VSS near (21.7, 167.6 um). On route_3b both rails peaked at the clock buffer
 ``clkbuf_leaf_11_core_clk``, near (38.2, 66.7 um).
@@ -299,7 +299,7 @@ count from the register nearest the mean clock arrival, and that register
 differs from corner to corner. Each is written with its corner alone, as
 sign-off reads it. ``make views_check`` reads every view back: the abstract
 and each model in a one-instance top, and the netlist, SPEF and SDC against
-sign-off's own slacks. On route_6 they agree with sign-off within 0.001 ps in
+sign-off's own slacks. On route_7 they agree with sign-off within 0.001 ps in
 every mode and corner, and the models' 1,566 port arcs lie within 0.5 ps
 (setup, hold) and 20 ps (clock to output) of the block's own timing without
 derates.
@@ -334,7 +334,7 @@ Timed flat, with the top's clock tree and wires in place of the block's own
 budgets, a block's inner hold paths can read a few picoseconds worse than in
 the block's own sign-off. The block therefore keeps hold margin for the top:
 its ECO stage repairs hold to 5 ps at every corner, and sign-off read the
-worst hold at +5.2 ps at FF on route_6. An inner hold path
+worst hold at +5.4 ps at FF on route_7. An inner hold path
 that reads under 0 ps in the top's flat timing needs an ECO of the block, not
 of the top. Shift mode needs the library copies described under Scan and
 test.
