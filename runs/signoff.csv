@@ -50,16 +50,16 @@ rebun_oct,bench_rate_stride2_pct,92.09
 rebun_oct,bench_rate_submanifold_pct,101.09
 rebun_oct,bench_workload_end_ns,184603
 rebun_oct,bench_workload_start_ns,60.6
-rebun_oct,cell_area_um2,6636.16
+rebun_oct,cell_area_um2,6629.99
 rebun_oct,core_area_um2,22366.9
 rebun_oct,die_area_um2,23058
 rebun_oct,excepted_endpoints,164
 rebun_oct,exceptions,38
-rebun_oct,hold_slack_ns,0.005172
+rebun_oct,hold_slack_ns,0.005396
 rebun_oct,max_delays_ns,5.938
 rebun_oct,period_ns,0.938
-rebun_oct,power_mw,68.8839
-rebun_oct,setup_slack_ns,0.019836
+rebun_oct,power_mw,68.8595
+rebun_oct,setup_slack_ns,0.027485
 rebun_oct,synth_cells,42179
 rebun_oct,timed_endpoints,25886
-rebun_oct,wire_length_um,431383
+rebun_oct,wire_length_um,431149
