@@ -289,3 +289,33 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers (default draw and seeds 2 to 4)
      - 49,799 placed cells, skew 55.2 ps, RC table within 1.0%
      - route_6
+   * - model_4
+     - 06ace3f, ``model/brick_pipeline.py`` only
+     - cycle model, fourth throughput attempt
+     -
+     -
+     -
+     -
+     -
+     - store and key ring: every segment at 99.43 or more at eight lanes (model); RTL not built
+     - brick_pipeline
+   * - hold_pins
+     - route_6's placed database, clock tree stage of 0c47b4b, then global route
+     - global route (scratch)
+     - +31.2
+     - 0
+     - +14.5 (tree stage)
+     - 0
+     -
+     - 1,663 delay cells on 1,629 pins, tree stage +18.0 ps (route_6 +3.1)
+     - route_7
+   * - route_7
+     - 8459679, clean checkout, ``make groute`` judged, then ``make signoff`` in the same clone
+     - sign-off, SIGNOFF OPEN (goal)
+     - +27.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers, 0 deck markers (default draw and seeds 2 to 22, 166 of 247 windows)
+     - 50,368 placed cells, skew 46.9 ps, drift inside every margin
+     - route_7
