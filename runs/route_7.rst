@@ -298,11 +298,10 @@ DRC windows
 
 ``signoff`` runs the deck on 50 of the die's 247 windows a draw. On
 route_7's final GDS the default draw and ``signoff run --only drc --seed N``
-for seeds 2 to 22 each passed with no marker beyond a stock block, and
-together they checked 166 windows (``make drc_windows``,
-``route_7_drc_windows.txt``). The seeds still added windows to the end (seeds
-18 to 22 added 2, 2, 2, 0 and 3), so three seeds in a row without a new
-window were not reached. The other 81 windows were never checked, 76 of them
+for seeds 2 to 30 each passed with no marker beyond a stock block, and
+together they checked 177 windows (``make drc_windows``,
+``route_7_drc_windows.txt``). Seeds 26 to 30 added 2, 1, 0, 0 and 1 windows,
+so three seeds in a row without a new window were not reached. The other 70 windows were never checked, 66 of them
 in columns 0 to 6 and 12 of the 13, which the draws seldom reach.
 
 Not checked
