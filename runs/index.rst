@@ -316,6 +316,6 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0
      - +5.4 (FF)
      - 0
-     - 0 router markers, 0 deck markers (default draw and seeds 2 to 30, 177 of 247 windows)
+     - 0 router markers, 0 deck markers (default draw and seeds 2 to 35, 181 of 247 windows)
      - 50,368 placed cells, skew 46.9 ps, drift inside every margin
      - route_7

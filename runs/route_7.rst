@@ -298,10 +298,10 @@ DRC windows
 
 ``signoff`` runs the deck on 50 of the die's 247 windows a draw. On
 route_7's final GDS the default draw and ``signoff run --only drc --seed N``
-for seeds 2 to 30 each passed with no marker beyond a stock block, and
-together they checked 177 windows (``make drc_windows``,
-``route_7_drc_windows.txt``). Seeds 26 to 30 added 2, 1, 0, 0 and 1 windows,
-so three seeds in a row without a new window were not reached. The other 70 windows were never checked, 66 of them
+for seeds 2 to 35 each passed with no marker beyond a stock block, and
+together they checked 181 windows (``make drc_windows``,
+``route_7_drc_windows.txt``). Seeds 31 to 35 added 1, 0, 2, 0 and 1 windows,
+so three seeds in a row without a new window were not reached. The other 66 windows were never checked, 63 of them
 in columns 0 to 6 and 12 of the 13, which the draws seldom reach.
 
 Not checked

@@ -48,7 +48,7 @@ bench and its cases are locked with the limits, and `signoff lock` passes.
 | die area | 23,050 to 23,065 um² | 23,058.0 um² (123.984 x 185.976 um) | route_7 sign-off |
 | static IR drop per rail | 3% | 0.59% VDD, 0.54% VSS (estimate) | route_7 sign-off |
 | routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_7 sign-off |
-| DRC beyond a stock block | none | 0 on the 177 of 247 windows checked | route_7 sign-off and seeds 2 to 30 |
+| DRC beyond a stock block | none | 0 on the 181 of 247 windows checked | route_7 sign-off and seeds 2 to 35 |
 | scan chains | 16, flushed | 16 (360 to 363 flops, chain 15 76), 0 mismatches | route_7, `make scan_sim` |
 | four-state reset | no unknown control output | pass, both resets together and ring first | route_7, `make xcheck_final` |
 | pre-route RC table, M2 to M7 | within 5% | within 1.1% on every layer | route_7, `make rc_check` |
@@ -194,11 +194,11 @@ measure. Each has a target that shows it failing on a spoiled copy.
   buffer's read port itself is compared. `signoff`'s own proof of this
   mutant stays undecided, so its draw still counts it as a survivor.
 - `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
-  route_7's final GDS the default draw and seeds 2 to 30 together checked 177
-  windows with no marker beyond a stock block. Seeds 26 to 30 added
-  2, 1, 0, 0 and 1 windows, so three seeds in a row without a new window
-  were not reached. The other 70 were never checked,
-  66 of them in columns 0 to 6 and 12 of the 13, which the draws seldom
+  route_7's final GDS the default draw and seeds 2 to 35 together checked 181
+  windows with no marker beyond a stock block. Seeds 31 to 35 added
+  1, 0, 2, 0 and 1 windows, so three seeds in a row without a new window
+  were not reached. The other 66 were never checked,
+  63 of them in columns 0 to 6 and 12 of the 13, which the draws seldom
   reach (`runs/route_7_drc_windows.txt`).
 - The bench's twelve runs took 27.1 s of simulation in route_7's sign-off
   and 41.9 s in route_6's, with the same bench and RTL, so the figure follows
