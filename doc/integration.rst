@@ -158,6 +158,13 @@ from y = 88.4 to 138.3 um (pin centres, route_7, as on route_6).
 * A copy placed in MX runs the edge's order backwards (see Placing the two
   copies).
 
+**Key source.** The voxel tiler can see ``key_ready`` fall inside a brick,
+when the block's write queue or key ring is full, and must then hold its beat
+until it is taken (*Rebun-OCT interface*, section Stream handshakes). A tiler
+that relied on ``key_ready`` staying high from a brick's first beat to its
+``key_last`` beat, as release 1.2 promised, must be changed before it is
+joined to this release.
+
 **Start of the map unit.** The layer scheduler starts the map unit at a
 constant lead of 14 cycles. The block keeps that bound for a window issued into
 an idle block with ``rec_ready`` high, and from the ports it shows as at most

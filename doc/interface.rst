@@ -369,10 +369,10 @@ ready are both high.
 * **Keys.** The block samples ``key_data`` and ``key_last`` only in a transfer,
   so the source may change them or drop ``key_valid`` while ``key_ready`` is
   low. ``key_ready`` is low while the core is in reset, until the core holds a
-  configuration, while both key buffers are full, and at a brick boundary while
-  the configuration's enable bit is 0. Once the first beat of a brick has been
-  taken, ``key_ready`` stays high up to its ``key_last`` beat, unless a core
-  reset cuts the brick.
+  configuration, while the write queue holds three beats, while the key ring
+  has no free word, and at a brick boundary while four bricks hold
+  descriptors or the configuration's enable bit is 0. ``key_ready`` can fall
+  inside a brick, and the source must then hold its beat until it is taken.
 * **Records.** ``rec_valid`` is high exactly when slot 0 holds a record. Once
   raised, ``rec_valid`` and ``rec_data`` hold until the beat is taken, unless
   a core reset intervenes. The consumer ignores ``rec_data`` while
@@ -386,19 +386,24 @@ at least 12 FIFO entries are free, and when its queue has no room for the next
 window, one enable stops every stage from the walker to the compactor's input
 in place. Every record is kept in order. The bank read stage has no skid
 register. The bank reads hold because the bank macros' clocks are gated while
-the pipeline stands, so their read data stays on the outputs. The key port
-feels back-pressure only at a brick boundary, when the key slot that the next
-brick would fill still holds a brick that the builder has not read to its end.
-The builder reads one word behind the port, and two words a cycle once the
-port has written the brick's last word. A word of a brick waits while the
-walk of the bank slot's previous brick has not passed those of the word's
-groups that the walked brick can still read. While a clear inside the
-walked brick's reach is deferred, every key inside that reach waits, even
-below the position. A brick's last word waits for that walk to end and while
-two built bricks wait for the walker. The
-builder reads no further word meanwhile, so back-pressure on ``rec_ready``
-reaches the key port through the walk, and the port stops at a boundary once
-both key buffer slots hold bricks that wait for the builder.
+the pipeline stands, so their read data stays on the outputs.
+
+The key port writes its beats through a write queue of three places into the
+four key buffers, which form one ring of 1,024 words for up to four bricks.
+The builder's reads always win a key buffer, and a beat waits in the queue
+while its buffer is read. The port stops when the queue is full or when the
+ring has no free word, which can happen inside a brick, and at a brick
+boundary while four bricks hold descriptors. The builder reads one word behind
+the port, and two words a cycle whenever both are written. A word of a brick
+waits while the walk of the bank slot's previous brick has not passed those
+of the word's groups that the walked brick can still read. While a clear
+inside the walked brick's reach is deferred, every key inside that reach
+waits, even below the position. A brick's last word waits for that walk to
+end and while two built bricks wait for the walker, unless the brick has one
+beat and takes the small-brick store, which waits for no walk. The builder
+reads no further word meanwhile, so back-pressure on ``rec_ready`` reaches
+the key port through the walk, and the port stops once the ring holds four
+bricks or 1,024 words that wait for the builder.
 
 
 Throughput
@@ -406,13 +411,15 @@ Throughput
 
 The back end handles one window per 8/``LANES`` cycles or four records per
 cycle, whichever binds, window by window. The key port takes four keys per
-cycle, and the key buffers let it run two bricks ahead. A brick is built one
-word behind the port, into its bank slot behind the walk of the brick that
-held the slot before it, and the builder takes two words a cycle once the
-brick is in the buffers, so it makes up the cycles that it waited. A brick's
-last word waits for the whole walk of its slot's previous brick, and so does
-a word whose groups that brick's last windows read, because the two bank
-slots hold two bricks.
+cycle, and the key ring lets it run up to four bricks ahead, as far as they
+fit in 1,024 words. A brick is built one word behind the port, into its bank
+slot behind the walk of the brick that held the slot before it, and the
+builder takes two words a cycle whenever both are written, so it makes up the
+cycles that it waited. A brick's last word waits for the whole walk of its
+slot's previous brick, and so does a word whose groups that brick's last
+windows read, because the two bank slots hold two bricks. A one-beat brick
+with at least one key goes to the small-brick store instead when the store is
+free, and then waits for no walk.
 
 The rate is measured on sustained segments. A segment is a set of bricks
 sent back to back on ``key_valid``, with ``rec_ready`` held high, after the
@@ -457,9 +464,9 @@ The testbench repeats a segment's bricks until B reaches 6,400 cycles, so
 that the pipeline's own fill and drain (about 30 cycles) cost less than half
 a point. The mask builder's stall cycles (two keys of one beat in different
 words of one bank) are not in S and count against the design. A long run of
-empty or dropped bricks goes at about 1.5 cycles a brick, because each takes
-an issue cycle as a token and the key port holds only two bricks. The
-sustained segments hold no such run.
+empty or dropped bricks goes at more than one cycle a brick, because each
+takes an issue cycle as a token and a descriptor until the builder releases
+it. The sustained segments hold no such run.
 
 
 Latency
@@ -579,9 +586,10 @@ and it adds one to both counts. Several errors in one brick give one marker.
      -
    * - length
      - The brick has more than 512 beats.
-     - Beats after the 512th are taken, with ``key_ready`` high, up to
-       ``key_last`` and discarded, so the brick neither stalls the port nor
-       runs into the next one.
+     - Beats after the 512th are taken up to ``key_last`` and discarded.
+       They take no ring word and no queue place, so they stop the port
+       only while the queue still holds the brick's earlier words, and the
+       brick never runs into the next one.
    * - mode
      - The mode in force at the first beat is 3.
      -
@@ -605,8 +613,10 @@ begins.
      - Ring side
    * - ``core_rst_n`` alone
      - Every brick in flight is dropped and no further record of it is sent,
-       so a brick cut mid-stream has no closing marker. The key buffers, banks
-       and FIFOs are emptied, and the tag and both counts restart at 0. The
+       so a brick cut mid-stream has no closing marker. The write queue, the
+       key ring, the small-brick store, the banks and the FIFOs are emptied,
+       and the tag and both counts restart at 0. The first beat after the
+       reset starts a brick with tag 0. The
        core asks the ring for the configuration again and holds ``key_ready``
        low until it arrives.
      - The configuration and the chain are kept. Later snapshots count from
@@ -680,14 +690,20 @@ Where requests meet
        or when no window of that brick reads g at all, and the write reaches
        the banks two edges after that read at the earliest. An assertion in
        the RTL checks every bank in every cycle.
-   * - Key buffer write and read of one macro in one cycle
-     - The write wins and the read is repeated in the next cycle, with no
-       effect on the records. The builder reads a slot one word behind the
-       port, and a slot keeps its even words in one macro and its odd words in
-       the other, so the two meet only when the builder has fallen an even
-       number of words behind. The builder reads both macros of a slot in one
-       cycle only once the slot holds its whole brick. A slot is written again
-       only after the builder releases it.
+   * - Builder read and a queued write of one key buffer in one cycle
+     - The read wins. That beat and every later one wait in the write queue,
+       with no effect on the records. No read is ever refused.
+   * - Port write and builder read of one ring word
+     - Cannot happen in one cycle. The builder reads a word from the cycle
+       after its write, and the port writes a word only after its previous
+       content has been read and freed.
+   * - Store write and store release at one edge
+     - Allowed. The window stage takes the released brick's keys at that edge
+       and the store takes the new brick's keys.
+   * - One-beat brick while the store is full
+     - The brick takes a bank slot, as a brick of several beats does.
+   * - Stored window and a bank write of any word
+     - Cannot meet. A stored window reads no bank and moves no walk position.
    * - FIFO read and write of the same entry in one cycle
      - Cannot happen. The FIFO reads only entries written in an earlier cycle.
        The macro model would return the old word.

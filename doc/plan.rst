@@ -50,23 +50,29 @@ Units and pipeline
 
 ::
 
-   key pins -> oct_ingest -> 4 key buffers (two bricks) -> oct_builder -> 8 banks (two bricks)
+   key pins -> oct_ingest -> write queue -> key ring (4 buffers, four bricks) -> oct_builder
+            -> 8 banks (two bricks) or oct_store (one one-beat brick)
             -> oct_walker -> oct_window -> LANES x oct_lane -> oct_compactor
             -> oct_outq (4 FIFOs) -> rec pins
    ring pins -> oct_ring (ring_clk) <-> oct_config_cdc <-> core
 
 * **oct_ingest** registers each beat at the pins, checks the brick rules and
-  writes the beat as one 64-bit word into the free key buffer slot. A brick
-  that breaks a rule is marked bad and travels on as a token. The mode is
-  sampled at the first beat and travels with the brick. The brick is offered
-  to the builder in the cycle its first word is written, and the builder
-  follows the slot's word count from then on.
+  writes the beat as one 64-bit word into the key ring through a write queue
+  of three places, up to two words a cycle. The four key buffers form one
+  ring of 1,024 words for up to four bricks, each with a descriptor (base,
+  count, complete and bad bits, mode), and the builder's reads always win a
+  buffer. A brick that breaks a rule is marked bad and travels on as a token.
+  The mode is sampled at the first beat and travels with the brick. The brick
+  is offered to the builder in the cycle its first word is written, and the
+  builder follows its descriptor's word count from then on.
 * **oct_builder** follows the key port one word (four keys) behind it,
   instead of waiting for a finished brick, and sets child bits in a bank slot
-  by masked writes. Once the port has written a brick's last word, the builder
-  reads two words a cycle from the brick's even and odd buffers, so it makes
-  up the cycles that a wait cost (up to eight keys and eight bank writes a
-  pass). A brick takes its bank slot with its first bank write,
+  by masked writes. The builder reads two words a cycle whenever both are
+  written, and two consecutive ring words always lie in two buffers, so it
+  makes up the cycles that a wait cost (up to eight keys and eight bank writes
+  a pass). A one-beat brick with at least one key goes to the small-brick
+  store (``oct_store``) when the store is free, and writes no bank. Any other
+  brick takes its bank slot with its first bank write,
   and the two slots are taken in turn. The slot's previous brick may still be
   walked, so the new brick is built behind that walk (see `Bank slot
   sharing`_). The first write of a group in a brick uses a full mask, so
@@ -92,13 +98,18 @@ Units and pipeline
   next built brick is taken in the same cycle, so its first window follows
   the last window of the current one without a gap. A token brick passes as
   a single issue. It holds no bank slot, so the coarse bits under its slot
-  number belong to another brick and the walker masks them.
+  number belong to another brick and the walker masks them. A stored brick
+  takes its coarse bits from the store, and its window bytes are formed from
+  the store's keys.
 * **oct_window** drives the eight bank reads, registers the eight words with
   their eight group-occupancy bits, masks each word with its bit and reorders
   the words by the window's coordinate parity, in three stages of 2:1 swaps.
   It registers only the 6x6x6 block of local voxels 1 to 6 (216 bits), because
   no core site's kernel reaches voxels 0 or 7. It reports every bank read,
-  with its slot and window code, to the builder.
+  with its slot and window code, to the builder. A stored brick's window reads
+  no bank. Its block is formed from a copy of the store's keys, taken at the
+  edge at which the banks would be read, and the closing window frees the
+  store at that edge.
 * **oct_lane** (``LANES`` copies, instances ``g_lane[l].u_lane``) turns one core
   parent and its 4x4x4 neighbourhood into eight candidate valid bits, the rank
   of each candidate within the lane and the lane's count, for the brick's
@@ -300,11 +311,13 @@ other slot's brick in between, so the next brick of a slot is offered within
 a few cycles of the end of that walk, and the builder's two words a cycle
 make up the wait. A brick whose last word waits for that walk still holds
 the builder, so a one-key brick that takes the slot of a 2,048-key brick
-(bricks large, one-key, one-key in turn, review row W2) stops the build of
-the next large brick until the large walk ends. A third place for a small
-brick would be needed to remove that wait, and none of the sixteen memories
-provides one. The remaining per-brick cost is one issue cycle for a token,
-which the pace does not count once windows bind.
+(bricks large, one-key, one-key in turn, review row W2) would stop the build
+of the next large brick until the large walk ends. The third place for a
+small brick is therefore made of flops: a one-beat brick that finds the
+small-brick store free goes there and waits for no walk (*Small-brick store
+and key ring*). A one-beat brick that finds the store full takes a bank slot
+and waits as before. The remaining per-brick cost is one issue cycle for a
+token, which the pace does not count once windows bind.
 
 
 Memories
@@ -321,7 +334,7 @@ Memories
    * - ``fakeram_256x64`` (one port)
      - 4
      - 16.72 x 42.0
-     - Key buffers, two bricks of 512 words
+     - Key ring of 1,024 words, up to four bricks
    * - ``fakeregfile_128x64`` (one read and one write port, write mask)
      - 8
      - 8.36 x 33.6
@@ -334,19 +347,16 @@ Memories
 The sizes follow from the brick.
 
 * **Key buffers.** A brick has at most 2,048 keys, which is 512 words of four
-  keys, so each brick needs two 256-word macros. A second brick slot lets the
-  port take the next brick while the builder still reads the last one or
-  waits for a bank slot, which makes four. Buffer 2s holds the even words of
-  slot s and buffer 2s+1 the odd words, so the builder's read one word behind
-  the port never meets a write in the same macro. If the builder falls an
-  even distance behind, the write wins and the refused read is repeated in
-  the next cycle. Once a slot holds its whole brick the port writes only the
-  other slot, so the builder reads a word from each of the slot's two buffers
-  in one cycle. Using the four buffers as one ring of 1,024 words would let
-  the port run further ahead of small bricks, but the port's write would then
-  meet one of the builder's two reads in half the cycles, and the brick
-  pipeline model put it below the two-slot split (run record *Brick pipeline
-  model*).
+  keys, and the port must run ahead of the builder, which makes four 256-word
+  macros. They form one ring of 1,024 words: ring word r is row r >> 2 of
+  buffer r mod 4, so two consecutive words always lie in two buffers and the
+  builder reads a pair in one cycle whenever both are written. Up to four
+  bricks hold descriptors, as far as they fit in the ring. The builder's reads
+  always win, and the port's beats wait in a write queue of three places,
+  from which up to two are written a cycle into buffers that no read of that
+  cycle uses. A read is never refused. With the small-brick store, the ring
+  and its queue bring every segment of the workload to 99.43 or more in the
+  brick pipeline model (run record *Brick pipeline model*, Fourth attempt).
 * **Banks.** A brick has 512 groups of 4x4x4 voxels, one 64-bit word each.
   Split by coordinate parity over eight banks, that is 64 words per bank and
   brick, and two bricks fill the 128 words. Bank b = key[8:6] and its address
@@ -548,10 +558,14 @@ on the macros. Hold is also checked at FF.
      - hold uncertainty, with 50 ps hold at every macro input on top
 
 The paths that need care are the walker's one-cycle step (the lowest of 64
-coarse bits, and the byte fetch through the builder's window-occupancy
-logic), the compactor's selection and crossbar over its whole queue, the macro
-output through masking and swaps into the window block register, and the
-west-edge output fed from the FIFOs.
+coarse bits with the store's coarse bits as a third source, and the byte
+fetch through the builder's window-occupancy logic or the store's byte), the
+compactor's selection and crossbar over its whole queue, the macro output
+through masking and swaps into the window block register with the store's
+block ORed in, the builder's pass result with the store decision, the ring's
+word count from the write arbitration back into the builder's read decision,
+the ring base added to the builder's word address ahead of the buffer
+address, and the west-edge output fed from the FIFOs.
 
 The requirements planned about 48,000 instances, an estimate made before the
 RTL. The frozen RTL gives 42,195 instances at ``LANES`` = 8, for three

@@ -1,9 +1,10 @@
 Small-brick store and key ring
 ==============================
 
-This is the planned change for the throughput goal. It is not in the RTL of
-release 1.2, which stays frozen at 1fbb938, and it is reviewed as an
-architecture change before any RTL is written.
+This is the change for the throughput goal, built for release 1.3. Release
+1.2 stays frozen at 1fbb938 without it. The change was reviewed as an
+architecture change before its RTL was written (*Rebun-OCT design review*,
+rows Z1 to Z13).
 
 The change has two parts, and the brick pipeline model needs both:
 
