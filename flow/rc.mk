@@ -173,7 +173,7 @@ STAGE_SLACKS = SETUP_DIR=$(SETUP_DIR) SDC=$(SDC) THREADS=$(THREADS) IDEAL_CLOCKS
 
 # drift_stage(stage, input variable, input, SPEF, wire table)
 define drift_stage
-$(DRIFT_DIR)/$(1).tsv: $(3) $(SETUP_DIR)/setup.tcl $(SDC) scripts/stage_slacks.tcl scripts/wire_load.tcl flow/setup/clock_latency.tcl $(4) $(5)
+$(DRIFT_DIR)/$(1).tsv: $(3) $(SETUP_DIR)/setup.tcl $(SDC) scripts/stage_slacks.tcl scripts/wire_load.tcl flow/setup/clock_latency.tcl flow/setup/apply_latency.tcl $(4) $(5)
 	@mkdir -p $(DRIFT_DIR)
 	STAGE=$(1) $(2)=$(3) SPEF=$(4) WIRE_LOAD=$(5) OUT=$$@ $(STAGE_SLACKS) > $(DRIFT_DIR)/$(1).log 2>&1 \
 	  || (tail -20 $(DRIFT_DIR)/$(1).log; exit 1)

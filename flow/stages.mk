@@ -56,7 +56,7 @@ $(eval $(call stage,3_pins,pins,$(PLACE_DIR)/2_macros.odb,$(PIN_ORDER)))
 $(eval $(call stage,4_taps,taps,$(PLACE_DIR)/3_pins.odb,))
 $(eval $(call stage,5_pdn,pdn,$(PLACE_DIR)/4_taps.odb,))
 $(eval $(call stage,6_scan,scan_swap,$(PLACE_DIR)/5_pdn.odb,))
-$(eval $(call stage,7_placed,place,$(PLACE_DIR)/6_scan.odb,flow/setup/margins.tcl flow/setup/clock_latency.tcl))
+$(eval $(call stage,7_placed,place,$(PLACE_DIR)/6_scan.odb,flow/setup/margins.tcl flow/setup/clock_latency.tcl flow/setup/apply_latency.tcl))
 
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/7_placed.odb
 	cp $< $@

@@ -82,7 +82,8 @@ switch $stage {
 # Placement times its ideal clocks with the latency of the last routed tree,
 # and synthesis is read the same way.
 if {$stage in {synth place}} {
-  source [file join [file dirname [info script]] .. flow setup clock_latency.tcl]
+  source [file join [file dirname [info script]] .. flow setup apply_latency.tcl]
+  apply_clock_latency [file join [file dirname [info script]] .. flow setup clock_latency.tcl] $::env(OUT).latency.rpt
 }
 
 # ENDPOINT SLACKS

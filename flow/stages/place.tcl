@@ -14,8 +14,10 @@ set_routing_layers -signal [join $setup(signal_layers) -] -clock [join $setup(cl
 # Clocks stay ideal until the tree is built, and ideal clocks read route_6's
 # placement 62 ps optimistic at the median endpoint, mostly at the macros and
 # their neighbours. Each register group takes the early and late latency that
-# the last routed tree gave it (make clock_latency).
-source [file join [file dirname [info script]] .. setup clock_latency.tcl]
+# the last routed tree gave it (make clock_latency). A register whose name the
+# file does not hold keeps the clock's mean, and the counts are reported.
+source [file join [file dirname [info script]] .. setup apply_latency.tcl]
+apply_clock_latency [file join [file dirname [info script]] .. setup clock_latency.tcl] $::env(REPORT_DIR)/place_latency.rpt
 
 # TIE CELLS
 # Synthesis drives every constant from one tie cell, and repair leaves
