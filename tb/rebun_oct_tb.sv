@@ -339,6 +339,10 @@ module rebun_oct_tb;
   // PORT MONITOR
   bit checks_armed = 0;
   bit key_in_brick = 0;
+  bit offer_pending = 0;
+  int offer_epoch = 0;
+  logic [63:0] offer_data = '0;
+  logic offer_last = 1'b0;
   bit hold_pending = 0;
   int hold_epoch = 0;
   logic [191:0] hold_data = '0;
@@ -350,8 +354,15 @@ module rebun_oct_tb;
     if (checks_armed) begin
       if (!core_rst_n && (key_ready || rec_valid))
         fail($sformatf("key_ready %b rec_valid %b during the core reset", key_ready, rec_valid));
-      if (key_in_brick && core_rst_n && !key_ready)
-        fail("key_ready fell inside a brick");
+      // key_ready may fall inside a brick, and the source must then hold its beat until it is taken.
+      if (offer_pending && offer_epoch == reset_epoch && core_rst_n &&
+          (!key_valid || key_data != offer_data || key_last != offer_last))
+        fail($sformatf("key beat let go inside a brick before it was taken: valid %b data %016h last %b, offered %016h last %b",
+                       key_valid, key_data, key_last, offer_data, offer_last));
+      offer_pending = key_in_brick && key_valid && !key_ready && core_rst_n;
+      offer_data = key_data;
+      offer_last = key_last;
+      offer_epoch = reset_epoch;
       if (hold_pending && hold_epoch == reset_epoch && (!rec_valid || rec_data != hold_data))
         fail($sformatf("record beat changed while rec_ready was low: %b %048h, held %048h", rec_valid, rec_data, hold_data));
       hold_pending = rec_valid && !rec_ready;
@@ -1409,6 +1420,8 @@ module rebun_oct_tb;
   task automatic run_backpressure();
     int first;
     int count;
+    int held_bricks;
+    int held_beats;
     load_set("small", first, count);
     watchdog_ns = 600000.0;
     configure(2, 1);
@@ -1424,9 +1437,15 @@ module rebun_oct_tb;
     send(find_brick("surface_small"));
     send(find_brick("wall_dense"));
     send(find_brick("single_core"));
-    wait_cycles(4000);
-    if (key_ready)
-      fail("key_ready is high with both key buffers full and rec_ready held low");
+    send(find_brick("wall_dense"));
+    send(find_brick("single_core"));
+    wait_cycles(3000);
+    held_bricks = bricks_accepted;
+    held_beats = sending_beats;
+    wait_cycles(1000);
+    if (key_ready || !key_valid || bricks_accepted != held_bricks || sending_beats != held_beats)
+      fail($sformatf("key port still open after 4000 cycles of rec_ready low: key_valid %b key_ready %b, %0d new bricks in the last 1000 cycles",
+                     key_valid, key_ready, bricks_accepted - held_bricks));
     ready_percent = 100;
     wait_drain("long back-pressure", 30000);
 
