@@ -6,27 +6,25 @@ module oct_builder (
   // BRICK HANDOFF
   input  logic          brick_valid,
   output logic          brick_ready,
-  input  logic          brick_slot,
+  input  logic [1:0]    brick_slot,
   input  logic [1:0]    brick_mode,
   input  logic [1:0]    brick_tag,
 
-  // SLOT PROGRESS
-  input  logic [19:0]   slot_stored,
-  input  logic [1:0]    slot_complete,
-  input  logic [1:0]    slot_bad,
-  input  logic [1:0]    slot_writing,
-  input  logic [1:0]    slot_finishing,
+  // DESCRIPTOR PROGRESS
+  input  logic [39:0]   descriptor_count_next,
+  input  logic [3:0]    descriptor_complete,
+  input  logic [3:0]    descriptor_finishing,
+  input  logic [3:0]    descriptor_bad,
 
   // KEY BUFFER READ PORT
   output logic          buffer_read,
   output logic          buffer_pair,
-  output logic          buffer_slot,
+  output logic [1:0]    buffer_slot,
   output logic [8:0]    buffer_address,
   input  logic [63:0]   buffer_data,
   input  logic [63:0]   buffer_data_next,
-  input  logic          buffer_refused,
   output logic          buffer_release,
-  output logic          buffer_release_slot,
+  output logic [1:0]    buffer_release_slot,
 
   // BANK WRITE PORTS
   output logic [7:0]    bank_write_enable,
@@ -72,7 +70,7 @@ module oct_builder (
 
   // NEXT BRICK REGISTER
   logic       next_loaded;
-  logic       next_slot;
+  logic [1:0] next_slot;
   logic [1:0] next_mode;
   logic [1:0] next_tag;
 
@@ -81,11 +79,10 @@ module oct_builder (
   logic       read_active;
   logic [9:0] read_address;
   logic [9:0] read_following;
-  logic       read_slot;
+  logic [1:0] read_slot;
   logic [1:0] read_mode;
   logic [1:0] read_tag;
-  logic [9:0] read_stored;
-  logic       read_writing;
+  logic [9:0] read_count;
   logic       read_complete;
   logic       read_complete_next;
   logic       read_bad;
@@ -94,9 +91,8 @@ module oct_builder (
   logic       pair_available;
   logic       pair_last;
   logic       read_drop;
-  logic       retry;
   logic       start_valid;
-  logic       start_slot;
+  logic [1:0] start_slot;
   logic [1:0] start_mode;
   logic [1:0] start_tag;
   logic       start_last;
@@ -120,29 +116,26 @@ module oct_builder (
   assign start_slot = next_loaded ? next_slot : brick_slot;
   assign start_mode = next_loaded ? next_mode : brick_mode;
   assign start_tag = next_loaded ? next_tag : brick_tag;
-  assign start_last = (slot_complete[start_slot] | slot_finishing[start_slot]) & (slot_writing[start_slot] ? slot_stored[10 * start_slot +: 10] == 10'd0 : slot_stored[10 * start_slot +: 10] == 10'd1);
-  assign start_drop = slot_complete[start_slot] & slot_bad[start_slot];
-  assign start_ready = ~retry & ~read_active & start_valid;
+  assign start_last = (descriptor_complete[start_slot] | descriptor_finishing[start_slot]) & (descriptor_count_next[10 * start_slot +: 10] == 10'd1);
+  assign start_drop = descriptor_complete[start_slot] & descriptor_bad[start_slot];
+  assign start_ready = ~read_active & start_valid;
   assign start_brick = can_issue & start_ready;
 
-  // The slot may still be filling. A word can be read from the cycle after it is written, so the read is
-  // issued from the word count after this cycle's write. A brick found bad at its end sends only its closing
+  // The brick may still be filling. A word can be read from the cycle after it is written, so the read is
+  // issued from the word count after this cycle's writes. A brick found bad at its end sends only its closing
   // marker, and one found bad with its last read already issued is marked bad as the word arrives.
-  assign read_stored = slot_stored[10 * read_slot +: 10];
-  assign read_writing = slot_writing[read_slot];
-  assign read_complete = slot_complete[read_slot];
-  assign read_complete_next = read_complete | slot_finishing[read_slot];
-  assign read_bad = slot_bad[read_slot];
+  assign read_count = descriptor_count_next[10 * read_slot +: 10];
+  assign read_complete = descriptor_complete[read_slot];
+  assign read_complete_next = read_complete | descriptor_finishing[read_slot];
+  assign read_bad = descriptor_bad[read_slot];
   assign read_drop = read_active & read_complete & read_bad;
-  assign read_available = read_active & ~read_drop & ((read_address < read_stored) | (read_writing & (read_address == read_stored)));
-  assign read_last = read_complete_next & (read_writing ? read_address == read_stored : read_following == read_stored);
-  assign retry = command_valid & buffer_read & buffer_refused;
+  assign read_available = read_active & ~read_drop & (read_address < read_count);
+  assign read_last = read_complete_next & (read_following == read_count);
 
-  // Once a slot holds its whole brick the port writes only the other slot, so two words can be read at a time
-  // without a refusal. A pair is the last read when its second word is the brick's last.
-  assign pair_available = read_available & read_complete_next &
-                          (read_writing ? read_following <= read_stored : read_following < read_stored);
-  assign pair_last = read_writing ? read_following == read_stored : read_following + 10'd1 == read_stored;
+  // Two consecutive words always lie in two key buffers and reads are never refused, so a pair is read
+  // whenever both words are written. A pair is the last read when its second word is the brick's last.
+  assign pair_available = read_available & (read_following < read_count);
+  assign pair_last = read_complete_next & (read_following + 10'd1 == read_count);
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -161,23 +154,19 @@ module oct_builder (
     end
   end
 
-  // A refused read is issued again in the next cycle. The word before it has left the buffer output by then,
-  // so the repeat needs no pass check. The pass check arrives late from the buffer output, so it is tested once
-  // and selects between choices made from registers alone. It gates only the sequencer and the command's valid
-  // and release bits, and the command's address and flags load without it, because they are read only with a
-  // valid command.
+  // The pass check arrives late from the buffer output, so it is tested once and selects between choices made
+  // from registers alone. It gates only the sequencer and the command's valid and release bits, and the
+  // command's address and flags load without it, because they are read only with a valid command.
   always_ff @(posedge clock) begin
     if (reset) begin
       read_active <= 1'b0;
       read_address <= '0;
       read_following <= 10'd1;
-      read_slot <= 1'b0;
+      read_slot <= 2'd0;
       read_mode <= 2'd0;
       read_tag <= 2'd0;
       command_valid <= 1'b0;
       buffer_read <= 1'b0;
-      buffer_release <= 1'b0;
-    end else if (retry) begin
       buffer_release <= 1'b0;
     end else if (!can_issue) begin
       command_valid <= 1'b0;
@@ -229,10 +218,10 @@ module oct_builder (
       command_mode <= 2'd0;
       command_tag <= 2'd0;
       buffer_pair <= 1'b0;
-      buffer_slot <= 1'b0;
+      buffer_slot <= 2'd0;
       buffer_address <= '0;
-      buffer_release_slot <= 1'b0;
-    end else if (!retry) begin
+      buffer_release_slot <= 2'd0;
+    end else begin
       if (read_available) begin
         command_first <= 1'b0;
         command_last <= pair_available ? pair_last : read_last;
@@ -507,13 +496,13 @@ module oct_builder (
       last_group <= '0;
       group_known <= 1'b0;
     end else begin
-      if (command_valid && !retry) begin
+      if (command_valid) begin
         fresh_valid <= 1'b1;
         fresh_data <= buffer_read;
         fresh_first <= command_first;
         fresh_last <= command_last;
         fresh_pair <= command_pair;
-        fresh_bad <= command_bad | (command_last & slot_bad[buffer_slot]);
+        fresh_bad <= command_bad | (command_last & descriptor_bad[buffer_slot]);
         fresh_mode <= command_mode;
         fresh_tag <= command_tag;
       end else if (take_fresh) begin

@@ -89,23 +89,21 @@ module rebun_oct #(
   logic        ingest_key_ready;
   logic        brick_valid;
   logic        brick_ready;
-  logic        brick_slot;
+  logic [1:0]  brick_slot;
   logic [1:0]  brick_mode;
   logic [1:0]  brick_tag;
-  logic [19:0] slot_stored;
-  logic [1:0]  slot_complete;
-  logic [1:0]  slot_bad;
-  logic [1:0]  slot_writing;
-  logic [1:0]  slot_finishing;
+  logic [39:0] descriptor_count_next;
+  logic [3:0]  descriptor_complete;
+  logic [3:0]  descriptor_finishing;
+  logic [3:0]  descriptor_bad;
   logic        buffer_read;
   logic        buffer_pair;
-  logic        buffer_slot;
+  logic [1:0]  buffer_slot;
   logic [8:0]  buffer_address;
   logic [63:0] buffer_data;
   logic [63:0] buffer_data_next;
-  logic        buffer_refused;
   logic        buffer_release;
-  logic        buffer_release_slot;
+  logic [1:0]  buffer_release_slot;
 
   // Neither stream transfers while the core reset synchronizer holds the core in reset.
   assign key_ready = ingest_key_ready & core_reset_n;
@@ -126,18 +124,16 @@ module rebun_oct #(
     .brick_slot          (brick_slot),
     .brick_mode          (brick_mode),
     .brick_tag           (brick_tag),
-    .slot_stored         (slot_stored),
-    .slot_complete       (slot_complete),
-    .slot_bad            (slot_bad),
-    .slot_writing        (slot_writing),
-    .slot_finishing      (slot_finishing),
+    .descriptor_count_next (descriptor_count_next),
+    .descriptor_complete  (descriptor_complete),
+    .descriptor_finishing (descriptor_finishing),
+    .descriptor_bad       (descriptor_bad),
     .buffer_read         (buffer_read),
     .buffer_pair         (buffer_pair),
     .buffer_slot         (buffer_slot),
     .buffer_address      (buffer_address),
     .buffer_data         (buffer_data),
     .buffer_data_next    (buffer_data_next),
-    .buffer_refused      (buffer_refused),
     .buffer_release      (buffer_release),
     .buffer_release_slot (buffer_release_slot)
   );
@@ -172,18 +168,16 @@ module rebun_oct #(
     .brick_slot          (brick_slot),
     .brick_mode          (brick_mode),
     .brick_tag           (brick_tag),
-    .slot_stored         (slot_stored),
-    .slot_complete       (slot_complete),
-    .slot_bad            (slot_bad),
-    .slot_writing        (slot_writing),
-    .slot_finishing      (slot_finishing),
+    .descriptor_count_next (descriptor_count_next),
+    .descriptor_complete  (descriptor_complete),
+    .descriptor_finishing (descriptor_finishing),
+    .descriptor_bad       (descriptor_bad),
     .buffer_read         (buffer_read),
     .buffer_pair         (buffer_pair),
     .buffer_slot         (buffer_slot),
     .buffer_address      (buffer_address),
     .buffer_data         (buffer_data),
     .buffer_data_next    (buffer_data_next),
-    .buffer_refused      (buffer_refused),
     .buffer_release      (buffer_release),
     .buffer_release_slot (buffer_release_slot),
     .bank_write_enable   (bank_write_enable),
