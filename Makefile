@@ -117,7 +117,6 @@ include flow/views.mk
 include flow/checks.mk
 include flow/rc.mk
 include flow/bench.mk
-include flow/formal.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal

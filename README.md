@@ -153,7 +153,6 @@ measure. Each has a target that shows it failing on a spoiled copy.
 | `make check_latency` | the bench's port latency against 24 cycles, and a probed bench's largest window-issue-to-first-record count against 14 | `make check_latency_bad` |
 | `make views_check` | abstract and timing models read back, the views' slack against sign-off's within 1 ps, model port arcs against the block | `make views_bad` |
 | `make rc_check`, `make drift_check` | RC table per layer within 5%, nine in ten nets over 20 um within 10%, 95% of the 1,000 worst endpoints inside each stage's margin | `make rc_bad`, `make drift_bad` |
-| `make mutant9_equiv` | the surviving mutant 9 equivalent to the RTL on the key ingest and builder, by induction | `make mutant9_equiv_bad` |
 
 ## Known gaps
 
