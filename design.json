@@ -9,6 +9,7 @@
     "rtl/oct_ring.sv",
     "rtl/oct_config_cdc.sv",
     "rtl/oct_ingest.sv",
+    "rtl/oct_store.sv",
     "rtl/oct_builder.sv",
     "rtl/oct_walker.sv",
     "rtl/oct_window.sv",

@@ -46,6 +46,14 @@ module oct_builder (
   output logic [1:0]    built_tag,
   output logic          built_bad,
   output logic          built_token,
+  output logic          built_store,
+
+  // SMALL-BRICK STORE
+  output logic          store_write,
+  output logic [59:0]   store_write_key,
+  output logic [3:0]    store_write_valid,
+  input  logic          store_full,
+  input  logic          store_release,
 
   // WALK PROGRESS
   input  logic          walk_read,
@@ -276,6 +284,7 @@ module oct_builder (
   logic [7:0]  hold_first;
   logic        hold_last;
   logic        hold_bad;
+  logic        hold_single;  // the held word is its brick's first and last
   logic [1:0]  hold_mode;
   logic [1:0]  hold_tag;
 
@@ -391,8 +400,8 @@ module oct_builder (
 
   // BUILT BRICK QUEUE STATE
   logic       waiting_valid;
-  logic [6:0] waiting_brick;
-  logic [6:0] new_brick;
+  logic [7:0] waiting_brick;
+  logic [7:0] new_brick;
   logic       built_pop;
 
   // GROUP REACH OF THE WALKED BRICK
@@ -434,6 +443,21 @@ module oct_builder (
     end
   end
 
+  // STORE DECISION
+  // A good one-beat brick that has written no bank goes to the store when it is free or released at this edge.
+  // The decision comes from registers alone, so it only masks the bank enables, the claim and the pass result.
+  // Only the store write and the hand-off entry's store and token bits take slot 0's valid bit of the word,
+  // because an empty brick in the store would never be released.
+  logic source_single;
+  logic store_path;
+  logic store_take;
+  logic write_hold;
+  logic bank_final;
+
+  assign source_single = hold_valid ? hold_single : fresh_first & fresh_last;
+  assign store_path = source_valid & source_single & ~source_bad & ~bank_owned & (~store_full | store_release);
+  assign store_take = store_path & source_pending[0];
+
   // A word waits as a refused pass while it would write a group that the walk still reads, while it would
   // finish a brick before the walk of the slot's previous brick has ended and its deferred clears are done, or
   // while two built bricks wait for the walker. Every pass waits in the cycle of a deferred clear.
@@ -444,13 +468,16 @@ module oct_builder (
   assign pass_blocked = source_valid & source_last & waiting_valid;
   assign release_clearing = deferred_valid & walk_position[deferred_slot][9];
   assign pass_stall = pass_hazard | pass_closing | pass_blocked | release_clearing;
-  assign claim = pass_claim & ~pass_stall;
+  assign write_hold = pass_stall | store_path;
+  assign claim = pass_claim & ~write_hold;
 
-  // The stall gates only the bank enables and the pass result, so it stays off the key to write data path.
+  // The stall gates only the bank enables and the pass result, so it stays off the key to write data path. A
+  // store pass writes no bank and waits only for a free hand-off entry.
   assign pass_select = source_pending & ~pass_conflict;
-  assign pass_write = pass_select & {8{~pass_stall}};
+  assign pass_write = pass_select & {8{~write_hold}};
   assign pass_remaining = source_pending & ~pass_write;
-  assign pass_final = ~|pass_remaining & ~pass_stall;
+  assign bank_final = ~|(source_pending & pass_conflict) & ~pass_stall;
+  assign pass_final = store_path ? ~pass_blocked : bank_final;
   assign can_issue = pass_final;
 
   // Keys ascend, so the highest group of the word is that of its last pending key. A later pass of the word
@@ -473,7 +500,7 @@ module oct_builder (
       for (int k = 0; k < 8; k++) begin
         pass_pick[b][k] = pass_select[k] && source_key[k][8:6] == b[2:0];
         if (pass_pick[b][k]) begin
-          pass_enable[b] = ~pass_stall;
+          pass_enable[b] = ~write_hold;
           pass_address[b] = pass_address[b] | source_key[k][14:9];
           pass_full[b] = pass_full[b] | source_first[k];
         end
@@ -529,6 +556,13 @@ module oct_builder (
     end
   end
 
+  always_ff @(posedge clock) begin
+    if (reset)
+      hold_single <= 1'b0;
+    else if (take_fresh)
+      hold_single <= fresh_first & fresh_last;
+  end
+
   // BANK WRITE REGISTERS
   // The registers hold each bank's picked keys and the keys' voxel bits, and the write word is decoded after
   // them, so the key to register path ends at the pick.
@@ -563,7 +597,8 @@ module oct_builder (
   logic [9:0] clear_from;
   logic [8:0] clear_to;
 
-  assign pass_last_clear = built_set & ~source_bad & (bank_owned | claim);
+  // A store pass owns no slot, so the last clear is taken from the bank result and skips the store select.
+  assign pass_last_clear = source_valid & source_last & bank_final & ~source_bad & (bank_owned | claim);
   assign pass_clears = (|pass_write) | pass_last_clear;
   assign range_from = build_started ? {1'b0, build_high} + 10'd1 : 10'd0;
   assign pass_crossing = ~pass_last_clear & ({1'b0, pass_high} >= walk_limit);
@@ -617,9 +652,9 @@ module oct_builder (
         walk_taken[s] <= 1'b0;
       else if ((pass_last_clear && bank_slot == s[0]) || (built_drop && bank_owned_slot == s[0]))
         walk_taken[s] <= 1'b0;
-      else if (built_pop && !built_token && built_slot == s[0])
+      else if (built_pop && !built_token && !built_store && built_slot == s[0])
         walk_taken[s] <= 1'b1;
-      if (built_pop && !built_token && built_slot == s[0])
+      if (built_pop && !built_token && !built_store && built_slot == s[0])
         reach_box[s] <= taken_box;
     end
   end
@@ -808,22 +843,33 @@ module oct_builder (
   // first group a cycle after taking it, when the group flops hold every write. A second built brick waits
   // behind the first, so a brick finished during a long walk does not hold the builder.
 
-  assign new_brick = {bank_slot, ~(bank_owned | claim) | source_bad, source_mode, source_tag, source_bad};
+  assign new_brick = {bank_slot, store_take, ~store_take & (~(bank_owned | claim) | source_bad), source_mode, source_tag, source_bad};
   assign built_pop = built_valid & built_ready;
+
+  // STORE WRITE
+  // A store pass takes every key of its word at once.
+  assign store_write = store_take & ~pass_blocked;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      store_write_key[15 * k +: 15] = source_key[k];
+      store_write_valid[k] = source_pending[k];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       built_valid <= 1'b0;
       waiting_valid <= 1'b0;
-      {built_slot, built_token, built_mode, built_tag, built_bad} <= '0;
+      {built_slot, built_store, built_token, built_mode, built_tag, built_bad} <= '0;
       waiting_brick <= '0;
     end else begin
       if (!built_valid || built_pop) begin
         built_valid <= waiting_valid | built_set;
         if (waiting_valid)
-          {built_slot, built_token, built_mode, built_tag, built_bad} <= waiting_brick;
+          {built_slot, built_store, built_token, built_mode, built_tag, built_bad} <= waiting_brick;
         else if (built_set)
-          {built_slot, built_token, built_mode, built_tag, built_bad} <= new_brick;
+          {built_slot, built_store, built_token, built_mode, built_tag, built_bad} <= new_brick;
       end
       if (built_set && built_valid && (waiting_valid || !built_pop)) begin
         waiting_valid <= 1'b1;
@@ -837,6 +883,13 @@ module oct_builder (
   always_ff @(posedge clock) begin
     if (!reset)
       assert (!(built_set && waiting_valid && !built_pop)) else $error("builder finished a brick while two wait for the walker");
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(store_write && (source_bad || !source_single || source_pending[3:0] == 4'd0))) else $error("bad, empty or long brick written into the store");
+      assert (!(store_path && (|pass_enable || claim))) else $error("store pass enabled a bank write or claimed a slot");
+    end
   end
 
 endmodule

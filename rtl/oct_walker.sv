@@ -14,6 +14,12 @@ module oct_walker #(
   input  logic [1:0]   built_tag,
   input  logic         built_bad,
   input  logic         built_token,
+  input  logic         built_store,
+
+  // SMALL-BRICK STORE
+  input  logic [63:0]  store_coarse,
+  output logic [63:0]  fetch_select,
+  input  logic [7:0]   store_byte,
 
   // OCCUPANCY
   input  logic [127:0] coarse_occupied,
@@ -27,6 +33,7 @@ module oct_walker #(
   output logic         issue_close,
   output logic [8:0]   issue_window,
   output logic         issue_slot,
+  output logic         issue_store,
   output logic [1:0]   issue_mode,
   output logic [1:0]   issue_tag,
   output logic         issue_bad,
@@ -39,11 +46,12 @@ module oct_walker #(
   // One non-empty coarse group leaves the scan each cycle. Its remaining bits are kept, so the next group is a
   // lowest-bit search without a position mask. When a brick runs out the next built brick is taken in the same
   // cycle, so bricks follow without a gap. A token brick holds no bank slot, and the coarse bits under its slot
-  // number belong to another brick, so they are masked.
+  // number belong to another brick, so they are masked. A stored brick takes the store's coarse bits instead.
   logic        credit;
   logic        scan_active;
   logic [63:0] scan_remaining;
   logic        scan_slot;
+  logic        scan_store;
   logic [1:0]  scan_mode;
   logic [1:0]  scan_tag;
   logic        scan_bad;
@@ -54,7 +62,15 @@ module oct_walker #(
   logic        scan_go;
   logic        scan_load;
 
-  assign scan_source = scan_active ? scan_remaining : coarse_occupied[64 * built_slot +: 64] & {64{~built_token}};
+  always_comb begin
+    if (scan_active)
+      scan_source = scan_remaining;
+    else if (built_store)
+      scan_source = store_coarse;
+    else
+      scan_source = coarse_occupied[64 * built_slot +: 64] & {64{~built_token}};
+  end
+
   assign scan_go = credit & (scan_active | built_valid);
   assign scan_load = credit & ~scan_active & built_valid;
   assign built_ready = credit & ~scan_active;
@@ -73,6 +89,7 @@ module oct_walker #(
       scan_active <= 1'b0;
       scan_remaining <= '0;
       scan_slot <= 1'b0;
+      scan_store <= 1'b0;
       scan_mode <= 2'd0;
       scan_tag <= 2'd0;
       scan_bad <= 1'b0;
@@ -81,6 +98,7 @@ module oct_walker #(
       scan_remaining <= scan_source & ~scan_lowest;
       if (scan_load) begin
         scan_slot <= built_slot;
+        scan_store <= built_store;
         scan_mode <= built_mode;
         scan_tag <= built_tag;
         scan_bad <= built_bad;
@@ -91,13 +109,14 @@ module oct_walker #(
   // WINDOW BYTE FETCH
   // A brick with no occupied window leaves the scan as a token with an empty byte.
   logic        fetch_valid;
-  logic [63:0] fetch_select;
   logic        fetch_token;
   logic        fetch_close;
   logic        fetch_slot;
+  logic        fetch_store;
   logic [1:0]  fetch_mode;
   logic [1:0]  fetch_tag;
   logic        fetch_bad;
+  logic [7:0]  bank_byte;
   logic [7:0]  fetch_byte;
   logic [5:0]  fetch_group;
 
@@ -108,6 +127,7 @@ module oct_walker #(
       fetch_token <= 1'b0;
       fetch_close <= 1'b0;
       fetch_slot <= 1'b0;
+      fetch_store <= 1'b0;
       fetch_mode <= 2'd0;
       fetch_tag <= 2'd0;
       fetch_bad <= 1'b0;
@@ -117,6 +137,7 @@ module oct_walker #(
       fetch_token <= ~|scan_source;
       fetch_close <= ~scan_more;
       fetch_slot <= scan_active ? scan_slot : built_slot;
+      fetch_store <= scan_active ? scan_store : built_store;
       fetch_mode <= scan_active ? scan_mode : built_mode;
       fetch_tag <= scan_active ? scan_tag : built_tag;
       fetch_bad <= scan_active ? scan_bad : built_bad;
@@ -126,15 +147,17 @@ module oct_walker #(
   assign window_slot = fetch_slot;
 
   always_comb begin
-    fetch_byte = '0;
+    bank_byte = '0;
     fetch_group = '0;
     for (int c = 0; c < 64; c++) begin
       if (fetch_select[c]) begin
-        fetch_byte = fetch_byte | window_occupied[8 * c +: 8];
+        bank_byte = bank_byte | window_occupied[8 * c +: 8];
         fetch_group = fetch_group | c[5:0];
       end
     end
   end
+
+  assign fetch_byte = fetch_store ? store_byte : bank_byte;
 
   always_ff @(posedge clock) begin
     if (!reset)
@@ -147,6 +170,7 @@ module oct_walker #(
   logic        queue_token [DEPTH];
   logic        queue_close [DEPTH];
   logic        queue_slot [DEPTH];
+  logic        queue_store [DEPTH];
   logic [1:0]  queue_mode [DEPTH];
   logic [1:0]  queue_tag [DEPTH];
   logic        queue_bad [DEPTH];
@@ -168,6 +192,15 @@ module oct_walker #(
       queue_mode[queue_write] <= fetch_mode;
       queue_tag[queue_write] <= fetch_tag;
       queue_bad[queue_write] <= fetch_bad;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int i = 0; i < DEPTH; i++)
+        queue_store[i] <= 1'b0;
+    end else if (fetch_valid) begin
+      queue_store[queue_write] <= fetch_store;
     end
   end
 
@@ -195,6 +228,7 @@ module oct_walker #(
   logic [7:0]  current_byte;
   logic        current_close;
   logic        current_slot;
+  logic        current_store;
   logic [1:0]  current_mode;
   logic [1:0]  current_tag;
   logic        current_bad;
@@ -205,6 +239,7 @@ module oct_walker #(
   logic        source_token;
   logic        source_close;
   logic        source_slot;
+  logic        source_store;
   logic [1:0]  source_mode;
   logic [1:0]  source_tag;
   logic        source_bad;
@@ -232,6 +267,7 @@ module oct_walker #(
   assign source_token = ~current_valid & queue_token[queue_read];
   assign source_close = current_valid ? current_close : queue_close[queue_read];
   assign source_slot = current_valid ? current_slot : queue_slot[queue_read];
+  assign source_store = current_valid ? current_store : queue_store[queue_read];
   assign source_mode = current_valid ? current_mode : queue_mode[queue_read];
   assign source_tag = current_valid ? current_tag : queue_tag[queue_read];
   assign source_bad = current_valid ? current_bad : queue_bad[queue_read];
@@ -260,6 +296,7 @@ module oct_walker #(
       issue_close <= 1'b0;
       issue_window <= '0;
       issue_slot <= 1'b0;
+      issue_store <= 1'b0;
       issue_mode <= 2'd0;
       issue_tag <= 2'd0;
       issue_bad <= 1'b0;
@@ -269,6 +306,7 @@ module oct_walker #(
       current_byte <= '0;
       current_close <= 1'b0;
       current_slot <= 1'b0;
+      current_store <= 1'b0;
       current_mode <= 2'd0;
       current_tag <= 2'd0;
       current_bad <= 1'b0;
@@ -283,6 +321,7 @@ module oct_walker #(
       if (issue_step && source_valid) begin
         issue_window <= {source_group, source_index};
         issue_slot <= source_slot;
+        issue_store <= source_store;
         issue_mode <= source_mode;
         issue_tag <= source_tag;
         issue_bad <= source_bad;
@@ -290,6 +329,7 @@ module oct_walker #(
         current_byte <= source_byte & ~source_lowest;
         current_close <= source_close;
         current_slot <= source_slot;
+        current_store <= source_store;
         current_mode <= source_mode;
         current_tag <= source_tag;
         current_bad <= source_bad;

@@ -13,6 +13,7 @@ module oct_window #(
   input  logic                  issue_close,
   input  logic [8:0]            issue_window,
   input  logic                  issue_slot,
+  input  logic                  issue_store,
   input  logic [1:0]            issue_mode,
   input  logic [1:0]            issue_tag,
   input  logic                  issue_bad,
@@ -28,6 +29,11 @@ module oct_window #(
   output logic [8:0]            walk_read_window,
   output logic                  slot_release,
   output logic                  slot_release_slot,
+
+  // SMALL-BRICK STORE
+  input  logic [59:0]           store_key,
+  input  logic [3:0]            store_valid,
+  output logic                  store_release,
 
   // ASSEMBLED WINDOW
   output logic                  window_valid,
@@ -80,6 +86,7 @@ module oct_window #(
   logic            address_close;
   logic [8:0]      address_code;
   logic            address_slot;
+  logic            address_store;
   logic [1:0]      address_mode;
   logic [1:0]      address_tag;
   logic            address_bad;
@@ -93,6 +100,7 @@ module oct_window #(
       address_close <= 1'b0;
       address_code <= '0;
       address_slot <= 1'b0;
+      address_store <= 1'b0;
       address_mode <= '0;
       address_tag <= '0;
       address_bad <= 1'b0;
@@ -104,6 +112,7 @@ module oct_window #(
       address_close <= issue_close;
       address_code <= issue_window;
       address_slot <= issue_slot;
+      address_store <= issue_store;
       address_mode <= issue_mode;
       address_tag <= issue_tag;
       address_bad <= issue_bad;
@@ -114,7 +123,11 @@ module oct_window #(
 
   // BANK READ
   // The banks are read once per window. A stalled or second-half cycle reads nothing, so the macro outputs hold.
-  assign bank_read_enable = {8{pipe_advance & address_has_window & ~address_half}};
+  // A stored window reads no bank.
+  logic window_read;
+
+  assign window_read = pipe_advance & address_has_window & ~address_half;
+  assign bank_read_enable = {8{window_read & ~address_store}};
   assign bank_read_address = address_bank;
 
   // GROUP BITS
@@ -125,8 +138,33 @@ module oct_window #(
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      occupied_next[b] = group_occupied[{address_bank[b], 3'(b)}];
+      occupied_next[b] = group_occupied[{address_bank[b], 3'(b)}] & ~address_store;
     end
+  end
+
+  // STORE READ
+  // A stored window copies the store's keys at the edge at which the banks would load their outputs. The copy
+  // lets the closing window free the entry at that edge while it still waits in the raw stage.
+  logic        store_read;
+  logic        copy_clock;
+  logic [59:0] raw_store_key;
+  logic [3:0]  raw_store_valid;
+
+  assign store_read = window_read & address_store;
+  assign store_release = store_read & address_close;
+
+  oct_clock_gate u_copy_gate (
+    .clock       (clock),
+    .reset       (reset),
+    .enable      (store_read),
+    .scan_en     (scan_en),
+    .gated_clock (copy_clock)
+  );
+
+  // The copy carries no reset, because the block takes it only under raw_store.
+  always_ff @(posedge copy_clock) begin
+    raw_store_key <= store_key;
+    raw_store_valid <= store_valid;
   end
 
   // RAW WORD STAGE
@@ -134,6 +172,7 @@ module oct_window #(
   logic       raw_has_window;
   logic       raw_close;
   logic [8:0] raw_code;
+  logic       raw_store;
   logic [1:0] raw_mode;
   logic [1:0] raw_tag;
   logic       raw_bad;
@@ -146,6 +185,7 @@ module oct_window #(
       raw_has_window <= 1'b0;
       raw_close <= 1'b0;
       raw_code <= '0;
+      raw_store <= 1'b0;
       raw_mode <= '0;
       raw_tag <= '0;
       raw_bad <= 1'b0;
@@ -156,6 +196,7 @@ module oct_window #(
       raw_has_window <= address_has_window;
       raw_close <= address_close;
       raw_code <= address_code;
+      raw_store <= address_store;
       raw_mode <= address_mode;
       raw_tag <= address_tag;
       raw_bad <= address_bad;
@@ -195,6 +236,40 @@ module oct_window #(
     end
   end
 
+  // STORED BLOCK
+  // Block voxel (a, b, c) of window w is voxel (4wx + 1 + a, 4wy + 1 + b, 4wz + 1 + c). Each key is decoded per
+  // axis into six one-hot offsets. The raw copy keeps the last stored window's keys, so every term also takes
+  // raw_store, and a bank window gets nothing from it.
+  logic [2:0]   raw_window [3];
+  logic [5:0]   key_offset [4][3];
+  logic [215:0] store_block;
+
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++)
+      raw_window[axis] = {raw_code[6 + axis], raw_code[3 + axis], raw_code[axis]};
+    for (int k = 0; k < 4; k++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        logic [4:0] voxel;
+        logic [6:0] offset;
+        voxel = {raw_store_key[15 * k + 12 + axis], raw_store_key[15 * k + 9 + axis], raw_store_key[15 * k + 6 + axis],
+                 raw_store_key[15 * k + 3 + axis], raw_store_key[15 * k + axis]};
+        offset = {2'b00, voxel} - {2'b00, raw_window[axis], 2'b00} - 7'd1;
+        for (int a = 0; a < 6; a++)
+          key_offset[k][axis][a] = offset == 7'(a);
+      end
+    end
+    for (int c = 0; c < 6; c++) begin
+      for (int b = 0; b < 6; b++) begin
+        for (int a = 0; a < 6; a++) begin
+          store_block[a + 6 * b + 36 * c] = 1'b0;
+          for (int k = 0; k < 4; k++)
+            store_block[a + 6 * b + 36 * c] = store_block[a + 6 * b + 36 * c] |
+              (raw_store & raw_store_valid[k] & key_offset[k][0][a] & key_offset[k][1][b] & key_offset[k][2][c]);
+        end
+      end
+    end
+  end
+
   // BLOCK STAGE
   logic block_clock;
 
@@ -207,7 +282,7 @@ module oct_window #(
   );
 
   always_ff @(posedge block_clock) begin
-    window_block <= block_next;
+    window_block <= block_next | store_block;
   end
 
   always_ff @(posedge stage_clock) begin
@@ -236,8 +311,8 @@ module oct_window #(
   // Each bank read is reported at the edge that reads the banks and loads the group bits, because the raw stage
   // holds both through stalls and a write does not disturb the macro output. The builder then writes the groups
   // below this window into the slot for its next brick. The closing window's read ends the slot's walk. Token
-  // bricks hold no slot.
-  assign walk_read = pipe_advance & address_has_window & ~address_half;
+  // and stored bricks hold no slot.
+  assign walk_read = window_read & ~address_store;
   assign walk_read_slot = address_slot;
   assign walk_read_window = address_code;
   assign slot_release = walk_read & address_close;
@@ -267,6 +342,14 @@ module oct_window #(
   end
 
   assign idle = ~address_valid & ~raw_valid & ~window_valid;
+
+  // STORED WINDOW RULES
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(address_store && (|bank_read_enable || walk_read || slot_release))) else $error("stored window read the banks or moved a walk position");
+      assert (!(raw_store && raw_has_window && |block_next)) else $error("stored window took a bank word");
+    end
+  end
 
   // BLOCK GEOMETRY
   // Block voxel (a, b, c) is window voxel (a+1, b+1, c+1). Its bit in the group word is the 6-bit Morton code

@@ -154,6 +154,12 @@ module rebun_oct #(
   logic [1:0]    built_tag;
   logic          built_bad;
   logic          built_token;
+  logic          built_store;
+  logic          store_write;
+  logic [59:0]   store_write_key;
+  logic [3:0]    store_write_valid;
+  logic          store_full;
+  logic          store_release;
   logic          walk_read;
   logic          walk_read_slot;
   logic [8:0]    walk_read_window;
@@ -195,11 +201,40 @@ module rebun_oct #(
     .built_tag           (built_tag),
     .built_bad           (built_bad),
     .built_token         (built_token),
+    .built_store         (built_store),
+    .store_write         (store_write),
+    .store_write_key     (store_write_key),
+    .store_write_valid   (store_write_valid),
+    .store_full          (store_full),
+    .store_release       (store_release),
     .walk_read           (walk_read),
     .walk_read_slot      (walk_read_slot),
     .walk_read_window    (walk_read_window),
     .slot_release        (slot_release),
     .slot_release_slot   (slot_release_slot)
+  );
+
+  // SMALL-BRICK STORE
+  logic [59:0] store_key;
+  logic [3:0]  store_valid;
+  logic [63:0] store_coarse;
+  logic [63:0] fetch_select;
+  logic [7:0]  store_byte;
+
+  oct_store u_store (
+    .clock         (core_clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .store_write   (store_write),
+    .write_key     (store_write_key),
+    .write_valid   (store_write_valid),
+    .store_release (store_release),
+    .store_full    (store_full),
+    .store_key     (store_key),
+    .store_valid   (store_valid),
+    .store_coarse  (store_coarse),
+    .fetch_select  (fetch_select),
+    .store_byte    (store_byte)
   );
 
   // OCCUPANCY BANKS
@@ -318,6 +353,7 @@ module rebun_oct #(
   logic       issue_close;
   logic [8:0] issue_window;
   logic       issue_slot;
+  logic       issue_store;
   logic [1:0] issue_mode;
   logic [1:0] issue_tag;
   logic       issue_bad;
@@ -336,6 +372,10 @@ module rebun_oct #(
     .built_tag          (built_tag),
     .built_bad          (built_bad),
     .built_token        (built_token),
+    .built_store        (built_store),
+    .store_coarse       (store_coarse),
+    .fetch_select       (fetch_select),
+    .store_byte         (store_byte),
     .coarse_occupied    (coarse_occupied),
     .window_slot        (window_slot),
     .window_occupied    (window_occupied),
@@ -345,6 +385,7 @@ module rebun_oct #(
     .issue_close        (issue_close),
     .issue_window       (issue_window),
     .issue_slot         (issue_slot),
+    .issue_store        (issue_store),
     .issue_mode         (issue_mode),
     .issue_tag          (issue_tag),
     .issue_bad          (issue_bad),
@@ -377,6 +418,7 @@ module rebun_oct #(
     .issue_close        (issue_close),
     .issue_window       (issue_window),
     .issue_slot         (issue_slot),
+    .issue_store        (issue_store),
     .issue_mode         (issue_mode),
     .issue_tag          (issue_tag),
     .issue_bad          (issue_bad),
@@ -390,6 +432,9 @@ module rebun_oct #(
     .walk_read_window   (walk_read_window),
     .slot_release       (slot_release),
     .slot_release_slot  (slot_release_slot),
+    .store_key          (store_key),
+    .store_valid        (store_valid),
+    .store_release      (store_release),
     .window_valid       (window_valid),
     .window_has_window  (window_has_window),
     .window_close       (window_close),
