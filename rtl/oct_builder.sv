@@ -162,57 +162,89 @@ module oct_builder (
     end
   end
 
-  // The pass check arrives late from the buffer output, so it is tested once and selects between choices made
-  // from registers alone. It gates only the sequencer and the command's valid and release bits, and the
-  // command's address and flags load without it, because they are read only with a valid command.
+  // ISSUE CHOICE
+  // The pass check arrives late from the buffer output, so the next sequencer state is chosen from registers and
+  // word counts first, and the pass result only enables it. It gates only the sequencer and the command's valid
+  // and release bits, and the command's address and flags load without it, because they are read only with a
+  // valid command.
+  logic       issue_command;
+  logic       issue_read;
+  logic       issue_release;
+  logic       issue_start;
+  logic       issue_active;
+  logic [9:0] issue_address;
+  logic [9:0] issue_following;
+
+  always_comb begin
+    issue_command = 1'b0;
+    issue_read = 1'b0;
+    issue_release = 1'b0;
+    issue_start = 1'b0;
+    issue_active = read_active;
+    issue_address = read_address;
+    issue_following = read_following;
+    if (pair_available) begin
+      issue_command = 1'b1;
+      issue_read = 1'b1;
+      issue_release = pair_last;
+      issue_active = ~pair_last;
+      issue_address = read_following + 10'd1;
+      issue_following = read_following + 10'd2;
+    end else if (read_available) begin
+      issue_command = 1'b1;
+      issue_read = 1'b1;
+      issue_release = read_last;
+      issue_active = ~read_last;
+      issue_address = read_following;
+      issue_following = read_following + 10'd1;
+    end else if (read_drop) begin
+      issue_command = 1'b1;
+      issue_release = 1'b1;
+      issue_active = 1'b0;
+    end else if (start_ready) begin
+      issue_command = 1'b1;
+      issue_read = ~start_drop;
+      issue_release = start_last | start_drop;
+      issue_start = 1'b1;
+      issue_active = ~(start_last | start_drop);
+      issue_address = 10'd1;
+      issue_following = 10'd2;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      command_valid <= 1'b0;
+      buffer_read <= 1'b0;
+      buffer_release <= 1'b0;
+    end else begin
+      command_valid <= can_issue & issue_command;
+      buffer_read <= can_issue & issue_read;
+      buffer_release <= can_issue & issue_release;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       read_active <= 1'b0;
       read_address <= '0;
       read_following <= 10'd1;
+    end else if (can_issue) begin
+      read_active <= issue_active;
+      read_address <= issue_address;
+      read_following <= issue_following;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
       read_slot <= 2'd0;
       read_mode <= 2'd0;
       read_tag <= 2'd0;
-      command_valid <= 1'b0;
-      buffer_read <= 1'b0;
-      buffer_release <= 1'b0;
-    end else if (!can_issue) begin
-      command_valid <= 1'b0;
-      buffer_read <= 1'b0;
-      buffer_release <= 1'b0;
-    end else if (pair_available) begin
-      command_valid <= 1'b1;
-      buffer_read <= 1'b1;
-      buffer_release <= pair_last;
-      read_active <= ~pair_last;
-      read_address <= read_following + 10'd1;
-      read_following <= read_following + 10'd2;
-    end else if (read_available) begin
-      command_valid <= 1'b1;
-      buffer_read <= 1'b1;
-      buffer_release <= read_last;
-      read_active <= ~read_last;
-      read_address <= read_following;
-      read_following <= read_following + 10'd1;
-    end else if (read_drop) begin
-      command_valid <= 1'b1;
-      buffer_read <= 1'b0;
-      buffer_release <= 1'b1;
-      read_active <= 1'b0;
-    end else if (start_ready) begin
-      command_valid <= 1'b1;
-      buffer_read <= ~start_drop;
-      buffer_release <= start_last | start_drop;
-      read_active <= ~(start_last | start_drop);
-      read_address <= 10'd1;
-      read_following <= 10'd2;
+    end else if (can_issue && issue_start) begin
       read_slot <= start_slot;
       read_mode <= start_mode;
       read_tag <= start_tag;
-    end else begin
-      command_valid <= 1'b0;
-      buffer_read <= 1'b0;
-      buffer_release <= 1'b0;
     end
   end
 
