@@ -245,16 +245,14 @@ module oct_ingest (
   logic [1:0]  places_left;
   logic [1:0]  entry_valid_next;
   logic [1:0]  entry_load;
-  logic [1:0]  entry_from_stage;
+  logic        entry_from_stage;
   logic        stage_valid_next;
-  logic [1:0]  stage_entries;
 
   assign places_left = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} + {1'b0, stage_place} - {1'b0, write_first} - {1'b0, write_second};
-  assign stage_entries = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]} - {1'b0, write_first} - {1'b0, write_second};
 
   always_comb begin
     entry_load = 2'b00;
-    entry_from_stage = 2'b00;
+    entry_from_stage = 1'b0;
     if (key_ready) begin
       entry_valid_next[0] = places_left != 2'd0;
       entry_valid_next[1] = places_left == 2'd2;
@@ -268,14 +266,13 @@ module oct_ingest (
     // Entry refill
     if (write_first) begin
       entry_load[0] = entry_valid_next[0];
-      entry_from_stage[0] = ~(entry_valid[1] & ~write_second);
+      entry_from_stage = ~(entry_valid[1] & ~write_second);
     end else if (!entry_valid[0]) begin
       entry_load[0] = entry_valid_next[0];
-      entry_from_stage[0] = 1'b1;
+      entry_from_stage = 1'b1;
     end
     if (write_first || !entry_valid[1]) begin
       entry_load[1] = entry_valid_next[1];
-      entry_from_stage[1] = 1'b1;
     end
   end
 
@@ -317,7 +314,7 @@ module oct_ingest (
       entry_address[0] <= '0;
       entry_last[0] <= 1'b0;
       entry_discard[0] <= 1'b0;
-    end else if (entry_from_stage[0]) begin
+    end else if (entry_from_stage) begin
       entry_address[0] <= stage_address_now;
       entry_last[0] <= beat_last;
       entry_discard[0] <= stage_discard_now;
@@ -329,7 +326,7 @@ module oct_ingest (
   end
 
   always_ff @(posedge entry_clock[0]) begin
-    entry_word[0] <= entry_from_stage[0] ? beat_data : entry_word[1];
+    entry_word[0] <= entry_from_stage ? beat_data : entry_word[1];
   end
 
   always_ff @(posedge entry_clock[1]) begin
@@ -412,6 +409,7 @@ module oct_ingest (
   // A word is freed as the builder reads it, and the release frees the unread rest of a dropped brick.
   logic [9:0] ring_free;
   logic       ring_full;
+  logic       ring_closed;
   logic [9:0] ring_free_next;
   logic [9:0] ring_assign_next;
   logic [9:0] ring_space;
@@ -429,11 +427,13 @@ module oct_ingest (
       ring_free_next = ring_free;
   end
 
+  // The port's room counts the words freed in this cycle, so a full ring opens in the cycle after a read.
   assign ring_assign_next = ring_assign + {9'd0, beat_store};
-  assign ring_space = ring_free - ring_assign;
-  assign space_one = ~ring_full;
-  assign space_two = ~ring_full & (ring_space != 10'd1);
-  assign space_three = ~ring_full & (ring_space != 10'd1) & (ring_space != 10'd2);
+  assign ring_space = ring_free_next - ring_assign;
+  assign ring_closed = ring_full & (ring_free_next == ring_free);
+  assign space_one = ~ring_closed;
+  assign space_two = ~ring_closed & (ring_space != 10'd1);
+  assign space_three = ~ring_closed & (ring_space != 10'd1) & (ring_space != 10'd2);
   assign descriptors_kept = descriptors_used - {2'd0, buffer_release};
 
   always_ff @(posedge clock) begin
@@ -455,7 +455,7 @@ module oct_ingest (
 
   // KEY READY
   // Both outcomes of this cycle's transfer are decided ahead, and the transfer selects. Every accepted beat counts
-  // as one word and one place, and words freed in this cycle are left out, which costs at most a cycle.
+  // as one word and one place until its check.
   logic ready_idle;
   logic ready_accept;
   logic room_idle;
