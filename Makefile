@@ -117,6 +117,8 @@ include flow/views.mk
 include flow/checks.mk
 include flow/rc.mk
 include flow/bench.mk
+include flow/store_bench.mk
+include flow/unit.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal
@@ -139,8 +141,9 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 	@echo "the flow guard fails on the spoiled database as it should"
 
 # CONTINUOUS INTEGRATION
-# The bench with mutants runs beside the flow steps, which use four threads each.
-CI_STEPS = early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+# The bench with mutants runs beside the other steps, which use four threads each. The store and ring bench
+# takes its models from the plain bench run.
+CI_STEPS = bench unit bench-store early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
 ci:
 	@mkdir -p build/logs
 	@passed=0; failed=0; \

@@ -114,6 +114,8 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make floorplan`, `make place` | stage databases in `build/place/` |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make bench-lanes4` | six bench runs on a copy of the bench at `LANES` = 4, after `make bench` |
+| `make bench-store` | the store and key ring bench (`tb/store_ring_tb.sv`, twelve runs) at `LANES` = 8 and 4, after `make bench` |
+| `make unit`, `make unit_bad` | unit benches of the window stage at both lane counts, the small-brick store, the key ring at the ingest, and the store decision and the resets at the top (`tb/unit/`), and each bench failing on a spoiled RTL copy |
 | `make place_early` | `signoff run --early` on the placed database |
 | `make chains`, `make cts` | scan stitching and clock tree, in `build/place/` |
 | `make groute`, `make droute`, `make eco`, `make finish` | routing stages in `build/route/`, final database, DEF, netlist, SDC and SPEF in `build/final/` |
