@@ -586,10 +586,11 @@ and it adds one to both counts. Several errors in one brick give one marker.
      -
    * - length
      - The brick has more than 512 beats.
-     - Beats after the 512th are taken up to ``key_last`` and discarded.
-       They take no ring word and no queue place, so they stop the port
-       only while the queue still holds the brick's earlier words, and the
-       brick never runs into the next one.
+     - Beats after the 512th are taken up to ``key_last`` and discarded,
+       so the brick never runs into the next one. They take no ring word
+       once checked, but ``key_ready`` reserves a word for every beat that
+       it accepts, so behind a full ring such a beat waits for the builder
+       to free a word, as any other beat does.
    * - mode
      - The mode in force at the first beat is 3.
      -

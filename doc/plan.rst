@@ -610,27 +610,29 @@ rW stays on the 1 nm grid, cuts the core to whole sites (0.054 um) and rows
    * - Macros, four buffers of 702.2 um² and twelve regfiles of 280.9 um²
      - 6,179.7 um²
    * - Cell area of the frozen netlist, A
-     - 5,417.0 um²
+     - 5,769.3 um²
    * - Core area needed, C
-     - 22,301.4 um²
+     - 22,978.8 um²
    * - W from the formula
-     - 123.73 um
+     - 125.57 um
    * - Die
-     - 123.984 x 185.976 um (23,058.0 um²)
+     - 125.712 x 188.568 um (23,705.3 um²)
    * - Core, x and y from 1.08 um
-     - 121.824 x 183.600 um (22,366.9 um²)
+     - 123.552 x 186.300 um (23,017.7 um²)
    * - Start utilization
-     - 51.85%
+     - 51.91%
 
-The frozen netlist has 42,195 instances and 5,417.0 um² of cells (RTL frozen
-at 1fbb938). The previous outline, 120.960 x 181.440 um for the 4,877.3 um²
-of the RTL frozen at 21bf4f8, left 54.45% for this netlist. That outline
-was judged before its freeze on route_3b's netlist, sized for an estimate of
-5,150 um² (die 122.472 x 183.708 um): global route without overflow,
-placement WNS +58.8 ps against route_3b's +56.9, and a trial detailed route
-whose markers followed route_3b's iteration by iteration (runs/floorplan_52.rst).
+The frozen netlist has 44,460 instances and 5,769.3 um² of cells (RTL frozen
+at 1eaa1f3, with the small-brick store and the key ring). The previous
+outline, 123.984 x 185.976 um for the 5,417.0 um² of the RTL frozen at
+1fbb938, would leave 53.42% for this netlist. Before the freeze, the store
+and ring netlist placed at -45.9 ps SS setup on that outline and -35.2 ps on
+the new one, and at +5.8 ps on the new one once the builder's sequencer took
+the pass result only as an enable (the previous freeze placed at +14.8 ps on
+its outline).
 Every 100 um² of cells moves the die by about 0.54 um in width and 0.81 um in
-height.
+height, and the central channel, the only strip that follows the die, takes
+the whole 1.728 um of added width.
 
 **Arrangement.** The east part holds the compute engine and the west part the
 input and output buffering, next to the pins. The picture gives x from the
@@ -692,7 +694,7 @@ so it is the only strip that changes with the die.
    * - Western bank column, after a 0.02 um gap
      - 8.36
    * - Central channel
-     - 49.528
+     - 51.256
    * - Eastern bank column, with 0.01 um to the core edge
      - 8.36
    * - Core margin

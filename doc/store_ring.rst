@@ -1000,23 +1000,43 @@ bench replaces them with the rules above.
   position.
 
 
-Not settled
------------
+As built
+--------
 
-* The builder sees the count after this cycle's arbitrated writes. That loop
-  runs from the builder's command registers to the ingest's arbitration and
-  back, across the western bank column twice. If it does not close, the
-  builder follows registered counts, one word further behind, and the port
-  latency of a one-beat brick goes from 19 to 20 cycles.
-* The store decision at the pass, not at the brick's first read as in the
-  model, and the same-edge reuse of the entry are not modelled. Both give the
-  store to a brick at least as often as the model does, and the RTL's bench
-  will show what that changes.
-* The model checks no data and holds no bad brick, drop or reset, so those
-  cases rest on this note and its review. The cell counts are an estimate,
-  and no path above was timed.
-* The room for the queue and its write multiplexers beside the key buffers is
-  to be confirmed in a trial placement.
-* The integration notes must confirm that the voxel tiler does not rely on
-  ``key_ready`` staying high inside a brick, which the interface promises
-  today.
+The RTL froze at 1eaa1f3. What the plan left open was settled as follows.
+
+* **Count loop.** The builder follows the count after this cycle's writes.
+  Placed at SS on the locked outline with the ring alone, the loop closed at
+  +41.2 ps, because the placer put the builder's command registers beside the
+  ingest's descriptors west of the western bank column. The registered counts
+  were not needed, and the port latency of a one-beat brick stays at 19
+  cycles (16 to 19 in the store and ring bench).
+* **Decision at the pass and same-edge reuse.** The released bench gives
+  99.60 on its lowest segment at eight lanes against the model's 99.43 (table
+  below).
+* **Longest path.** With both parts the key buffer output through the pass
+  check into the read sequencer placed at -35.2 ps on the new outline. The
+  sequencer now chooses its next state from registers and word counts, and
+  the pass result only enables it, which placed at +5.8 ps.
+* **Cost.** Synthesis gives 44,460 instances (42,195 frozen, so +2,265
+  against the estimate of about 3,500 before placement buffering), 5,950
+  flops (+460, the review counted 462) and 5,769.3 um² of cells (estimate
+  5,842 to 5,868 um²). The outline is 125.712 x 188.568 um at 51.91%, one
+  width step below the review's projection.
+
+The RTL differs from the text above in four points:
+
+* ``key_ready`` reserves a ring word and a queue place for every beat that it
+  accepts, a discarded beat past the 512th included, so behind a full ring
+  such a beat waits for a free word (review row Z4, not applied; the
+  interface says so).
+* The write stage, which is the pin register, has its own clock gate on
+  ``key_ready``, so that it holds an unwritten beat while the port stops.
+* The ingest keeps its ``brick_tag`` output, equal to the descriptor index.
+* The queue keeps three places, although the third is never used (row Z3).
+  The unit bench of the ring asserts that no cycle ends with more than two
+  beats queued.
+
+The model checks no data and holds no bad brick, drop or reset, so those
+cases rest on the unit benches, the store and ring bench and the released
+bench.

@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 # columns, channels, pins and straps from the core. It is sized for a given
 # cell area, not the netlist's own, so that the outline stays put while the
 # netlist changes. The figure is the cell area of the netlist of the RTL frozen
-# at 1fbb938, 42,195 instances.
-set sized_cell_area 5417.009
+# at 1eaa1f3, 44,460 instances.
+set sized_cell_area 5769.277
 set target_utilization 0.52
 set aspect 1.5
 set margin 1.08
