@@ -819,10 +819,11 @@ plan.
        stage's store bit (``raw_store & raw_store_valid[k]``), so a bank
        window adds nothing to its block, and the Window stage section says
        so. The cost is four AND gates.
-     - The plan's unit bench of the window stage must put a bank window right
-       behind a stored window whose keys lie in its block, and its order test
-       must hold the pair of bricks above. Not written yet
-     - open
+     - Unit bench of the window stage (``make unit``), named test Z1 at
+       both lane counts, with and without stalls; the store and ring bench's
+       order runs send the pair of bricks above (example_455, outside_cores)
+     - passes; fails on a copy without the raw store bit (``make
+       unit_bad``)
    * - Z2
      - Store decision and empty bricks. Among the conditions for the store
        the note lists at least one valid key slot, yet it said that the pass
@@ -844,10 +845,9 @@ plan.
        and token bits also take slot 0's valid bit of the word, which the
        frozen claim already takes from the buffer output, and all three end
        in registers.
-     - The plan's store decision test must send an empty brick before a
-       one-beat brick and check that the empty one leaves ``store_full`` low
-       and the next one takes the store. Not written yet
-     - open
+     - Unit bench of the store decision at the top (``make unit``), named
+       test Z2
+     - passes; fails on a copy whose store take ignores slot 0's valid bit
    * - Z3
      - The write queue never holds three beats. A cycle writes no place only
        when the oldest place lies in the buffer of a single read (d = 0) or
@@ -876,9 +876,10 @@ plan.
        is ``key_ready`` falling at two beats, not a place fewer. The test is
        replaced by an assertion that no cycle ends with more than two beats
        queued, seen to fire on a copy limited to one write a cycle.
-     - The plan's write arbitration test with that assertion. Not written
-       yet. Run: the search and the model with its queue counter
-     - open
+     - The RTL keeps three places. Unit bench of the key ring: every
+       alignment, and the assertion that no cycle ends with more than two
+       beats queued (never more than two in the ring and reset benches)
+     - passes; the assertion fires on a copy with one write a cycle
    * - Z4
      - Over-long bricks against a full ring. ``key_ready`` needs a free ring
        word for every next beat, and a beat past the 512th holds a word from
@@ -897,10 +898,11 @@ plan.
        gives from a register. With Z3 such beats then never stop the port, so
        the frozen Key errors row can stay as it is and its row in the
        Interface changes can go.
-     - The plan's over-long test must hold the 600-beat brick behind a full
-       ring with the builder held, and see ``key_ready`` high from beat 513
-       to ``key_last``. Not written yet
-     - open
+     - Not applied in the RTL. The interface's Key errors row states that
+       such a beat waits behind a full ring. The over-long runs of the ring
+       unit bench and the store and ring bench check words and records, not
+       ``key_ready`` from beat 513 on
+     - open, as stated
    * - Z5
      - Cost. The flop table leaves out the write queue's occupancy, the
        valid bits of its two entries and the bit of a beat that still waits
@@ -928,9 +930,10 @@ plan.
        read-word row goes or is marked as existing logic. The outline is
        sized again from the netlist at the change's freeze, so the die above
        stays a projection either way.
-     - The floorplan stage and the floorplan check on the netlist of the
-       change (start utilization 51 to 52%)
-     - open
+     - The frozen netlist: 5,950 flops (+460), 44,460 instances,
+       5,769.3 um² of cells; the floorplan stage gives 125.712 x 188.568 um
+       at 51.91%
+     - closed at the freeze; the floorplan check runs in route_8
    * - Z6
      - Checks of the released bench. The note names two checks that fail by
        design on this RTL, and both are confirmed. The port monitor's check
@@ -955,8 +958,10 @@ plan.
        says. Its latency test should send, after the full slots, a brick of
        two beats with each beat in one bank word, so that a bank slot is
        still timed there.
-     - The new bench's latency test
-     - confirmed by reading the bench, not run
+     - The released bench's two checks replaced (run record *route_8*). The
+       released bench may change only in those two checks, so the two-beat
+       brick was not added to its latency test
+     - the two checks replaced; the latency addition not made
    * - Z7
      - Store formulas against a bank read. The store's coarse bits, window
        bytes and 216-bit blocks were computed for 804 one-beat bricks of one

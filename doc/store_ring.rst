@@ -1012,8 +1012,137 @@ The RTL froze at 1eaa1f3. What the plan left open was settled as follows.
   were not needed, and the port latency of a one-beat brick stays at 19
   cycles (16 to 19 in the store and ring bench).
 * **Decision at the pass and same-edge reuse.** The released bench gives
-  99.60 on its lowest segment at eight lanes against the model's 99.43 (table
-  below).
+  99.60 on its lowest segment at eight lanes (sparse_submanifold) and
+  ``make bench-lanes4`` 99.77 at four (slots_w3_submanifold), against the
+  model's 99.43 and 99.78. Every segment is within 0.2 points of the model
+  (rate 100 S / C, RTL frozen at 1eaa1f3, model with the frozen set, the
+  store and the write queue):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Segment
+     - RTL, ``LANES`` = 8
+     - Model, 8
+     - RTL, ``LANES`` = 4
+     - Model, 4
+   * - submanifold
+     - 104.49
+     - 104.50
+     - 102.29
+     - 102.31
+   * - stride2
+     - 100.24
+     - 100.25
+     - 99.80
+     - 99.81
+   * - dilating
+     - 101.60
+     - 101.61
+     - 101.58
+     - 101.59
+   * - rows
+     - 99.80
+     - 99.81
+     - 105.78
+     - 105.80
+   * - alternating_stride2
+     - 99.84
+     - 99.85
+     - 99.83
+     - 99.84
+   * - alternating_submanifold
+     - 100.73
+     - 100.74
+     - 101.00
+     - 101.02
+   * - alternating_dilating
+     - 100.02
+     - 100.03
+     - 100.06
+     - 100.07
+   * - alternating_medium_stride2
+     - 99.82
+     - 99.83
+     - 99.78
+     - 99.79
+   * - alternating_medium_submanifold
+     - 100.20
+     - 100.25
+     - 100.56
+     - 100.66
+   * - alternating_medium_dilating
+     - 101.09
+     - 101.11
+     - 101.28
+     - 101.30
+   * - slots_w2_submanifold
+     - 99.79
+     - 99.80
+     - 99.79
+     - 99.80
+   * - slots_w3_submanifold
+     - 99.79
+     - 99.80
+     - 99.77
+     - 99.79
+   * - slots_w5_submanifold
+     - 99.80
+     - 99.81
+     - 99.80
+     - 99.81
+   * - slots_w2_stride2
+     - 99.78
+     - 99.79
+     - 99.78
+     - 99.79
+   * - slots_w3_stride2
+     - 99.78
+     - 99.79
+     - 99.77
+     - 99.78
+   * - slots_w5_stride2
+     - 99.79
+     - 99.81
+     - 99.79
+     - 99.81
+   * - slots_w2_dilating
+     - 99.80
+     - 99.82
+     - 99.79
+     - 99.80
+   * - slots_w3_dilating
+     - 99.79
+     - 99.80
+     - 99.78
+     - 99.79
+   * - slots_w5_dilating
+     - 99.80
+     - 99.82
+     - 99.80
+     - 99.82
+   * - planes
+     - 99.73
+     - 99.75
+     - 100.34
+     - 100.36
+   * - sparse_submanifold
+     - 99.60
+     - 99.43
+     - 99.78
+     - 99.80
+   * - sparse_stride2
+     - 100.39
+     - 100.23
+     - 99.78
+     - 99.80
+   * - sparse_dilating
+     - 106.13
+     - 106.13
+     - 104.17
+     - 104.18
+
 * **Longest path.** With both parts the key buffer output through the pass
   check into the read sequencer placed at -35.2 ps on the new outline. The
   sequencer now chooses its next state from registers and word counts, and
