@@ -85,7 +85,21 @@ module decision_tb;
     end
   end
 
+  // SLOT PROBES
+  int claim_slot [$];
+  int shared_clears = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (claim === 1'b1)
+        claim_slot.push_back(int'(dut.u_builder.bank_fill));
+      if (dut.u_builder.release_clearing === 1'b1 && dut.u_builder.reach_box[0][1] !== dut.u_builder.reach_box[1][1])
+        shared_clears++;
+    end
+  end
+
   function automatic void clear_logs();
+    claim_slot.delete();
     write_cycle.delete();
     write_signature.delete();
     write_with_release.delete();
@@ -325,6 +339,53 @@ module decision_tb;
     named_result("bad one-beat bricks of each class", start);
   endtask
 
+  // SHARED SLOT AND DEFERRED CLEAR
+  // The dense brick stops its walk near window 0 under back-pressure, the narrow brick takes the other slot, and
+  // the shared brick takes the dense brick's slot during that walk. Its first word lies outside the dense brick's
+  // box and above the walk, so the groups inside the box from the walk position up are cleared only after the
+  // slot's release. The narrow brick's box is smaller on y, so a clear that took the wrong slot's box would leave
+  // dense groups beside the voxel (4, 18, 2), and the records of the shared brick would show them.
+  task automatic shared_slot();
+    int start;
+    int dense[$];
+    int narrow[$];
+    int shared[$];
+    int waited;
+    start = failures;
+    wait_records(20000);
+    clear_logs();
+    shared_clears = 0;
+    valid_percent = 100;
+    box_keys(0, 7, 0, 31, 0, 7, dense);
+    box_keys(20, 24, 2, 2, 20, 20, narrow);
+    box_keys(16, 17, 0, 1, 0, 0, shared);
+    shared.push_back(key_of(4, 18, 2));
+    sort_unique(shared);
+    set_ready(1'b0);
+    void'(send_keys(dense));
+    void'(send_keys(narrow));
+    void'(send_keys(shared));
+    waited = 0;
+    while (dut.u_builder.deferred_valid !== 1'b1 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dut.u_builder.deferred_valid !== 1'b1)
+      fail("shared slot: the shared brick's first pass never crossed the walk, so no clear was deferred");
+    repeat (20) @(posedge core_clk);
+    set_ready(1'b1);
+    wait_records(40000);
+    if (claim_slot.size() != 3)
+      fail($sformatf("shared slot: %0d slot claims, expected 3", claim_slot.size()));
+    else if (claim_slot[1] == claim_slot[0] || claim_slot[2] != claim_slot[0])
+      fail($sformatf("shared slot: bricks claimed slots %0d, %0d and %0d, expected the second one apart",
+                     claim_slot[0], claim_slot[1], claim_slot[2]));
+    if (shared_clears == 0)
+      fail("shared slot: no deferred clear ran while the two slots' boxes differed on y");
+    $display("FIGURE decision_shared_slot_clear_cycles %0d", shared_clears);
+    named_result("shared slot with a deferred clear", start);
+  endtask
+
   // MIXED TRAFFIC
   task automatic mixed(input int bricks);
     int start;
@@ -372,6 +433,7 @@ module decision_tb;
     sweep_release(0);
     sweep_release(1);
     bad_bricks();
+    shared_slot();
     mixed(200);
 
     $display("FIGURE decision_store_writes_at_release %0d", store_writes_at_release);
