@@ -403,7 +403,7 @@ ICGx8DC before it builds the tree, and moves the few that the placer left
 more than 20 um from their macro pin beside it, since that wire with the pin's
 load breaks the 60 ps clock slew limit at TT.
 
-Three steps follow the tree builder:
+Four steps follow the tree builder:
 
 * The ring's reset synchronizer sits beside the ring pins at the south edge,
   about 80 um from the other ring registers. It is kept off the ring tree,
@@ -415,6 +415,15 @@ Three steps follow the tree builder:
   with its own wire estimate, which leaves the free registers about 25 ps
   early. Every leaf net whose register pins arrive more than 45 ps ahead of the
   latest gets a buffer in front of those pins.
+* The four key buffers launch into the builder's pass check, the longest
+  path of the design, and capture the ingest's write data and the builder's
+  read address, which have slack to spare. The tree builder balances their
+  clock gates with the register leaves, so they arrived about 65 ps after
+  the builder's registers (run route_8). Each key buffer's gate is moved up
+  the delay chain in front of it by half the difference of the macro's
+  worst input and output slacks, to the net that arrives nearest that
+  target, and buffers left without a load are removed. The leaf balance of
+  this stage and of the ECO leaves these four clock pins early.
 
 The tree targets, checked by the project's clock check at SS and FF, are:
 

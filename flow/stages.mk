@@ -62,7 +62,7 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/7_placed.odb
 	cp $< $@
 
 $(eval $(call stage,8_chains,scan_stitch,$(PLACE_DIR)/7_placed.odb,))
-$(eval $(call stage,9_cts,cts,$(PLACE_DIR)/8_chains.odb,flow/setup/margins.tcl $(STAGE_DIR)/clock_balance.tcl $(STAGE_DIR)/hold_pins.tcl))
+$(eval $(call stage,9_cts,cts,$(PLACE_DIR)/8_chains.odb,flow/setup/margins.tcl $(STAGE_DIR)/clock_balance.tcl $(STAGE_DIR)/hold_pins.tcl $(STAGE_DIR)/macro_skew.tcl))
 
 # CONGESTION
 $(PLACE_DIR)/reports/place_congestion.rpt: $(PLACE_DIR)/placed.odb $(STAGE_DIR)/congestion.tcl

@@ -2,14 +2,17 @@
 # Each leaf net whose register clock pins arrive more than the window ahead of
 # the latest one gets a delay buffer in front of those pins. Arrivals are the
 # latest rising edge over the loaded corners, with the parasitics and derates
-# that the caller has set.
-proc balance_clock_leaves {window buffer_cell prefix} {
+# that the caller has set. Clock pins that match keep are left early on purpose.
+proc balance_clock_leaves {window buffer_cell prefix {keep ""}} {
   set arrivals {}
   set latest 0.0
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals [list $pin $arrival]
     set latest [expr {max($latest, $arrival)}]
+    if {$keep ne "" && [string match $keep [get_full_name $pin]]} {
+      continue
+    }
+    lappend arrivals [list $pin $arrival]
   }
 
   set target [expr {$latest - $window}]

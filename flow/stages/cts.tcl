@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] hold_pins.tcl]
+source [file join [file dirname [info script]] macro_skew.tcl]
 
 load_stage
 pad_crossbar
@@ -168,6 +169,8 @@ set_false_path -from [get_ports scan_en]
 
 # LEGALIZE AND REPAIR
 detailed_placement
+estimate_parasitics -placement
+advance_macro_clocks u_ingest.u_buffer_*.u_macro $::env(REPORT_DIR)/cts_macro_skew.rpt
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(REPORT_DIR)/cts_skew.rpt
 report_clock_latency -digits 1 > $::env(REPORT_DIR)/cts_latency.rpt

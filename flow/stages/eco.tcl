@@ -69,7 +69,7 @@ global_route -start_incremental
 # routed tree can still spread a little wider, so the leaves are trimmed here
 # on the extraction with a wider window.
 set skew_window 55    ;# ps, latest less earliest register clock pin
-set skew_buffers [balance_clock_leaves $skew_window BUFx4_ASAP7_75t_L eco_clock_delay]
+set skew_buffers [balance_clock_leaves $skew_window BUFx4_ASAP7_75t_L eco_clock_delay u_ingest.u_buffer_*.u_macro/clk]
 
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0
