@@ -319,3 +319,33 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers (default draw and seeds 2 to 35, 181 of 247 windows)
      - 50,368 placed cells, skew 46.9 ps, drift inside every margin
      - route_7
+   * - merge_trial
+     - store and ring RTL before the freeze, scratch, locked and new outline
+     - placement (scratch)
+     - -45.9, -35.2, then +5.8 after the sequencer enable change
+     - -1,245.8, -667.0, 0
+     -
+     -
+     -
+     - 44,718 instances; new outline 125.712 x 188.568 um
+     - store_ring
+   * - route_8
+     - bdbfd49, clean checkout, ``make groute``, stopped at global route
+     - global route
+     - -42.7
+     - -1,986.4
+     - +6.0 (FF)
+     - 0
+     -
+     - 44,460 instances; every miss a key buffer read path into the builder
+     - route_8
+   * - macro_skew
+     - route_8's stitched database, clock tree stage of 249ab81, then global route
+     - global route (scratch)
+     - +9.1 (tree stage)
+     - 0
+     - +14.7 (tree stage)
+     - 0
+     -
+     - key buffer clocks advanced 63 to 89 ps; first variant +2.3 ps at global route
+     - route_8
