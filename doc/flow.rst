@@ -524,6 +524,11 @@ two where they arise:
   launches late and captures early, as at sign-off. The file carries no
   common-path credit, so it reads deep common paths up to about 34 ps
   pessimistic. The drift readings of synthesis and placement take it too.
+  The file names clock pins, so a register that a new netlist names
+  differently keeps the clock's mean latency. Placement and the drift
+  readings apply the file pin by pin and report how many pins took a latency
+  from it and how many fell back (``reports/place_latency.rpt``; route_8:
+  5,381 of 5,888 register and macro pins from the file, 507 at the mean).
 * The clock tree stage gives each violating register or macro pin delay cells
   of its own before ``repair_timing -hold``, which then keeps the stage's
   setup margin (``flow/stages/hold_pins.tcl``), and the ECO's hold repair
@@ -608,6 +613,17 @@ SS without derates. The ECO stage runs the same procedure
 it only trims what routing adds. Rerun on route_4c's routed database, the ECO
 stage with the shared procedure placed the same 27 buffers and again gave
 52.8 ps.
+
+The four key buffer macros are then given a useful skew. Each launches into
+the builder's pass check and captures the ingest's write data and the
+builder's read address, and on route_8 their clocks arrived 65 ps after the
+builder's registers, behind four of the tree builder's delay buffers, with
+the read side 45 to 53 ps short and the write side 77 to 166 ps to spare.
+``flow/stages/macro_skew.tcl`` moves each key buffer's clock gate up the
+delay chain in front of it by half the difference of the macro's worst input
+and output slacks, to the net that arrives nearest that target, removes the
+buffers left without a load, and writes ``reports/cts_macro_skew.rpt``. Both
+leaf balances leave these four clock pins early.
 
 The balance must read the clock nets with the per-layer M5 values. The table's
 single clock wire value (55.6 ohm/um) is the extracted resistance of the clock
