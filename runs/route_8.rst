@@ -110,6 +110,52 @@ database in a scratch folder (one clock tree stage each):
 
 With the first rule, global route on that clock tree read +2.3 ps, TNS 0,
 hold +28.2 ps at SS and +6.1 ps at FF, overflow 0, antennas 0. The kept rule
-gained 20 ps more at the clock tree stage. The macros' input pins keep their
-slack less the advance, so their worst was 77.4 less 67 ps. route_9 runs the
-kept rule from a clean checkout.
+gained 20 ps more at the clock tree stage, and global route on its tree read
++11.5 ps, TNS 0, hold +28.2 ps at SS and +6.1 ps at FF, overflow 0. The
+macros' input pins keep their slack less the advance. route_9 runs the kept
+rule from a clean checkout.
+
+Placement of the new logic
+--------------------------
+
+The placer puts the write queue beside the key buffers at the stream pins
+and spreads the store from the key buffer outputs to the walker. Registers of
+each group on route_8's placed database (route_9 places identically):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - x median, 10% to 90% (um)
+     - y median, 10% to 90% (um)
+   * - write queue entries
+     - 154
+     - 29.9, 27.4 to 32.8
+     - 89.8, 77.5 to 103.1
+   * - write stage (pin register)
+     - 77
+     - 18.8, 16.4 to 28.5
+     - 97.2, 93.2 to 113.1
+   * - descriptors
+     - 96
+     - 35.1, 31.5 to 43.3
+     - 123.1, 116.4 to 128.2
+   * - store
+     - 130
+     - 66.2, 37.4 to 88.3
+     - 49.5, 14.8 to 86.1
+   * - window stage's raw copy of the store
+     - 65
+     - 86.0, 76.1 to 90.9
+     - 76.1, 62.4 to 87.2
+   * - builder
+     - 1,673
+     - 86.2, 36.9 to 106.1
+     - 50.0, 11.6 to 82.1
+
+The buffer channel lies between x = 25.9 and 39.9 um, the key buffers up to
+y = 91.6 um and the gap at the stream pins above them, and the central
+channel between the bank columns at x = 65.0 and 116.3 um. The store has no
+region of its own, and its key registers sit near the key buffer outputs
+that load them, west of the western bank column.
