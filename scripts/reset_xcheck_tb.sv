@@ -97,6 +97,8 @@ module reset_xcheck_tb;
   bit watching = 1'b0;
   bit watch_scan = 1'b0;
   int records_seen = 0;
+  int refused = 0;
+  int extra = 0;
   logic [3:0] flags;
   logic [15:0] scan_seen;
 
@@ -403,9 +405,9 @@ module reset_xcheck_tb;
       end
 
       // A full queue under back-pressure, then a core reset alone (review finding E2). The key
-      // port refuses a brick only once two bricks wait in the key buffers for a bank slot, and
-      // the banks free a slot only as the walker moves on, so a refused fifth brick shows that
-      // the walker stands behind a full compactor queue.
+      // ring holds up to four bricks, and a descriptor is freed once the builder has read its
+      // brick's last word, so one-beat bricks are offered until the port has refused one for
+      // 300 cycles, which shows that the walker stands behind a full compactor queue.
       "queue": begin
         reset_both();
         wait_key_ready(400);
@@ -416,15 +418,26 @@ module reset_xcheck_tb;
         key_valid = 1'b1;
         key_data = beats[0];
         key_last = 1'b1;
-        repeat (300) begin
+        refused = 0;
+        extra = 0;
+        while (refused < 300 && extra <= 4) begin
           @(posedge core_clk);
-          if (key_ready !== 1'b0)
-            fail("the key port took a fifth brick under back-pressure");
+          if (key_ready === 1'b1) begin
+            extra++;
+            refused = 0;
+          end else if (key_ready === 1'b0) begin
+            refused++;
+          end else begin
+            fail("key_ready unknown under back-pressure");
+            refused++;
+          end
         end
+        if (refused < 300)
+          fail($sformatf("the key port took %0d more bricks under back-pressure and did not stop", extra));
         #(DRIVE);
         key_valid = 1'b0;
         key_last = 1'b0;
-        $display("queue full: a fifth brick refused for 300 cycles, core reset at cycle %0d", cycle);
+        $display("queue full: %0d one-beat bricks taken behind the four long ones, the next refused for 300 cycles, core reset at cycle %0d", extra, cycle);
         reset_core();
         #(DRIVE);
         rec_ready = 1'b1;
