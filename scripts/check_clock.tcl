@@ -44,7 +44,14 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # CLOCK PINS
-set register_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+# OpenSTA counts the macros among the registers, so their clock pins are taken
+# out here and reported apart.
+set register_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
 set port_net [[[[ord::get_db_block] findBTerm core_clk] getNet] getName]
 set on_port_net 0
 foreach pin $register_pins {
