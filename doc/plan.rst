@@ -730,13 +730,13 @@ with the die.
      - 1.1 to 91.6
    * - FIFOs
      - from the north edge, 2 x 33.6 + 6.48 = 73.7 um
-     - 111.0 to 184.7
+     - 113.7 to 187.3
    * - Gap at the stream pins
      - the rest of the west columns
-     - 91.6 to 111.0 (19.4 um)
+     - 91.6 to 113.7 (22.1 um)
    * - Bank columns
      - centred, 4 x 33.6 + 3 x 6.48 = 153.8 um
-     - 16.0 to 169.8
+     - 17.3 to 171.1
 
 A macro moves by up to 0.024 um (half an M4 pitch) when the macro script puts
 its pins on the M4 tracks, so the FIFOs keep one M4 pitch from the north edge.
@@ -764,8 +764,8 @@ without taps. The outline above has 1,925 row segments, every one with a tap,
 the narrowest 7.07 um (the port strip beside the buffers) and the longest run
 without a tap 49.8 um (run floorplan_52, the same as route_3b).
 
-The central channel, 49.5 x 183.6 um = 9,093 um² on the frozen outline
-(46.5 x 179.3 um = 8,337 um² on the previous one), is the one that the
+The central channel, 51.3 x 186.3 um = 9,549 um² on the frozen outline
+(49.5 x 183.6 um = 9,093 um² on the previous one), is the one that the
 outline resizes. In run floorplan_52a (48.0 um wide) it held
 4,046 um² of cells after placement of route_3b's netlist (46.4%, against
 42.8% in the 51.5 um channel of route_3b), and the builder change adds its
@@ -789,20 +789,20 @@ below it and the record pins above, each group in the map unit's order.
    * - Keys, west, M4, 4 tracks
      - 67
      - 12.9
-     - y 86.3 to 99.0
+     - y 89.8 to 102.5 (route_9)
    * - Records, west, M4, 4 tracks
      - 194
      - 37.2
-     - y 99.1 to 136.2
+     - y 102.6 to 139.7 (route_9)
    * - Clocks, resets, ring, scan, south, M5, 16 tracks
      - 41
      - 41 x 0.768 = 31.5
-     - x 72.5 to 103.2
+     - x 74.9 to 105.6 (route_9)
 
-The key pins reach 4.3 um below the gap, beside the upper buffer in the 8.1 um
+The key pins reach 1.8 um below the gap, beside the upper buffer in the 8.1 um
 port strip, and the record pins run along the FIFO column, where the strip is
 16.4 um wide. The south pins are centred under the central channel (x 65.0 to
-111.5).
+116.3).
 
 **Placement.** The macros are placed by script from queries on the instance
 names. Signals route on M1 to M7.
