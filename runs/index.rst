@@ -349,3 +349,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      -
      - key buffer clocks advanced 63 to 89 ps; first variant +2.3 ps at global route
      - route_8
+   * - route_9
+     - 249ab81, clean checkout, ``make signoff``
+     - sign-off, SIGNOFF FAIL (drc, goals; both listed since 8af651a)
+     - +8.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router markers, 1 deck marker (V1.S.2) in the default draw
+     - 53,164 placed cells, 44,444 instances, die 23,705.3 um², rate 99.60
+     - route_9

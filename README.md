@@ -6,56 +6,59 @@ brick's occupancy in eight SRAM banks, walks the occupied 8x8x8 windows in
 Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
-configuration ring, 16 SRAM macros and 42,179 instances after synthesis
-(50,368 placed standard cells on route_7).
+configuration ring, 16 SRAM macros and 44,460 instances after synthesis
+(53,164 placed standard cells on route_9).
 
-![Routed layout, run route_7](runs/route_7.png)
+![Routed layout, run route_9](runs/route_9.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
-notes, the design review and the flow package). Runs that decided something
-are recorded in `runs/`, with the table in `runs/index.rst`.
+notes, the design review, the store and key ring note and the flow package).
+Runs that decided something are recorded in `runs/`, with the table in
+`runs/index.rst`.
 
 ## State
 
-The block is **not signed off**. Run route_7 (a clean checkout of 8459679
-with an empty build folder, `make groute THREADS=8` and then `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record` in the same clone, 4,811 s in all,
-`runs/route_7.rst`) gives `SIGNOFF OPEN`: 26 checks of `signoff` pass,
-routing, DRC and LVS are clean, and the only open item is the throughput
-goal, at 76.34% of the pace on its lowest segment. One of the project's own
-checks misses and is listed with its figure and cause in `signoff/pending`:
-the net capacitance estimate (78.5% against 90%). The slack drift now keeps
-every stage inside its margin. route_7 is the database of release 1.2. The
-bench and its cases are locked with the limits, and `signoff lock` passes.
+The block is **not signed off**. Run route_9 (a clean checkout of 249ab81
+with an empty build folder, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record`, `runs/route_9.rst`) closes timing, routing and LVS
+on the RTL frozen at 1eaa1f3, which adds the small-brick store and the key
+ring, and reaches the throughput goal: 99.60% of the pace on the lowest
+segment at eight lanes and 99.77% at four. Two items of `signoff` are open
+and listed in `signoff/pending`: one DRC marker (V1.S.2, between two clock
+tree delay nets, a rule that the detailed router's rules do not hold) and the
+die-area goal, which the locked limits still give for the previous outline.
+Three of the project's own checks miss and are listed: the net capacitance
+estimate (77.8%), the RC table on M6 (-5.6%) and the slack drift at
+synthesis (91.4% inside its margin). `signoff lock` passes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | pass, in 27.1 s of simulation (`signoff` asks for 40 s) | route_7 sign-off |
-| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 76.34 (slots_w2_dilating); strict bound 71.93; 75.68 at `LANES` = 4 | route_7 sign-off; `make bench-lanes4` on 358133e's bench |
-| window issue to first record | at most 14 cycles | 10 | route_7, `make check_latency` |
-| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_7 sign-off |
-| mutants | 85% all, 70% control | 29 of 30, 20 of 20 (one equivalent); the survivor proved equivalent on the ingest and builder by `make mutant9_equiv` | route_7 sign-off |
-| coverage | 90% lines and branches | 100% and 100% | route_7 sign-off |
-| instances | at most 96,000 | 42,179 after synthesis, 50,368 placed standard cells | route_7 |
-| setup at SS, extracted | 0 | +27.5 ps (func), +647.2 ps (shift) | route_7 sign-off |
-| hold at SS, TT and FF | 0 | +25.9, +15.5, +5.4 ps | route_7 sign-off |
-| slew, capacitance | 320 ps, limits | 251.4 ps worst, none over | route_7 sign-off |
-| clock slew at TT | 60 ps | 44.2 ps worst | route_7 sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 350.0 ps worst, 46.9 ps skew (31.4 ps at FF) | route_7, `make check_clock` |
-| port skew at SS | 46.9 ps | 15.5 ps | route_7 sign-off |
-| SLVT share | at most 28% | 2.48% | route_7, `make check_targets` |
-| start utilization | 52% | 51.85% | route_7, `make check_targets` |
-| die area | 23,050 to 23,065 um² | 23,058.0 um² (123.984 x 185.976 um) | route_7 sign-off |
-| static IR drop per rail | 3% | 0.59% VDD, 0.54% VSS (estimate) | route_7 sign-off |
-| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_7 sign-off |
-| DRC beyond a stock block | none | 0 on the 181 of 247 windows checked | route_7 sign-off and seeds 2 to 35 |
-| scan chains | 16, flushed | 16 (360 to 363 flops, chain 15 76), 0 mismatches | route_7, `make scan_sim` |
-| four-state reset | no unknown control output | pass, both resets together and ring first | route_7, `make xcheck_final` |
-| pre-route RC table, M2 to M7 | within 5% | within 1.1% on every layer | route_7, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 78.5% | route_7, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 99.9%, placement 98.8%, clock tree 99.8%, global route 99.8% | route_7, `make drift_check` |
-| routed netlist on the flow's lists | only listed cells | 0 unlisted, 0 don't-use | route_7, `make check_targets` |
-| views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner | route_7, `make views_check` |
+| bench, all twelve runs | pass | pass, in 33.3 s of simulation (`signoff` asks for 40 s) | route_9 sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_9 sign-off; `make bench-lanes4` at 1eaa1f3 |
+| window issue to first record | at most 14 cycles | 10 | route_9, `make check_latency` |
+| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_9 sign-off |
+| unit benches, store and key ring bench | pass | 6 of 6; 24 of 24 runs at both lane counts | `make unit`, `make bench-store` at 1eaa1f3 |
+| mutants | 85% all, 70% control | 26 of 30, 18 of 20 (one equivalent); five of the six survivors fail the unit benches | route_9 sign-off |
+| coverage | 90% lines and branches | 99.37% and 98.57% | route_9 sign-off |
+| instances | at most 96,000 | 44,444 after synthesis, 53,164 placed standard cells | route_9 |
+| setup at SS, extracted | 0 | +8.4 ps (func), +639.6 ps (shift) | route_9 sign-off |
+| hold at SS, TT and FF | 0 | +28.8, +17.0, +5.1 ps | route_9 sign-off |
+| slew, capacitance | 320 ps, limits | 252.9 ps worst, none over | route_9 sign-off |
+| clock slew at TT | 60 ps | 35.3 ps worst | route_9 sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 338.9 ps worst, 37.5 ps skew (35.2 ps at FF), macros apart | route_9, `make check_clock` |
+| port skew at SS | 46.9 ps | 16.8 ps | route_9 sign-off |
+| SLVT share | at most 28% | 3.07% | route_9, `make check_targets` |
+| start utilization | 52% | 51.91% | route_9, `make check_targets` |
+| die area | 23,050 to 23,065 um² (locked, previous outline) | 23,705.3 um² (125.712 x 188.568 um), listed | route_9 sign-off |
+| static IR drop per rail | 3% | 0.60% VDD, 0.57% VSS (estimate) | route_9 sign-off |
+| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_9 sign-off |
+| DRC beyond a stock block | none | 1 (V1.S.2) on the 50 of 247 windows of the default draw, listed | route_9 sign-off |
+| scan chains | 16, flushed | 16, 0 mismatches | route_9, `make scan_sim` |
+| four-state reset | no unknown control output | pass, both resets together and ring first | route_9, `make xcheck`, `make xcheck_final` |
+| pre-route RC table, M2 to M7 | within 5% | M6 capacitance -5.6%, every other layer within 2.6%, listed | route_9, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 77.8%, listed | route_9, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 91.4%, listed; placement 99.9%, clock tree 100.0%, global route 100.0% | route_9, `make drift_check` |
+| views read back | sign-off slack within 1 ps | within 0.000 ps in every mode and corner | route_9, `make views_check` |
 
 ## Releases
 
@@ -66,12 +69,14 @@ commit and the run that its figures come from.
 |---|---|---|---|
 | 1.0 | `v1.0`, on f3b3053 | route_2 (stages of a252582, sign-off at 974fd6b) | `SIGNOFF FAIL`, 20 checks passing; not signed off; `--release` was not run on it |
 | 1.1 | `v1.1`, on 9c85f67 | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
-| 1.2 | `v1.2`, on the commit that closes the release | route_7, a clean checkout of 8459679 | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_7: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
+| 1.2 | `v1.2`, on 5df4b69 | route_7, a clean checkout of 8459679 | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_7: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
+| 1.3 | `v1.3`, on the commit that closes the release | route_9, a clean checkout of 249ab81 | `SIGNOFF FAIL` with 249ab81's pending list (drc, goals; 25 passing), `SIGNOFF OPEN` with the list of 8af651a (26 passing, drc and goals open); `signoff run --release` on route_9: `SIGNOFF FAIL`, 26 checks passing, failed only on drc and goals |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
 records, the documents, the pending list and scripts that no flow stage
-reads, so route_6's and route_7's databases and views stand for them.
+reads, so route_6's and route_7's databases and views stand for them. The
+same holds for release 1.3 after 249ab81 and route_9.
 
 A released state is rebuilt from its commit alone: check it out into a clean
 folder with an empty `build/`, and run `make signoff` (add `THREADS=8` to
@@ -79,17 +84,19 @@ match the runs above). Stage thread counts are fixed in the makefiles, so the
 stages repeat exactly, and `THREADS` sets only the sign-off run and the own
 checks.
 
-**RTL freeze.** The RTL is frozen again at commit 1fbb938. The change since
-the previous freeze (21bf4f8) lets the builder take two key words a cycle once
-a brick is in the buffers, write the keys outside the walked brick's reach at
-once, and queue two built bricks, because the route_4c bench under the pace
-that counts the last walk gave 61.87% on its lowest segment and the brick
-pipeline model traced the misses to these causes (commit 5ccde9e,
-`runs/brick_pipeline.rst`, review rows Y1 to Y6 in `doc/design_review.rst`).
-The frozen netlist has 42,195 instances and 5,417.0 um² of cells, and the
-outline is sized from it for 52% (`doc/plan.rst`, Floorplan). Coverage and
-mutants run in CI and in sign-off, and an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+**RTL freeze.** The RTL is frozen again at commit 1eaa1f3. The change since
+the previous freeze (1fbb938) adds the small-brick store and uses the four
+key buffers as one ring with a write queue, because the throughput goal was
+the only open item of `signoff` (76.34% of the pace on slots_w2_dilating on
+route_7), and the brick pipeline model's fourth attempt put every segment at
+99.43% or more with both (`runs/brick_pipeline.rst`, Fourth attempt; plan
+`doc/store_ring.rst`; design review rows Z1 to Z13, Z1 and Z2 fixed in the
+plan before the RTL). The frozen netlist has 44,460 instances, 5,950 flops
+and 5,769.3 um² of cells, and the outline is sized from it for 52%
+(`doc/plan.rst`, Floorplan). The bench and its cases are to be locked again
+from release 1.3's commit. Coverage and mutants run in CI and in sign-off,
+and an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Build and test
 
@@ -99,8 +106,9 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the bench with mutants and coverage under `signoff` beside
-synthesis, the floorplan-to-placement stages and scan stitching, the flow
+It runs the bench with mutants and coverage under `signoff` beside the
+plain bench, the unit benches, the store and key ring bench at both lane
+counts, synthesis, the floorplan-to-placement stages and scan stitching, the flow
 guard (unmatched SDC names, unconstrained endpoints, illegal macros,
 unconnected supplies) and its spoiled-copy failure, the floorplan and scan
 check (with the chains) and its spoiled-copy failure, and `signoff run
@@ -125,7 +133,7 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
 | `make density_map` | cell density and global-route guide use in 5 um tiles over the builder, crossbar and walker regions, as a report and a picture (`DENSITY_DB`, global route by default) |
 | `make drc_windows` | which of the die's windows the DRC deck of `signoff` ran on, over the default draw and the folders of any further seeds given in `DRC_RUNS` |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
 
@@ -158,57 +166,44 @@ measure. Each has a target that shows it failing on a spoiled copy.
 
 ## Known gaps
 
-- Throughput reaches 76.34% of the pace on its lowest segment (a 2,048-key
-  brick and two one-key bricks, repeated, dilating) and stays under 95% on
-  four more (stride2 92.09, alternating_submanifold 94.15). The two bank
-  slots bind: the next large brick takes a slot only behind the second
-  one-key brick, whose last word waits for the whole large walk. `make
-  bench-lanes4` passes every run and fails on the rate (75.68%). The fourth
-  attempt, in the brick pipeline model, is a store in flops for a one-beat
-  brick with the key buffers as one ring and a write queue: it puts every
-  segment at 99.43% or more at eight lanes and 99.78% at four
-  (`runs/brick_pipeline.rst`, section Fourth attempt). Its plan
-  (`doc/store_ring.rst`) and review (design review rows Z1 to Z13, two
-  faults fixed in the plan) are done, and its RTL is not built in this
-  release. Two checks of the locked bench would fail by design on it
-  (row Z6), and the outline would grow with its 462 flops.
-- The net estimate reaches 78.5% against 90% on route_7 (80.2% on route_6).
-  Its misses are spread over every unit, on the upper layers and over the
-  macro columns, rather than gathered on the crossbar
+- The die-area goal of the locked limits (23,050 to 23,065 um²) describes the
+  outline of the RTL frozen at 1fbb938. The store and key ring RTL, frozen at
+  1eaa1f3, is sized by the same rule to 125.712 x 188.568 um (23,705.3 um²,
+  51.91% start utilization), and the goal stays listed in `signoff/pending`
+  until the locked limits follow the new outline.
+- The slack drift of synthesis keeps 91.4% of route_9's worst endpoints
+  inside its margin, and the RC table's M6 capacitance is 5.6% under
+  route_9's extraction. Both tables of the flow package (the expected clock
+  latency with the margins, and the RC table) still come from earlier runs,
+  and refitting them from route_9 needs a run from a clean checkout that did
+  not fit in release 1.3.
+- The net estimate reaches 77.8% against 90% on route_9 (78.5% on route_7).
+  On route_7 its misses were spread over every unit, on the upper layers and
+  over the macro columns, rather than gathered on the crossbar
   (`runs/route_7_net_classes.txt`). Coupling that detailed track assignment
   sets is the largest part of the error.
-- Mutants: 29 of 30 in the full draw and 20 of 20 in control (route_7). The
-  survivor, mutant 9, ties key buffer 1's macro enable pin high. It only
-  makes that buffer read while a core reset holds its clock gate open, and
-  the builder takes that word only after the next read of the buffer. `make
-  mutant9_equiv` proves it equivalent on the key ingest and the builder: the
-  original and mutated RTL, every input free, the core reset free in every
-  cycle and `scan_en` held low, keep every output and every shared register
-  equal in every cycle from an all-zero start (signal correspondence and PDR
-  in ABC, about 4 minutes). The buffer's array is replaced by a word that
-  both designs share, so the proof holds for any content, and the clock gate
-  and macro are cycle models of the proof's own rather than the bench's
-  models. That the rest of the core follows is argued, not proved: it is
-  identical in both designs and sees only the ingest's and builder's
-  outputs. `make mutant9_equiv_bad` shows the proof failing with a trace
-  when `we_in` is tied high instead, when `scan_en` is free, and when the
-  buffer's read port itself is compared. `signoff`'s own proof of this
-  mutant stays undecided, so its draw still counts it as a survivor.
-- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
-  route_7's final GDS the default draw and seeds 2 to 35 together checked 181
-  windows with no marker beyond a stock block. Seeds 31 to 35 added
-  1, 0, 2, 0 and 1 windows, so three seeds in a row without a new window
-  were not reached. The other 66 were never checked,
-  63 of them in columns 0 to 6 and 12 of the 13, which the draws seldom
-  reach (`runs/route_7_drc_windows.txt`).
-- The bench's twelve runs took 27.1 s of simulation in route_7's sign-off
-  and 41.9 s in route_6's, with the same bench and RTL, so the figure follows
-  the machine's load, and the margin under the 40 s that `signoff` asks for
-  is not certain.
-- Placement reads the expected clock latency by pin name, so a register
-  renamed in a later netlist keeps only the clock's mean latency, with a
-  warning and no stop. Regenerate the file (`make clock_latency`) after a
-  netlist change.
+- The key buffers' read paths into the builder's pass check are the longest
+  of the design. They close only with the clock tree stage's useful skew at
+  the four key buffer macros (`flow/stages/macro_skew.tcl`), and two netlists
+  of the same logic placed 65 ps apart on them before that (route_8).
+- Mutants: the released bench alone leaves six survivors of the frozen RTL's
+  draw (26 of 30, 18 of 20 control, pass). Five fail the unit benches, which
+  `signoff` does not run. Mutant 104 sits in the write queue's second entry,
+  which design review row Z3 shows is never used, and no proof of its
+  equivalence was made. The proof of release 1.2's mutant 9 is retired with
+  the ingest that it covered.
+- A beat past a brick's 512th still needs a free ring word at acceptance, so
+  behind a full ring it waits (design review row Z4, stated in the interface,
+  not changed in the RTL).
+- The store's 129 flops are placed by the placer without a region. On route_8
+  they spread from the key buffer outputs that load them to the walker in the
+  central channel.
+- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw, and
+  release 1.3 was checked with the default draw only (`runs/route_9.rst`).
+- The expected clock latency file names pins, so the store and ring registers
+  and the registers whose names changed (507 clock pins on route_8) keep the
+  clock's mean latency until `make clock_latency` is run on a routed run of
+  this netlist. Placement reports the counts.
 - The timing model drops the derates and carries only the latest
   clock-to-output arrival, so hold across the stream ports needs flat timing
   at the top (*Rebun-OCT integration notes*).
