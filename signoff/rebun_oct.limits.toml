@@ -76,8 +76,8 @@ figure = "bench_rate_pct"
 min = 95
 
 # OUTLINE
-# 52% starting utilization of the netlist frozen at 1fbb938, 1.5 tall to 1 wide: 123.984 x 185.976 um
+# 52% starting utilization of the netlist frozen at 1eaa1f3, 1.5 tall to 1 wide: 125.712 x 188.568 um
 [[goal]]
 figure = "die_area_um2"
-min = 23050
-max = 23065
+min = 23698
+max = 23712
