@@ -58,7 +58,7 @@ The set-up only removes or tightens what the kit gives. Every layout the flow
 makes under it is therefore also legal under the kit's own DRC deck, LVS rules
 and extraction rules, and sign-off runs those unchanged. The generator reads
 the kit where it is installed and writes its copies under ``build/setup``. On
-the installed kit it makes three changes, which it lists in
+the installed kit it makes four changes, which it lists in
 ``build/setup/technology.txt``:
 
 * The Pad layer and the V9 cut above M9 are removed, with the vias and via
@@ -67,6 +67,9 @@ the installed kit it makes three changes, which it lists in
   0.045 um, so neither the router nor the grid places cuts that the deck
   refuses. The cut pitch of the generated via rules is held to the deck's
   spacing in the same way, which needs no change on this kit.
+* The V1 and V2 cut spacing, 0.018 um, is raised to 0.023 um, the deck's
+  corner-to-corner spacing between two cuts that both end a wire with a 5 nm
+  end cap (V1.S.2, V2.S.2). See *Corner spacing of V1 and V2* below.
 * M8 and M9 take the resistance of the kit's extraction rules (8.4 and
   8.9 ohm/um at minimum width). The kit's layer RC has none for them, which
   stops OpenROAD's drop analysis.
@@ -84,6 +87,84 @@ expects: a missing Liberty or LEF view, a corner that lacks a cell of another
 corner, a make variable it cannot expand, a top signal layer above the kit's,
 a removed layer that is still named, a site that no cell uses, or a deck that
 no longer sets its thread count.
+
+**Corner spacing of V1 and V2.** The kit's DRC deck measures two V1 cuts
+(18 x 18 nm) in two ways. Cuts whose projections overlap, on one M2 track or
+on neighbouring tracks, need 18 nm edge to edge (V1.S.1). Cuts whose
+projections do not overlap, such as two cuts on neighbouring M2 tracks (36 nm
+apart, 18 nm between the cuts) shifted along the track, are measured corner
+to corner: 23 nm where both cuts end their M2 wire with a 5 nm end cap
+(V1.S.2), 27 nm where one does (V1.S.4) and 30 nm where neither does
+(V1.S.3). V2 has the same four rules on M3, V3 on M4. The kit's technology
+LEF gives V1 and V2 a plain cut spacing of 18 nm, so the detailed router
+could put two such cuts 20.6 nm apart corner to corner, which it did once on
+route_9 (10 nm apart along the track, between two clock tree delay nets
+beside FIFO 3's read clock gate), with no marker of its own.
+
+The router's cut rules (the technology LEF's cut ``SPACING`` and the LEF 5.8
+cut spacing properties that OpenROAD reads) have no condition on a metal end
+cap, so no form of the three rules reads into it exactly. It measures a plain
+cut ``SPACING`` edge to edge in every direction (the Euclidean distance of the
+two rectangles), so the set-up now gives V1 and V2 a plain spacing of 23 nm:
+no two cuts of either layer can then come closer than 23 nm in any
+direction, which holds V1.S.2 and V2.S.2 between every pair of cuts, whatever
+their end caps. The router's via ends its M2 wire with the 5 nm cap (the
+kit's ``VIA12`` extends M2 5 nm past the cut on both sides), which is the case
+V1.S.2 covers. V3 already has a spacing table of 34 nm in the kit's LEF, and V4
+and up have single rules that the set-up already holds.
+
+The rule now holds more than V1.S.1 asks where projections overlap (23 nm
+against 18 nm). By our reasoning, not measured, two cuts of different nets
+that close would mostly bring their wires closer than the metal rules allow
+anyway, so little is lost. The grid's rail vias between M1 and M2, and
+between M2 and M3 under the M5 straps, are generated with the layer's
+spacing and so stand further apart than before (pitch 41 nm in place of
+36 nm, fewer cuts on each rail).
+
+Holding 30 nm everywhere would hold V1.S.3 and V1.S.4 as well, but it also
+forbids a diagonal pair of cuts on neighbouring tracks and neighbouring M1
+pins (25.5 nm apart), which the deck allows when both end their wires.
+Judged on route_9's global route database (run v1_spacing, in its own build
+folder, eight threads), the router's first two passes left 100,506 and
+59,391 markers against route_9's 20,379 and 3,973, and the run was stopped.
+The 23 nm rule is judged in the table below. V1.S.3 and V1.S.4 stay outside
+what the router holds: they need a cut in the middle of a wire beside
+another cut less than 30 or 27 nm away, and none was seen in route_7's 181
+or route_9's 50 checked windows.
+
+.. list-table:: Detailed route of route_9's global route database, eight threads
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - route_9 (V1, V2 at 18 nm)
+     - v1_spacing, 23 nm
+     - v1_spacing, 30 nm
+   * - markers after passes 0, 1, 2, 3, 4
+     - 20,379, 3,973, 3,419, 163, 11
+     - 22,437, 5,535, 4,889, 202, 9
+     - 100,506, 59,391, stopped
+   * - passes to 0 markers
+     - 8 (two guide passes, one stubborn)
+     - 6 (one guide pass)
+     -
+   * - detailed route stage (s)
+     - 1,522
+     - 1,495
+     -
+   * - V1 cuts
+     - 179,773
+     - 179,771
+     -
+   * - pins without access
+     - 0 of 4,031 pins of 512 patterns
+     - 0 of 4,031
+     - 0 of 4,031
+
+The 23 nm rule routes as route_9 did, in as much time and with the same
+number of V1 cuts, so it costs the router nothing that these figures show.
+Whether it removes the deck's marker is shown by the release run's DRC, not
+by the router, which reported 0 markers on route_9 too.
 
 
 Cell lists

@@ -368,6 +368,41 @@ for cut, spacing in sorted(deck_spacing.items()):
         text = text.replace(plain.group(0), plain.group(0).replace(plain.group(1), f"{spacing:.3f}"))
         notes.append(f"{cut} cut spacing {plain.group(1)} raised to the deck's {spacing:.3f}")
     tech = tech.replace(layer.group(0), text)
+
+# Corner-to-corner cut spacing. For V0 to V3 the deck measures two cuts whose
+# projections do not overlap corner to corner: 23 nm where both end a wire with
+# a 5 nm end cap (VN.S.2), 27 nm where one does (VN.S.4) and 30 nm where
+# neither does (VN.S.3). The router's cut spacing rules have no end-cap
+# condition, but it measures a cut layer's plain SPACING edge to edge in any
+# direction, so a SPACING of 23 nm holds VN.S.2 between every pair of cuts.
+# The router's vias end a wire with such a cap. Holding 30 nm everywhere would
+# also hold VN.S.3 and VN.S.4, but it forbids the diagonal pair of cuts on
+# neighbouring tracks (25.5 nm) that the deck allows with end caps, and the
+# router's first passes left five to fifteen times the markers (run v1_spacing).
+# Only cuts that the router places (V1 and up) are raised, and only where the
+# LEF holds less.
+corner_spacing = {}
+for cut, value in re.findall(r"^(v\d)\.edges[^\n]*?(\d+)\.nm, euclidian\)[^\n]*?\.output\(\"V\d\.S\.\d+\", "
+                             r"\"[^\"]*corner-to-corner spacing between two V\d instances\W+both with a", deck, re.M):
+    corner_spacing[cut.upper()] = int(value) / 1000
+if not corner_spacing:
+    raise SystemExit("the deck holds no corner-to-corner cut spacing rule for cuts with end caps")
+for cut, spacing in sorted(corner_spacing.items()):
+    layer = block("LAYER", cut).search(tech)
+    if not layer or cut == "V0":
+        continue
+    text = layer.group(0)
+    plain = re.search(r"^\s*SPACING ([\d.]+) ;", text, re.M)
+    table = re.search(r"DEFAULT ([\d.]+)", text)
+    if not plain and not table:
+        raise SystemExit(f"{cut} has no cut spacing that the corner rule can raise")
+    if table and float(table.group(1)) < spacing:
+        text = text.replace(table.group(0), f"DEFAULT {spacing:.3f}")
+        notes.append(f"{cut} cut spacing {table.group(1)} raised to the deck's corner-to-corner {spacing:.3f}")
+    if plain and float(plain.group(1)) < spacing:
+        text = text.replace(plain.group(0), plain.group(0).replace(plain.group(1), f"{spacing:.3f}"))
+        notes.append(f"{cut} cut spacing {plain.group(1)} raised to the deck's corner-to-corner {spacing:.3f}")
+    tech = tech.replace(layer.group(0), text)
 for rule in re.finditer(r"^VIARULE (\S+) GENERATE.*?^END \1", tech, re.S | re.M):
     text = rule.group(0)
     cut = re.search(r"LAYER (V\d) ;\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;\s*SPACING ([\d.]+) BY ([\d.]+) ;", text)
