@@ -134,8 +134,11 @@ of one bank in different groups) stays on the bank path.
 Store registers
 ~~~~~~~~~~~~~~~
 
-The store is a module of its own, ``oct_store`` (instance ``u_store``),
-placed in the central channel beside the builder and walker.
+The store is a module of its own, ``oct_store`` (instance ``u_store``).
+Its registers have no placement region: the placer puts them between the key
+buffer outputs, where the store is written, and the walker and builder at the
+west edge of the central channel, which read it (see *Placement of the
+store* below).
 
 .. list-table::
    :header-rows: 1
@@ -899,7 +902,9 @@ Logic, from the record's estimate in standard cells:
    * - Total before placement buffering
      - 3,507
 
-About 2,070 cells and 206 flops of the store sit in the central channel. The
+About 2,070 cells and 206 flops of the store sit in the central channel (an
+estimate made before placement; see *Placement of the store* for where
+placement puts them). The
 queue's 152 flops and the write multiplexers belong beside the key buffers,
 in the buffer channel and the gap at the stream pins. Placement adds about 9%
 of buffers, so the change comes to about 3,800 placed cells, and synthesis
@@ -1169,3 +1174,50 @@ The RTL differs from the text above in four points:
 The model checks no data and holds no bad brick, drop or reset, so those
 cases rest on the unit benches, the store and ring bench and the released
 bench.
+
+Placement of the store
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan put the store's registers in the central channel beside the builder
+and walker. On route_9 they had no region, and the placer spread them from
+the key buffer outputs to the walker (x 37 to 88 um between the 5th and 95th
+percentile, median x 66.2 um, y 14 to 92 um). Whether a region serves them
+was decided at placement (run store_region): the placement stage of one
+netlist and floorplan, with the latency file, margins and RC table refitted
+from route_9, run without and with an inclusive region that holds the 130
+registers of ``u_store`` in the central channel's western half beside the
+builder and walker (x 65.5 to 90 um, y 10 to 100 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Placed, at SS
+     - no region
+     - region
+   * - Worst setup slack (ps)
+     - -6.0
+     - -10.8
+   * - Total negative slack (ps)
+     - -15.0
+     - -71.6
+   * - SLVT cells
+     - 1,610 (3.2%)
+     - 2,174 (4.3%)
+   * - Nets of the store's registers
+     - 276
+     - 275
+   * - Their half-perimeter wire length (um)
+     - 5,934 (mean 21.5)
+     - 8,414 (mean 30.6)
+   * - Store registers, x (5th, 50th, 95th percentile, um)
+     - 51.1, 66.2, 88.1
+     - 65.8, 66.2, 77.0
+
+Held in the region, the registers crowd its west edge (95% of them west of
+x 77 um), as near as it lets them come to the buffer channel; the store's
+nets are 42% longer in all, and placed timing and repair are worse. So the
+store has no region.
+The placement matches this text: its registers settle where the write keys
+arrive from the buffer channel and the walker and builder read them, from
+the buffer channel to the west edge of the central channel.
