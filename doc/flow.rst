@@ -328,6 +328,58 @@ fitted per-cut values (V1 to V3 17.6 to 17.8 ohm, V4 and V5 12.2 ohm, V6 8.5
 ohm). The clock wire value of the placement estimate is 56.97 ohm/um and
 0.1494 fF/um, but the clock tree stage balances on the M5 values.
 
+**Refit on route_9.** The store and key ring RTL and its outline moved the
+routing on M6: judged on route_9 (``make rc_check``), the table fitted on
+route_5 read M6 capacitance 5.6% under the extraction, past the 5% limit.
+The table in force is fitted on route_9's final database (``make rc_fit
+RC_RUN=route_9``: 52,680 signal nets, 423,648 um routed, the C fit explains
+97.9% of the variance). The occupancy model and the synthesis wire table
+are kept as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Layer
+     - C before, route_5 (fF/um)
+     - C before against route_9 (%)
+     - C in force, route_9 (fF/um)
+     - R in force (ohm/um), change
+   * - M2
+     - 0.1577
+     - -0.6
+     - 0.1587
+     - 29.73, -0.0%
+   * - M3
+     - 0.1401
+     - -0.9
+     - 0.1414
+     - 31.28, -0.0%
+   * - M4
+     - 0.1759
+     - -0.6
+     - 0.1769
+     - 18.01, +0.0%
+   * - M5
+     - 0.1449
+     - -1.5
+     - 0.1471
+     - 18.98, -0.0%
+   * - M6
+     - 0.1445
+     - -5.6
+     - 0.1531
+     - 11.86, -0.0%
+   * - M7
+     - 0.1816
+     - +2.6
+     - 0.1769
+     - 12.50, -0.0%
+
+The vias move by under 0.3% (V5 12.26 ohm against 12.22). A table meets 5%
+on the run it is fitted on, so the release run after it judges it
+(``runs/route_10.rst``).
+
 **Net estimate.** The net check compares each net's global-route estimate
 (``estimate_parasitics -global_routing`` with the table) against its extracted
 capacitance, pins included, for nets longer than 20 um. On route_1 the error
@@ -670,6 +722,65 @@ lies below sign-off's, and the stage did not reach its margin (485 endpoints
 under 125 ps at the stage). SLVT fell from 2.9% to 2.5% after placement and
 from 3.39% to 2.48% routed, and the placed area rose from 12,514 to 12,553 um²
 of cells and macros. ``runs/route_7.rst`` has the figures.
+
+**Refit on route_9.** route_9 (the store and key ring RTL) missed at
+synthesis with the files above: 91.4% of its endpoints inside 274 ps (95th
+percentile 283.3 ps); placement kept 99.9%, the clock tree and global route
+100%. Its latency file came from route_6: 507 of route_9's 5,888 register
+and macro clock pins were not named in it and took the clock's mean, and it
+put the four key buffers' clocks where route_6's tree had them, while
+route_9's clock tree stage advances them (see Clock tree). The files in
+force are refitted from route_9 in the order above:
+
+* ``make clock_latency DRIFT_RUN=route_9``: 5,955 clock pins in 171 groups
+  (55 clock gates, 27 groups of registers behind a gate, 28 macro clock
+  pins, 61 unit regions), every pin named as at sign-off. The key buffers' late latency moves from 347.3,
+  361.6, 344.6 and 362.4 ps to 300.1, 310.4, 300.4 and 286.1 ps, and the
+  clock's mean from 293.1 / 342.9 ps to 284.4 / 333.4 ps (early / late).
+  Re-timed with it, route_9's synthesis drift has a 95th percentile of
+  279.0 ps (283.3 before) and placement's 11.3 ps (30.6 before, median
+  -26.8 ps).
+* ``make margins DRIFT_RUN=route_9 DRIFT_POOL=route_7=FOLDER`` with the
+  guard of the worse run's own 95th percentile (``DRIFT_GUARD=worst``) and
+  the floor kept. route_7 is the last other run with a sign-off, read as it
+  ran (route_6's latency file, the RTL frozen at 1fbb938).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Stage
+     - route_9, re-timed (ps)
+     - route_7 (ps)
+     - Margin in force (ps)
+     - Before (ps)
+   * - synthesis
+     - 279.0
+     - 198.2
+     - 279
+     - 274
+   * - placement
+     - 11.3
+     - 72.8
+     - 125 (floor, 73 measured)
+     - 125
+   * - clock tree
+     - 15.8
+     - 21.3
+     - 33 (floor, 22 measured)
+     - 33
+   * - global route
+     - 15.8
+     - 25.9
+     - 40 (floor, 26 measured)
+     - 40
+
+With the new latency file placement reads close to sign-off, and its margin
+stays at the floor of 125 ps, which the stage does not reach (run
+store_region, no region: -6.0 ps at the stage). The refit was judged at
+placement and global route before the release run: placement -6.0 ps
+(route_9 -59.7 ps with the old file), clock tree +5.0 ps, global route
++17.8 ps (route_9 +11.5 ps) with overflow 0 (``runs/route_10.rst``).
 
 Both spoiled inputs fail the check on route_4c. ``make drift_bad`` (sign-off
 a full period worse) leaves 0.0% of the endpoints inside at every stage, and

@@ -359,3 +359,33 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 1 deck marker (V1.S.2) in the default draw
      - 53,164 placed cells, 44,444 instances, die 23,705.3 um², rate 99.60
      - route_9
+   * - refit_9
+     - be05d3d, route_9's files
+     - refits only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - latency file 5,955 pins all named; margins 279 / 125 / 33 / 40 ps; M6 C +5.9%
+     - route_10
+   * - v1_spacing
+     - route_9's global route database, V1 and V2 cut spacing 23 and 30 nm
+     - detailed route (scratch)
+     -
+     -
+     -
+     -
+     - 23 nm: 0 router markers after 6 passes, 1,495 s; 30 nm: 59,391 after 2, stopped
+     - 179,771 V1 cuts (route_9 179,773)
+     - route_10
+   * - store_region
+     - 5a1da22 with 30 nm cut spacing; region variant of the placement stage
+     - global route (no region), placement (region)
+     - -6.0 placed, +17.8 global route; region -10.8 placed
+     - -15.0; region -71.6
+     - +23.3 / +7.1 (global route)
+     - 0
+     -
+     - store nets 5,934 um; region 8,414 um
+     - route_10
