@@ -118,8 +118,9 @@ against 18 nm). By our reasoning, not measured, two cuts of different nets
 that close would mostly bring their wires closer than the metal rules allow
 anyway, so little is lost. The grid's rail vias between M1 and M2, and
 between M2 and M3 under the M5 straps, are generated with the layer's
-spacing and so stand further apart than before (pitch 41 nm in place of
-36 nm, fewer cuts on each rail).
+spacing and so stand further apart than before: pitch 41 nm in place of
+36 nm, 3,013 cuts on a rail across the core against 3,432, and three cuts in
+each M2 to M3 array as before (route_10's grid).
 
 Holding 30 nm everywhere would hold V1.S.3 and V1.S.4 as well, but it also
 forbids a diagonal pair of cuts on neighbouring tracks and neighbouring M1

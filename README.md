@@ -71,7 +71,7 @@ commit and the run that its figures come from.
 | 1.0 | `v1.0`, on f3b3053 | route_2 (stages of a252582, sign-off at 974fd6b) | `SIGNOFF FAIL`, 20 checks passing; not signed off; `--release` was not run on it |
 | 1.1 | `v1.1`, on 9c85f67 | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 | 1.2 | `v1.2`, on 5df4b69 | route_7, a clean checkout of 8459679 | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_7: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
-| 1.3 | `v1.3`, on the commit that closes the release | route_9, a clean checkout of 249ab81 | `SIGNOFF FAIL` with 249ab81's pending list (drc, goals; 25 passing), `SIGNOFF OPEN` with the list of 8af651a (26 passing, drc and goals open); `signoff run --release` on route_9: `SIGNOFF FAIL`, 26 checks passing, failed only on drc and goals |
+| 1.3 | `v1.3`, on 82755d1 | route_9, a clean checkout of 249ab81 | `SIGNOFF FAIL` with 249ab81's pending list (drc, goals; 25 passing), `SIGNOFF OPEN` with the list of 8af651a (26 passing, drc and goals open); `signoff run --release` on route_9: `SIGNOFF FAIL`, 26 checks passing, failed only on drc and goals |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
@@ -94,8 +94,8 @@ route_7), and the brick pipeline model's fourth attempt put every segment at
 `doc/store_ring.rst`; design review rows Z1 to Z13, Z1 and Z2 fixed in the
 plan before the RTL). The frozen netlist has 44,460 instances, 5,950 flops
 and 5,769.3 um² of cells, and the outline is sized from it for 52%
-(`doc/plan.rst`, Floorplan). The bench and its cases are to be locked again
-from release 1.3's commit. Coverage and mutants run in CI and in sign-off,
+(`doc/plan.rst`, Floorplan). The bench as it stands at release 1.3's commit
+(82755d1) and its cases are locked, and `signoff lock` passes. Coverage and mutants run in CI and in sign-off,
 and an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
