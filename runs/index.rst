@@ -389,3 +389,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      -
      - store nets 5,934 um; region 8,414 um
      - route_10
+   * - route_10
+     - 5ae9acf, clean checkout, ``make signoff``
+     - sign-off, SIGNOFF PASS
+     - +20.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in the default draw
+     - 53,816 placed cells, 44,444 instances, die 23,705.3 um², rate 99.60
+     - route_10

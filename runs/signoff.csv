@@ -50,16 +50,16 @@ rebun_oct,bench_rate_stride2_pct,100.24
 rebun_oct,bench_rate_submanifold_pct,104.49
 rebun_oct,bench_workload_end_ns,177958
 rebun_oct,bench_workload_start_ns,60.6
-rebun_oct,cell_area_um2,7063.09
+rebun_oct,cell_area_um2,7126.15
 rebun_oct,core_area_um2,23017.7
 rebun_oct,die_area_um2,23705.3
 rebun_oct,excepted_endpoints,164
 rebun_oct,exceptions,38
-rebun_oct,hold_slack_ns,0.005102
+rebun_oct,hold_slack_ns,0.005349
 rebun_oct,max_delays_ns,5.938
 rebun_oct,period_ns,0.938
-rebun_oct,power_mw,69.5023
-rebun_oct,setup_slack_ns,0.008351
+rebun_oct,power_mw,70.1161
+rebun_oct,setup_slack_ns,0.020604
 rebun_oct,synth_cells,44444
 rebun_oct,timed_endpoints,27720
-rebun_oct,wire_length_um,437727
+rebun_oct,wire_length_um,438747
