@@ -6,8 +6,9 @@ unit on its west edge, where both streams enter and leave, and takes its
 clocks, resets, ring and test signals on its south edge. These notes list what
 the top must provide and what it receives. The behaviour at the ports is
 specified in the *Rebun-OCT interface*. Figures name the run that made them.
-Run route_9 is the closure run of the RTL frozen at 1eaa1f3, with the
-small-brick store and the key ring, and the database of release 1.3. Figures of route_3b, the closure run of the previous RTL, are
+Run route_10 is the release run of 1.4 and signs off the RTL frozen at
+1eaa1f3, with the small-brick store and the key ring; route_9 was the
+database of release 1.3. Figures of route_3b, the closure run of the previous RTL, are
 kept beside some of them for comparison.
 
 
@@ -29,7 +30,7 @@ Both copies are instances of one abstract, ``rebun_oct``, a block of
   so the top places no cell and routes no signal over it. The west edge
   belongs to the map unit's abutment. On the south edge the top needs room to
   reach the 41 pins on M5 between x = 74.9 and 105.6 um (pin centres,
-  route_9) from the block's origin, and to place hold buffers near ``ring_si`` (see Configuration ring).
+  route_9 and route_10) from the block's origin, and to place hold buffers near ``ring_si`` (see Configuration ring).
 * **Supply.** VDD and VSS are pins on M9 and on M8, all inside the block's
   core, 1.08 um from its edges. On M9 they are vertical straps 1.6 um wide,
   VDD and VSS alternating 5 um apart (12 VDD and 13 VSS). On M8 they are
@@ -62,34 +63,34 @@ is:
    :widths: 16 21 21 21 21
 
    * - Corner
-     - ``core_clk``, route_9 (ps)
+     - ``core_clk``, route_10 (ps)
      - ``core_clk``, route_3b (ps)
-     - ``ring_clk``, route_9 (ps)
+     - ``ring_clk``, route_10 (ps)
      - ``ring_clk``, route_3b (ps)
    * - SS
-     - 308.9
+     - 319.7
      - 281.3
-     - 68.2
+     - 69.3
      - 93.9
    * - TT
-     - 233.6
+     - 240.7
      - 212.6
-     - 51.0
+     - 52.1
      - 73.4
    * - FF
-     - 191.7
+     - 196.8
      - 174.5
-     - 41.5
+     - 42.7
      - 62.3
 
-Across all registers of route_9, the clock check with the final database's
-SPEF (``make check_clock``) gives a mean insertion of 317.6 ps and a worst of
-338.9 ps at SS, and a register skew of 37.5 ps at SS and 35.2 ps at FF. The
-macros are reported apart (272.5 to 341.4 ps at SS), because the clock tree
-stage clocks the four key buffers up to 89 ps early on purpose.
+Across all registers of route_10, the clock check with the final database's
+SPEF (``make check_clock``) gives a mean insertion of 328.6 ps and a worst of
+347.8 ps at SS, and a register skew of 39.4 ps at SS and 28.5 ps at FF. The
+macros are reported apart (275.1 to 352.1 ps at SS), because the clock tree
+stage clocks the four key buffers up to 65 ps early on purpose.
 Sign-off's port skew, the spread of the port registers' arrivals about their
-mean, is 16.8 ps at SS against a budget of 46.9 ps. Sign-off's worst hold at
-FF is +5.1 ps (route_9), which is the margin that the block keeps for the
+mean, is 13.5 ps at SS against a budget of 46.9 ps. Sign-off's worst hold at
+FF is +5.3 ps (route_10), which is the margin that the block keeps for the
 top's flat timing (see Timing model).
 
 The block's tree is not shared with the map unit's, so the top's 5% derate
@@ -153,7 +154,7 @@ frozen ports. The order is data, in ``constraints/pin_order.csv``, which the
 pin script, the floorplan check and the abstract all follow, so transcribing
 the map unit's order changes that table and no script. The pin script places
 the key pins and, north of them, the record pins near the middle of the edge,
-from y = 89.8 to 139.7 um (pin centres, route_9).
+from y = 89.8 to 139.7 um (pin centres, route_9 and route_10).
 
 * **Open.** The order in the table is interim. It has not yet been transcribed
   from the map unit's frozen ports, and the pins are not frozen until it has.
@@ -191,7 +192,7 @@ Scan and test
      - Input
      - Output
      - Clock
-     - Flops, route_9
+     - Flops, route_10
      - Flops, route_3b
    * - 0 to 14
      - ``scan_in[k]``
@@ -240,10 +241,10 @@ block's M9 pins.
    :widths: 46 27 27
 
    * - Figure, SS
-     - route_9
+     - route_10
      - route_3b
    * - Power, functional workload
-     - 69.5 mW
+     - 70.1 mW
      - 69.1 mW
    * - of which in the macros
      - 57.4 mW
@@ -252,13 +253,13 @@ block's M9 pins.
      - 3.76 mV, 0.60%
      - 3.86 mV, 0.61%
    * - Static drop inside the block, VSS
-     - 3.59 mV, 0.57%
+     - 3.67 mV, 0.58%
      - 4.69 mV, 0.74%
    * - Left to the top of the 3%, VDD
      - 2.40%
      - 2.39%
    * - Left to the top of the 3%, VSS
-     - 2.43%
+     - 2.42%
      - 2.26%
 
 The power comes from the testbench's sustained workload in ``func``, with
@@ -266,9 +267,10 @@ sign-off's added 2.0 mW on each bank and FIFO and 1.5 mW on each key buffer.
 The macros take most of it, and their share rests on their typical-only
 Liberty, so the power figures and the drops that follow from them are
 estimates. Power in
-``shift`` has not been measured. On route_9 the drop peaks at the FIFOs,
-``u_outq.u_fifo_3`` on VDD near (52.4, 130.6 um) and ``u_outq.u_fifo_1`` on
-VSS near (21.7, 130.2 um). On route_3b both rails peaked at the clock buffer
+``shift`` has not been measured. On route_10 the VDD drop peaks at the FIFO
+``u_outq.u_fifo_3`` near (52.4, 130.6 um), as on route_9, and the VSS drop at
+the clock buffer ``clkbuf_5_19__f_core_clk_regs`` near (38.2, 68.6 um) (route_9:
+``u_outq.u_fifo_1`` near (21.7, 130.2 um)). On route_3b both rails peaked at the clock buffer
 ``clkbuf_leaf_11_core_clk``, near (38.2, 66.7 um).
 
 
@@ -308,8 +310,9 @@ count from the register nearest the mean clock arrival, and that register
 differs from corner to corner. Each is written with its corner alone, as
 sign-off reads it. ``make views_check`` reads every view back: the abstract
 and each model in a one-instance top, and the netlist, SPEF and SDC against
-sign-off's own slacks. On route_7 they agree with sign-off within 0.001 ps in
-every mode and corner, and the models' 1,566 port arcs lie within 0.5 ps
+sign-off's own slacks. On route_10 they agree with sign-off within 0.000 ps
+in every mode and corner (route_7: 0.001 ps), and the models' 1,566 port arcs
+lie within 0.5 ps
 (setup, hold) and 20 ps (clock to output) of the block's own timing without
 derates.
 
@@ -343,7 +346,7 @@ Timed flat, with the top's clock tree and wires in place of the block's own
 budgets, a block's inner hold paths can read a few picoseconds worse than in
 the block's own sign-off. The block therefore keeps hold margin for the top:
 its ECO stage repairs hold to 5 ps at every corner, and sign-off read the
-worst hold at +5.1 ps at FF on route_9. An inner hold path
+worst hold at +5.3 ps at FF on route_10. An inner hold path
 that reads under 0 ps in the top's flat timing needs an ECO of the block, not
 of the top. Shift mode needs the library copies described under Scan and
 test.

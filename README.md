@@ -7,9 +7,9 @@ Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
 configuration ring, 16 SRAM macros and 44,460 instances after synthesis
-(53,164 placed standard cells on route_9).
+(53,816 placed standard cells on route_10).
 
-![Routed layout, run route_9](runs/route_9.png)
+![Routed layout, run route_10](runs/route_10.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
 notes, the design review, the store and key ring note and the flow package).
@@ -18,48 +18,47 @@ Runs that decided something are recorded in `runs/`, with the table in
 
 ## State
 
-The block is **not signed off**. Run route_9 (a clean checkout of 249ab81
-with an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, `runs/route_9.rst`) closes timing, routing and LVS
-on the RTL frozen at 1eaa1f3, which adds the small-brick store and the key
-ring, and reaches the throughput goal: 99.60% of the pace on the lowest
-segment at eight lanes and 99.77% at four. One item of `signoff` is open
-and listed in `signoff/pending`: one DRC marker (V1.S.2, between two clock
-tree delay nets, a rule that the detailed router's rules do not hold). The
-locked die-area goal now gives the outline of the RTL frozen at 1eaa1f3,
-which route_9 has.
-Three of the project's own checks miss and are listed: the net capacitance
-estimate (77.8%), the RC table on M6 (-5.6%) and the slack drift at
-synthesis (91.4% inside its margin). `signoff lock` passes.
+The block is **signed off**: run route_10 (a clean checkout of 5ae9acf with
+an empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`,
+`runs/route_10.rst`) gives `SIGNOFF PASS` with 27 checks passing, and
+`signoff run --release` on it gives `SIGNOFF PASS` with 28 (the record
+included). It runs the RTL frozen at 1eaa1f3 and the bench of release 1.3,
+unchanged, and reaches the throughput goal: 99.60% of the pace on the lowest
+segment at eight lanes and 99.77% at four. Release 1.4 fixed route_9's one
+DRC marker at its cause (the router now holds the deck's corner spacing of
+V1 and V2 cuts) and refitted the latency file, margins and RC table from
+route_9; on route_10 the drift and the RC table pass. One of the project's
+own checks misses and is listed in `signoff/pending`: the net capacitance
+estimate (79.0% against 90%). `signoff lock` passes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | pass, in 33.3 s of simulation (`signoff` asks for 40 s) | route_9 sign-off |
-| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_9 sign-off; `make bench-lanes4` at 1eaa1f3 |
-| window issue to first record | at most 14 cycles | 10 | route_9, `make check_latency` |
-| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_9 sign-off |
+| bench, all twelve runs | pass | pass, in 34.5 s of simulation (`signoff` asks for 40 s) | route_10 sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_10 sign-off; `make bench-lanes4` at 1eaa1f3 |
+| window issue to first record | at most 14 cycles | 10 | route_10, `make check_latency` |
+| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_10 sign-off |
 | unit benches, store and key ring bench | pass | 6 of 6; 24 of 24 runs at both lane counts | `make unit`, `make bench-store` at 1eaa1f3 |
-| mutants | 85% all, 70% control | 26 of 30, 18 of 20 (one equivalent); five of the six survivors fail the unit benches | route_9 sign-off |
-| coverage | 90% lines and branches | 99.37% and 98.57% | route_9 sign-off |
-| instances | at most 96,000 | 44,444 after synthesis, 53,164 placed standard cells | route_9 |
-| setup at SS, extracted | 0 | +8.4 ps (func), +639.6 ps (shift) | route_9 sign-off |
-| hold at SS, TT and FF | 0 | +28.8, +17.0, +5.1 ps | route_9 sign-off |
-| slew, capacitance | 320 ps, limits | 252.9 ps worst, none over | route_9 sign-off |
-| clock slew at TT | 60 ps | 35.3 ps worst | route_9 sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 338.9 ps worst, 37.5 ps skew (35.2 ps at FF), macros apart | route_9, `make check_clock` |
-| port skew at SS | 46.9 ps | 16.8 ps | route_9 sign-off |
-| SLVT share | at most 28% | 3.07% | route_9, `make check_targets` |
-| start utilization | 52% | 51.91% | route_9, `make check_targets` |
-| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_9 outline |
-| static IR drop per rail | 3% | 0.60% VDD, 0.57% VSS (estimate) | route_9 sign-off |
-| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_9 sign-off |
-| DRC beyond a stock block | none | 1 (V1.S.2) on the 50 of 247 windows of the default draw, listed | route_9 sign-off |
-| scan chains | 16, flushed | 16, 0 mismatches | route_9, `make scan_sim` |
-| four-state reset | no unknown control output | pass, both resets together and ring first | route_9, `make xcheck`, `make xcheck_final` |
-| pre-route RC table, M2 to M7 | within 5% | M6 capacitance -5.6%, every other layer within 2.6%, listed | route_9, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 77.8%, listed | route_9, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 91.4%, listed; placement 99.9%, clock tree 100.0%, global route 100.0% | route_9, `make drift_check` |
-| views read back | sign-off slack within 1 ps | within 0.000 ps in every mode and corner | route_9, `make views_check` |
+| mutants | 85% all, 70% control | 26 of 30, 18 of 20 (one equivalent); five of the six survivors fail the unit benches | route_10 sign-off |
+| coverage | 90% lines and branches | 99.37% and 98.57% | route_10 sign-off |
+| instances | at most 96,000 | 44,444 after synthesis, 53,816 placed standard cells | route_10 |
+| setup at SS, extracted | 0 | +20.6 ps (func), +640.6 ps (shift) | route_10 sign-off |
+| hold at SS, TT and FF | 0 | +20.1, +11.8, +5.3 ps | route_10 sign-off |
+| slew, capacitance | 320 ps, limits | 254.1 ps worst, none over | route_10 sign-off |
+| clock slew at TT | 60 ps | 42.9 ps worst | route_10 sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 347.8 ps worst, 39.4 ps skew (28.5 ps at FF), macros apart | route_10, `make check_clock` |
+| port skew at SS | 46.9 ps | 13.5 ps | route_10 sign-off |
+| SLVT share | at most 28% | 3.59% | route_10, `make check_targets` |
+| start utilization | 52% | 51.91% | route_10, `make check_targets` |
+| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_10 sign-off |
+| static IR drop per rail | 3% | 0.60% VDD, 0.58% VSS (estimate) | route_10 sign-off |
+| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_10 sign-off |
+| DRC beyond a stock block | none | 0 on the default draw's 50 of 247 windows, DRC_SEED_FIGURE | route_10 sign-off and further draws |
+| scan chains | 16, flushed | 16, 0 mismatches | route_10, `make scan_sim` |
+| four-state reset | no unknown control output | pass, both resets together and ring first | route_10, `make xcheck`, `make xcheck_final` |
+| pre-route RC table, M2 to M7 | within 5% | within 2.2% on every layer (table fitted on route_9) | route_10, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 79.0%, listed | route_10, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 99.6%, placement 99.0%, clock tree 99.9%, global route 100.0% | route_10, `make drift_check` |
+| views read back | sign-off slack within 1 ps | within 0.000 ps in every mode and corner | route_10, `make views_check` |
 
 ## Releases
 
@@ -72,12 +71,15 @@ commit and the run that its figures come from.
 | 1.1 | `v1.1`, on 9c85f67 | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 | 1.2 | `v1.2`, on 5df4b69 | route_7, a clean checkout of 8459679 | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_7: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 | 1.3 | `v1.3`, on 82755d1 | route_9, a clean checkout of 249ab81 | `SIGNOFF FAIL` with 249ab81's pending list (drc, goals; 25 passing), `SIGNOFF OPEN` with the list of 8af651a (26 passing, drc and goals open); `signoff run --release` on route_9: `SIGNOFF FAIL`, 26 checks passing, failed only on drc and goals |
+| 1.4 | `v1.4`, on the commit that closes the release | route_10, a clean checkout of 5ae9acf | `SIGNOFF PASS`, 27 checks passing; `signoff run --release` on route_10: `SIGNOFF PASS`, 28 checks passing (record 66 of 66) |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
 records, the documents, the pending list and scripts that no flow stage
 reads, so route_6's and route_7's databases and views stand for them. The
-same holds for release 1.3 after 249ab81 and route_9.
+same holds for release 1.3 after 249ab81 and route_9, and for release 1.4
+after 5ae9acf and route_10 (after it: records, documents, the pending list,
+and the net estimate's model, which only the RC checks read).
 
 A released state is rebuilt from its commit alone: check it out into a clean
 folder with an empty `build/`, and run `make signoff` (add `THREADS=8` to
@@ -134,7 +136,7 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
 | `make density_map` | cell density and global-route guide use in 5 um tiles over the builder, crossbar and walker regions, as a report and a picture (`DENSITY_DB`, global route by default) |
 | `make drc_windows` | which of the die's windows the DRC deck of `signoff` ran on, over the default draw and the folders of any further seeds given in `DRC_RUNS` |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
 
@@ -167,21 +169,22 @@ measure. Each has a target that shows it failing on a spoiled copy.
 
 ## Known gaps
 
-- The slack drift of synthesis keeps 91.4% of route_9's worst endpoints
-  inside its margin, and the RC table's M6 capacitance is 5.6% under
-  route_9's extraction. Both tables of the flow package (the expected clock
-  latency with the margins, and the RC table) still come from earlier runs,
-  and refitting them from route_9 needs a run from a clean checkout that did
-  not fit in release 1.3.
-- The net estimate reaches 77.8% against 90% on route_9 (78.5% on route_7).
-  On route_7 its misses were spread over every unit, on the upper layers and
-  over the macro columns, rather than gathered on the crossbar
-  (`runs/route_7_net_classes.txt`). Coupling that detailed track assignment
-  sets is the largest part of the error.
+- The net estimate reaches 79.0% against 90% on route_10 (77.8% on route_9,
+  78.5% on route_7), with the table and model both fitted on route_9. Its
+  misses are spread over every unit, on the upper layers (M5 to M7 hold 77%
+  of them) and over the macro columns, rather than gathered on the crossbar
+  (`runs/route_10_net_classes.txt`). Coupling that detailed track
+  assignment sets is the largest part of the error.
+- The router holds the deck's corner spacing of V1 and V2 cuts as a plain
+  23 nm spacing, which covers V1.S.2 and V2.S.2 (both cuts with an end cap).
+  The 27 and 30 nm rules for cuts without an end cap (VN.S.3, VN.S.4) have
+  no form the router reads; holding 30 nm everywhere did not route (run
+  v1_spacing). None has been seen in any checked window.
+- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw.
+  DRC_WINDOWS_GAP
 - The key buffers' read paths into the builder's pass check are the longest
   of the design. They close only with the clock tree stage's useful skew at
-  the four key buffer macros (`flow/stages/macro_skew.tcl`), and two netlists
-  of the same logic placed 65 ps apart on them before that (route_8).
+  the four key buffer macros (`flow/stages/macro_skew.tcl`).
 - Mutants: the released bench alone leaves six survivors of the frozen RTL's
   draw (26 of 30, 18 of 20 control, pass). Five fail the unit benches, which
   `signoff` does not run. Mutant 104 sits in the write queue's second entry,
@@ -191,15 +194,12 @@ measure. Each has a target that shows it failing on a spoiled copy.
 - A beat past a brick's 512th still needs a free ring word at acceptance, so
   behind a full ring it waits (design review row Z4, stated in the interface,
   not changed in the RTL).
-- The store's 129 flops are placed by the placer without a region. On route_8
-  they spread from the key buffer outputs that load them to the walker in the
-  central channel.
-- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw, and
-  release 1.3 was checked with the default draw only (`runs/route_9.rst`).
-- The expected clock latency file names pins, so the store and ring registers
-  and the registers whose names changed (507 clock pins on route_8) keep the
-  clock's mean latency until `make clock_latency` is run on a routed run of
-  this netlist. Placement reports the counts.
+- The expected clock latency file names pins, so a register whose name a
+  new netlist changes keeps the clock's mean latency until `make
+  clock_latency` is run on a routed run of that netlist. Placement reports
+  the counts (route_10: every pin from the file).
+- The synthesis margin (279 ps) is the 95th percentile of route_9's own
+  drift, so it held on route_10 (99.6%) but was set on one run of this RTL.
 - The timing model drops the derates and carries only the latest
   clock-to-output arrival, so hold across the stream ports needs flat timing
   at the top (*Rebun-OCT integration notes*).
