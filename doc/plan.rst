@@ -789,15 +789,15 @@ below it and the record pins above, each group in the map unit's order.
    * - Keys, west, M4, 4 tracks
      - 67
      - 12.9
-     - y 89.8 to 102.5 (route_9)
+     - y 89.8 to 102.5 (route_9, route_10)
    * - Records, west, M4, 4 tracks
      - 194
      - 37.2
-     - y 102.6 to 139.7 (route_9)
+     - y 102.6 to 139.7 (route_9, route_10)
    * - Clocks, resets, ring, scan, south, M5, 16 tracks
      - 41
      - 41 x 0.768 = 31.5
-     - x 74.9 to 105.6 (route_9)
+     - x 74.9 to 105.6 (route_9, route_10)
 
 The key pins reach 1.8 um below the gap, beside the upper buffer in the 8.1 um
 port strip, and the record pins run along the FIFO column, where the strip is
