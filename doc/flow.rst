@@ -32,18 +32,18 @@ lines.
        ``flow/setup/rc_model.tcl`` and ``flow/setup/wire_load.tcl``
      - ``scripts/fit_rc.py`` (``make rc_fit``, ``make rc_model``,
        ``make wire_load``)
-     - extraction and global route of run route_5 (table and model), and
+     - extraction and global route of run route_9 (table and model), and
        extraction of run route_1 (wire table)
    * - Stage margins
      - ``flow/setup/margins.tcl``
      - ``scripts/slack_drift.py`` (``make margins``)
-     - endpoint slacks of each stage of runs route_5 and route_6, synthesis
+     - endpoint slacks of each stage of runs route_9 and route_7, synthesis
        and placement timed with the expected clock latency, against their
        sign-off
    * - Expected clock latency
      - ``flow/setup/clock_latency.tcl``
      - ``scripts/clock_latency.py`` (``make clock_latency``)
-     - clock pin arrivals of run route_6's final database with sign-off's SPEF
+     - clock pin arrivals of run route_9's final database with sign-off's SPEF
 
 The two kit-derived parts are rebuilt whenever a kit file or a generator
 changes, and they are never committed. The measured parts are committed
@@ -165,7 +165,10 @@ or route_9's 50 checked windows.
 The 23 nm rule routes as route_9 did, in as much time and with the same
 number of V1 cuts, so it costs the router nothing that these figures show.
 Whether it removes the deck's marker is shown by the release run's DRC, not
-by the router, which reported 0 markers on route_9 too.
+by the router, which reported 0 markers on route_9 too. On route_10, routed
+under the rule, the deck found no marker beyond a stock block in the default
+draw; the further draws and their windows are in ``runs/route_10.rst``
+(DRC windows).
 
 
 Cell lists
@@ -255,9 +258,9 @@ with it (``make rc_check``). The table fitted on route_1 failed that judgement
 on route_2 (M6 C +11.8%, M3 C -5.0%). The table fitted on route_2 passed on
 route_3b (within 3.2%) and route_4c (within 2.8%), but failed on route_5 with
 M2 C at -6.1% and M6 C at +5.0%, the first run of the RTL frozen at 1fbb938.
-The table in force is
+The table in force from release 1.1 to 1.3 was
 therefore fitted on route_5's final database alone (49,013 signal nets,
-416,983 um routed, and the C fit explains 97.8% of the variance). It is
+416,983 um routed, and the C fit explains 97.8% of the variance). It was
 judged on route_6, which routes the same netlist:
 
 .. list-table::
@@ -378,8 +381,12 @@ are kept as they were.
      - 12.50, -0.0%
 
 The vias move by under 0.3% (V5 12.26 ohm against 12.22). A table meets 5%
-on the run it is fitted on, so the release run after it judges it
-(``runs/route_10.rst``).
+on the run it is fitted on, so the release run after it judges it: on
+route_10 every layer's C lies within 2.2% of the extraction (M2 +2.1%, M3
+-1.4%, M4 -1.2%, M5 +0.6%, M6 +0.3%, M7 -2.2%) and every R within 0.0%. The
+occupancy model was fitted again on route_9 on this table (``make rc_model
+RC_RUN=route_9``: 78.1% in-sample, 75.6% and 77.8% on the held-out halves),
+and reads 79.0% on route_10.
 
 **Net estimate.** The net check compares each net's global-route estimate
 (``estimate_parasitics -global_routing`` with the table) against its extracted
@@ -566,7 +573,7 @@ each margin is the pooled 96.8th percentile:
      - 95th percentile, route_4c (ps)
      - 95th percentile, route_5 (ps)
      - 95th percentile, pooled (ps)
-     - Margin in force (ps)
+     - Margin set then (ps)
      - Before (route_4c alone, ps)
    * - synthesis
      - 224.8
@@ -689,7 +696,7 @@ run's own 95th percentile (``DRIFT_GUARD=worst``), with the floor kept:
    * - Stage
      - route_6 (ps)
      - route_5 (ps)
-     - Margin in force (ps)
+     - Margin set then (ps)
      - Before (ps)
    * - synthesis
      - 239.2
@@ -782,6 +789,12 @@ store_region, no region: -6.0 ps at the stage). The refit was judged at
 placement and global route before the release run: placement -6.0 ps
 (route_9 -59.7 ps with the old file), clock tree +5.0 ps, global route
 +17.8 ps (route_9 +11.5 ps) with overflow 0 (``runs/route_10.rst``).
+
+**Judged on route_10.** Every stage held on the release run: synthesis kept
+99.6% of the 1,000 worst endpoints inside 279 ps (95th percentile 224.5 ps),
+placement 99.0% inside 125 ps (94.5 ps, median -4.3 ps), the clock tree 99.9%
+inside 33 ps (21.8 ps) and global route 100.0% inside 40 ps (23.8 ps).
+Placement read -6.0 ps at its stage and sign-off +20.6 ps.
 
 Both spoiled inputs fail the check on route_4c. ``make drift_bad`` (sign-off
 a full period worse) leaves 0.0% of the endpoints inside at every stage, and
