@@ -170,6 +170,11 @@ is its record): **SIGNOFF PASS**, 27 checks passing; not applicable: lock
 frozen, antenna, rebuilt, levels, faults, record. No row of
 ``signoff/pending`` names a ``signoff`` item.
 
+``signoff run signoff/rebun_oct.toml --release -j 4`` on the same database,
+with its own ``--out``: **SIGNOFF PASS**, 28 checks passing, record 66 of 66
+items (the figures equal ``runs/signoff.csv``); not applicable: lock (as
+above), frozen, antenna, rebuilt, levels, faults.
+
 .. list-table::
    :header-rows: 1
 
