@@ -281,3 +281,21 @@ reported one step failed.
      - 23.8
      - 100.0%
      - 100.0%
+
+DRC windows
+-----------
+
+``signoff`` runs the kit's DRC deck on 50 of the die's 247 windows a draw.
+Beyond the default draw of the sign-off above, ``signoff run
+signoff/rebun_oct.toml --only drc --seed N -j 3`` ran in the background on
+route_10's GDS, each with its own ``--out``, three at a time, for N = 2 to 22
+and 101 to 110 (31 draws, 480 to 654 s each). Every draw passed: 0 markers
+beyond a stock block, between 23,696 and 24,484 markers in the rules that
+stock blocks break too, which are not judged. ``make drc_windows`` over the
+32 draws: 174 of 247 windows checked; the new windows per draw fall from
+50, 33, 21, 10, 7, 6, 6, 5 to between 0 and 4 from the ninth draw on (``route_10_drc_windows.txt``,
+with the map and the list of windows never checked). The stopping rule of
+three draws in a row with no new window was not reached (two in a row, seeds
+107 and 108); the session's time ended the draws. The 73 windows never
+checked lie mostly in the die's edge columns: 15 in column 12, 14 each in
+columns 1 and 5, 10 in column 0, 8 in column 4, and 12 in the others.

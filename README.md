@@ -52,7 +52,7 @@ estimate (79.0% against 90%). `signoff lock` passes.
 | die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_10 sign-off |
 | static IR drop per rail | 3% | 0.60% VDD, 0.58% VSS (estimate) | route_10 sign-off |
 | routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_10 sign-off |
-| DRC beyond a stock block | none | 0 on the default draw's 50 of 247 windows, DRC_SEED_FIGURE | route_10 sign-off and further draws |
+| DRC beyond a stock block | none | 0 in the default draw and in 31 further draws, 174 of 247 windows checked | route_10 sign-off and further draws |
 | scan chains | 16, flushed | 16, 0 mismatches | route_10, `make scan_sim` |
 | four-state reset | no unknown control output | pass, both resets together and ring first | route_10, `make xcheck`, `make xcheck_final` |
 | pre-route RC table, M2 to M7 | within 5% | within 2.2% on every layer (table fitted on route_9) | route_10, `make rc_check` |
@@ -180,8 +180,11 @@ measure. Each has a target that shows it failing on a spoiled copy.
   The 27 and 30 nm rules for cuts without an end cap (VN.S.3, VN.S.4) have
   no form the router reads; holding 30 nm everywhere did not route (run
   v1_spacing). None has been seen in any checked window.
-- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw.
-  DRC_WINDOWS_GAP
+- `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
+  route_10 the default draw and 31 further draws found no marker beyond a
+  stock block and covered 174 windows; 73 were never checked, mostly in the
+  die's edge columns, and three draws in a row without a new window were not
+  reached (`runs/route_10_drc_windows.txt`).
 - The key buffers' read paths into the builder's pass check are the longest
   of the design. They close only with the clock tree stage's useful skew at
   the four key buffer macros (`flow/stages/macro_skew.tcl`).
