@@ -370,7 +370,8 @@ ready are both high.
   so the source may change them or drop ``key_valid`` while ``key_ready`` is
   low. ``key_ready`` is low while the core is in reset, until the core holds a
   configuration, while the write queue holds three beats, while the key ring
-  has no free word, and at a brick boundary while four bricks hold
+  has no free word for a beat among the first 512 of its brick (see `Key
+  errors`_), and at a brick boundary while four bricks hold
   descriptors or the configuration's enable bit is 0. ``key_ready`` can fall
   inside a brick, and the source must then hold its beat until it is taken.
 * **Records.** ``rec_valid`` is high exactly when slot 0 holds a record. Once
@@ -587,10 +588,16 @@ and it adds one to both counts. Several errors in one brick give one marker.
    * - length
      - The brick has more than 512 beats.
      - Beats after the 512th are taken up to ``key_last`` and discarded,
-       so the brick never runs into the next one. They take no ring word
-       once checked, but ``key_ready`` reserves a word for every beat that
-       it accepts, so behind a full ring such a beat waits for the builder
-       to free a word, as any other beat does.
+       so the brick never runs into the next one. They take no ring word,
+       and only the last of them takes a place in the write queue, which
+       always has one free. ``key_ready`` therefore does not wait on the
+       ring for them, and they are taken at the full rate up to
+       ``key_last`` whatever the ring holds. The next brick's first beat
+       waits on the ring again, and with exactly one word free it can wait
+       one cycle more, because the last beat still counts as a word until
+       its check. In release 1.4 ``key_ready`` reserved a word for every
+       beat that it accepted, so behind a full ring such a beat waited for
+       the builder to free a word.
    * - mode
      - The mode in force at the first beat is 3.
      -

@@ -8,41 +8,42 @@ THREADS ?= 4
 # last line ends in PASS and the log holds no error from Verilator or an RTL assertion.
 UNIT_DIR ?= build/unit
 UNIT_RTL ?= rtl
+UNIT_TB ?= tb/unit
 UNIT_THREADS ?= $(THREADS)
 UNIT_BENCHES = window8 window4 store ring decision reset
 
 UNIT_VERILATOR = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(UNIT_THREADS) -Itb/unit
-UNIT_COMMON = tb/unit/unit_cells.sv tb/unit/oct_unit_pkg.sv
+  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(UNIT_THREADS) -I$(UNIT_TB)
+UNIT_COMMON = $(UNIT_TB)/unit_cells.sv $(UNIT_TB)/oct_unit_pkg.sv
 UNIT_DESIGN = $(addprefix $(UNIT_RTL)/,$(notdir $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")))
 UNIT_MACROS = models/fakeram_256x64.v models/fakeregfile_128x64.v
 
 unit_top_window8 = window_tb
 unit_flags_window8 = -GLANES=8
 unit_files_window8 = models/fakeregfile_128x64.v $(UNIT_COMMON) \
-  $(addprefix $(UNIT_RTL)/,oct_clock_gate.sv oct_sram_128x64.sv oct_window.sv) tb/unit/window_tb.sv
+  $(addprefix $(UNIT_RTL)/,oct_clock_gate.sv oct_sram_128x64.sv oct_window.sv) $(UNIT_TB)/window_tb.sv
 
 unit_top_window4 = window_tb
 unit_flags_window4 = -GLANES=4
 unit_files_window4 = $(unit_files_window8)
 
 unit_top_store = store_tb
-unit_files_store = $(UNIT_COMMON) $(addprefix $(UNIT_RTL)/,oct_clock_gate.sv oct_store.sv) tb/unit/store_tb.sv
+unit_files_store = $(UNIT_COMMON) $(addprefix $(UNIT_RTL)/,oct_clock_gate.sv oct_store.sv) $(UNIT_TB)/store_tb.sv
 
 unit_top_ring = ring_tb
-unit_files_ring = models/fakeram_256x64.v tb/unit/unit_cells.sv \
-  $(addprefix $(UNIT_RTL)/,oct_clock_gate.sv oct_sram_256x64.sv oct_ingest.sv) tb/unit/ring_tb.sv
+unit_files_ring = models/fakeram_256x64.v $(UNIT_TB)/unit_cells.sv \
+  $(addprefix $(UNIT_RTL)/,oct_clock_gate.sv oct_sram_256x64.sv oct_ingest.sv) $(UNIT_TB)/ring_tb.sv
 
 unit_top_decision = decision_tb
-unit_files_decision = $(UNIT_MACROS) $(UNIT_COMMON) $(UNIT_DESIGN) tb/unit/decision_tb.sv
+unit_files_decision = $(UNIT_MACROS) $(UNIT_COMMON) $(UNIT_DESIGN) $(UNIT_TB)/decision_tb.sv
 
 unit_top_reset = reset_tb
-unit_files_reset = $(UNIT_MACROS) $(UNIT_COMMON) $(UNIT_DESIGN) tb/unit/reset_tb.sv
+unit_files_reset = $(UNIT_MACROS) $(UNIT_COMMON) $(UNIT_DESIGN) $(UNIT_TB)/reset_tb.sv
 
 .PHONY: unit unit_bad
 
 define unit_build
-$(UNIT_DIR)/$(1)/$(1): $$(unit_files_$(1)) tb/unit/top_harness.svh
+$(UNIT_DIR)/$(1)/$(1): $$(unit_files_$(1)) $(UNIT_TB)/top_harness.svh
 	@mkdir -p $(UNIT_DIR)
 	@rm -rf $(UNIT_DIR)/$(1)
 	$(UNIT_VERILATOR) $$(unit_flags_$(1)) --top-module $$(unit_top_$(1)) -o $(1) --Mdir $(UNIT_DIR)/$(1) \
