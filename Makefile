@@ -119,6 +119,7 @@ include flow/rc.mk
 include flow/bench.mk
 include flow/store_bench.mk
 include flow/unit.mk
+include flow/eco.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal
@@ -143,7 +144,7 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 # CONTINUOUS INTEGRATION
 # The bench with mutants runs beside the other steps, which use four threads each. The store and ring bench
 # takes its models from the plain bench run.
-CI_STEPS = bench unit bench-store early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+CI_STEPS = bench unit bench-store eco-ring eco-unit-base early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
 ci:
 	@mkdir -p build/logs
 	@passed=0; failed=0; \
@@ -162,10 +163,12 @@ ci:
 
 # FULL RUN
 # From a clean checkout to GDS and the hand-off views, then the sign-off command and the
-# project's own checks. Every step runs even when an earlier one fails, and the target
-# fails if any did. It takes hours, so CI does not run it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# project's own checks, first on the base build of release 1.4 and then on the functional
+# ECO on top of it, which is the hand-off. Every step runs even when an earlier one fails,
+# and the target fails if any did. It takes hours, so CI does not run it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for both configurations.
 SIGNOFF_STEPS = scan_sim xcheck xcheck_final check_targets check_clock check_latency views_check rc_check drift_check
+ECO_STEPS = eco-synth eco eco-gds eco-views eco-timing
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p build/logs
@@ -174,6 +177,15 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/logs/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	tail -5 build/logs/signoff.log; \
 	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
+	done; \
+	for step in $(ECO_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
+	done; \
+	$(SIGNOFF) run signoff/rebun_oct_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 \
+	  || failed=$$((failed + 1)); \
+	tail -5 build/logs/signoff_eco1.log; \
+	for step in eco-views-check eco-checks; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
 	done; \
 	echo "make signoff: $$failed steps failed, $$(( $$(date +%s) - start )) s"; \
