@@ -144,7 +144,7 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 # CONTINUOUS INTEGRATION
 # The bench with mutants runs beside the other steps, which use four threads each. The store and ring bench
 # takes its models from the plain bench run.
-CI_STEPS = bench unit bench-store eco-ring eco-unit-base early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+CI_STEPS = bench unit bench-store eco1-ring eco1-unit-base early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
 ci:
 	@mkdir -p build/logs
 	@passed=0; failed=0; \
@@ -168,7 +168,7 @@ ci:
 # and the target fails if any did. It takes hours, so CI does not run it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for both configurations.
 SIGNOFF_STEPS = scan_sim xcheck xcheck_final check_targets check_clock check_latency views_check rc_check drift_check
-ECO_STEPS = eco-synth eco eco-gds eco-views eco-timing
+ECO_STEPS = eco1-synth eco1 eco1-gds eco1-views eco1-timing
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p build/logs
@@ -185,7 +185,7 @@ signoff:
 	$(SIGNOFF) run signoff/rebun_oct_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 \
 	  || failed=$$((failed + 1)); \
 	tail -5 build/logs/signoff_eco1.log; \
-	for step in eco-views-check eco-checks; do \
+	for step in eco1-views-check eco1-checks; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
 	done; \
 	echo "make signoff: $$failed steps failed, $$(( $$(date +%s) - start )) s"; \

@@ -12,7 +12,7 @@ stage on that database.
 Sources
 -------
 
-The change is kept as patches that ``make eco-src`` applies to a copy of
+The change is kept as patches that ``make eco1-src`` applies to a copy of
 ``rtl/`` and ``tb/unit/`` in ``build/eco1/src``. A patch must apply without
 offset or fuzz, so a stale patch stops the build.
 
@@ -33,7 +33,7 @@ offset or fuzz, so a stale patch stops the build.
 
 The released bench and the store and ring bench state nothing about
 ``key_ready`` after beat 512 and pass unchanged on the patched copy. The
-patched RTL is synthesized as the base is (``make eco-synth``), and that
+patched RTL is synthesized as the base is (``make eco1-synth``), and that
 netlist is what sign-off proves the ECO against.
 
 Gate change

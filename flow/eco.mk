@@ -8,7 +8,7 @@ ECO_PATCHES = eco/oct_ingest.patch eco/ring_tb.patch
 ECO_COPIED = $(RTL) $(wildcard tb/unit/*)
 $(call hashed,$(ECO_PATCHES) $(ECO_COPIED))
 
-.PHONY: eco-src eco-ring eco-unit eco-unit-base eco-synth
+.PHONY: eco1-src eco1-ring eco1-unit eco1-unit-base eco1-synth
 
 # Each patch must apply exactly, without fuzz or offset, so a patch that has gone stale stops here.
 $(ECO_SRC)/applied.txt: $(call hashes_of,$(ECO_PATCHES) $(ECO_COPIED))
@@ -22,18 +22,18 @@ $(ECO_SRC)/applied.txt: $(call hashes_of,$(ECO_PATCHES) $(ECO_COPIED))
 	done
 	cd $(ECO_SRC) && find . -name '*.orig' -delete && md5sum rtl/*.sv tb/unit/* > applied.txt
 
-eco-src: $(ECO_SRC)/applied.txt
+eco1-src: $(ECO_SRC)/applied.txt
 
 # The patched ring bench on the patched copy
-eco-ring: $(ECO_SRC)/applied.txt
+eco1-ring: $(ECO_SRC)/applied.txt
 	$(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit_ring
 
 # The six unit benches on the patched copy
-eco-unit: $(ECO_SRC)/applied.txt
+eco1-unit: $(ECO_SRC)/applied.txt
 	$(MAKE) --no-print-directory unit UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit
 
 # The patched ring bench must fail its Z4 test on the released RTL.
-eco-unit-base: $(ECO_SRC)/applied.txt
+eco1-unit-base: $(ECO_SRC)/applied.txt
 	@if $(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit_base \
 	  > $(ECO_DIR)/unit_base.log 2>&1; then echo "the Z4 test passed on the released RTL"; exit 1; fi
 	@grep -q '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log || { echo "ring bench failed without a Z4 failure"; tail -5 $(ECO_DIR)/unit_base/ring.log; exit 1; }
@@ -45,7 +45,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SYNTH = $(ECO_DIR)/synth
 
 # The synthesis rules themselves decide, by content, whether to run again.
-eco-synth: $(ECO_SRC)/applied.txt
+eco1-synth: $(ECO_SRC)/applied.txt
 	$(MAKE) --no-print-directory synth SYNTH_ROOT=$(ECO_SYNTH) RTL="$(ECO_RTL)" VERILOG_FILES="$(abspath $(ECO_RTL))"
 
 # ECO STAGE
@@ -102,22 +102,23 @@ $(ECO_ROUTE)/reports/eco1_timing.txt: $(ECO_FINAL)/rebun_oct.odb $(STAGE_DIR)/ec
 	@for report in $(ECO_ROUTE)/reports/eco1_timing_*.rpt; do sed -n '1,/^Startpoint/p' $$report | grep -v '^Startpoint'; done > $@
 	@cat $@
 
-# The hand-off views of the ECO database. The route stages' rule would copy the base's finished
-# database over the ECO's final one, so that database is taken as old and never remade here.
+# The hand-off views of the ECO database, made by the views' own rules with FINAL_DIR set to the
+# ECO. The ECO's rules for its final database and GDS then replace the route stages' (make warns
+# of it), and the base's finished database is taken as old, so it is never copied over the ECO's.
 ECO_VIEW_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_FINAL) VIEW_WORK=$(ECO_DIR)/views \
   SIGNOFF_REPORT=build/signoff/rebun_oct_eco1/report.json -o $(ROUTE_DIR)/13_finish.odb
 
-.PHONY: eco eco-gds eco-views eco-views-check eco-timing eco-checks
-eco: $(ECO_FINAL)/rebun_oct.odb
+.PHONY: eco1 eco1-gds eco1-views eco1-views-check eco1-timing eco1-checks
+eco1: $(ECO_FINAL)/rebun_oct.odb
 
-eco-gds: $(ECO_FINAL)/rebun_oct.gds
+eco1-gds: $(ECO_FINAL)/rebun_oct.gds
 
-eco-timing: $(ECO_ROUTE)/reports/eco1_timing.txt
+eco1-timing: $(ECO_ROUTE)/reports/eco1_timing.txt
 
-eco-views: $(ECO_FINAL)/rebun_oct.gds
+eco1-views: $(ECO_FINAL)/rebun_oct.gds
 	$(ECO_VIEW_MAKE) views
 
-eco-views-check:
+eco1-views-check:
 	$(ECO_VIEW_MAKE) views_check
 
 # OWN CHECKS ON THE ECO DATABASE
@@ -128,7 +129,7 @@ ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks FINAL_DB=$(ECO_FINAL)/rebun_oct.odb FI
   CLOCK_SPEF_FF=$(ECO_FINAL)/rebun_oct_BC.spef LATENCY_BENCH=build/signoff/rebun_oct_eco1/bench
 ECO_CHECK_STEPS = scan_sim xcheck xcheck_final check_targets check_clock check_latency
 
-eco-checks:
+eco1-checks:
 	@failed=0; \
 	for step in $(ECO_CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory $(ECO_CHECKS) $$step || { failed=$$((failed + 1)); echo "FAIL  $$step on the ECO database"; }; \
