@@ -25,8 +25,8 @@ through the design as built, each with a directed test on the bench.
 The results come from the bench under sign-off (``signoff run --only
 lock,design,bench``) at ``LANES`` = 8, where every run passed and the RTL's
 latency assertion never fired, and from one mutation run of that bench, which
-caught every mutant but two. A row whose covering run has not been made says
-so.
+caught every mutant but two. Rows that later runs cover name those runs. A row
+whose covering run has not been made says so.
 
 Two later changes got the same kind of read, worked through the RTL cycle by
 cycle. A brick now takes its bank slot with its first bank write, the slot is
@@ -63,9 +63,12 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        needs no skid register.
      - test=workload (sustained sparse bricks, rate at least 95),
        test=backpressure (dense dilating windows behind sparse ones, every
-       record checked)
-     - pass, ``rate_pct`` 100.13. Two mutants of the compactor's stall
-       prediction survive, and both change only the rate
+       record checked), in route_10's sign-off
+     - pass on route_10, ``rate_pct`` 99.60 (sparse_submanifold). The first
+       mutation run left two mutants of the compactor's stall prediction,
+       both changing only the rate. route_10's mutants are caught 26 of 30,
+       and 18 of 20 in control. Of the six survivors, five fail the unit
+       benches and one sits in the write queue's unused entry (row Z3)
    * - R2
      - The rate left out the key port and the build. For a uniform 2,048-key
        submanifold brick the bound counted 343 window cycles, but the port
@@ -76,9 +79,9 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        brick's port time ceil(K/4). Builder stalls still count against the
        design.
      - test=workload (dense and sparse bricks in each mode, and the
-       alternating segments of row D1), test=modes
-     - pass, ``rate_pct`` 102.04, 100.60 and 101.91 by mode, 99.69 to 103.50
-       on the alternating segments
+       alternating segments of row D1), test=modes, in route_10's sign-off
+     - pass on route_10, 104.49 (submanifold), 100.24 (stride-2) and 101.60
+       (dilating), 99.84 to 100.73 on the alternating segments
    * - R3
      - The back-end time was taken per brick, which assumes that the walker
        runs a whole brick ahead. A 512-key cube (8 windows of 64 records)
@@ -99,8 +102,9 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        token leaves the compactor and counted as a record in the rate.
      - test=latency (single-key brick, margin-only windows), the RTL latency
        assertion
-     - pass, 20 cycles from ``key_last`` to ``rec_valid``, assertion
-       never fired
+     - pass on route_10, 19 cycles from ``key_last`` to ``rec_valid`` and
+       10 from window issue to first record (``make check_latency``),
+       assertion never fired
    * - R5
      - The record order was called parent Morton order, which the lanes do not
        follow. In window (1, 0, 0) lane 1 is parent (4, 1, 1), Morton 70, ahead
@@ -118,18 +122,23 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - minor
      - ``LANES`` is 4 or 8.
      - Synthesis run at the chosen ``LANES``
-     - synthesized at 8 (44,666 instances) and at 4 (44,874)
+     - synthesized at 8 and 4 up to eeb5ae2 (45,600 and 45,568 instances).
+       The RTL frozen at 1eaa1f3 is synthesized at 8 only (44,460
+       instances with the 16 macros, route_8 to route_10), and no synthesis
+       at 4 is recorded for it
    * - R7
      - Packing across two windows makes each record slot select from 128
        candidates, twice the crossbar in the plan.
      - minor
      - The plan states 128 candidates and budgets the crossbar's area and
        timing for them.
-     - Floorplan and placement runs (compactor timing and congestion), global
-       route of route_1
-     - pass. Held in the central channel, the crossbar leaves 417 nets over
-       the western bank column, and global routing has no overflow. Setup is
-       +40.1 ps at SS after global-route repair with its 40 ps margin
+     - Floorplan and placement runs (compactor timing and congestion),
+       route_10 from floorplan to sign-off
+     - pass on route_10, global-route overflow 0, 0 router markers and
+       setup +20.6 ps at SS at sign-off. Held in the central channel, the
+       crossbar left 417 nets over the western bank column (place_F). The
+       crossbar of route_1 did not finish detailed routing, and the
+       restructured one of rows X1 to X3 routes clean from trial_X on
    * - E1
      - A reset on either side lost the configuration. After two updates (the
        toggle back at 0, mode dilating) a core reset cleared the core's copy
@@ -158,11 +167,11 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - Every clock gate's enable is ORed with its domain's reset.
      - test=core_reset (queue full under back-pressure), the four-state reset
        simulation, sign-off gate simulation from random starts
-     - test=core_reset pass. Sign-off gate simulation on route_1 passes from
-       three random starts and all ones. The four-state simulation passes
-       with the queue full when the ring reset comes first, and fails with
-       both resets together (the core's request synchronizer stays unknown),
-       a miss that stands in the pending list
+     - test=core_reset pass on route_10. Sign-off gate simulation on route_1
+       passes from three random starts and all ones. The four-state
+       simulation (``make xcheck``, ``make xcheck_final``) passes on route_10
+       with both resets together and with the ring reset first, the queue
+       test included, and the pending list no longer holds the miss
    * - E3
      - Ports took transfers in reset, and early ring shifts were lost.
        ``key_ready`` and ``rec_valid`` stayed high until the edge after
@@ -195,9 +204,10 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        channel of 50.6 um. Every row segment is tapped.
      - Floorplan and placement run (congestion map, utilization check, early
        tap check)
-     - pass. Placement and the early tap check pass, and global routing of
-       route_1 has no overflow. The synthesized central logic is about 5,500
-       um², so the channel runs at about 57% before the clock tree
+     - pass. Placement and the early tap check pass. On route_10 the start
+       utilization is 51.91%, global routing has no overflow and detailed
+       routing ends with 0 router markers. On route_1 the central logic was
+       about 5,500 um², about 57% of the channel before the clock tree
    * - B2
      - The 14-cycle bound cannot hold for every window. Behind a 64-record
        window (16 output beats) the next window's first record leaves about 24
@@ -221,8 +231,8 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        over each macro and M8 at 5 um or less over the banks. The limits keep
        the specified figures at SS.
      - Sign-off power and IR at SS, with the drop maps kept with the runs
-     - pass on route_1: 64.0 mW at SS, 53.5 mW of it in the macros, and a
-       drop of 0.59% on VDD and 0.55% on VSS, fed from the M9 pins
+     - pass on route_10, 70.1 mW at SS, 57.4 mW of it in the macros, and a
+       drop of 0.60% on VDD and 0.58% on VSS, fed from the M9 pins
    * - C1
      - A queue entry of the compactor is reused in the cycle its last records
        are picked, but the crossbar cuts their masks one cycle later. With
@@ -243,10 +253,11 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - serious
      - The slot is released when its closing window's banks are read and its
        group bits captured, and a built brick is handed over a cycle earlier
-       (P + T + 5). Bricks with no window still cost about 3.5 cycles each.
+       (P + T + 5). Bricks with no window then still cost about 3.5 cycles
+       each, and later take no slot (row S6).
      - test=workload, segment ``planes`` (16 bricks of 196 keys in one plane,
        P = 49, T = 50, submanifold)
-     - pass, ``rate_planes_pct`` 100.76
+     - pass on route_10, ``rate_planes_pct`` 99.73
    * - C3
      - Lanes keep no masks, so the window block must travel with the lane
        candidates. Without a block register at the lane stage the entry
@@ -268,7 +279,7 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - test=workload, segments ``alternating_stride2``,
        ``alternating_submanifold`` and ``alternating_dilating``, each with this
        pair and a 1,024-key wall against a four-key brick
-     - pass, 99.69, 103.50 and 103.09
+     - pass on route_10, 99.84, 100.73 and 100.02
    * - D2
      - Core reset in mid-brick. The tiler has sent 100 of 200 beats when
        ``core_rst_n`` alone is pulsed. The block keeps nothing of the cut
@@ -333,11 +344,14 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - None needed. The block register loads only from the first half, whose
        group bits and bank words were taken at the release edge, so the second
        half's raw bits are never used.
-     - No bench run, because the bench runs at ``LANES`` = 8 only. A copy of
-       the bench built at ``LANES`` = 4 passes all twelve runs, with 870
-       claims at a release and 179 stalls right after a release in
-       test=workload
-     - pass on the copy. The bench lacks a run at ``LANES`` = 4
+     - ``make bench-lanes4`` (six of the bench's runs on a copy built at
+       ``LANES`` = 4), the unit bench of the window stage and the store and
+       key ring bench at both lane counts. A first copy at ``LANES`` = 4
+       passed all twelve runs, with 870 claims at a release and 179 stalls
+       right after a release in test=workload
+     - pass at 1eaa1f3, ``rate_pct`` 99.77 at four lanes, unit benches 6 of
+       6, store and key ring bench 24 of 24 runs. Sign-off runs the bench at
+       eight lanes only
    * - S3
      - Bad brick found after its first write. ``order_last_beat`` (16 beats,
        an order error in the last) writes 15 words into slot s. Its last word
@@ -396,16 +410,19 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        where the design before the change took 22,440. A run of one-key bricks
        at (5, 5, 5) reaches 99.75% of the bound.
      - minor
-     - The Throughput section and the README must say that a brick holds its
-       slot from its first bank write until its closing window reads the banks
-       (P + T + 3 cycles), that empty and dropped bricks take no slot, and
-       that a run of them goes at about 1.5 cycles a brick, which still misses
-       the pace.
+     - Made in the *Rebun-OCT interface* together with these rows and kept
+       through the later changes. The plan (Units and pipeline) says that a
+       brick takes its slot with its first bank write and that bricks
+       without a window take none. The interface (Throughput) says that a
+       long run of empty or dropped bricks goes at more than one cycle a
+       brick, because each takes an issue cycle as a token and a descriptor,
+       and the README no longer gives a figure for it.
      - None in the bench, whose sustained segments hold no run of empty
        bricks. Measured with test=workload on a copy of the cases with the
        sparse segment replaced by 72 empty bricks, and by 72 one-key bricks,
        on this RTL and on the RTL before the change
-     - open
+     - documents changed. No run measures a run of empty bricks on the RTL
+       frozen at 1eaa1f3, and the interface gives no figure for it
    * - X1
      - Two picks in one record slot. The lane and child one-hots are ORs over
        the picks, so a slot with picks in two lanes, two children or both
@@ -484,7 +501,8 @@ core_reset, latency), with the workload run below its rate goal (row W1), and
 ``latency_cycles`` is 19 at eight lanes and 23 at four. Rows W1 to W4 are
 faults, and row W5 is a limit of throughput that the walk position keeps by
 construction. W3, W4 and W5 are fixed (W3 by the pace, W5 by the group
-reach of the builder change below), and W1 and W2 are open. Rates
+reach of the builder change below), and W1 and W2 were then open and are
+fixed by the small-brick store and key ring. Rates
 are 100 S / C, with S as the *Rebun-OCT interface*, section Throughput, now
 defines it, and C from the runs named.
 
@@ -519,14 +537,16 @@ defines it, and C from the runs named.
        copy gives 75.68 on the same segment and 94.08 (alternating
        submanifold).
      - serious
-     - Open. The design must reach the pace. The group reach fixes W5, the
-       pace of W3 is fixed in the specification, and the two-entry queue
-       removes the hand-off register as a cause. W2 remains the lowest
-       segment. The stride-2 and alternating submanifold segments also stay
-       below the goal, and their residue has not been traced.
-     - test=workload, ``rate_pct`` at least 95, and the same run on the bench
-       copy at ``LANES`` = 4
-     - fails, 76.34 (75.68 at four lanes)
+     - Fixed. The group reach fixes W5, the pace of W3 is fixed in the
+       specification, and the two-entry queue removes the hand-off register
+       as a cause. The small-brick store and the key ring, frozen in the RTL
+       at 1eaa1f3, lift W2 and the stride-2 and alternating submanifold
+       segments (*Small-brick store and key ring*).
+     - test=workload, ``rate_pct`` at least 95, in route_10's sign-off, and
+       ``make bench-lanes4`` at ``LANES`` = 4
+     - pass on route_10, 99.60 (sparse_submanifold), with stride-2 at
+       100.24 and alternating submanifold at 100.73. ``make bench-lanes4``
+       gives 99.77 at 1eaa1f3
    * - W2
      - A brick's last word still waits for the whole walk of its slot's
        previous brick. In the segment low, one key, one key, repeated, the
@@ -552,15 +572,17 @@ defines it, and C from the runs named.
        its last pass, which waits for the low walk to end, and the builder
        reads nothing else meanwhile.
      - serious
-     - Open, as a limit of the two bank slots. A brick is offered only once
-       its slot's group bits are exactly its own, so its last pass must wait
-       for the previous walk of the slot, and the brick holds the builder
-       until then. Letting the builder go on needs a third place for a small
-       brick, and none of the sixteen memories provides one (*Rebun-OCT
-       plan*, section Bank slot sharing).
+     - Fixed by the small-brick store, a third place for a one-beat brick
+       held in flops beside the sixteen memories. A bank brick's last pass
+       still waits for the previous walk of its slot, because a brick is
+       offered only once its slot's group bits are exactly its own, but a
+       one-beat brick with a key takes the store when it is free and waits
+       for no walk (*Small-brick store and key ring*).
      - test=workload, segment ``slots_w2`` (one 2,048-key and two one-key
-       bricks) in each mode, at least 95
-     - fails, 76.34 (75.68 at four lanes)
+       bricks) in each mode, at least 95, in route_10's sign-off and in
+       ``make bench-lanes4``
+     - pass on route_10, 99.79 (submanifold), 99.78 (stride-2) and 99.80
+       (dilating), and 99.79, 99.78 and 99.79 at four lanes at 1eaa1f3
    * - W3
      - The pace leaves out the walk that must follow the last key beat. A
        segment that the key port binds ends with the walk of its last brick,
@@ -621,8 +643,8 @@ defines it, and C from the runs named.
        the low walk to end.
      - test=workload, segment ``slots_w5`` (low, one-key, high and one-key
        bricks) in each mode, at least 95, at both lane counts
-     - pass, 99.46 (submanifold), 99.44 (stride-2) and 99.46 (dilating) at
-       both lane counts
+     - pass on route_10, 99.80 (submanifold), 99.79 (stride-2) and 99.80
+       (dilating), the same at four lanes at 1eaa1f3
    * - Y1
      - Synthesis of the two-word builder. The clear mask of the deferred
        clear calls ``morton_axis`` three times for each of the 512 groups in
@@ -659,19 +681,23 @@ defines it, and C from the runs named.
        had 600 to 950 ps more slack than that path before, now have 170 to 330
        ps more.
      - minor
-     - Open. The netlist is unbuffered, so it shows the growth and not a
+     - The netlist is unbuffered, so it shows the growth and not a
        failure. The bank write registers now hold the picked keys and their
        voxel bits, and the write word is decoded after them, which takes the
        64-bit word OR and its pick broadcast off the key path (trial
        placement before that change: +49.2 ps at SS, key buffer to
-       ``write_data``). If placement timing misses on the remaining paths,
-       register the key words before the pass logic. The reads would then be issued against
-       the free entries of a two-entry word register rather than against
-       ``pass_final``, so that neither the sequencer nor the write enables
-       sees a macro output in the cycle it arrives.
-     - Placement and sign-off timing of the change, not run. Synthesis
-       timing of the RTL before the change and of both netlists, run
-     - open
+       ``write_data``). The key words were not registered. With the store
+       and the key ring the read sequencer takes its next state from
+       registers and word counts and the pass result only as an enable, and
+       the clock tree stage advances the four key buffer macros' clocks by
+       half their slack difference (run record *route_8*, Cause and fix).
+     - Synthesis timing of the RTL before the change and of both netlists.
+       Placement and sign-off timing of the RTL frozen at 1eaa1f3 in route_8
+       (stopped at global route, -42.7 ps, every miss a key buffer read
+       path into the builder), route_9 and route_10
+     - route_10, SIGNOFF PASS, setup +20.6 ps at SS. These paths stay the
+       longest of the design and close only with the key buffers' clock
+       advance
    * - Y3
      - The *Rebun-OCT interface*, section Throughput, says that only a
        brick's last word waits for the whole walk of its slot's previous
@@ -791,6 +817,14 @@ Rows Z1 to Z6 are faults, Z1 and Z2 serious, and rows Z7 to Z13 show none. The
 note now carries the fixes of Z1 and Z2, and the other fixes are left to the
 plan.
 
+Release 1.5 applies Z4 as a functional ECO, and its patch of ``oct_ingest.sv``
+got one more read against the Key errors row and the write queue, by a hand
+that did not write it. It worked beats at index 511 and 512, ``key_last``
+inside the queue, core resets in mid-brick, a full queue and the descriptor
+limit through the patched RTL, and ran them on a copy of the key ring unit
+bench with the 1.5 rule, which is not kept in the repository. Rows Z14 and
+Z15 are minor faults, Z19 is a fault of the bench, and Z16 to Z18 show none.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 26 18 10
@@ -893,16 +927,25 @@ plan.
        beats 513 to 600, which take no word, are refused until the walk ends.
        The frozen interface takes them at once.
      - minor
-     - Not fixed in the note. ``key_ready`` should leave out the ring term
-       when the brick's next beat is past the 512th, which the beat count
-       gives from a register. With Z3 such beats then never stop the port, so
-       the frozen Key errors row can stay as it is and its row in the
-       Interface changes can go.
-     - Not applied in the RTL. The interface's Key errors row states that
-       such a beat waits behind a full ring. The over-long runs of the ring
-       unit bench and the store and ring bench check words and records, not
-       ``key_ready`` from beat 513 on
-     - open, as stated
+     - Applied in release 1.5 as a functional ECO on the routed database
+       (the patch of ``oct_ingest.sv`` under ``eco/``). ``key_ready`` leaves
+       out the ring and queue terms when the brick's next beat is past the
+       512th, which ``beat_count`` gives from a register. The interface's
+       Key errors row states the rule and release 1.4's behaviour. The
+       case above is one word short at the top, because the waiting
+       one-beat brick keeps its word in the ring. The ring then fills at
+       the 600-beat brick's 511th beat, and its 512th beat, which takes a
+       word, waits for the walk in both releases. The change shows there
+       once that word has left the ring.
+     - Patched key ring unit bench (``make eco1-ring``), named test Z4 in
+       five runs (ring full at beat 511 or 512, ``key_valid`` held or with
+       gaps, 600 or 513 beats), with the builder reading only the one-beat
+       brick's word. Beats 513 on must be taken one a cycle behind the full
+       ring, and words, bases and records are checked as in the other
+       runs. The top-level case (store full, ``rec_ready`` low) is not run
+     - closed in release 1.5. Z4 fails on the released RTL (``make
+       eco1-unit-base``: beat 513 refused, 0 of 88 beats taken in 1,000
+       cycles) and passes on the patched copy
    * - Z5
      - Cost. The flop table leaves out the write queue's occupancy, the
        valid bits of its two entries and the bit of a beat that still waits
@@ -933,7 +976,9 @@ plan.
      - The frozen netlist: 5,950 flops (+460), 44,460 instances,
        5,769.3 um² of cells; the floorplan stage gives 125.712 x 188.568 um
        at 51.91%
-     - closed at the freeze; the floorplan check runs in route_8
+     - closed at the freeze. route_10 starts at 51.91% utilization
+       (``make check_targets``), and its die, 23,705.3 um², meets the goal
+       of 23,698 to 23,712 um²
    * - Z6
      - Checks of the released bench. The note names two checks that fail by
        design on this RTL, and both are confirmed. The port monitor's check
@@ -958,10 +1003,15 @@ plan.
        says. Its latency test should send, after the full slots, a brick of
        two beats with each beat in one bank word, so that a bank slot is
        still timed there.
-     - The released bench's two checks replaced (run record *route_8*). The
-       released bench may change only in those two checks, so the two-beat
-       brick was not added to its latency test
-     - the two checks replaced; the latency addition not made
+     - The released bench's two checks replaced (run record *route_9*,
+       Released bench), with its twelve runs passing on route_9 and route_10.
+       The released bench may change only in those two checks, so the
+       two-beat brick was not added to its latency test. The store and key
+       ring bench times a two-beat brick (``paced_2``, each beat one bank
+       word) after two bricks that fill both slots
+     - the two checks replaced. The latency addition is in the store and
+       key ring bench, 24 of 24 runs at 1eaa1f3, and not in the released
+       bench
    * - Z7
      - Store formulas against a bank read. The store's coarse bits, window
        bytes and 216-bit blocks were computed for 804 one-beat bricks of one
@@ -1092,3 +1142,91 @@ plan.
        it is read, and every pair reads two buffers.
      - The plan's ring wrap and write arbitration tests
      - no fault, desk check
+   * - Z14
+     - Queue place of beat 511 (release 1.5). ``past_accept`` is high in the
+       cycle that takes beat 511, so ``key_ready`` rises for beat 512
+       without the queue term of ``ready_accept``, while beat 511 still
+       takes a place. Were two earlier places left after that cycle's
+       writes and nothing written in the next, the stage would load with
+       three places queued, and two words would be lost with
+       ``ring_assign`` already past them. Release 1.4 held ``key_ready``
+       low there.
+     - minor
+     - Not fixed. The bound of row Z3 holds for every legal read sequence
+       with no queue term in ``key_ready`` at all, so the case is never
+       met. The tail of an over-long brick now relies on that bound, which
+       the Write queue section of the store and key ring note states, and
+       the RTL keeps the assertion on a third queued beat.
+     - A copy of the key ring unit bench with the 1.5 rule (not kept in
+       the repository): 24 random seeds of 4,000 bricks, one in four over
+       512 beats, and a copy of the RTL limited to one write a cycle
+     - no fault with two writes a cycle; on the one-write copy the
+       assertion fires in every seed, in the check cycle of beat 511
+   * - Z15
+     - Boundary after an over-long brick (release 1.5). ``ready_accept``
+       counts the beat taken in the cycle as a ring word, the discarded
+       ``key_last`` beat included. A 600-beat brick behind 511 unread
+       words leaves one free word after its 512th beat, so the next
+       brick's first beat is refused for one cycle after ``key_last`` is
+       taken, although a word is free. Release 1.4 does the same.
+     - minor
+     - The Key errors row of the interface states the one-cycle wait. The
+       ring term could also take ``room_idle``'s count when the beat taken
+       is past the 512th, at the cost of further ECO cells.
+     - The copy of the key ring unit bench with the 1.5 rule, directed
+       cases with one free word after the 512th beat
+     - one cycle of ``key_ready`` low at 35 boundaries, each with exactly
+       one free word; documented
+   * - Z16
+     - Rate and index terms (release 1.5). Bricks of 512, 513, 514, 520,
+       600 and 1,100 beats behind 0, 500, 511, 512 and 513 unread words,
+       with the builder held and reading, and gaps in ``key_valid`` before
+       beats 511, 512, 513 and ``key_last``. ``past_idle`` is high with
+       beat 511 in check and with no beat in check once the count is 512,
+       ``past_accept`` with beat 510 or 511 taken, so beat 512 is taken in
+       the cycle after beat 511 and every later one a cycle after the one
+       before. A first beat checked with the stale count of 512 gets index
+       0 from ``beat_first``, and both terms are low at a boundary and
+       for a beat below index 512.
+     - none
+     - None needed.
+     - The copy of the key ring unit bench with the 1.5 rule: 255 directed
+       tail cases and the random seeds. It fails on release 1.4
+     - pass; 54,602 tail beats offered, none refused
+   * - Z17
+     - Core reset in an over-long brick (release 1.5). Reset with beat 300,
+       510, 511, 512, 513 or 700 just taken, and 0 to 2 cycles later, for
+       4 and 6 edges, with the ring full and with a reading builder. The
+       first reset edge sets ``at_boundary`` and clears ``beat_count``, and
+       the past terms enter only the register's non-reset branch, so
+       ``key_ready`` stays low until the configuration returns. The next
+       bricks take bases 0, 2 and 514 with tags 0 to 2.
+     - none
+     - None needed.
+     - The copy of the key ring unit bench, 168 reset cases. The committed
+       benches have no core reset inside an over-long brick
+     - pass
+   * - Z18
+     - Four descriptors (release 1.5). A 600-beat or 513-beat brick at each
+       of five positions among one-beat bricks with the builder held. Both
+       past terms need ``~at_boundary`` and ``past_accept`` needs
+       ``~key_last``, so the boundary beat keeps the descriptor terms and
+       the fifth brick waits.
+     - none
+     - None needed.
+     - The copy of the key ring unit bench, 10 cases
+     - pass
+   * - Z19
+     - Write-order check of the key ring unit bench. It fails a read at
+       d = 3 that writes two places, but a discarded last place goes with
+       the place ahead of it whatever the read. With one over-long brick in
+       five the check fires 3 times in 3,000 bricks on release 1.4 too,
+       where the RTL writes as the Write queue section says. The committed
+       random run (800 bricks, 2% over-long) does not meet the case.
+     - minor
+     - Not fixed: a bench fault, not an RTL fault. The check must pass a
+       discarded last place before over-long traffic is added to the
+       random run.
+     - Random run of a copy of the key ring unit bench with one over-long
+       brick in five
+     - bench fault, listed

@@ -574,7 +574,9 @@ moves to the first free entry, for which there is always room because
 ``key_ready`` was high. A beat past the 512th that is not its brick's last
 takes no place and no word. The brick's last beat takes a place in that case
 but writes nothing, so the descriptor completes after every earlier word of
-the brick has been written.
+the brick has been written. From release 1.5 ``key_ready`` takes such beats
+without the queue term, so the tail of an over-long brick relies on the bound
+of two queued beats (review rows Z3 and Z14), and the RTL asserts it.
 
 Each cycle the queue writes up to two places, oldest first and in order. A
 place is written only when its buffer is used by no read of that cycle and
@@ -1160,10 +1162,11 @@ The RTL froze at 1eaa1f3. What the plan left open was settled as follows.
 
 The RTL differs from the text above in four points:
 
-* ``key_ready`` reserves a ring word and a queue place for every beat that it
-  accepts, a discarded beat past the 512th included, so behind a full ring
-  such a beat waits for a free word (review row Z4, not applied; the
-  interface says so).
+* In release 1.4 ``key_ready`` reserves a ring word and a queue place for
+  every beat that it accepts, a discarded beat past the 512th included, so
+  behind a full ring such a beat waits for a free word. Release 1.5 takes the
+  beats past the 512th at the full rate, as a functional ECO on the routed
+  database (review row Z4).
 * The write stage, which is the pin register, has its own clock gate on
   ``key_ready``, so that it holds an unwritten beat while the port stops.
 * The ingest keeps its ``brick_tag`` output, equal to the descriptor index.
