@@ -144,7 +144,7 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 # CONTINUOUS INTEGRATION
 # The bench with mutants runs beside the other steps, which use four threads each. The store and ring bench
 # takes its models from the plain bench run.
-CI_STEPS = bench unit bench-store eco1-ring eco1-unit-base early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+CI_STEPS = bench unit bench-store eco1-ring eco1-unit-base eco1-unit-bad early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
 ci:
 	@mkdir -p build/logs
 	@passed=0; failed=0; \

@@ -8,7 +8,7 @@ ECO_PATCHES = eco/oct_ingest.patch eco/ring_tb.patch
 ECO_COPIED = $(RTL) $(wildcard tb/unit/*)
 $(call hashed,$(ECO_PATCHES) $(ECO_COPIED))
 
-.PHONY: eco1-src eco1-ring eco1-unit eco1-unit-base eco1-synth
+.PHONY: eco1-src eco1-ring eco1-unit eco1-unit-base eco1-unit-bad eco1-synth
 
 # Each patch must apply exactly, without fuzz or offset, so a patch that has gone stale stops here.
 $(ECO_SRC)/applied.txt: $(call hashes_of,$(ECO_PATCHES) $(ECO_COPIED))
@@ -38,6 +38,20 @@ eco1-unit-base: $(ECO_SRC)/applied.txt
 	  > $(ECO_DIR)/unit_base.log 2>&1; then echo "the Z4 test passed on the released RTL"; exit 1; fi
 	@grep -q '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log || { echo "ring bench failed without a Z4 failure"; tail -5 $(ECO_DIR)/unit_base/ring.log; exit 1; }
 	@echo "FAILS AS IT SHOULD  ring on the released RTL: $$(grep -m1 '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log)"
+
+# The patched ring bench must fail on a patched copy whose past_accept ignores beat_first, the one
+# mutant of the patch that the released bench lets survive.
+ECO_SPOILED = $(ECO_DIR)/unit_bad
+eco1-unit-bad: $(ECO_SRC)/applied.txt
+	@rm -rf $(ECO_SPOILED) && mkdir -p $(ECO_SPOILED)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SPOILED)/rtl
+	sed -i 's/(~beat_first & (beat_count\[9\] | (&beat_count\[8:1\])))/(1'\''b0 \& (beat_count[9] | (\&beat_count[8:1])))/' \
+	  $(ECO_SPOILED)/rtl/oct_ingest.sv
+	@if cmp -s $(ECO_SRC)/rtl/oct_ingest.sv $(ECO_SPOILED)/rtl/oct_ingest.sv; then echo "the spoil matched nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SPOILED)/rtl UNIT_TB=$(ECO_SRC)/tb/unit \
+	  UNIT_DIR=$(ECO_SPOILED)/build > $(ECO_SPOILED).log 2>&1; then echo "the Z4 test passed the spoiled copy"; exit 1; fi
+	@grep -q '^Z4 FAIL' $(ECO_SPOILED)/build/ring.log || { echo "ring bench failed without a Z4 failure"; exit 1; }
+	@echo "FAILS AS IT SHOULD  ring on the spoiled copy: $$(grep -m1 '^Z4 FAIL' $(ECO_SPOILED)/build/ring.log)"
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same synthesis, in a folder of its own, gives the netlist that sign-off proves the ECO against.
@@ -108,7 +122,13 @@ $(ECO_ROUTE)/reports/eco1_timing.txt: $(ECO_FINAL)/rebun_oct.odb $(STAGE_DIR)/ec
 ECO_VIEW_MAKE = $(MAKE) --no-print-directory FINAL_DIR=$(ECO_FINAL) VIEW_WORK=$(ECO_DIR)/views \
   SIGNOFF_REPORT=build/signoff/rebun_oct_eco1/report.json -o $(ROUTE_DIR)/13_finish.odb
 
-.PHONY: eco1 eco1-gds eco1-views eco1-views-check eco1-timing eco1-checks
+$(ECO_ROUTE)/reports/eco1.png: $(ECO_FINAL)/rebun_oct.odb $(STAGE_DIR)/picture.tcl
+	IN_DB=$< OUT_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) \
+	  $(STAGE_DIR)/picture.tcl > $(ECO_ROUTE)/logs/picture.log 2>&1
+
+.PHONY: eco1 eco1-gds eco1-views eco1-views-check eco1-timing eco1-checks eco1-picture
+eco1-picture: $(ECO_ROUTE)/reports/eco1.png
+
 eco1: $(ECO_FINAL)/rebun_oct.odb
 
 eco1-gds: $(ECO_FINAL)/rebun_oct.gds
