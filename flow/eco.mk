@@ -8,7 +8,7 @@ ECO_PATCHES = eco/oct_ingest.patch eco/ring_tb.patch
 ECO_COPIED = $(RTL) $(wildcard tb/unit/*)
 $(call hashed,$(ECO_PATCHES) $(ECO_COPIED))
 
-.PHONY: eco1-src eco1-ring eco1-unit eco1-unit-base eco1-unit-bad eco1-synth
+.PHONY: eco1-src eco1-ring eco1-unit eco1-unit-base eco1-unit-bad eco1-bench-lanes4 eco1-bench-store eco1-synth
 
 # Each patch must apply exactly, without fuzz or offset, so a patch that has gone stale stops here.
 $(ECO_SRC)/applied.txt: $(call hashes_of,$(ECO_PATCHES) $(ECO_COPIED))
@@ -52,6 +52,19 @@ eco1-unit-bad: $(ECO_SRC)/applied.txt
 	  UNIT_DIR=$(ECO_SPOILED)/build > $(ECO_SPOILED).log 2>&1; then echo "the Z4 test passed the spoiled copy"; exit 1; fi
 	@grep -q '^Z4 FAIL' $(ECO_SPOILED)/build/ring.log || { echo "ring bench failed without a Z4 failure"; exit 1; }
 	@echo "FAILS AS IT SHOULD  ring on the spoiled copy: $$(grep -m1 '^Z4 FAIL' $(ECO_SPOILED)/build/ring.log)"
+
+# The bench at four lanes and the store and key ring bench at both lane counts, on the patched copy, with
+# the macro and clock-gate models of the ECO configuration's sign-off bench.
+ECO_DESIGN_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+ECO_MODELS ?= build/signoff/rebun_oct_eco1/bench/models.sv
+
+eco1-bench-lanes4: $(ECO_SRC)/applied.txt
+	$(MAKE) --no-print-directory bench-lanes4 LANES4_RTL="$(ECO_DESIGN_RTL)" LANES4_DIR=$(ECO_DIR)/bench_lanes4 \
+	  LANES4_MODELS=$(ECO_MODELS)
+
+eco1-bench-store: $(ECO_SRC)/applied.txt
+	$(MAKE) --no-print-directory bench-store STORE_RTL="$(ECO_DESIGN_RTL)" STORE_DIR=$(ECO_DIR)/store_bench \
+	  STORE_MODELS=$(ECO_MODELS)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same synthesis, in a folder of its own, gives the netlist that sign-off proves the ECO against.
