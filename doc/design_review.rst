@@ -945,7 +945,9 @@ Z15 are minor faults, Z19 is a fault of the bench, and Z16 to Z18 show none.
        runs. The top-level case (store full, ``rec_ready`` low) is not run
      - closed in release 1.5. Z4 fails on the released RTL (``make
        eco1-unit-base``: beat 513 refused, 0 of 88 beats taken in 1,000
-       cycles) and passes on the patched copy
+       cycles) and passes on the patched copy; route_11 signs the ECO off
+       (``rebun_oct_eco1``: SIGNOFF PASS, equivalence to the patched RTL
+       proved)
    * - Z5
      - Cost. The flop table leaves out the write queue's occupancy, the
        valid bits of its two entries and the bit of a beat that still waits

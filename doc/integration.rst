@@ -9,7 +9,51 @@ specified in the *Rebun-OCT interface*. Figures name the run that made them.
 Run route_10 is the release run of 1.4 and signs off the RTL frozen at
 1eaa1f3, with the small-brick store and the key ring; route_9 was the
 database of release 1.3. Figures of route_3b, the closure run of the previous RTL, are
-kept beside some of them for comparison.
+kept beside some of them for comparison. Release 1.5 is release 1.4's
+database with one functional ECO (run route_11), and what it changes for the
+top is given under Release 1.5 below.
+
+
+Release 1.5
+-----------
+
+Release 1.5 changes only when ``key_ready`` is high: the beats past the 512th
+of an over-long brick are taken at the full rate (*Rebun-OCT interface*, Key
+errors). The change is 14 cells placed in free sites beside ``key_ready``'s
+register, with no cell moved, so the top sees no change of pins, pin order,
+outline or power grid, and the LEF abstract of route_11 equals route_10's.
+The views differ only in the arcs of three stream ports, and every port stays
+inside its 375 ps budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc, model at SS (ps)
+     - 1.4, route_10
+     - 1.5, route_11
+   * - ``key_ready`` clock to output, 5.76 fF, rise / fall
+     - 588.2 / 588.8
+     - 593.5 / 592.3
+   * - ``key_valid`` setup, rise / fall
+     - -16.9 / -0.9
+     - -3.8 / +10.7
+   * - ``key_valid`` hold, rise / fall
+     - 222.5 / 220.1
+     - 214.3 / 211.5
+   * - ``key_last`` setup, rise / fall
+     - -131.9 / -99.5
+     - -94.8 / -57.2
+   * - ``key_last`` hold, rise / fall
+     - 211.9 / 214.1
+     - 204.9 / 208.1
+
+In sign-off, against the port budgets, ``key_ready``'s output path has
++233.4 ps of setup slack (route_10 +240.9) and +94.0 ps of hold (+87.2), the
+``key_valid`` input +150.6 ps and +18.4 ps (+160.2, +13.2), and the
+``key_last`` input +224.8 ps and +21.4 ps (+266.7, +17.8). A top that is
+rebuilt only from the GDS and LEF needs nothing new; one that times the
+stream ports flat takes the new netlist and SPEF.
 
 
 Placing the two copies
@@ -278,8 +322,9 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout (``make views``, in
-``build/final/views``). File names carry the flow's corner names: WC is SS,
-BC is FF and TC is TT.
+``build/final/views``, for release 1.4, and ``make eco1-views``, in
+``build/eco1/final/views``, for release 1.5). File names carry the flow's
+corner names: WC is SS, BC is FF and TC is TT.
 
 .. list-table::
    :header-rows: 1

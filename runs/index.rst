@@ -399,3 +399,23 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers in the default draw
      - 53,816 placed cells, 44,444 instances, die 23,705.3 um², rate 99.60
      - route_10
+   * - eco_trial
+     - a6a0cbb's ECO stage on a scratch copy of route_10's final database
+     - functional ECO, finishing stage, sign-off frozen, equiv, rtl
+     - +20.6 (key_ready D +54.4)
+     - 0
+     - +5.3 (FF; key_ready D +26.0)
+     -
+     - 0 router markers
+     - 14 cells added, 0 moved, 32 nets routed
+     - route_11
+   * - route_11
+     - fa9a6af, clean checkout, ``make signoff`` (base and ECO)
+     - sign-off, SIGNOFF PASS on rebun_oct and rebun_oct_eco1
+     - +20.6
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in the default draw
+     - base equal to route_10; ECO 53,830 placed cells, 14 added, 0 moved
+     - route_11
