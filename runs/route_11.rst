@@ -9,6 +9,45 @@ then applies functional ECO 1 on its final database (design review row Z4;
 *Rebun-OCT functional ECO 1*) and runs ``signoff`` on ``rebun_oct_eco1`` and
 the own checks on the ECO database, which is the hand-off.
 
+The patch
+---------
+
+The RTL change is ``eco/oct_ingest.patch``, read in full against the Key
+errors row and the write queue (design review rows Z14 to Z19). It touches
+only ``key_ready``'s next state:
+
+.. code-block:: diff
+
+   --- a/rtl/oct_ingest.sv
+   +++ b/rtl/oct_ingest.sv
+   @@ -468,12 +468,24 @@
+      assign ready_idle = room_idle & (~at_boundary | (config_open & (descriptors_kept != 3'd4)));
+      assign ready_accept = room_accept & (~key_last | (config_open & (descriptors_kept + {2'd0, at_boundary} != 3'd4)));
+    
+   +  // Beats past the 512th (index 512 on) take no ring word, and only the last of them a queue place, so the port
+   +  // takes them whatever the ring and the queue hold. beat_count is the index that follows the last checked beat,
+   +  // held at 512 once past. Without a transfer the next beat follows the one in check (index beat_count, or 0 for
+   +  // a first beat), or with none in check has index beat_count. With a transfer it follows the beat taken now,
+   +  // one index further on, unless that beat has key_last.
+   +  logic past_idle;
+   +  logic past_accept;
+   +
+   +  assign past_idle = ~at_boundary & (beat_valid ? (~beat_first & (beat_count[9] | (&beat_count[8:0]))) : beat_count[9]);
+   +  assign past_accept = ~at_boundary & ~key_last
+   +    & (beat_valid ? (~beat_first & (beat_count[9] | (&beat_count[8:1]))) : (beat_count[9] | (&beat_count[8:0])));
+   +
+      always_ff @(posedge clock) begin
+        if (reset) begin
+          key_ready <= 1'b0;
+          at_boundary <= 1'b1;
+        end else begin
+   -      key_ready <= accept ? ready_accept : ready_idle;
+   +      key_ready <= accept ? (ready_accept | past_accept) : (ready_idle | past_idle);
+          at_boundary <= at_boundary_next;
+        end
+      end
+
+
 Judged before the run
 ---------------------
 
@@ -257,3 +296,32 @@ On the patched copy of fa9a6af, outside ``make signoff``: ``make eco1-unit``
 eco1-ring``, ``make eco1-unit-base`` and ``make eco1-unit-bad`` (the Z4 test
 passes on the patch and fails on the released RTL and on the surviving
 mutant).
+
+DRC windows
+-----------
+
+Further draws on the ECO's GDS, ``signoff run signoff/rebun_oct_eco1.toml
+--only drc --seed N``, each with its own ``--out`` and three threads, five
+lanes at most. They ran on a build whose ECO GDS has the same MD5 as
+route_11's (the ECO of route_10's identical database), from beside route_11
+until the draws ended. Every one of the 56 finished draws (seeds 2 to 37,
+1001 to 1016, 2001, 2002, 3001, 3002) found 0 markers beyond a stock block.
+In the order they finished, new windows per draw fell from 33 to 0 to 2 by
+the twentieth draw, and eight draws in a row (seeds 32, 1014, 35, 34, 1015,
+2001, 3001, 37) added none, so the rule of three in a row was met; the draws
+then ran on until stopped, five left unfinished and not counted. 185 of 247
+windows were checked (route_10: 174 after 31 draws). The four windows that
+hold the patch cells (columns 2 and 3, rows 10 and 11) are among them. The 62
+never checked lie mostly in columns 0, 1, 4, 5 and 12 (14 in the east edge
+column), as the map in ``route_11_drc_windows.txt`` shows.
+
+Commits after fa9a6af
+---------------------
+
+They change no input of a base stage or of the ECO: records, documents, the
+README, and make targets that run benches on the patched copy
+(``eco1-unit-bad``, now in CI, ``eco1-bench-lanes4``, ``eco1-bench-store``)
+or draw the ECO's picture. Before fa9a6af, route_11 was started once on
+a6a0cbb and stopped five minutes in, in synthesis, because the ECO's make
+targets had taken the repair stage's name ``eco``; they were renamed and the
+run started again in an empty build folder.

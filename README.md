@@ -7,58 +7,68 @@ Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
 configuration ring, 16 SRAM macros and 44,460 instances after synthesis
-(53,816 placed standard cells on route_10).
+(53,830 placed standard cells on route_11).
 
-![Routed layout, run route_10](runs/route_10.png)
+![Routed layout with functional ECO 1, run route_11](runs/route_11.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
-notes, the design review, the store and key ring note and the flow package).
-Runs that decided something are recorded in `runs/`, with the table in
-`runs/index.rst`.
+notes, the design review, the store and key ring note, the flow package and
+the functional ECO). Runs that decided something are recorded in `runs/`,
+with the table in `runs/index.rst`.
 
 ## State
 
-The block is **signed off**: run route_10 (a clean checkout of 5ae9acf with
-an empty build folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`,
-`runs/route_10.rst`) gives `SIGNOFF PASS` with 27 checks passing, and
-`signoff run --release` on it gives `SIGNOFF PASS` with 28 (the record
-included). It runs the RTL frozen at 1eaa1f3 and the bench of release 1.3,
-unchanged, and reaches the throughput goal: 99.60% of the pace on the lowest
-segment at eight lanes and 99.77% at four. Release 1.4 fixed route_9's one
-DRC marker at its cause (the router now holds the deck's corner spacing of
-V1 and V2 cuts) and refitted the latency file, margins and RC table from
-route_9; on route_10 the drift and the RC table pass. One of the project's
-own checks misses and is listed in `signoff/pending`: the net capacitance
-estimate (79.0% against 90%). `signoff lock` passes.
+The hand-off is **release 1.5**, release 1.4's routed database with
+functional ECO 1 (design review row Z4: the beats past an over-long brick's
+512th are taken at the full rate; *Rebun-OCT functional ECO 1*). Run route_11
+(a clean checkout of fa9a6af with an empty build folder, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`, `runs/route_11.rst`) builds release 1.4's
+database again, equal to route_10's, and applies the ECO on it: `signoff`
+gives `SIGNOFF PASS` on `rebun_oct` (the base, 27 checks passing) and on
+`rebun_oct_eco1` (the ECO, 28), and `signoff run --release` on the ECO gives
+`SIGNOFF PASS` with 29. The ECO
+adds 14 cells and moves none, routes 32 nets again, and is proved equal to
+the patched RTL's synthesis. The RTL in `rtl/` and the released bench stay
+as locked at 0d18e8b, and the change is kept as patches under `eco/` that
+make applies to a copy. One of the project's own checks misses and is listed
+in `signoff/pending`: the net capacitance estimate (79.0% against 90%, on the
+base, which the ECO shares). `signoff lock` passes.
+
+Figures are the ECO's (the hand-off) unless the row says otherwise; the
+base's equal route_10's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | pass, in 34.5 s of simulation (`signoff` asks for 40 s) | route_10 sign-off |
-| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_10 sign-off; `make bench-lanes4` at 1eaa1f3 |
-| window issue to first record | at most 14 cycles | 10 | route_10, `make check_latency` |
-| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_10 sign-off |
-| unit benches, store and key ring bench | pass | 6 of 6; 24 of 24 runs at both lane counts | `make unit`, `make bench-store` at 1eaa1f3 |
-| mutants | 85% all, 70% control | 26 of 30, 18 of 20 (one equivalent); five of the six survivors fail the unit benches | route_10 sign-off |
-| coverage | 90% lines and branches | 99.37% and 98.57% | route_10 sign-off |
-| instances | at most 96,000 | 44,444 after synthesis, 53,816 placed standard cells | route_10 |
-| setup at SS, extracted | 0 | +20.6 ps (func), +640.6 ps (shift) | route_10 sign-off |
-| hold at SS, TT and FF | 0 | +20.1, +11.8, +5.3 ps | route_10 sign-off |
-| slew, capacitance | 320 ps, limits | 254.1 ps worst, none over | route_10 sign-off |
-| clock slew at TT | 60 ps | 42.9 ps worst | route_10 sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 347.8 ps worst, 39.4 ps skew (28.5 ps at FF), macros apart | route_10, `make check_clock` |
-| port skew at SS | 46.9 ps | 13.5 ps | route_10 sign-off |
-| SLVT share | at most 28% | 3.59% | route_10, `make check_targets` |
-| start utilization | 52% | 51.91% | route_10, `make check_targets` |
-| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_10 sign-off |
-| static IR drop per rail | 3% | 0.60% VDD, 0.58% VSS (estimate) | route_10 sign-off |
-| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_10 sign-off |
-| DRC beyond a stock block | none | 0 in the default draw and in 31 further draws, 174 of 247 windows checked | route_10 sign-off and further draws |
-| scan chains | 16, flushed | 16, 0 mismatches | route_10, `make scan_sim` |
-| four-state reset | no unknown control output | pass, both resets together and ring first | route_10, `make xcheck`, `make xcheck_final` |
-| pre-route RC table, M2 to M7 | within 5% | within 2.2% on every layer (table fitted on route_9) | route_10, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 79.0%, listed | route_10, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 99.6%, placement 99.0%, clock tree 99.9%, global route 100.0% | route_10, `make drift_check` |
-| views read back | sign-off slack within 1 ps | within 0.000 ps in every mode and corner | route_10, `make views_check` |
+| bench, all twelve runs | pass | pass on the patched RTL, in 30.0 s of simulation (`signoff` asks for 40 s) | route_11, ECO sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_11, ECO sign-off; `make eco1-bench-lanes4` on the patched copy |
+| beats past an over-long brick's 512th | taken at the full rate | 88 of 88 beats in 88 cycles behind a full ring, in all five runs of the Z4 test; the released RTL takes none in 1,000 cycles | `make eco1-ring`, `make eco1-unit-base` |
+| window issue to first record | at most 14 cycles | 10 | route_11, `make eco1-checks` |
+| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_11, ECO sign-off |
+| unit benches, store and key ring bench | pass | 6 of 6; 24 of 24 runs at both lane counts, on the patched copy | `make eco1-unit`, `make eco1-bench-store` |
+| mutants | 85% all, 70% control | 26 of 30, 17 of 20 (one equivalent); the survivor in the patch fails the patched ring bench | route_11, ECO sign-off; `make eco1-unit-bad` |
+| coverage | 90% lines and branches | 99.37% and 98.57% | route_11, ECO sign-off |
+| equivalence of the ECO to the patched RTL | proved | 5,978 registers' next states, 195 outputs, 2,052 macro inputs | route_11, ECO sign-off |
+| frozen from release 1.4 | ports, placement, clock tree, pins, pin order, outline | no change; 14 cells added, 0 removed, 0 moved, 32 nets rerouted (goals 14, 0, 0, 40) | route_11, ECO sign-off |
+| instances | at most 96,000 | 44,507 after synthesis of the patched RTL, 53,830 placed standard cells | route_11 |
+| setup at SS, extracted | 0 | +20.6 ps (func), +640.7 ps (shift) | route_11, ECO sign-off |
+| hold at SS, TT and FF | 0 | +20.1, +11.8, +5.3 ps | route_11, ECO sign-off |
+| `key_ready` output against its 375 ps budget | 0 | +233.4 ps setup, +94.0 ps hold (release 1.4: +240.9, +87.2) | route_11, `make eco1-timing` |
+| slew, capacitance | 320 ps, limits | 254.1 ps worst, none over | route_11, ECO sign-off |
+| clock slew at TT | 60 ps | 42.9 ps worst | route_11, ECO sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 347.8 ps worst, 39.6 ps skew (28.5 ps at FF), macros apart | route_11, `make eco1-checks` |
+| port skew at SS | 46.9 ps | 13.5 ps | route_11, ECO sign-off |
+| SLVT share | at most 28% | 3.59% | route_11, `make eco1-checks` |
+| start utilization | 52% | 51.91% | route_11, `make eco1-checks` |
+| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_11, ECO sign-off |
+| static IR drop per rail | 3% | 0.60% VDD, 0.58% VSS (estimate) | route_11, ECO sign-off |
+| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_11, ECO sign-off |
+| DRC beyond a stock block | none | 0 in the default draw and in 56 further draws on the ECO's GDS, 185 of 247 windows checked, the four windows of the patch among them | route_11, ECO sign-off and further draws |
+| scan chains | 16, flushed | 16, 0 mismatches | route_11, `make eco1-checks` |
+| four-state reset | no unknown control output | pass, both resets together and ring first | route_11, `make eco1-checks` |
+| pre-route RC table, M2 to M7 | within 5% | within 2.2% on every layer (table fitted on route_9) | route_11, base, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 79.0%, listed | route_11, base, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 99.6%, placement 99.0%, clock tree 99.9%, global route 100.0% | route_11, base, `make drift_check` |
+| views read back | sign-off slack within 1 ps | within 0.000 ps in every mode and corner | route_11, `make eco1-views-check` |
 
 ## Releases
 
@@ -71,7 +81,8 @@ commit and the run that its figures come from.
 | 1.1 | `v1.1`, on 9c85f67 | route_6, a clean checkout of 358133e | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_6: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 | 1.2 | `v1.2`, on 5df4b69 | route_7, a clean checkout of 8459679 | `SIGNOFF OPEN`, 26 checks passing, only the throughput goal open; `signoff run --release` on route_7: `SIGNOFF FAIL`, 27 checks passing, failed only on the goal |
 | 1.3 | `v1.3`, on 82755d1 | route_9, a clean checkout of 249ab81 | `SIGNOFF FAIL` with 249ab81's pending list (drc, goals; 25 passing), `SIGNOFF OPEN` with the list of 8af651a (26 passing, drc and goals open); `signoff run --release` on route_9: `SIGNOFF FAIL`, 26 checks passing, failed only on drc and goals |
-| 1.4 | `v1.4`, on the commit that closes the release | route_10, a clean checkout of 5ae9acf | `SIGNOFF PASS`, 27 checks passing; `signoff run --release` on route_10: `SIGNOFF PASS`, 28 checks passing (record 66 of 66) |
+| 1.4 | `v1.4`, on 0d18e8b | route_10, a clean checkout of 5ae9acf | `SIGNOFF PASS`, 27 checks passing; `signoff run --release` on route_10: `SIGNOFF PASS`, 28 checks passing (record 66 of 66) |
+| 1.5 | `v1.5`, on the commit that closes the release | route_11, a clean checkout of fa9a6af | `rebun_oct` (the base, equal to route_10): `SIGNOFF PASS`, 27 checks passing; `rebun_oct_eco1` (the hand-off): `SIGNOFF PASS`, 28 checks passing; `signoff run --release` on the ECO: `SIGNOFF PASS`, 29 checks passing (record 66 of 66) |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
@@ -80,6 +91,13 @@ reads, so route_6's and route_7's databases and views stand for them. The
 same holds for release 1.3 after 249ab81 and route_9, and for release 1.4
 after 5ae9acf and route_10 (after it: records, documents, the pending list,
 and the net estimate's model, which only the RC checks read).
+
+Release 1.5 keeps release 1.4's RTL, bench and flow, so `make route` (the
+first half of `make signoff`) still builds release 1.4's database in
+`build/final/`, byte for byte route_10's on route_11, and `make eco1` then
+applies functional ECO 1 on it in `build/eco1/final/`. Its commits after
+fa9a6af change no input of a stage or of the ECO: records, documents, and
+make targets that run benches on the patched copy.
 
 A released state is rebuilt from its commit alone: check it out into a clean
 folder with an empty `build/`, and run `make signoff` (add `THREADS=8` to
@@ -97,7 +115,8 @@ route_7), and the brick pipeline model's fourth attempt put every segment at
 plan before the RTL). The frozen netlist has 44,460 instances, 5,950 flops
 and 5,769.3 um² of cells, and the outline is sized from it for 52%
 (`doc/plan.rst`, Floorplan). The bench as it stands at release 1.3's commit
-(82755d1) and its cases are locked, and `signoff lock` passes. Coverage and mutants run in CI and in sign-off,
+(82755d1) and its cases are locked, the RTL of 0d18e8b is locked beside
+them from release 1.5 on, and `signoff lock` passes. Coverage and mutants run in CI and in sign-off,
 and an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
@@ -114,8 +133,10 @@ plain bench, the unit benches, the store and key ring bench at both lane
 counts, synthesis, the floorplan-to-placement stages and scan stitching, the flow
 guard (unmatched SDC names, unconstrained endpoints, illegal macros,
 unconnected supplies) and its spoiled-copy failure, the floorplan and scan
-check (with the chains) and its spoiled-copy failure, and `signoff run
---early` on the placed database. Other targets:
+check (with the chains) and its spoiled-copy failure, `signoff run
+--early` on the placed database, and the key ring bench with release 1.5's
+patches, with its Z4 test failing on the released RTL and on a copy with the
+patch's one surviving mutant. Other targets:
 
 | target | result |
 |---|---|
@@ -136,7 +157,13 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
 | `make density_map` | cell density and global-route guide use in 5 um tiles over the builder, crossbar and walker regions, as a report and a picture (`DENSITY_DB`, global route by default) |
 | `make drc_windows` | which of the die's windows the DRC deck of `signoff` ran on, over the default draw and the folders of any further seeds given in `DRC_RUNS` |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
+| `make eco1-src`, `make eco1-synth` | the copy of `rtl/` and `tb/unit/` with the patches of `eco/` applied (`build/eco1/src`), and its synthesis (`build/eco1/synth/rebun_oct.v`) |
+| `make eco1`, `make eco1-gds`, `make eco1-views` | functional ECO 1 on the base's final database, then filled, extracted and written to `build/eco1/final/`, its GDS and its views |
+| `make eco1-timing`, `make eco1-picture` | the touched paths before and after at SS and FF, one corner a session; the ECO's layout picture |
+| `make eco1-views-check`, `make eco1-checks` | the ECO's views read back, and the own checks on the ECO database |
+| `make eco1-ring`, `make eco1-unit`, `make eco1-unit-base`, `make eco1-unit-bad` | the patched ring bench, all unit benches on the patched copy, and the Z4 test failing on the released RTL and on the patch's surviving mutant |
+| `make eco1-bench-lanes4`, `make eco1-bench-store` | the bench at four lanes and the store and key ring bench on the patched copy |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks, on the base and then on the ECO (route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
 
@@ -169,7 +196,8 @@ measure. Each has a target that shows it failing on a spoiled copy.
 
 ## Known gaps
 
-- The net estimate reaches 79.0% against 90% on route_10 (77.8% on route_9,
+- The net estimate reaches 79.0% against 90% on route_10 and on route_11's
+  base, which the ECO shares (77.8% on route_9,
   78.5% on route_7), with the table and model both fitted on route_9. Its
   misses are spread over every unit, on the upper layers (M5 to M7 hold 77%
   of them) and over the macro columns, rather than gathered on the crossbar
@@ -181,10 +209,10 @@ measure. Each has a target that shows it failing on a spoiled copy.
   no form the router reads; holding 30 nm everywhere did not route (run
   v1_spacing). None has been seen in any checked window.
 - `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
-  route_10 the default draw and 31 further draws found no marker beyond a
-  stock block and covered 174 windows; 73 were never checked, mostly in the
-  die's edge columns, and three draws in a row without a new window were not
-  reached (`runs/route_10_drc_windows.txt`).
+  route_11's ECO GDS the default draw and 56 further draws found no marker
+  beyond a stock block and covered 185 windows, with eight draws in a row
+  adding none; 62 were never checked, mostly in columns 0, 1, 4, 5 and 12
+  of 13 (`runs/route_11_drc_windows.txt`).
 - The key buffers' read paths into the builder's pass check are the longest
   of the design. They close only with the clock tree stage's useful skew at
   the four key buffer macros (`flow/stages/macro_skew.tcl`).
@@ -193,10 +221,26 @@ measure. Each has a target that shows it failing on a spoiled copy.
   `signoff` does not run. Mutant 104 sits in the write queue's second entry,
   which design review row Z3 shows is never used, and no proof of its
   equivalence was made. The proof of release 1.2's mutant 9 is retired with
-  the ingest that it covered.
-- A beat past a brick's 512th still needs a free ring word at acceptance, so
-  behind a full ring it waits (design review row Z4, stated in the interface,
-  not changed in the RTL).
+  the ingest that it covered. On the patched copy the draw moves by one
+  point: 26 of 30 and 17 of 20 control (pass), with one new survivor in the
+  patch (`beat_first` stuck at 1 in `past_accept`), which the patched ring
+  bench fails (`make eco1-unit-bad`); mutant 104 is 105 there.
+- Release 1.5's change rests on tests at the ingest: the patched key ring
+  bench runs row Z4's case with the builder model, and the case at the top
+  (the store full, `rec_ready` low) is not run. The committed benches send no
+  core reset inside an over-long brick (worked only on a copy of the ring
+  bench, review row Z17).
+- Beats past the 512th now pass without the write queue's term, so the tail
+  of an over-long brick relies on the bound of two queued beats (review rows
+  Z3 and Z14; the RTL asserts it), and after an over-long brick the next
+  brick can wait one cycle with one word free (row Z15, stated in the
+  interface).
+- The ring bench's write-order check fails a correct write when a discarded
+  last beat follows a read at d = 3; its random run sends too few over-long
+  bricks to meet it (review row Z19, not fixed).
+- The ECO stage (`flow/stages/eco1_patch.tcl`) repeats the repair stage's
+  shielding of unchanged wires, because the repair stage is an input of
+  release 1.4's database and stays as released.
 - The expected clock latency file names pins, so a register whose name a
   new netlist changes keeps the clock's mean latency until `make
   clock_latency` is run on a routed run of that netlist. Placement reports
