@@ -471,6 +471,26 @@ one half of the die keeps 76.9% (west and east) and 79.3% (south and north)
 of the other half inside. On route_6, with both in force, 80.2% of the 6,938
 nets over 20 um lay inside. This target is still open.
 
+On route_10 and route_11's base the check reads 79.0% with table and model
+fitted on route_9. The fourth attempt looked at the cause instead (run
+neighbours_11, ``make net_neighbours``). Most of what the model misses is
+which of a net's wires on M5 to M7 have another wire on the next track: an
+estimate that knew it would keep 952 of the 1,404 missed nets inside. A
+routing rule that keeps that track free cannot close the gap, though:
+
+* fitted on one half of the die and judged on the other, its bound is 86.1%
+  on M5 to M7 together and 83.7% on M6 and M7, which have the spare tracks
+* it lowers the capacitance of every net under it by about 8% on M5 to M7,
+  so a model fitted before the rule misjudges the routed run that has it
+* on M5 it would double the demand of a layer already at 30% of its
+  global-route capacity, most of it in the macro columns
+
+The next block should not spend a run on a spacing rule or a layer
+restriction for this criterion. A coupling-aware estimate needs track
+assignment, which only the detailed router makes, and ``make
+net_neighbours`` gives the bound of any such idea on a routed run before it
+is tried.
+
 **Synthesis wire table.** The synthesized netlist has no wires, and timed
 without them its 95th-percentile drift to sign-off was 265 ps on route_1.
 ``make wire_load`` writes the mean extracted wire capacitance of the routed

@@ -20,7 +20,8 @@ RC_KIT_TABLE ?= $(firstword $(wildcard $(SETUP_DIR)/rc_kit.tcl) $(SETUP_DIR)/rc.
 
 FIT_RC = $(OPENROAD) -python -exit scripts/fit_rc.py
 
-.PHONY: rc_fit rc_model rc_split rc_check rc_check_kit rc_check_fit rc_check_model rc_bad net_classes wire_load margins clock_latency \
+.PHONY: rc_fit rc_model rc_split rc_check rc_check_kit rc_check_fit rc_check_model rc_bad net_classes net_neighbours \
+  net_neighbours_bad wire_load margins clock_latency \
   drift_check drift_bad drift_bad_wire
 
 # EXTRACTION
@@ -108,6 +109,33 @@ net_classes: $(RC_DIR)/nets.tsv $(RC_DIR)/table/estimate.tsv $(RC_DIR)/units.tsv
 	$(PYTHON) scripts/net_estimate_classes.py classes --nets $(RC_DIR)/nets.tsv --estimate $(RC_DIR)/table/estimate.tsv \
 	  --units $(RC_DIR)/units.tsv --table $(RC_TABLE) $(if $(RC_MODEL_IN_FORCE),--model $(RC_MODEL_IN_FORCE)) \
 	  --report $(RC_DIR)/classes.rpt
+
+# NEIGHBOURHOOD BOUND
+# Routed length beside another wire per layer, and the net check's figure if an
+# estimate knew that neighbourhood on NEIGHBOUR_LAYERS, or if a spacing rule fixed it there.
+NEIGHBOUR_LAYERS ?= M5 M6 M7
+NET_NEIGHBOURS = $(PYTHON) scripts/net_neighbours.py bound --nets $(RC_DIR)/nets.tsv --estimate $(RC_DIR)/table/estimate.tsv \
+  --table $(RC_TABLE) --model $(RC_MODEL) --layers "$(NEIGHBOUR_LAYERS)"
+
+$(RC_DIR)/neighbours.tsv: $(RC_ROUTED_DB) scripts/net_neighbours.py
+	@mkdir -p $(RC_DIR)
+	$(OPENROAD) -python -exit scripts/net_neighbours.py measure --db $(RC_ROUTED_DB) --out $@.tmp > $(RC_DIR)/neighbours.log 2>&1 \
+	  || (tail -20 $(RC_DIR)/neighbours.log; exit 1)
+	@mv $@.tmp $@
+	@tail -2 $(RC_DIR)/neighbours.log
+
+net_neighbours: $(RC_DIR)/nets.tsv $(RC_DIR)/table/estimate.tsv $(RC_DIR)/neighbours.tsv $(RC_MODEL)
+	$(NET_NEIGHBOURS) --neighbours $(RC_DIR)/neighbours.tsv --report $(RC_DIR)/neighbours.rpt
+
+# The bound must stop when the two files come from different databases (M6 lengths doubled).
+net_neighbours_bad: $(RC_DIR)/nets.tsv $(RC_DIR)/table/estimate.tsv $(RC_DIR)/neighbours.tsv $(RC_MODEL)
+	@mkdir -p $(RC_DIR)/spoiled
+	awk -F '\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "length_M6") column = i } \
+	  NR > 1 { $$column *= 2 } { print }' $(RC_DIR)/neighbours.tsv > $(RC_DIR)/spoiled/neighbours.tsv
+	@if $(NET_NEIGHBOURS) --neighbours $(RC_DIR)/spoiled/neighbours.tsv --report $(RC_DIR)/spoiled/neighbours.rpt \
+	  > $(RC_DIR)/spoiled/neighbours.log 2>&1; then echo "the bound passed neighbours of another database"; exit 1; fi
+	@grep "^FAIL  routed lengths" $(RC_DIR)/spoiled/neighbours.log
+	@echo "the bound stops on neighbours of another database as it should"
 
 # The fitted table through the model, on the fitted table's own estimate.
 rc_check_model: $(RC_DIR)/nets.tsv $(RC_DIR)/fit/estimate.tsv $(RC_MODEL)

@@ -419,3 +419,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers in the default draw
      - base equal to route_10; ECO 53,830 placed cells, 14 added, 0 moved
      - route_11
+   * - neighbours_11
+     - 28271df (script added after it)
+     - no stage; route_11's base database measured
+     -
+     -
+     -
+     -
+     -
+     - net check 79.0%; bound of a spacing rule on M5 to M7 90.6% in-sample, 86.1% out of sample
+     - neighbours_11

@@ -166,6 +166,7 @@ patch's one surviving mutant. Other targets:
 | `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks, on the base and then on the ECO (route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
+| `make net_neighbours`, `make net_neighbours_bad` | routed length beside another wire per layer, and the net check's bound if an estimate knew that neighbourhood or a spacing rule fixed it (`NEIGHBOUR_LAYERS`); and its stop on files of two databases |
 
 Stage thread counts are fixed in the makefiles (four, eight for detailed
 routing), and every stage reruns when the content of its inputs
@@ -202,7 +203,9 @@ measure. Each has a target that shows it failing on a spoiled copy.
   misses are spread over every unit, on the upper layers (M5 to M7 hold 77%
   of them) and over the macro columns, rather than gathered on the crossbar
   (`runs/route_10_net_classes.txt`). Coupling that detailed track
-  assignment sets is the largest part of the error.
+  assignment sets is the largest part of the error. A fourth attempt
+  measured it on route_11's base (`runs/neighbours_11.rst`): a spacing rule
+  on M5 to M7 is bounded at 86.1% out of sample, so no rule was routed.
 - The router holds the deck's corner spacing of V1 and V2 cuts as a plain
   23 nm spacing, which covers V1.S.2 and V2.S.2 (both cuts with an end cap).
   The 27 and 30 nm rules for cuts without an end cap (VN.S.3, VN.S.4) have
