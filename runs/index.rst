@@ -420,7 +420,7 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - base equal to route_10; ECO 53,830 placed cells, 14 added, 0 moved
      - route_11
    * - neighbours_11
-     - 28271df (script added after it)
+     - 33ea71e on route_11 (fa9a6af)
      - no stage; route_11's base database measured
      -
      -

@@ -9,13 +9,15 @@ the cause on the routing side before any flow run, to learn whether a routing
 rule that fixes the track neighbourhood of the upper layers could bring the
 extraction close enough to the estimate.
 
-No stage was run. ``scripts/net_neighbours.py``, with the commands of ``make
-net_neighbours`` pointed at route_11's own build folder, read route_11's base
-database there (final ODB
+No stage was run. ``make net_neighbours`` and ``make net_neighbours_bad``
+ran in route_11's clone, with ``scripts/net_neighbours.py`` and the rules of
+``flow/rc.mk`` copied in and route_11's extraction and database held as they
+were (``make -o``). ``scripts/net_neighbours.py`` read route_11's base
+database (final ODB
 MD5 9bb1f723, byte for byte route_10's) and the files of route_11's
 ``rc_check``: the extraction per net, the global-route estimate with the
 table in force (fitted on route_9) and the occupancy model in force (fitted
-on route_9). It took 48 s for the wires and 14 s for each bound.
+on route_9). The two targets took 68 s.
 
 The neighbourhood
 -----------------
@@ -140,6 +142,6 @@ Not checked: the bound uses same-layer neighbours only (a wire above or
 below is in the occupancy terms, not here); the spacing rule is simulated
 from one run's fitted prices, not routed, and a routed rule would also move
 the guides and lengths; every figure comes from route_11's base alone.
-The commands of ``make net_neighbours_bad`` show the script stopping when the
-two files come from different databases (M6 lengths doubled: "routed lengths
+``make net_neighbours_bad`` shows the script stopping when the two files come
+from different databases (M6 lengths doubled: "routed lengths
 of 2357 nets differ").
