@@ -1,6 +1,6 @@
 --- a/tb/unit/ring_tb.sv
 +++ b/tb/unit/ring_tb.sv
-@@ -156,7 +156,6 @@
+@@ -157,7 +157,6 @@
    int     descriptors_used = 0;
    bit     at_boundary = 1;
    int     holder [4];           // brick that holds each descriptor, -1 when free
@@ -8,12 +8,15 @@
    bit     ready_expected = 0;
    bit     ready_release = 0;
    bit     ready_late = 0;
-@@ -170,10 +169,11 @@
+@@ -171,13 +170,14 @@
    int     accepted_places = 0;
    int     observed_departures = 0;
    int     next_brick = 0;       // brick number of the next first beat
 -  int     beat_index = 0;
 +  int     beat_index = 0;       // index of the next beat in its brick
+   int     taken_brick = -1;     // the last beat taken
+   int     taken_index = -1;
+   int     taken_cycle = 0;
  
    // BUILDER MODEL
 -  // policy 0 holds, 1 reads at random, 2 pairs whenever it can, 3 single words only, 4 reads now and then.
@@ -22,7 +25,7 @@
    int     builder_policy = 1;
    int     offer_next = 0;
    int     reading = -1;
-@@ -223,7 +223,7 @@
+@@ -228,7 +228,7 @@
      released_words = 0;
      descriptors_used = 0;
      at_boundary = 1;
@@ -31,7 +34,7 @@
      ready_expected = 0;
      command_read = 0;
      command_release = 0;
-@@ -413,11 +413,6 @@
+@@ -421,11 +421,6 @@
        release_count++;
      end
  
@@ -43,7 +46,7 @@
      // ACCEPTANCE
      accepted = key_valid && key_ready === 1'b1;
      if (accepted) begin
-@@ -435,9 +430,9 @@
+@@ -446,9 +441,9 @@
          brick_mode_of[beat.brick] = config_mode;
          next_brick++;
        end
@@ -54,7 +57,7 @@
          place.ring = ring_next;
          place.discard = 0;
          place.brick = beat.brick;
-@@ -449,7 +444,6 @@
+@@ -460,7 +455,6 @@
          word_data[longint'(beat.brick) * 512 + beat.index] = beat.data;
          ring_next = (ring_next + 1) % 1024;
        end else begin
@@ -62,7 +65,7 @@
          if (beat.last) begin
            place_t place;
            place.ring = -1;
-@@ -465,6 +459,7 @@
+@@ -476,6 +470,7 @@
        if (beat.last)
          brick_bad[beat.brick] = brick_key_bad[beat.brick] || brick_mode_of[beat.brick] == 3;
        at_boundary = beat.last;
@@ -70,7 +73,7 @@
        if (beat.index == 0 && brick_base[beat.brick] + brick_words[beat.brick] > 1024)
          straddling++;
      end
-@@ -486,11 +481,12 @@
+@@ -497,11 +492,12 @@
        queue_worst = accepted_places - observed_departures;
  
      // NEXT KEY READY
@@ -86,7 +89,7 @@
                   (!at_boundary || (descriptors_used < 4 && config_valid && config_enable));
      released_words = 0;
      if (!ready_expected && !at_boundary && 1024 - taken < 1)
-@@ -537,6 +533,16 @@
+@@ -596,6 +592,16 @@
      if (builder_policy == 4 && pick(0, 99) < 70)
        return;
      total = brick_beats[reading] < 512 ? brick_beats[reading] : 512;
@@ -103,7 +106,7 @@
      if (brick_complete[reading] && brick_bad[reading] && pick(0, 99) < 20) begin
        command_brick = reading;
        command_release = 1;
-@@ -588,9 +594,10 @@
+@@ -647,9 +653,10 @@
    end
  
    int valid_percent = 80;
@@ -115,7 +118,7 @@
        key_valid <= 1'b1;
        key_data <= send_queue[0].data;
        key_last <= send_queue[0].last;
-@@ -824,6 +831,110 @@
+@@ -899,6 +906,110 @@
      named_result("Z13, four bricks in flight across the wrap:", start);
    endtask
  
@@ -223,10 +226,10 @@
 +    named_result($sformatf("Z4, beats past the 512th of an over-long brick, %s:", variant), start);
 +  endtask
 +
-   // SEQUENCE
-   initial begin
-     int bricks = 800;
-@@ -881,6 +992,11 @@
+   // NAMED TEST Z19
+   // The discarded last place of a 513-beat brick must leave with word 511 in a cycle whose read lets only that
+   // word pass (d = 3). The builder meets this only at some lags behind the port, so it starts after a sweep of
+@@ -1096,6 +1207,11 @@
      builder_policy = 1;
      wait_idle();
      config_mode = 2'd0;

@@ -39,19 +39,29 @@ eco1-unit-base: $(ECO_SRC)/applied.txt
 	@grep -q '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log || { echo "ring bench failed without a Z4 failure"; tail -5 $(ECO_DIR)/unit_base/ring.log; exit 1; }
 	@echo "FAILS AS IT SHOULD  ring on the released RTL: $$(grep -m1 '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log)"
 
-# The patched ring bench must fail on a patched copy whose past_accept ignores beat_first, the one
-# mutant of the patch that the released bench lets survive.
+# The patched ring bench must fail on spoiled patched copies: past_accept ignoring beat_first, the one mutant
+# of the patch that the released bench lets survive, and the past terms let into key_ready's reset branch,
+# which only a core reset inside an over-long brick shows.
 ECO_SPOILED = $(ECO_DIR)/unit_bad
+
+define eco_spoil
+	@mkdir -p $(ECO_SPOILED)/$(1)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SPOILED)/$(1)/rtl
+	sed -i '$(2)' $(ECO_SPOILED)/$(1)/rtl/oct_ingest.sv
+	@if cmp -s $(ECO_SRC)/rtl/oct_ingest.sv $(ECO_SPOILED)/$(1)/rtl/oct_ingest.sv; then echo "the spoil $(1) matched nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SPOILED)/$(1)/rtl UNIT_TB=$(ECO_SRC)/tb/unit \
+	  UNIT_DIR=$(ECO_SPOILED)/$(1)/build > $(ECO_SPOILED)/$(1).log 2>&1; then echo "the ring bench passed the spoiled copy $(1)"; exit 1; fi
+	@grep -q '$(3)' $(ECO_SPOILED)/$(1)/build/ring.log || { echo "ring bench failed on $(1) without '$(3)'"; exit 1; }
+	@echo "FAILS AS IT SHOULD  ring on the spoiled copy $(1): $$(grep -m1 '$(3)' $(ECO_SPOILED)/$(1)/build/ring.log)"
+endef
+
+eco_spoil_beat_first = s/(~beat_first & (beat_count\[9\] | (&beat_count\[8:1\])))/(1'\''b0 \& (beat_count[9] | (\&beat_count[8:1])))/
+eco_spoil_past_in_reset = s/^      key_ready <= 1'\''b0;/      key_ready <= past_idle;/
+
 eco1-unit-bad: $(ECO_SRC)/applied.txt
-	@rm -rf $(ECO_SPOILED) && mkdir -p $(ECO_SPOILED)
-	@cp -r $(ECO_SRC)/rtl $(ECO_SPOILED)/rtl
-	sed -i 's/(~beat_first & (beat_count\[9\] | (&beat_count\[8:1\])))/(1'\''b0 \& (beat_count[9] | (\&beat_count[8:1])))/' \
-	  $(ECO_SPOILED)/rtl/oct_ingest.sv
-	@if cmp -s $(ECO_SRC)/rtl/oct_ingest.sv $(ECO_SPOILED)/rtl/oct_ingest.sv; then echo "the spoil matched nothing"; exit 1; fi
-	@if $(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SPOILED)/rtl UNIT_TB=$(ECO_SRC)/tb/unit \
-	  UNIT_DIR=$(ECO_SPOILED)/build > $(ECO_SPOILED).log 2>&1; then echo "the Z4 test passed the spoiled copy"; exit 1; fi
-	@grep -q '^Z4 FAIL' $(ECO_SPOILED)/build/ring.log || { echo "ring bench failed without a Z4 failure"; exit 1; }
-	@echo "FAILS AS IT SHOULD  ring on the spoiled copy: $$(grep -m1 '^Z4 FAIL' $(ECO_SPOILED)/build/ring.log)"
+	@rm -rf $(ECO_SPOILED)
+	$(call eco_spoil,beat_first,$(eco_spoil_beat_first),^Z4 FAIL)
+	$(call eco_spoil,past_in_reset,$(eco_spoil_past_in_reset),^Z17 FAIL)
 
 # The bench at four lanes and the store and key ring bench at both lane counts, on the patched copy, with
 # the macro and clock-gate models of the ECO configuration's sign-off bench.

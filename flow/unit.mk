@@ -92,6 +92,10 @@ spoil_window_seven = s/(store_group\[k\]\[axis\] != 3'\''d7) & //
 spoil_one_write = s/^  assign write_second = .*;/  assign write_second = 1'\''b0;/
 spoil_empty_store = s/^  assign store_take = store_path & source_pending\[0\];/  assign store_take = store_path;/
 spoil_store_kept = s/^      store_full <= 1'\''b0;/      store_full <= store_full;/
+# The read_loses copy runs without the RTL's assertions, which would stop it before the bench's own check.
+spoil_discard_held = s/(second_discard | ~read_uses\[second_address\[1:0\]\])/(~read_uses[second_address[1:0]])/
+spoil_read_loses = s/^  assign write_second = write_first & second_valid & .*;/  assign write_second = write_first \& second_valid;/
+spoil_full_kept = s/^      ring_full <= 1'\''b0;/      ring_full <= ring_full;/
 
 unit_bad:
 	@rm -rf $(UNIT_BAD)
@@ -101,3 +105,6 @@ unit_bad:
 	$(call unit_spoil,one_write,oct_ingest.sv,$(spoil_one_write),ring,Z3: 3 beats queued)
 	$(call unit_spoil,empty_store,oct_builder.sv,$(spoil_empty_store),decision,^Z2.*FAIL,--no-assert)
 	$(call unit_spoil,store_kept,oct_store.sv,$(spoil_store_kept),reset,not clear after the core reset: store_full)
+	$(call unit_spoil,discard_held,oct_ingest.sv,$(spoil_discard_held),ring,^write order FAIL.* d = 3: words written 1$(comma) discarded places passed 0$(comma) expected 1 and 1)
+	$(call unit_spoil,read_loses,oct_ingest.sv,$(spoil_read_loses),ring,^write order FAIL.* d = 3: words written 2,--no-assert)
+	$(call unit_spoil,full_kept,oct_ingest.sv,$(spoil_full_kept),ring,^Z17 FAIL)

@@ -73,6 +73,7 @@ module ring_tb;
   int printed = 0;
   int ready_mismatches = 0;
   int z3_failures = 0;
+  int order_failures = 0;
 
   function automatic void fail(input string text);
     failures++;
@@ -171,6 +172,9 @@ module ring_tb;
   int     observed_departures = 0;
   int     next_brick = 0;       // brick number of the next first beat
   int     beat_index = 0;
+  int     taken_brick = -1;     // the last beat taken
+  int     taken_index = -1;
+  int     taken_cycle = 0;
 
   // BUILDER MODEL
   // policy 0 holds, 1 reads at random, 2 pairs whenever it can, 3 single words only, 4 reads now and then.
@@ -193,6 +197,7 @@ module ring_tb;
 
   // COVERAGE
   int     alignment [3][4];     // read kind (none, one, pair) by d
+  int     discard_behind [3];   // a discarded last place behind a word that the read lets pass alone
   int     pair_wrap = 0;
   int     pair_row = 0;
   int     straddling = 0;
@@ -228,6 +233,9 @@ module ring_tb;
     command_read = 0;
     command_release = 0;
     data_pending = 0;
+    reading = -1;
+    handed.delete();
+    observed_departures = accepted_places;
   endfunction
 
   function automatic void cycle_model();
@@ -286,7 +294,7 @@ module ring_tb;
       if (places.size() > 1 && (places[1].discard || !read_mask[places[1].ring % 4]))
         written = 2;
     end
-    alignment_coverage(read_ring, written);
+    write_order(read_ring);
 
     for (int m = 0; m < 4; m++) begin
       write_expected[m] = 0;
@@ -424,6 +432,9 @@ module ring_tb;
       beat_t beat;
       beat = send_queue.pop_front();
       accepted_beats++;
+      taken_brick = beat.brick;
+      taken_index = beat.index;
+      taken_cycle = cycle;
       if (at_boundary) begin
         if (beat.index != 0 || beat.brick != next_brick)
           fail($sformatf("bench sent brick %0d beat %0d at a boundary", beat.brick, beat.index));
@@ -499,22 +510,70 @@ module ring_tb;
     builder_step();
   endfunction
 
-  function automatic void alignment_coverage(input int read_ring, input int written);
-    int kind;
-    int d;
-    if (places.size() == 0 || places[0].discard)
-      return;
+  // WRITE ORDER
+  // The places that leave the queue in a cycle, seen as writes at the macros and, for a discarded last place, as
+  // its descriptor finishing, must follow the write queue's table for the read and the oldest word place. A
+  // discarded place writes no buffer, so it leaves with the place ahead of it whatever the read.
+  function automatic int table_words(input int kind, input int d);
+    if (kind == 0)
+      return 2;
+    if (d == 0 || (kind == 2 && d == 1))
+      return 0;
+    return d == 3 ? 1 : 2;
+  endfunction
+
+  function automatic void write_order(input int read_ring);
+    int    kind;
+    int    d;
+    int    limit;
+    int    words;
+    int    discards;
+    int    words_expected;
+    int    discards_expected;
+    string read_text;
     kind = !command_read ? 0 : command_pair ? 2 : 1;
-    d = command_read ? (places[0].ring - read_ring + 1024) % 4 : places[0].ring % 4;
-    alignment[kind][d]++;
-    // A single read holds the place at d = 0 and lets one through at d = 3, a pair holds it at d = 0 or 1 and
-    // lets one through at d = 3.
-    if (kind == 1 && ((d == 0 && written != 0) || (d == 3 && written > 1) || (d != 0 && written == 0)))
-      fail($sformatf("one read at d = %0d wrote %0d places", d, written));
-    if (kind == 2 && ((d <= 1 && written != 0) || (d == 3 && written > 1) || (d >= 2 && written == 0)))
-      fail($sformatf("pair read at d = %0d wrote %0d places", d, written));
-    if (kind == 0 && written == 0)
-      fail("no read and no place written");
+    read_text = kind == 0 ? "no read" : kind == 1 ? "one read" : "pair read";
+
+    // Seen at the design
+    words = 0;
+    for (int m = 0; m < 4; m++)
+      if (macro_enable[m] === 1'b1 && macro_write[m] === 1'b1)
+        words++;
+    discards = 0;
+    for (int t = 0; t < 4; t++)
+      if (descriptor_finishing[t] === 1'b1 && holder[t] >= 0 && brick_beats[holder[t]] > 512)
+        discards++;
+
+    // Due by the table
+    words_expected = 0;
+    discards_expected = 0;
+    limit = -1;
+    d = -1;
+    for (int p = 0; p < places.size() && p < 2; p++) begin
+      if (places[p].discard) begin
+        discards_expected++;
+        continue;
+      end
+      if (limit < 0) begin
+        d = command_read ? (places[p].ring - read_ring + 1024) % 4 : places[p].ring % 4;
+        limit = table_words(kind, d);
+        alignment[kind][d]++;
+        if (limit == 1 && p + 1 < places.size() && places[p + 1].discard)
+          discard_behind[kind]++;
+      end
+      if (words_expected == limit)
+        break;
+      words_expected++;
+    end
+
+    if (words != words_expected || discards != discards_expected) begin
+      order_failures++;
+      failures++;
+      if (order_failures <= 5)
+        $display("write order FAIL cycle %0d: %s%s: words written %0d, discarded places passed %0d, expected %0d and %0d (%0d places queued)",
+                 cycle, read_text, d < 0 ? " with no word queued" : $sformatf(" at d = %0d", d), words, discards, words_expected,
+                 discards_expected, places.size());
+    end
   endfunction
 
   // BUILDER STEP
@@ -602,12 +661,7 @@ module ring_tb;
   end
 
   // BRICK SOURCE
-  function automatic void queue_brick(input int beats, input int error);
-    int brick;
-    int key;
-    int last_keys;
-    bit key_bad;
-    brick = brick_beats.size();
+  function automatic int new_brick(input int beats);
     brick_beats.push_back(beats);
     brick_words.push_back(beats < 512 ? beats : 512);
     brick_written.push_back(0);
@@ -617,6 +671,15 @@ module ring_tb;
     brick_base.push_back(0);
     brick_mode_of.push_back(0);
     brick_bad.push_back(0);
+    return brick_beats.size() - 1;
+  endfunction
+
+  function automatic void queue_brick(input int beats, input int error);
+    int brick;
+    int key;
+    int last_keys;
+    bit key_bad;
+    brick = new_brick(beats);
     key = pick(0, 7);
     last_keys = pick(beats == 1 ? 0 : 1, 4);
     key_bad = error != 0 || beats > 512;
@@ -669,6 +732,18 @@ module ring_tb;
       end
     end
     return bad;
+  endfunction
+
+  // A core reset restarts the tags at 0, so the source drops the cut brick and the bricks behind it, and brick
+  // numbers move on to the next multiple of four.
+  function automatic void restart_bricks();
+    send_queue.delete();
+    while (brick_beats.size() % 4 != 0) begin
+      void'(new_brick(0));
+      brick_key_bad.push_back(0);
+    end
+    next_brick = brick_beats.size();
+    offer_next = next_brick;
   endfunction
 
   // SEQUENCE STEPS
@@ -824,6 +899,144 @@ module ring_tb;
     named_result("Z13, four bricks in flight across the wrap:", start);
   endtask
 
+  // NAMED TEST Z19
+  // The discarded last place of a 513-beat brick must leave with word 511 in a cycle whose read lets only that
+  // word pass (d = 3). The builder meets this only at some lags behind the port, so it starts after a sweep of
+  // delays, with single reads, which keep the lag, and with pairs, which catch up a word a cycle.
+  task automatic discard_behind_read();
+    int start;
+    int single_before;
+    int pair_before;
+    start = failures;
+    single_before = discard_behind[1];
+    pair_before = discard_behind[2];
+    for (int pair = 0; pair < 2; pair++)
+      for (int hold = 0; hold < 12; hold++) begin
+        wait_idle();
+        builder_policy = 0;
+        valid_percent = 100;
+        brick_ready_percent = 100;
+        queue_brick(513, 0);
+        repeat (pair ? 500 + hold : hold) @(negedge clock);
+        builder_policy = pair ? 2 : 3;
+        wait_idle();
+      end
+    brick_ready_percent = 80;
+    valid_percent = 80;
+    if (discard_behind[1] == single_before || discard_behind[2] == pair_before)
+      fail($sformatf("Z19: a discarded last place behind word 511 met %0d times with single reads and %0d with pairs",
+                     discard_behind[1] - single_before, discard_behind[2] - pair_before));
+    named_result("Z19, discarded last place behind a read that lets one word pass:", start);
+  endtask
+
+  // NAMED TEST Z17
+  // A core reset of 4 or 6 edges, asserted 0 to 2 cycles after beat 300, 510, 511, 512, 513 or 700 of an 800-beat
+  // brick is taken, behind a full ring with the builder held or with the builder reading. The configuration
+  // returns at the release or 3 cycles later, and the next brick's first beat is on offer through the reset, so
+  // it must be taken in the first cycle with key_ready high. For beats past the 512th the ring is filled to one
+  // word short, because release 1.4 takes such a beat only into a free word.
+  int reset_cases = 0;
+
+  task automatic reset_case(input int beat, input int delay, input int edges, input bit full, input int config_delay);
+    int    start;
+    int    long_brick;
+    int    filler;
+    int    guard;
+    int    restart;
+    int    release_cycle;
+    string name;
+    start = failures;
+    name = $sformatf("beat %0d taken, reset after a delay of %0d for %0d edges, %s, configuration delay %0d", beat, delay, edges,
+                     string'(full ? "ring full, builder held" : "builder reading"), config_delay);
+    wait_idle();
+    builder_policy = full ? 0 : 2;
+    valid_percent = 100;
+    brick_ready_percent = 100;
+
+    // Fill and cut
+    filler = !full ? 0 : beat <= 512 ? 1024 - beat : 511;
+    while (filler > 0) begin
+      queue_brick(filler > 512 ? 512 : filler, 0);
+      filler -= filler > 512 ? 512 : filler;
+    end
+    long_brick = brick_beats.size();
+    queue_brick(800, 0);
+    guard = 0;
+    while (!(taken_brick == long_brick && taken_index == beat - 1) && guard < 4000) begin
+      @(negedge clock);
+      guard++;
+    end
+    if (guard >= 4000)
+      fail($sformatf("Z17: beat %0d of the long brick not taken (last taken brick %0d beat %0d)", beat, taken_brick - long_brick,
+                     taken_index + 1));
+    if (full && taken < (beat <= 512 ? 1024 : 1023))
+      fail($sformatf("Z17: %0d words taken at beat %0d, expected a full ring", taken, beat));
+    repeat (delay) @(negedge clock);
+
+    // Reset
+    reset = 1'b1;
+    if (config_delay > 0)
+      config_valid = 1'b0;
+    for (int e = 0; e < edges; e++) begin
+      @(negedge clock);
+      if (key_ready !== 1'b0)
+        fail($sformatf("Z17: key_ready high after reset edge %0d", e + 1));
+      if (e == 0) begin
+        restart_bricks();
+        restart = next_brick;
+        queue_brick(2, 0);
+        queue_brick(512, 0);
+        queue_brick(pick(1, 12), 0);
+        builder_policy = 2;
+      end
+    end
+    reset = 1'b0;
+    release_cycle = cycle;
+    repeat (config_delay) @(negedge clock);
+    config_valid = 1'b1;
+
+    // First access
+    // key_ready is a register, so the beat is taken at the second edge after the configuration returns.
+    guard = 0;
+    while (!(taken_brick == restart && taken_index == 0) && guard < 20) begin
+      @(negedge clock);
+      guard++;
+    end
+    if (taken_brick != restart || taken_index != 0 || taken_cycle != release_cycle + config_delay + 2)
+      fail($sformatf("Z17: first beat after the reset taken %0d cycles after the release, expected %0d", taken_cycle - release_cycle,
+                     config_delay + 2));
+
+    // Bricks after the reset
+    wait_idle();
+    for (int n = 0; n < 3; n++) begin
+      if (brick_base[restart + n] != (n == 0 ? 0 : n == 1 ? 2 : 514))
+        fail($sformatf("Z17: brick %0d after the reset at ring word %0d, expected %0d", n, brick_base[restart + n],
+                       n == 0 ? 0 : n == 1 ? 2 : 514));
+      if (!brick_released[restart + n] || brick_bad[restart + n])
+        fail($sformatf("Z17: brick %0d after the reset released %0b, bad %0b", n, brick_released[restart + n], brick_bad[restart + n]));
+    end
+    reset_cases++;
+    if (failures != start)
+      $display("Z17 FAIL: %s", name);
+  endtask
+
+  task automatic reset_in_over_long();
+    int start;
+    int beats[6] = '{300, 510, 511, 512, 513, 700};
+    start = failures;
+    // The sweep stops at the first failing case, because the model no longer follows the design after it.
+    foreach (beats[b])
+      for (int delay = 0; delay <= 2; delay++)
+        for (int edges = 4; edges <= 6; edges += 2)
+          for (int full = 0; full < 2; full++)
+            for (int config_delay = 0; config_delay <= 3; config_delay += 3)
+              if (failures == start)
+                reset_case(beats[b], delay, edges, full, config_delay);
+    valid_percent = 80;
+    brick_ready_percent = 80;
+    named_result($sformatf("Z17, core reset inside an over-long brick, %0d cases:", reset_cases), start);
+  endtask
+
   // SEQUENCE
   initial begin
     int bricks = 800;
@@ -845,13 +1058,15 @@ module ring_tb;
     pair_across(1023);
     pair_across(511);
     four_in_flight();
+    discard_behind_read();
+    reset_in_over_long();
 
     // Random traffic
     for (int i = 0; i < bricks; i++) begin
       int size_kind;
       int beats;
       size_kind = pick(0, 99);
-      beats = size_kind < 55 ? 1 : size_kind < 80 ? pick(2, 12) : size_kind < 95 ? pick(13, 200) : size_kind < 98 ? 512 : pick(513, 600);
+      beats = size_kind < 45 ? 1 : size_kind < 65 ? pick(2, 12) : size_kind < 77 ? pick(13, 200) : size_kind < 80 ? 512 : pick(513, 600);
       if (pick(0, 99) < 10) begin
         wait_idle();
         config_mode = 2'(pick(0, 3));
@@ -900,8 +1115,11 @@ module ring_tb;
       for (int d = 0; d < 4; d++)
         if (alignment[kind][d] == 0)
           fail($sformatf("alignment d = %0d never met a %s", d, string'(kind == 1 ? "single read" : "pair read")));
+    $display("FIGURE ring_discard_behind_one %0d pair %0d", discard_behind[1], discard_behind[2]);
     if (alignment[0][0] + alignment[0][1] + alignment[0][2] + alignment[0][3] == 0)
       fail("no cycle with a queued place and no read");
+    if (discard_behind[1] == 0 || discard_behind[2] == 0)
+      fail("a discarded last place never waited behind a word that a single or a pair read lets pass alone");
     if (pair_wrap == 0 || pair_row == 0)
       fail("pair reads across the wrap or across rows never met");
     if (straddling == 0)
@@ -911,8 +1129,8 @@ module ring_tb;
     if (failures == 0)
       $display("ring_tb: PASS");
     else
-      $display("ring_tb: FAIL (%0d mismatches, %0d of key_ready, %0d of Z3, %0d named tests)", failures, ready_mismatches,
-               z3_failures, named_failures);
+      $display("ring_tb: FAIL (%0d mismatches, %0d of key_ready, %0d of Z3, %0d of the write order, %0d named tests)", failures,
+               ready_mismatches, z3_failures, order_failures, named_failures);
     $finish;
   end
 
