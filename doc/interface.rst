@@ -464,10 +464,10 @@ figure exceeds 100.
 The testbench repeats a segment's bricks until B reaches 6,400 cycles, so
 that the pipeline's own fill and drain (about 30 cycles) cost less than half
 a point. The mask builder's stall cycles (two keys of one beat in different
-words of one bank) are not in S and count against the design. A long run of
-empty or dropped bricks goes at more than one cycle a brick, because each
-takes an issue cycle as a token and a descriptor until the builder releases
-it. The sustained segments hold no such run.
+words of one bank) are not in S and count against the design. An empty or
+dropped brick passes the walker as a token in one window time (8/``LANES``
+cycles) and takes no bank slot, so a long run of them keeps the pace as any
+other segment does.
 
 
 Latency

@@ -4,13 +4,12 @@ THREADS ?= 4
 
 # BENCH AT FOUR LANES
 # The sign-off bench may not override a parameter, so this run builds a copy of the bench whose dut takes
-# LANES = 4 and gives it +lanes=4, which sets the window pace of the rate figures. The macro and clock-gate
-# models are those that the last make bench simulated with. Verilator's own closing lines, which begin with a
-# dash, follow the verdict.
+# LANES = 4 and gives it +lanes=4, which sets the window pace of the rate figures. It runs every run of
+# design.json. The macro and clock-gate models are those that the last make bench simulated with. Verilator's
+# own closing lines, which begin with a dash, follow the verdict.
 LANES4_DIR ?= build/bench_lanes4
 LANES4_MODELS ?= build/signoff_bench/bench/models.sv
-LANES4_RUNS = "+test=workload" "+test=shapes" "+test=errors" "+test=backpressure +seed=2" \
-  "+test=core_reset +seed=5" "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+LANES4_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(json.dumps(run) for run in json.load(open('design.json'))['bench']['plusargs']))")
 LANES4_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LANES4_PERIOD = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 

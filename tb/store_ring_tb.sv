@@ -822,6 +822,10 @@ module store_ring_tb;
     return lanes == 4 ? mode_pace4[4 * brick + mode] : mode_pace8[4 * brick + mode];
   endfunction
 
+  int segment_bricks = 0;    // of the last sustained segment
+  int segment_span = 0;
+  int segment_bound = 0;
+
   // The segment repeats its bricks until they hold 6,400 key beats or windows, and S is the largest, over the
   // bricks n as sent, of the key beats of bricks 1 to n and the window pace of bricks n to the last.
   task automatic sustained_segment(input string name, input string text, input int mode, output real rate);
@@ -829,6 +833,8 @@ module store_ring_tb;
     int bricks[$];
     int beats = 0;
     int quarters = 0;
+    int windows = 0;
+    int records = 0;
     int passes;
     int pace;
     int span;
@@ -841,6 +847,8 @@ module store_ring_tb;
       bricks.push_back(find_brick(names[i]));
       beats += brick_beats[bricks[i]];
       quarters += brick_pace(bricks[i], mode);
+      windows += mode_windows[4 * bricks[i] + mode];
+      records += mode_records[4 * bricks[i] + mode];
     end
     passes = (4 * 6400 + (4 * beats > quarters ? 4 * beats : quarters) - 1) / (4 * beats > quarters ? 4 * beats : quarters);
     behind = longint'(quarters) * passes;
@@ -861,6 +869,13 @@ module store_ring_tb;
     measuring = 0;
     span = measure_last - measure_first + 1;
     rate = 100.0 * pace / span;
+    segment_bricks = bricks.size() * passes;
+    segment_span = span;
+    segment_bound = beats * passes;
+    if (windows * passes * 8 / lanes > segment_bound)
+      segment_bound = windows * passes * 8 / lanes;
+    if ((records * passes + 3) / 4 > segment_bound)
+      segment_bound = (records * passes + 3) / 4;
     $display("segment %s: %0d bricks, S %0d, C %0d cycles, %0.2f%% of the pace", name, bricks.size() * passes, pace,
              span, rate);
   endtask
@@ -1340,6 +1355,39 @@ module store_ring_tb;
     check_status_idle("resets");
   endtask
 
+  // EMPTY RUNS
+  // Empty and dropped one-beat bricks pass the walker as tokens, which the pace counts as windows without records,
+  // and a one-key brick takes the store when it is free. Each run must keep the pace as any segment does.
+  task automatic empty_segment(input string name, input string text, input int mode);
+    real rate;
+    configure(mode, 1);
+    wait_drain({"before segment ", name}, 20000);
+    wait_cycles(40);
+    sustained_segment(name, text, mode, rate);
+    $display("FIGURE empty_runs_%s_cycles_per_brick %0.3f", name, real'(segment_span) / real'(segment_bricks));
+    $display("FIGURE empty_runs_%s_rate_pct %0.2f", name, rate);
+    $display("FIGURE empty_runs_%s_rate_bound_pct %0.2f", name, 100.0 * segment_bound / segment_span);
+    if (rate < 95.0)
+      fail($sformatf("%s: %0d bricks in %0d cycles, %0.2f%% of the pace, under 95", name, segment_bricks,
+                     segment_span, rate));
+  endtask
+
+  task automatic run_empty_runs();
+    load_set("small");
+    load_set("store_ring");
+    watchdog_ns = 300000.0;
+    wait_key_ready("start", 2000);
+    empty_segment("empty", "empty", 0);
+    empty_segment("dropped", "bad_one_beat", 0);
+    empty_segment("dropped_classes", "bad_gap bad_hole bad_hole_top bad_repeat bad_order_four", 2);
+    empty_segment("reserved_mode", "single_core one_beat_four", 3);
+    empty_segment("empty_dropped", "empty bad_one_beat", 1);
+    empty_segment("one_key", "single_core", 0);
+    empty_segment("one_key_dilating", "single_core", 2);
+    empty_segment("one_key_empty", "single_core empty", 0);
+    check_status_idle("empty runs");
+  endtask
+
   // LATENCY
   int latency_worst = 0;
 
@@ -1404,6 +1452,7 @@ module store_ring_tb;
       "core_reset": run_core_reset();
       "resets": run_resets();
       "latency": run_latency();
+      "empty_runs": run_empty_runs();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_drain("end", 20000);
