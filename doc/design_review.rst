@@ -121,11 +121,13 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        8/LANES.
      - minor
      - ``LANES`` is 4 or 8.
-     - Synthesis run at the chosen ``LANES``
+     - Synthesis run at the chosen ``LANES``: ``make synth-lanes4``, the
+       project's synthesis of the frozen RTL at 8 and 4
      - synthesized at 8 and 4 up to eeb5ae2 (45,600 and 45,568 instances).
-       The RTL frozen at 1eaa1f3 is synthesized at 8 only (44,460
-       instances with the 16 macros, route_8 to route_10), and no synthesis
-       at 4 is recorded for it
+       The RTL frozen at 1eaa1f3, in release 1.6: 44,460 instances with
+       the 16 macros, 5,950 flops, 55 clock gates and 5,769.3 um² of cells
+       at 8 lanes, and 44,876, 5,867, 53 and 5,791.1 um² at 4. The
+       four-lane netlist was not timed
    * - R7
      - Packing across two windows makes each record slot select from 128
        candidates, twice the crossbar in the plan.
@@ -344,14 +346,17 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - None needed. The block register loads only from the first half, whose
        group bits and bank words were taken at the release edge, so the second
        half's raw bits are never used.
-     - ``make bench-lanes4`` (six of the bench's runs on a copy built at
-       ``LANES`` = 4), the unit bench of the window stage and the store and
-       key ring bench at both lane counts. A first copy at ``LANES`` = 4
-       passed all twelve runs, with 870 claims at a release and 179 stalls
-       right after a release in test=workload
-     - pass at 1eaa1f3, ``rate_pct`` 99.77 at four lanes, unit benches 6 of
-       6, store and key ring bench 24 of 24 runs. Sign-off runs the bench at
-       eight lanes only
+     - ``make bench-lanes4`` (all twelve of the bench's runs on a copy
+       built at ``LANES`` = 4), the unit bench of the window stage and the
+       store and key ring bench at both lane counts. A first copy at
+       ``LANES`` = 4 passed all twelve runs, with 870 claims at a release
+       and 179 stalls right after a release in test=workload. ``signoff``
+       cannot run the bench at four lanes, because its bench may not
+       override a parameter and the design file has no key for one
+     - pass at 1eaa1f3, unit benches 6 of 6. In release 1.6, twelve of
+       twelve runs at four lanes pass (``rate_pct`` 99.77,
+       ``latency_cycles`` 23) and the store and key ring bench 26 of 26.
+       Sign-off runs the bench at eight lanes only
    * - S3
      - Bad brick found after its first write. ``order_last_beat`` (16 beats,
        an order error in the last) writes 15 words into slot s. Its last word
@@ -413,16 +418,23 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
      - Made in the *Rebun-OCT interface* together with these rows and kept
        through the later changes. The plan (Units and pipeline) says that a
        brick takes its slot with its first bank write and that bricks
-       without a window take none. The interface (Throughput) says that a
-       long run of empty or dropped bricks goes at more than one cycle a
-       brick, because each takes an issue cycle as a token and a descriptor,
-       and the README no longer gives a figure for it.
-     - None in the bench, whose sustained segments hold no run of empty
-       bricks. Measured with test=workload on a copy of the cases with the
-       sparse segment replaced by 72 empty bricks, and by 72 one-key bricks,
-       on this RTL and on the RTL before the change
-     - documents changed. No run measures a run of empty bricks on the RTL
-       frozen at 1eaa1f3, and the interface gives no figure for it
+       without a window take none. The README no longer gives a figure.
+       Release 1.6 measured the RTL frozen at 1eaa1f3 (below), which keeps
+       the pace, so the interface (Throughput) now says that an empty or
+       dropped brick passes as a token in one window time and that a run of
+       them keeps the pace.
+     - Before the freeze: test=workload on a copy of the cases with the
+       sparse segment replaced by 72 empty bricks, and by 72 one-key
+       bricks. Release 1.6: the store and key ring bench's test=empty_runs
+       at both lane counts (``make bench-store``), runs of empty bricks,
+       one-beat dropped bricks of every class, bricks dropped by mode 3 and
+       one-key bricks at (5, 5, 5) alone and between empty bricks, every
+       record compared and each segment held to 95% of the pace. ``make
+       bench-store-bad`` fails it on a copy whose walker holds each token
+       (33.31% and 66.57% of the pace)
+     - pass on the frozen RTL: 6,400 empty bricks in 6,417 cycles at eight
+       lanes (1.003 a brick) and 2.005 a brick at four, 99.75% of the pace;
+       one-key runs 99.75% (112.18% in dilating mode at eight lanes)
    * - X1
      - Two picks in one record slot. The lane and child one-hots are ORs over
        the picks, so a slot with picks in two lanes, two children or both
@@ -823,7 +835,8 @@ that did not write it. It worked beats at index 511 and 512, ``key_last``
 inside the queue, core resets in mid-brick, a full queue and the descriptor
 limit through the patched RTL, and ran them on a copy of the key ring unit
 bench with the 1.5 rule, which is not kept in the repository. Rows Z14 and
-Z15 are minor faults, Z19 is a fault of the bench, and Z16 to Z18 show none.
+Z15 are minor faults, Z19 is a fault of the bench (fixed in release 1.6), and
+Z16 to Z18 show none.
 
 .. list-table::
    :header-rows: 1
@@ -1204,10 +1217,18 @@ Z15 are minor faults, Z19 is a fault of the bench, and Z16 to Z18 show none.
        ``key_ready`` stays low until the configuration returns. The next
        bricks take bases 0, 2 and 514 with tags 0 to 2.
      - none
-     - None needed.
-     - The copy of the key ring unit bench, 168 reset cases. The committed
-       benches have no core reset inside an over-long brick
-     - pass
+     - None needed. The reset of ``beat_count`` changes no output, because
+       the next beat is a first beat and its check loads the count again.
+     - Key ring unit bench, named test Z17 (144 cases of an 800-beat
+       brick, the configuration back at the release or 3 cycles later), in
+       ``make unit`` and, patched, in ``make eco1-ring``. The beat on offer
+       is taken at the second edge after the configuration returns. For
+       beats past the 512th the ring is one word short of full, since
+       release 1.4 takes them only into a free word. It fails on a
+       released copy whose reset keeps ``ring_full`` (``make unit_bad``)
+       and on a patched copy whose reset branch takes ``past_idle``
+       (``make eco1-unit-bad``)
+     - pass on both copies
    * - Z18
      - Four descriptors (release 1.5). A 600-beat or 513-beat brick at each
        of five positions among one-beat bricks with the builder held. Both
@@ -1223,12 +1244,24 @@ Z15 are minor faults, Z19 is a fault of the bench, and Z16 to Z18 show none.
        d = 3 that writes two places, but a discarded last place goes with
        the place ahead of it whatever the read. With one over-long brick in
        five the check fires 3 times in 3,000 bricks on release 1.4 too,
-       where the RTL writes as the Write queue section says. The committed
-       random run (800 bricks, 2% over-long) does not meet the case.
+       where the RTL writes as the Write queue section says. The check also
+       judged the model's own count of places, never the design's writes,
+       and the committed random run (800 bricks, 2% over-long) does not
+       meet the case.
      - minor
-     - Not fixed: a bench fault, not an RTL fault. The check must pass a
-       discarded last place before over-long traffic is added to the
-       random run.
-     - Random run of a copy of the key ring unit bench with one over-long
-       brick in five
-     - bench fault, listed
+     - Fixed in the bench in release 1.6. The check takes the places that
+       leave from the design (the writes at the buffer macros, and a
+       discarded last place as its descriptor finishing) and holds them to
+       the Write queue section's table, passing a discarded place with the
+       word ahead of it. The random run sends one over-long brick in five
+       (513 to 600 beats) and 3% of 512 beats, and named test Z19 meets the
+       case in a sweep of 12 builder delays.
+     - Key ring unit bench (``make unit``, and patched ``make eco1-ring``):
+       test Z19 meets the case 2 times with single reads and 6 times with
+       pairs, the random run alone none. ``make unit_bad`` fails it on a
+       copy that holds a discarded place behind a read (only with
+       over-long traffic) and on one that writes a second word into the
+       buffer being read (RTL assertions off). A copy that writes a second
+       place ahead of a blocked oldest place passes, because row Z3 shows
+       that case is never met
+     - fixed; pass on the released RTL and on the patched copy
