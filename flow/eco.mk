@@ -26,11 +26,11 @@ eco1-src: $(ECO_SRC)/applied.txt
 
 # The patched ring bench on the patched copy
 eco1-ring: $(ECO_SRC)/applied.txt
-	$(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit_ring
+	$(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SRC)/rtl UNIT_DEFINES=+define+OCT_ECO1 UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit_ring
 
 # The six unit benches on the patched copy
 eco1-unit: $(ECO_SRC)/applied.txt
-	$(MAKE) --no-print-directory unit UNIT_RTL=$(ECO_SRC)/rtl UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit
+	$(MAKE) --no-print-directory unit UNIT_RTL=$(ECO_SRC)/rtl UNIT_DEFINES=+define+OCT_ECO1 UNIT_TB=$(ECO_SRC)/tb/unit UNIT_DIR=$(ECO_DIR)/unit
 
 # The patched ring bench must fail its Z4 test on the released RTL.
 eco1-unit-base: $(ECO_SRC)/applied.txt
@@ -39,9 +39,10 @@ eco1-unit-base: $(ECO_SRC)/applied.txt
 	@grep -q '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log || { echo "ring bench failed without a Z4 failure"; tail -5 $(ECO_DIR)/unit_base/ring.log; exit 1; }
 	@echo "FAILS AS IT SHOULD  ring on the released RTL: $$(grep -m1 '^Z4 FAIL' $(ECO_DIR)/unit_base/ring.log)"
 
-# The patched ring bench must fail on spoiled patched copies: past_accept ignoring beat_first, the one mutant
-# of the patch that the released bench lets survive, and the past terms let into key_ready's reset branch,
-# which only a core reset inside an over-long brick shows.
+# The patched benches must fail on spoiled patched copies. The ring bench fails on past_accept ignoring
+# beat_first, the one mutant of the patch that the released bench lets survive, and on the past terms let into
+# key_ready's reset branch, which only a core reset inside an over-long brick shows. The reset bench fails on a
+# copy whose key_ready has lost the past terms, in its cuts behind a full ring at the top.
 ECO_SPOILED = $(ECO_DIR)/unit_bad
 
 define eco_spoil
@@ -49,19 +50,21 @@ define eco_spoil
 	@cp -r $(ECO_SRC)/rtl $(ECO_SPOILED)/$(1)/rtl
 	sed -i '$(2)' $(ECO_SPOILED)/$(1)/rtl/oct_ingest.sv
 	@if cmp -s $(ECO_SRC)/rtl/oct_ingest.sv $(ECO_SPOILED)/$(1)/rtl/oct_ingest.sv; then echo "the spoil $(1) matched nothing"; exit 1; fi
-	@if $(MAKE) --no-print-directory unit UNIT_BENCHES=ring UNIT_RTL=$(ECO_SPOILED)/$(1)/rtl UNIT_TB=$(ECO_SRC)/tb/unit \
-	  UNIT_DIR=$(ECO_SPOILED)/$(1)/build > $(ECO_SPOILED)/$(1).log 2>&1; then echo "the ring bench passed the spoiled copy $(1)"; exit 1; fi
-	@grep -q '$(3)' $(ECO_SPOILED)/$(1)/build/ring.log || { echo "ring bench failed on $(1) without '$(3)'"; exit 1; }
-	@echo "FAILS AS IT SHOULD  ring on the spoiled copy $(1): $$(grep -m1 '$(3)' $(ECO_SPOILED)/$(1)/build/ring.log)"
+	@if $(MAKE) --no-print-directory unit UNIT_BENCHES=$(4) UNIT_RTL=$(ECO_SPOILED)/$(1)/rtl UNIT_DEFINES=+define+OCT_ECO1 UNIT_TB=$(ECO_SRC)/tb/unit \
+	  UNIT_DIR=$(ECO_SPOILED)/$(1)/build > $(ECO_SPOILED)/$(1).log 2>&1; then echo "the $(4) bench passed the spoiled copy $(1)"; exit 1; fi
+	@grep -q '$(3)' $(ECO_SPOILED)/$(1)/build/$(4).log || { echo "$(4) bench failed on $(1) without '$(3)'"; exit 1; }
+	@echo "FAILS AS IT SHOULD  $(4) on the spoiled copy $(1): $$(grep -m1 '$(3)' $(ECO_SPOILED)/$(1)/build/$(4).log)"
 endef
 
 eco_spoil_beat_first = s/(~beat_first & (beat_count\[9\] | (&beat_count\[8:1\])))/(1'\''b0 \& (beat_count[9] | (\&beat_count[8:1])))/
 eco_spoil_past_in_reset = s/^      key_ready <= 1'\''b0;/      key_ready <= past_idle;/
+eco_spoil_past_lost = s/^      key_ready <= accept ? (ready_accept | past_accept) : (ready_idle | past_idle);/      key_ready <= accept ? ready_accept : ready_idle;/
 
 eco1-unit-bad: $(ECO_SRC)/applied.txt
 	@rm -rf $(ECO_SPOILED)
-	$(call eco_spoil,beat_first,$(eco_spoil_beat_first),^Z4 FAIL)
-	$(call eco_spoil,past_in_reset,$(eco_spoil_past_in_reset),^Z17 FAIL)
+	$(call eco_spoil,beat_first,$(eco_spoil_beat_first),^Z4 FAIL,ring)
+	$(call eco_spoil,past_in_reset,$(eco_spoil_past_in_reset),^Z17 FAIL,ring)
+	$(call eco_spoil,past_lost,$(eco_spoil_past_lost),^Z17 FAIL: beat 512 taken.* ring full,reset)
 
 # The bench at four lanes and the store and key ring bench at both lane counts, on the patched copy, with
 # the macro and clock-gate models of the ECO configuration's sign-off bench.

@@ -11,6 +11,8 @@ UNIT_RTL ?= rtl
 UNIT_TB ?= tb/unit
 UNIT_THREADS ?= $(THREADS)
 UNIT_BENCHES = window8 window4 store ring decision reset
+# OCT_ECO1 tells the benches that the RTL under test carries functional ECO 1.
+UNIT_DEFINES ?=
 
 UNIT_VERILATOR = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(UNIT_THREADS) -I$(UNIT_TB)
@@ -46,7 +48,7 @@ define unit_build
 $(UNIT_DIR)/$(1)/$(1): $$(unit_files_$(1)) $(UNIT_TB)/top_harness.svh
 	@mkdir -p $(UNIT_DIR)
 	@rm -rf $(UNIT_DIR)/$(1)
-	$(UNIT_VERILATOR) $$(unit_flags_$(1)) --top-module $$(unit_top_$(1)) -o $(1) --Mdir $(UNIT_DIR)/$(1) \
+	$(UNIT_VERILATOR) $(UNIT_DEFINES) $$(unit_flags_$(1)) --top-module $$(unit_top_$(1)) -o $(1) --Mdir $(UNIT_DIR)/$(1) \
 	  $$(unit_files_$(1)) > $(UNIT_DIR)/$(1).build.log 2>&1 || { tail -20 $(UNIT_DIR)/$(1).build.log; exit 1; }
 endef
 
@@ -108,3 +110,4 @@ unit_bad:
 	$(call unit_spoil,discard_held,oct_ingest.sv,$(spoil_discard_held),ring,^write order FAIL.* d = 3: words written 1$(comma) discarded places passed 0$(comma) expected 1 and 1)
 	$(call unit_spoil,read_loses,oct_ingest.sv,$(spoil_read_loses),ring,^write order FAIL.* d = 3: words written 2,--no-assert)
 	$(call unit_spoil,full_kept,oct_ingest.sv,$(spoil_full_kept),ring,^Z17 FAIL)
+	$(call unit_spoil,full_kept_top,oct_ingest.sv,$(spoil_full_kept),reset,^Z17 FAIL: beat 512 taken.* ring full)
