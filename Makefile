@@ -120,6 +120,7 @@ include flow/bench.mk
 include flow/store_bench.mk
 include flow/unit.mk
 include flow/eco.mk
+include flow/lanes4.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal
@@ -142,18 +143,30 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 	@echo "the flow guard fails on the spoiled database as it should"
 
 # CONTINUOUS INTEGRATION
-# The bench with mutants runs beside the other steps, which use four threads each. The store and ring bench
-# takes its models from the plain bench run.
-CI_STEPS = bench unit bench-store eco1-ring eco1-unit-base eco1-unit-bad early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+# Three lanes of four threads run side by side: the bench with mutants, the benches and their
+# spoiled copies, and the flow to placement. The store and ring bench takes its models from the
+# plain bench run, so it follows it in the bench lane. A step counts as passed only by its own
+# PASS line, so a lane that dies counts every step it did not finish as failed.
+CI_TEST_STEPS = bench unit unit_bad bench-store bench-store-bad eco1-ring eco1-unit-base eco1-unit-bad
+CI_FLOW_STEPS = early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
+CI_LANE = for step in $(1); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS  $$step"; else echo "FAIL  $$step"; fi; \
+	done
+CI_COUNT = for step in $(1); do \
+	  if grep -qx "PASS  $$step" $(2); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done
+
 ci:
 	@mkdir -p build/logs
 	@passed=0; failed=0; \
 	$(MAKE) --no-print-directory bench-mutants > build/logs/ci_bench_mutants.log 2>&1 & bench=$$!; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS  $$step"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
-	done; \
+	( $(call CI_LANE,$(CI_TEST_STEPS)) ) > build/logs/ci_tests.log 2>&1 & tests=$$!; \
+	( $(call CI_LANE,$(CI_FLOW_STEPS)) ) 2>&1 | tee build/logs/ci_flow.log; \
+	wait $$tests; \
+	cat build/logs/ci_tests.log; \
+	$(call CI_COUNT,$(CI_FLOW_STEPS),build/logs/ci_flow.log); \
+	$(call CI_COUNT,$(CI_TEST_STEPS),build/logs/ci_tests.log); \
 	echo "=== bench-mutants"; \
 	if wait $$bench; then passed=$$((passed + 1)); status=PASS; else failed=$$((failed + 1)); status=FAIL; fi; \
 	cat build/logs/ci_bench_mutants.log; echo "$$status  bench-mutants"; \

@@ -1227,7 +1227,15 @@ Z16 to Z18 show none.
        release 1.4 takes them only into a free word. It fails on a
        released copy whose reset keeps ``ring_full`` (``make unit_bad``)
        and on a patched copy whose reset branch takes ``past_idle``
-       (``make eco1-unit-bad``)
+       (``make eco1-unit-bad``). At the top, the reset unit bench's named
+       test Z17 (``make unit``, ``make eco1-unit``): 15 core resets of 4
+       edges inside an 800-beat brick, after beat 300, 511, 512, 513 or 700
+       with the builder reading, and after beat 511, 512 and 1, 2 or 188
+       cycles past it in row Z4's state (store full, ``rec_ready`` low,
+       ring full), the first beat taken at the first ``key_ready`` and the
+       next three bricks' records and bases checked. It fails on a copy
+       that keeps ``ring_full`` through the reset (``make unit_bad``) and
+       on a patched copy without the past terms (``make eco1-unit-bad``)
      - pass on both copies
    * - Z18
      - Four descriptors (release 1.5). A 600-beat or 513-beat brick at each
