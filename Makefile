@@ -121,6 +121,7 @@ include flow/store_bench.mk
 include flow/unit.mk
 include flow/eco.mk
 include flow/lanes4.mk
+include flow/top_tests.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal
@@ -147,7 +148,8 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 # spoiled copies, and the flow to placement. The store and ring bench takes its models from the
 # plain bench run, so it follows it in the bench lane. A step counts as passed only by its own
 # PASS line, so a lane that dies counts every step it did not finish as failed.
-CI_TEST_STEPS = bench unit unit_bad bench-store bench-store-bad eco1-ring eco1-unit-base eco1-unit-bad
+CI_TEST_STEPS = bench unit unit_bad bench-store bench-store-bad eco1-ring eco1-unit-base eco1-unit-bad eco1-z4-top \
+  eco1-z4-top-base mutant-survivors formal-queue eco1-formal-queue formal-queue-bad
 CI_FLOW_STEPS = early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
 CI_LANE = for step in $(1); do \
 	  echo "=== $$step"; \
