@@ -68,7 +68,8 @@ four-lane cases were run on a copy of it built at ``LANES`` = 4.
        mutation run left two mutants of the compactor's stall prediction,
        both changing only the rate. route_10's mutants are caught 26 of 30,
        and 18 of 20 in control. Of the six survivors, five fail the unit
-       benches and one sits in the write queue's unused entry (row Z3)
+       benches (``make mutant-survivors``, release 1.6, on both copies) and
+       one sits in the write queue's unused entry (row Z3)
    * - R2
      - The rate left out the key port and the build. For a uniform 2,048-key
        submanifold brick the bound counted 343 window cycles, but the port
@@ -925,8 +926,18 @@ Z16 to Z18 show none.
        queued, seen to fire on a copy limited to one write a cycle.
      - The RTL keeps three places. Unit bench of the key ring: every
        alignment, and the assertion that no cycle ends with more than two
-       beats queued (never more than two in the ring and reset benches)
-     - passes; the assertion fires on a copy with one write a cycle
+       beats queued (never more than two in the ring and reset benches).
+       From release 1.6 an unbounded sby proof on a copy of the ingest
+       (``make formal-queue``, ``make eco1-formal-queue``): no cycle ends
+       with three beats queued and the queue's second entry never holds a
+       beat, for every read sequence of the builder's rules, which the
+       proof assumes (reads and releases of the oldest brick, a release
+       only with the read of a brick's last word). Sign-off mutant 104
+       (105 on the patched copy) changes only when that entry loads
+     - passes; the assertion fires on a copy with one write a cycle, and
+       the proof fails on it (``make formal-queue-bad``). Proved on both
+       copies. That mutant 104 changes no output rests on the entry's
+       fields being read only under its valid bit, which is not proved
    * - Z4
      - Over-long bricks against a full ring. ``key_ready`` needs a free ring
        word for every next beat, and a beat past the 512th holds a word from
@@ -946,7 +957,8 @@ Z16 to Z18 show none.
        512th, which ``beat_count`` gives from a register. The interface's
        Key errors row states the rule and release 1.4's behaviour. The
        case above is one word short at the top, because the waiting
-       one-beat brick keeps its word in the ring. The ring then fills at
+       one-beat brick keeps its word in the ring and the builder has
+       already read the next word ahead. The ring then fills at
        the 600-beat brick's 511th beat, and its 512th beat, which takes a
        word, waits for the walk in both releases. The change shows there
        once that word has left the ring.
@@ -955,12 +967,22 @@ Z16 to Z18 show none.
        gaps, 600 or 513 beats), with the builder reading only the one-beat
        brick's word. Beats 513 on must be taken one a cycle behind the full
        ring, and words, bases and records are checked as in the other
-       runs. The top-level case (store full, ``rec_ready`` low) is not run
+       runs. From release 1.6 the top-level case runs in a bench of its
+       own, ``tb/z4_top_tb.sv`` (``make eco1-z4-top``): with ``rec_ready``
+       low a 2,048-key brick, four one-beat bricks (the store full, one
+       bank slot taken, one word held and the builder's read-ahead word
+       taken), a second 2,048-key brick and the 600-beat brick, so that
+       the ring fills exactly at its 512th beat. Beats 513 to 600 must be
+       taken one a cycle with the ring full and no builder read, the next
+       brick must wait, and all 2,815 records are checked once
+       ``rec_ready`` rises
      - closed in release 1.5. Z4 fails on the released RTL (``make
        eco1-unit-base``: beat 513 refused, 0 of 88 beats taken in 1,000
        cycles) and passes on the patched copy; route_11 signs the ECO off
        (``rebun_oct_eco1``: SIGNOFF PASS, equivalence to the patched RTL
-       proved)
+       proved). At the top (release 1.6): 88 beats in 88 cycles on the
+       patched copy; on the released RTL ``make eco1-z4-top-base`` fails
+       with beat 513 refused and 0 of 88 taken in 1,000 cycles
    * - Z5
      - Cost. The flop table leaves out the write queue's occupancy, the
        valid bits of its two entries and the bit of a beat that still waits

@@ -429,3 +429,13 @@ pin registers. Overflow is the global-route estimate, where it was run.
      -
      - net check 79.0%; bound of a spacing rule on M5 to M7 90.6% in-sample, 86.1% out of sample
      - neighbours_11
+   * - release_16
+     - 577ca05 (CI), 28271df and 1cf8e69 (other tests)
+     - tests only; hand-off unchanged from route_11
+     -
+     -
+     -
+     -
+     -
+     - CI 22 steps passing in 1,117 s; mutants 26/30, 18/20 and 17/20; every survivor but 104/105 killed
+     - release_16

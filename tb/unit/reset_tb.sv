@@ -91,11 +91,16 @@ module reset_tb;
     expected_records.delete();
     expected_brick.delete();
     tag_next = 0;
+    reset_edges(name, name);
+  endtask
+
+  // Four edges with both ports closed, then the release
+  task automatic reset_edges(input string label, input string name);
     repeat (4) begin
       @(posedge core_clk);
       #0.001;
       if (key_ready !== 1'b0 || rec_valid !== 1'b0)
-        fail($sformatf("%s: key_ready %0b rec_valid %0b in the reset", name, key_ready, rec_valid));
+        fail($sformatf("%s: key_ready %0b rec_valid %0b in the reset", label, key_ready, rec_valid));
     end
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -420,17 +425,7 @@ module reset_tb;
     void'(send_keys(keys));
     records_due = expected_records.size();
 
-    repeat (4) begin
-      @(posedge core_clk);
-      #0.001;
-      if (key_ready !== 1'b0 || rec_valid !== 1'b0)
-        fail($sformatf("Z17 at the top, %s: key_ready %0b rec_valid %0b in the reset", name, key_ready, rec_valid));
-    end
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    while (dut.reset !== 1'b0)
-      @(negedge core_clk);
-    check_clear(name);
+    reset_edges($sformatf("Z17 at the top, %s", name), name);
 
     // First beat
     guard = 0;

@@ -34,6 +34,15 @@ make applies to a copy. One of the project's own checks misses and is listed
 in `signoff/pending`: the net capacitance estimate (79.0% against 90%, on the
 base, which the ECO shares). `signoff lock` passes.
 
+Release 1.6 leaves the hand-off as it is. It adds the tests that release 1.5
+left open (row Z4 at the top, core resets inside an over-long brick, the ring
+bench's write-order check, runs of empty bricks, all twelve bench runs at
+four lanes, a test for every surviving mutant and a proof of the write
+queue's bound) and a fourth attempt at the net estimate, which measured its
+cause on route_11's base and found that no routing rule can reach the
+target (`runs/neighbours_11.rst`). Neither changes an input of a flow stage
+or of the ECO, so route_11's databases and figures stand for it.
+
 Figures are the ECO's (the hand-off) unless the row says otherwise; the
 base's equal route_10's.
 
@@ -41,11 +50,11 @@ base's equal route_10's.
 |---|---|---|---|
 | bench, all twelve runs | pass | pass on the patched RTL, in 30.0 s of simulation (`signoff` asks for 40 s) | route_11, ECO sign-off |
 | `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_11, ECO sign-off; `make eco1-bench-lanes4` on the patched copy |
-| beats past an over-long brick's 512th | taken at the full rate | 88 of 88 beats in 88 cycles behind a full ring, in all five runs of the Z4 test; the released RTL takes none in 1,000 cycles | `make eco1-ring`, `make eco1-unit-base` |
+| beats past an over-long brick's 512th | taken at the full rate | 88 of 88 beats in 88 cycles behind a full ring, in all five runs of the Z4 test and at the top with the store full and `rec_ready` low; the released RTL takes none in 1,000 cycles | `make eco1-ring`, `make eco1-unit-base`, `make eco1-z4-top`, `make eco1-z4-top-base` |
 | window issue to first record | at most 14 cycles | 10 | route_11, `make eco1-checks` |
 | port-side latency of a one-beat brick | at most 24 cycles | 19 | route_11, ECO sign-off |
-| unit benches, store and key ring bench | pass | 6 of 6; 24 of 24 runs at both lane counts, on the patched copy | `make eco1-unit`, `make eco1-bench-store` |
-| mutants | 85% all, 70% control | 26 of 30, 17 of 20 (one equivalent); the survivor in the patch fails the patched ring bench | route_11, ECO sign-off; `make eco1-unit-bad` |
+| unit benches, store and key ring bench | pass | 6 of 6; 26 of 26 runs at both lane counts, on the patched copy | `make eco1-unit`, `make eco1-bench-store` (release 1.6) |
+| mutants | 85% all, 70% control | 26 of 30, 17 of 20 (one equivalent); every survivor but the write queue's mutant 105 fails a named bench, and that queue entry is proved never to hold a beat | route_11, ECO sign-off; `make mutant-survivors`, `make eco1-formal-queue` |
 | coverage | 90% lines and branches | 99.37% and 98.57% | route_11, ECO sign-off |
 | equivalence of the ECO to the patched RTL | proved | 5,978 registers' next states, 195 outputs, 2,052 macro inputs | route_11, ECO sign-off |
 | frozen from release 1.4 | ports, placement, clock tree, pins, pin order, outline | no change; 14 cells added, 0 removed, 0 moved, 32 nets rerouted (goals 14, 0, 0, 40) | route_11, ECO sign-off |
@@ -83,6 +92,7 @@ commit and the run that its figures come from.
 | 1.3 | `v1.3`, on 82755d1 | route_9, a clean checkout of 249ab81 | `SIGNOFF FAIL` with 249ab81's pending list (drc, goals; 25 passing), `SIGNOFF OPEN` with the list of 8af651a (26 passing, drc and goals open); `signoff run --release` on route_9: `SIGNOFF FAIL`, 26 checks passing, failed only on drc and goals |
 | 1.4 | `v1.4`, on 0d18e8b | route_10, a clean checkout of 5ae9acf | `SIGNOFF PASS`, 27 checks passing; `signoff run --release` on route_10: `SIGNOFF PASS`, 28 checks passing (record 66 of 66) |
 | 1.5 | `v1.5`, on the commit that closes the release | route_11, a clean checkout of fa9a6af | `rebun_oct` (the base, equal to route_10): `SIGNOFF PASS`, 27 checks passing; `rebun_oct_eco1` (the hand-off): `SIGNOFF PASS`, 28 checks passing; `signoff run --release` on the ECO: `SIGNOFF PASS`, 29 checks passing (record 66 of 66) |
+| 1.6 | `v1.6`, on the commit that closes the release | route_11 for the hand-off, which is unchanged from 1.5; neighbours_11 for the net estimate; `runs/release_16.rst` for the tests | as 1.5: `SIGNOFF PASS` on both configurations; the net estimate stays listed after a fourth attempt |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
@@ -91,6 +101,11 @@ reads, so route_6's and route_7's databases and views stand for them. The
 same holds for release 1.3 after 249ab81 and route_9, and for release 1.4
 after 5ae9acf and route_10 (after it: records, documents, the pending list,
 and the net estimate's model, which only the RC checks read).
+
+Release 1.6 changes no input of a flow stage or of the ECO stage since
+fa9a6af (`git diff fa9a6af` touches benches, their make targets, CI, the net
+estimate's measurement and documents), so `make signoff` on its commit
+builds route_11's databases again. It was not run again for 1.6.
 
 Release 1.5 keeps release 1.4's RTL, bench and flow, so `make route` (the
 first half of `make signoff`) still builds release 1.4's database in
@@ -128,15 +143,17 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the bench with mutants and coverage under `signoff` beside the
-plain bench, the unit benches, the store and key ring bench at both lane
-counts, synthesis, the floorplan-to-placement stages and scan stitching, the flow
+It runs three lanes of four threads side by side. The first runs the bench
+with mutants and coverage under `signoff`. The second runs the plain bench,
+the unit benches and the store and key ring bench at both lane counts, each
+with its spoiled copies, the benches with release 1.5's patches and their
+failures on the released RTL and on spoiled patched copies, row Z4 at the
+top, the surviving mutants and the write queue proof. The third runs
+synthesis, the floorplan-to-placement stages and scan stitching, the flow
 guard (unmatched SDC names, unconstrained endpoints, illegal macros,
 unconnected supplies) and its spoiled-copy failure, the floorplan and scan
-check (with the chains) and its spoiled-copy failure, `signoff run
---early` on the placed database, and the key ring bench with release 1.5's
-patches, with its Z4 test failing on the released RTL and on a copy with the
-patch's one surviving mutant. Other targets:
+check (with the chains) and its spoiled-copy failure, and `signoff run
+--early` on the placed database. Other targets:
 
 | target | result |
 |---|---|
@@ -145,8 +162,9 @@ patch's one surviving mutant. Other targets:
 | `make synth-timing` | longest paths of the netlist at SS with ideal clocks and wire loads by fanout |
 | `make floorplan`, `make place` | stage databases in `build/place/` |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make bench-lanes4` | six bench runs on a copy of the bench at `LANES` = 4, after `make bench` |
-| `make bench-store` | the store and key ring bench (`tb/store_ring_tb.sv`, twelve runs) at `LANES` = 8 and 4, after `make bench` |
+| `make bench-lanes4` | the bench's twelve runs on a copy of the bench at `LANES` = 4, after `make bench` |
+| `make bench-store`, `make bench-store-bad` | the store and key ring bench (`tb/store_ring_tb.sv`, thirteen runs) at `LANES` = 8 and 4, after `make bench`; and its run of empty bricks failing on a walker that holds each token |
+| `make synth-lanes4` | the project's synthesis of the RTL at `LANES` = 8 and 4, with their instance, flop and area counts side by side |
 | `make unit`, `make unit_bad` | unit benches of the window stage at both lane counts, the small-brick store, the key ring at the ingest, and the store decision and the resets at the top (`tb/unit/`), and each bench failing on a spoiled RTL copy |
 | `make place_early` | `signoff run --early` on the placed database |
 | `make chains`, `make cts` | scan stitching and clock tree, in `build/place/` |
@@ -163,6 +181,9 @@ patch's one surviving mutant. Other targets:
 | `make eco1-views-check`, `make eco1-checks` | the ECO's views read back, and the own checks on the ECO database |
 | `make eco1-ring`, `make eco1-unit`, `make eco1-unit-base`, `make eco1-unit-bad` | the patched ring bench, all unit benches on the patched copy, and the Z4 test failing on the released RTL and on the patch's surviving mutant |
 | `make eco1-bench-lanes4`, `make eco1-bench-store` | the bench at four lanes and the store and key ring bench on the patched copy |
+| `make eco1-z4-top`, `make eco1-z4-top-base` | row Z4 at the top (`tb/z4_top_tb.sv`) on the patched copy, and its failure on the released RTL |
+| `make mutant-survivors` | every survivor of both mutant draws made again on a copy, each failing its named bench; the write queue's mutant is the one listed miss |
+| `make formal-queue`, `make eco1-formal-queue`, `make formal-queue-bad` | sby proof that the write queue never ends a cycle with three beats and never fills its second entry, on both copies, and its failure with one write a cycle |
 | `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks, on the base and then on the ECO (route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
@@ -220,27 +241,29 @@ measure. Each has a target that shows it failing on a spoiled copy.
   of the design. They close only with the clock tree stage's useful skew at
   the four key buffer macros (`flow/stages/macro_skew.tcl`).
 - Mutants: the released bench alone leaves six survivors of the frozen RTL's
-  draw (26 of 30, 18 of 20 control, pass). Five fail the unit benches, which
-  `signoff` does not run. Mutant 104 sits in the write queue's second entry,
-  which design review row Z3 shows is never used, and no proof of its
-  equivalence was made. The proof of release 1.2's mutant 9 is retired with
-  the ingest that it covered. On the patched copy the draw moves by one
-  point: 26 of 30 and 17 of 20 control (pass), with one new survivor in the
-  patch (`beat_first` stuck at 1 in `past_accept`), which the patched ring
-  bench fails (`make eco1-unit-bad`); mutant 104 is 105 there.
-- Release 1.5's change rests on tests at the ingest: the patched key ring
-  bench runs row Z4's case with the builder model, and the case at the top
-  (the store full, `rec_ready` low) is not run. The committed benches send no
-  core reset inside an over-long brick (worked only on a copy of the ring
-  bench, review row Z17).
+  draw (26 of 30, 18 of 20 control, pass), and on the patched copy one more
+  in the patch (`beat_first` stuck at 1 in `past_accept`; 26 of 30, 17 of 20
+  control). Each fails a named unit bench or the Z4 top bench (`make
+  mutant-survivors`), which `signoff` does not run, except mutant 104 (105
+  on the patched copy) in the write queue's second entry. The sby proof
+  shows that entry never holds a beat, but it assumes the builder's read
+  rules and runs on a copy with the clock gates modelled as enables, and
+  that the mutant then changes no output rests on the entry being read only
+  under its valid bit, which is not proved. The proof of release 1.2's
+  mutant 9 is retired with the ingest that it covered.
+- The Z4 top bench meets the full ring only because the builder reads one
+  word ahead; it reports a changed read-ahead through its ring-full check
+  rather than passing. Of its checks only the `key_ready` check has been
+  seen to fail. The core resets inside an over-long brick at the top use
+  mode 0 and a reset of the minimum length only.
 - Beats past the 512th now pass without the write queue's term, so the tail
   of an over-long brick relies on the bound of two queued beats (review rows
   Z3 and Z14; the RTL asserts it), and after an over-long brick the next
   brick can wait one cycle with one word free (row Z15, stated in the
   interface).
-- The ring bench's write-order check fails a correct write when a discarded
-  last beat follows a read at d = 3; its random run sends too few over-long
-  bricks to meet it (review row Z19, not fixed).
+- At `LANES` = 4 the bench's port latency of a one-beat brick is 23 cycles
+  against 24, and the four-lane netlist (44,876 instances) is larger than the
+  eight-lane one and has not been timed (`make synth-lanes4`).
 - The ECO stage (`flow/stages/eco1_patch.tcl`) repeats the repair stage's
   shielding of unchanged wires, because the repair stage is an input of
   release 1.4's database and stays as released.
