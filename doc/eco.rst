@@ -33,8 +33,7 @@ offset or fuzz, so a stale patch stops the build.
 
 The released bench and the store and ring bench state nothing about
 ``key_ready`` after beat 512 and pass unchanged on the patched copy. Two
-benches need no patch, because they know the copy they run on: the reset
-unit bench, whose core resets inside an over-long brick expect beats past
+benches need no patch: the reset unit bench, whose core resets inside an over-long brick expect beats past
 the 512th behind a full ring only where the ECO's make rules define
 ``OCT_ECO1``, and ``tb/z4_top_tb.sv``, row Z4 at the top, which must pass on
 the patched copy (``make eco1-z4-top``) and fail on the released RTL
