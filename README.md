@@ -179,7 +179,7 @@ check (with the chains) and its spoiled-copy failure, and `signoff run
 | `make eco1`, `make eco1-gds`, `make eco1-views` | functional ECO 1 on the base's final database, then filled, extracted and written to `build/eco1/final/`, its GDS and its views |
 | `make eco1-timing`, `make eco1-picture` | the touched paths before and after at SS and FF, one corner a session; the ECO's layout picture |
 | `make eco1-views-check`, `make eco1-checks` | the ECO's views read back, and the own checks on the ECO database |
-| `make eco1-ring`, `make eco1-unit`, `make eco1-unit-base`, `make eco1-unit-bad` | the patched ring bench, all unit benches on the patched copy, and the Z4 test failing on the released RTL and on the patch's surviving mutant |
+| `make eco1-ring`, `make eco1-unit`, `make eco1-unit-base`, `make eco1-unit-bad` | the patched ring bench, all unit benches on the patched copy, the Z4 test failing on the released RTL and on the patch's surviving mutant, and the Z17 tests failing on patched copies whose reset branch takes the past terms or whose `key_ready` has lost them |
 | `make eco1-bench-lanes4`, `make eco1-bench-store` | the bench at four lanes and the store and key ring bench on the patched copy |
 | `make eco1-z4-top`, `make eco1-z4-top-base` | row Z4 at the top (`tb/z4_top_tb.sv`) on the patched copy, and its failure on the released RTL |
 | `make mutant-survivors` | every survivor of both mutant draws made again on a copy, each failing its named bench; the write queue's mutant is the one listed miss |
