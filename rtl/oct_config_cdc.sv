@@ -18,6 +18,35 @@ module oct_config_cdc (
   output logic [12:0] ring_status_errors
 );
 
+  // RESETS OF BOTH DOMAINS AT ONCE
+  // A reset of one domain leaves the handshake state of both sides alone, so neither side ever sees a toggle or a
+  // word that the other did not send. Only while both domains are in reset, as at power-up, does each side clear
+  // its toggles. The two synchronizers below assert at once in both domains, as soon as both resets are asserted,
+  // and release two edges of their own clock after either reset ends, so the core side, whose edges are faster,
+  // always leaves that state before the ring side does.
+  logic both_reset_n;
+  logic ring_both_n;
+  logic core_both_n;
+  logic ring_both;
+  logic core_both;
+
+  assign both_reset_n = ~(reset & ring_reset);
+
+  oct_reset_sync u_ring_both_sync (
+    .clock      (ring_clock),
+    .reset_n_in (both_reset_n),
+    .reset_n    (ring_both_n)
+  );
+
+  oct_reset_sync u_core_both_sync (
+    .clock      (clock),
+    .reset_n_in (both_reset_n),
+    .reset_n    (core_both_n)
+  );
+
+  assign ring_both = ~ring_both_n;
+  assign core_both = ~core_both_n;
+
   // RING SIDE CONFIGURATION SENDER
   logic       config_request;
   logic [2:0] config_word;
@@ -30,9 +59,11 @@ module oct_config_cdc (
   logic       config_changed;
   logic       config_send;
 
+  // The acknowledge synchronizer runs through a ring reset, so the ring side knows at its first counted edge
+  // whether the core has taken the last word.
   oct_sync u_config_acknowledge_sync (
     .clock    (ring_clock),
-    .reset    (ring_reset),
+    .reset    (1'b0),
     .data_in  (config_acknowledge),
     .data_out (config_acknowledge_seen)
   );
@@ -48,11 +79,15 @@ module oct_config_cdc (
   assign config_changed = config_word != {ring_config_enable, ring_config_mode};
   assign config_send = config_idle & (config_pending | config_pull_seen | config_changed);
 
-  // The pending flag sends the reset configuration once after a ring reset.
+  // The pending flag sends the reset configuration once after a ring reset, at the first counted edge at which
+  // the core has taken the last word. A ring reset alone keeps the request toggle and the held word, so a
+  // transfer in flight ends as it began. While both domains are in reset the request clears, and the core side,
+  // which is then in reset or sees both resets, follows it without taking a word.
   always_ff @(posedge ring_clock) begin
-    if (ring_reset) begin
+    if (ring_both) begin
       config_request <= 1'b0;
-      config_word <= 3'b100;
+      config_pending <= 1'b1;
+    end else if (ring_reset) begin
       config_pending <= 1'b1;
     end else if (config_send) begin
       config_request <= ~config_request;
@@ -64,6 +99,8 @@ module oct_config_cdc (
   // CORE SIDE CONFIGURATION RECEIVER
   logic config_request_seen;
   logic config_capture;
+  logic ring_both_seen_n;
+  logic config_follow;
 
   // The request synchronizer runs through a core reset, and the acknowledge follows it while the core is in reset.
   // A request that was pending before the reset is then never taken for a new one, so the first word after the
@@ -75,6 +112,16 @@ module oct_config_cdc (
     .data_out (config_request_seen)
   );
 
+  // The ring side clears its request only while both domains are in reset. The acknowledge follows the request
+  // until the ring side has left that state, which covers a clear that reaches the core after its own reset ends.
+  oct_sync u_ring_both_seen_sync (
+    .clock    (clock),
+    .reset    (1'b0),
+    .data_in  (ring_both_n),
+    .data_out (ring_both_seen_n)
+  );
+
+  assign config_follow = reset | ~ring_both_seen_n;
   assign config_capture = config_request_seen != config_acknowledge;
 
   always_ff @(posedge clock) begin
@@ -84,6 +131,8 @@ module oct_config_cdc (
       config_pull <= 1'b1;
       config_mode <= 2'd0;
       config_enable <= 1'b0;
+    end else if (config_follow) begin
+      config_acknowledge <= config_request_seen;
     end else if (config_capture) begin
       config_acknowledge <= ~config_acknowledge;
       config_valid <= 1'b1;
@@ -99,18 +148,20 @@ module oct_config_cdc (
   logic        status_acknowledge;
   logic        status_acknowledge_seen;
 
+  // The sender runs through a core reset, whose counts read 0, so snapshots taken during the reset count from it.
   oct_sync u_status_acknowledge_sync (
     .clock    (clock),
-    .reset    (reset),
+    .reset    (1'b0),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_seen)
   );
 
-  // A new snapshot is taken each time the ring has acknowledged the previous one.
+  // A new snapshot is taken each time the ring has acknowledged the previous one, and the word changes only then.
+  // While both domains are in reset the request clears and the word is held. The core side leaves that state
+  // first, with the ring side's acknowledge also clear, and its first transfer then loads the counts.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (core_both) begin
       status_request <= 1'b0;
-      status_word <= '0;
     end else if (status_acknowledge_seen == status_request) begin
       status_request <= ~status_request;
       status_word <= {status_errors, status_bricks};
@@ -120,15 +171,16 @@ module oct_config_cdc (
   // RING SIDE STATUS RECEIVER
   logic status_request_seen;
 
+  // The receiver runs through a ring reset, so the snapshot stays fresh for the first counted edges.
   oct_sync u_status_request_sync (
     .clock    (ring_clock),
-    .reset    (ring_reset),
+    .reset    (1'b0),
     .data_in  (status_request),
     .data_out (status_request_seen)
   );
 
   always_ff @(posedge ring_clock) begin
-    if (ring_reset) begin
+    if (ring_both) begin
       status_acknowledge <= 1'b0;
       ring_status_bricks <= '0;
       ring_status_errors <= '0;
