@@ -19,11 +19,9 @@ module oct_config_cdc (
 );
 
   // RESETS OF BOTH DOMAINS AT ONCE
-  // A reset of one domain leaves the handshake state of both sides alone, so neither side ever sees a toggle or a
-  // word that the other did not send. Only while both domains are in reset, as at power-up, does each side clear
-  // its toggles. The two synchronizers below assert at once in both domains, as soon as both resets are asserted,
-  // and release two edges of their own clock after either reset ends, so the core side, whose edges are faster,
-  // always leaves that state before the ring side does.
+  // The status handshake clears its toggles only while both domains are in reset, as at power-up. The two
+  // synchronizers assert at once in both domains as soon as both resets are asserted, and release two edges of
+  // their own clock after either reset ends, so the core side, whose edges are faster, leaves that state first.
   logic both_reset_n;
   logic ring_both_n;
   logic core_both_n;
@@ -58,12 +56,11 @@ module oct_config_cdc (
   logic       config_idle;
   logic       config_changed;
   logic       config_send;
+  logic       ring_reset_delayed;
 
-  // The acknowledge synchronizer runs through a ring reset, so the ring side knows at its first counted edge
-  // whether the core has taken the last word.
   oct_sync u_config_acknowledge_sync (
     .clock    (ring_clock),
-    .reset    (1'b0),
+    .reset    (ring_reset),
     .data_in  (config_acknowledge),
     .data_out (config_acknowledge_seen)
   );
@@ -79,15 +76,11 @@ module oct_config_cdc (
   assign config_changed = config_word != {ring_config_enable, ring_config_mode};
   assign config_send = config_idle & (config_pending | config_pull_seen | config_changed);
 
-  // The pending flag sends the reset configuration once after a ring reset, at the first counted edge at which
-  // the core has taken the last word. A ring reset alone keeps the request toggle and the held word, so a
-  // transfer in flight ends as it began. While both domains are in reset the request clears, and the core side,
-  // which is then in reset or sees both resets, follows it without taking a word.
+  // The pending flag sends the reset configuration once after a ring reset. The request clears at the first
+  // edge in reset, while the word is held until the next send.
   always_ff @(posedge ring_clock) begin
-    if (ring_both) begin
+    if (ring_reset) begin
       config_request <= 1'b0;
-      config_pending <= 1'b1;
-    end else if (ring_reset) begin
       config_pending <= 1'b1;
     end else if (config_send) begin
       config_request <= ~config_request;
@@ -96,32 +89,45 @@ module oct_config_cdc (
     end
   end
 
-  // CORE SIDE CONFIGURATION RECEIVER
-  logic config_request_seen;
-  logic config_capture;
-  logic ring_both_seen_n;
-  logic config_follow;
+  // Marks the ring reset from its first edge to the first edge after it, the edges at which the request clears
+  // and the first send leaves.
+  always_ff @(posedge ring_clock)
+    ring_reset_delayed <= ring_reset;
 
-  // The request synchronizer runs through a core reset, and the acknowledge follows it while the core is in reset.
-  // A request that was pending before the reset is then never taken for a new one, so the first word after the
-  // reset is the one sent for the core's pull and never an older held word.
+  // CORE SIDE CONFIGURATION RECEIVER
+  logic config_request_early;
+  logic config_request_seen;
+  logic ring_reset_seen;
+  logic config_follow;
+  logic config_capture;
+
+  // The request passes two more flops than the ring reset's mark, so the mark always reaches the core first, or in
+  // the same cycle, at the request's clear and at the first send.
   oct_sync u_config_request_sync (
     .clock    (clock),
     .reset    (1'b0),
     .data_in  (config_request),
+    .data_out (config_request_early)
+  );
+
+  oct_sync u_config_request_delay (
+    .clock    (clock),
+    .reset    (1'b0),
+    .data_in  (config_request_early),
     .data_out (config_request_seen)
   );
 
-  // The ring side clears its request only while both domains are in reset. The acknowledge follows the request
-  // until the ring side has left that state, which covers a clear that reaches the core after its own reset ends.
-  oct_sync u_ring_both_seen_sync (
+  oct_sync u_ring_reset_seen_sync (
     .clock    (clock),
     .reset    (1'b0),
-    .data_in  (ring_both_n),
-    .data_out (ring_both_seen_n)
+    .data_in  (ring_reset_delayed),
+    .data_out (ring_reset_seen)
   );
 
-  assign config_follow = reset | ~ring_both_seen_n;
+  // While the core or the ring is in reset, the acknowledge follows the request and no word is taken. A request
+  // pending before a core reset is then never taken for a new one, so the first word after it is the one sent for
+  // the core's pull, and the request's clear in a ring reset is never taken for a transfer.
+  assign config_follow = reset | ring_reset_seen;
   assign config_capture = config_request_seen != config_acknowledge;
 
   always_ff @(posedge clock) begin
