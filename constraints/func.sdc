@@ -123,3 +123,18 @@ set_false_path -hold -from [get_cells u_config_cdc.status_word*] -to [get_pins {
 set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_cdc.status_acknowledge*] -to [get_pins u_config_cdc.u_status_acknowledge_sync.stage1*/D]
 # Toggle synchronizer input, no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_cells u_config_cdc.status_acknowledge*] -to [get_pins u_config_cdc.u_status_acknowledge_sync.stage1*/D]
+
+# RESETS OF BOTH DOMAINS
+# Each domain's synchronized reset also clears the other domain's half of a pair of reset
+# synchronizers inside the crossing, which assert while both domains are in reset. The clear is
+# asynchronous and the release passes two flops, so one core period bounds the foreign reset.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_core_reset_sync.reset_n*] -to [get_cells u_config_cdc.u_ring_both_sync.*]
+# Foreign reset into a reset synchronizer, no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_cells u_core_reset_sync.reset_n*] -to [get_cells u_config_cdc.u_ring_both_sync.*]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ring_reset_sync.reset_n*] -to [get_cells u_config_cdc.u_core_both_sync.*]
+# Foreign reset into a reset synchronizer, no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_cells u_ring_reset_sync.reset_n*] -to [get_cells u_config_cdc.u_core_both_sync.*]
+# The ring reset's mark into the core side.
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_cdc.ring_reset_delayed*] -to [get_pins u_config_cdc.u_ring_reset_seen_sync.stage1*/D]
+# Level synchronizer input, no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_cells u_config_cdc.ring_reset_delayed*] -to [get_pins u_config_cdc.u_ring_reset_seen_sync.stage1*/D]

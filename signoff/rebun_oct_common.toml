@@ -22,9 +22,20 @@ from = ["core_rst_n", "ring_rst_n"]
 reason = "board resets, asserted asynchronously and released through oct_reset_sync in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.reset_n", "u_ring_reset_sync.reset_n"]
+reason = "each domain's synchronized reset also clears, through an OR with the other's, the other domain's oct_reset_sync that marks both domains in reset inside the crossing"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.config_request", "u_config_cdc.status_acknowledge"]
-reason = "request and acknowledge toggles from the ring side into core_clk"
+from = ["u_config_cdc.config_request"]
+stages = 4
+reason = "configuration request toggle from the ring side into core_clk, two flops longer than the ring reset's mark so that the mark arrives first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.status_acknowledge", "u_config_cdc.ring_reset_delayed"]
+reason = "status acknowledge toggle and the ring reset's mark from the ring side into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
