@@ -71,13 +71,16 @@ SYNTH_DIR = $(SYNTH_ROOT)/lanes$(LANES)
 SYNTH_RESULTS = $(SYNTH_DIR)/work/results/asap7/rebun_oct/base
 SYNTH_REPORTS = $(SYNTH_DIR)/work/reports/asap7/rebun_oct/base
 RTL = $(sort $(wildcard rtl/*.sv))
-SYNTH_INPUTS = $(RTL) constraints/func.sdc flow/synth/config.mk flow/synth/synth.tcl flow/synth/count_cells.py \
+# The layout is made from the patched copy of the RTL (flow/eco.mk), which carries the key_ready
+# change of design review row Z4 that the released oct_ingest.sv lacks.
+SYNTH_RTL ?= $(addprefix build/eco1/src/,$(RTL))
+SYNTH_INPUTS = $(SYNTH_RTL) constraints/func.sdc flow/synth/config.mk flow/synth/synth.tcl flow/synth/count_cells.py \
   $(SETUP_DIR)/synth_dont_use.txt $(SETUP_DIR)/tech.lef
 $(call hashed,$(SYNTH_INPUTS))
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk \
   PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(SYNTH_DIR)/work LANES=$(LANES) NUM_CORES=$(STAGE_THREADS) \
-  ABC_CLOCK_PERIOD_IN_PS=$(SYNTH_PERIOD) \
+  ABC_CLOCK_PERIOD_IN_PS=$(SYNTH_PERIOD) VERILOG_FILES="$(abspath $(SYNTH_RTL))" \
   TECH_LEF=$(CURDIR)/$(SETUP_DIR)/tech.lef PYTHON_EXE=$(shell command -v $(PYTHON)) \
   YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
   DONT_USE_CELLS="$$(cat $(CURDIR)/$(SETUP_DIR)/synth_dont_use.txt | tr '\n' ' ')"
@@ -109,14 +112,15 @@ synth-timing: $(SYNTH_DIR)/rebun_oct.v flow/synth/timing.tcl scripts/wire_load.t
 	@grep -E "^(tns|wns|worst slack)" $(SYNTH_DIR)/timing.rpt
 
 # SIGN-OFF
-bench:
+# The design file names the patched copy, so each run makes it first.
+bench: build/eco1/src/applied.txt
 	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench
 
 early-synth: $(SYNTH_ROOT)/rebun_oct.v
 	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --early $(SYNTH_ROOT)/rebun_oct.v --out build/signoff_early_synth
 
 # Mutants join the bench once it passes, and coverage rides along since it is cheap.
-bench-mutants:
+bench-mutants: build/eco1/src/applied.txt
 	$(SIGNOFF) run signoff/rebun_oct.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff_mutants
 
 include flow/stages.mk
@@ -196,12 +200,10 @@ ci:
 
 # FULL RUN
 # From a clean checkout to GDS and the hand-off views, then the sign-off command and the
-# project's own checks, first on the base build of release 1.4 and then on the functional
-# ECO on top of it, which is the hand-off. Every step runs even when an earlier one fails,
-# and the target fails if any did. It takes hours, so CI does not run it.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run, for both configurations.
+# project's own checks. Every step runs even when an earlier one fails, and the target fails
+# if any did. It takes hours, so CI does not run it. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from this run.
 SIGNOFF_STEPS = scan_sim xcheck xcheck_final check_targets check_clock check_latency views_check rc_check drift_check
-ECO_STEPS = eco1-synth eco1 eco1-gds eco1-views eco1-timing
 SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p build/logs
@@ -210,15 +212,6 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/logs/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	tail -5 build/logs/signoff.log; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
-	done; \
-	for step in $(ECO_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
-	done; \
-	$(SIGNOFF) run signoff/rebun_oct_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/logs/signoff_eco1.log 2>&1 \
-	  || failed=$$((failed + 1)); \
-	tail -5 build/logs/signoff_eco1.log; \
-	for step in eco1-views-check eco1-checks; do \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL  $$step"; }; \
 	done; \
 	echo "make signoff: $$failed steps failed, $$(( $$(date +%s) - start )) s"; \

@@ -1,7 +1,7 @@
-# FUNCTIONAL ECO 1
-# Release 1.5 changes key_ready for the beats past an over-long brick's 512th (design review row Z4) on the
-# routed database of release 1.4. The RTL and the benches stay as released, and the change is kept as patches
-# that are applied to a copy.
+# PATCHED COPY
+# The key_ready change for the beats past an over-long brick's 512th (design review row Z4) is kept as patches,
+# because oct_ingest.sv and the released benches stay as released. make eco1-src applies them to a copy, and the
+# layout is synthesized from that copy.
 ECO_DIR ?= build/eco1
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/oct_ingest.patch eco/ring_tb.patch
@@ -23,6 +23,8 @@ $(ECO_SRC)/applied.txt: $(call hashes_of,$(ECO_PATCHES) $(ECO_COPIED))
 	cd $(ECO_SRC) && find . -name '*.orig' -delete && md5sum rtl/*.sv tb/unit/* > applied.txt
 
 eco1-src: $(ECO_SRC)/applied.txt
+
+$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/applied.txt ;
 
 # The patched ring bench on the patched copy
 eco1-ring: $(ECO_SRC)/applied.txt
@@ -86,11 +88,12 @@ ECO_SYNTH = $(ECO_DIR)/synth
 
 # The synthesis rules themselves decide, by content, whether to run again.
 eco1-synth: $(ECO_SRC)/applied.txt
-	$(MAKE) --no-print-directory synth SYNTH_ROOT=$(ECO_SYNTH) RTL="$(ECO_RTL)" VERILOG_FILES="$(abspath $(ECO_RTL))"
+	$(MAKE) --no-print-directory synth SYNTH_ROOT=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)"
 
 # ECO STAGE
-# The patch is placed and routed on the base build's final database, and the finishing stage
-# then fills, extracts and writes the hand-off files as it does for the base.
+# Releases 1.5 to 1.7 placed and routed the patch on release 1.4's routed database, and the finishing
+# stage then filled, extracted and wrote the hand-off files. The layout is now made from the patched
+# copy, so make signoff and CI no longer run this stage or its checks; they run as committed at 94579cd.
 ECO_ROUTE = $(ECO_DIR)/route
 ECO_FINAL = $(ECO_DIR)/final
 ECO_BASE = build/final

@@ -22,7 +22,7 @@ GRADE_MAKE = CORE_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory PLACE_DIR=
 
 # The same synthesis as the ECO's, with ABC handed the grade's period
 g1200-synth: $(ECO_SRC)/applied.txt
-	$(MAKE) --no-print-directory synth SYNTH_ROOT=$(GRADE_DIR)/synth RTL="$(ECO_RTL)" VERILOG_FILES="$(abspath $(ECO_RTL))" \
+	$(MAKE) --no-print-directory synth SYNTH_ROOT=$(GRADE_DIR)/synth SYNTH_RTL="$(ECO_RTL)" \
 	  SYNTH_PERIOD=$(GRADE_PERIOD)
 
 g1200-place: g1200-synth
