@@ -136,6 +136,8 @@ include flow/lanes4.mk
 include flow/top_tests.mk
 include flow/grade.mk
 include flow/grade_resets.mk
+include flow/cdc_config.mk
+include flow/cdc_status.mk
 
 # FLOW GUARD
 # The placed design must have every SDC name matched, no unconstrained endpoint, legal

@@ -61,15 +61,16 @@ xcheck_final: $(CELL_MODELS)
 	$(XCHECK) --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/xcheck_final
 
 # The check must fail on a netlist whose core reset synchronizer never sees core_rst_n, and on the
-# good netlist when the core reset of the runs with both resets ends at the last core edge before
-# the first ring edge in reset, three edges short of the specified length.
+# good netlist when the core reset of the runs with both resets ends one core edge before the last
+# core edge ahead of the first ring edge in reset, four edges short of the specified length. The
+# specified length keeps three edges of margin: the reset ending at that last core edge passes.
 xcheck_bad: $(CELL_MODELS)
 	$(PYTHON) scripts/spoil.py netlist_reset $(XCHECK_NETLIST) $(SPOILED_DIR)/reset.v
 	@if $(XCHECK) --netlist $(SPOILED_DIR)/reset.v --work $(CHECKS_DIR)/xcheck_bad > $(CHECKS_DIR)/xcheck_bad.log 2>&1; \
 	  then echo "xcheck passed a spoiled netlist"; exit 1; fi
 	@grep -A1 "FAIL  reset, resets ring first" $(CHECKS_DIR)/xcheck_bad.log
 	@grep -q "FAIL  queue, resets ring first" $(CHECKS_DIR)/xcheck_bad.log
-	@if $(XCHECK) --netlist $(XCHECK_NETLIST) --shorten 3 --work $(CHECKS_DIR)/xcheck_short \
+	@if $(XCHECK) --netlist $(XCHECK_NETLIST) --shorten 4 --work $(CHECKS_DIR)/xcheck_short \
 	  > $(CHECKS_DIR)/xcheck_short.log 2>&1; then echo "xcheck passed a core reset that ends too early"; exit 1; fi
 	@grep -A1 "FAIL  reset, resets together" $(CHECKS_DIR)/xcheck_short.log
 	@grep -q "FAIL  queue, resets together" $(CHECKS_DIR)/xcheck_short.log

@@ -305,6 +305,33 @@ module reset_xcheck_tb;
       reset_ring();
     join
     watching = 1'b1;
+    if (order == "together")
+      read_status();
+  endtask
+
+  // STATUS READ
+  // An update at the first counted edge loads the status snapshot into the chain, and a 32-bit pass
+  // then brings every snapshot bit to ring_so under the unknown-output watch. That update takes the
+  // chain's cleared configuration bits, so the pass shifts enable back in and a second update restores it.
+  task automatic read_status();
+    repeat (2) @(posedge ring_clk);
+    #(DRIVE);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #(DRIVE);
+    ring_update = 1'b0;
+    ring_shift = 1'b1;
+    for (int place = 0; place < 32; place++) begin
+      ring_si = place == 2;
+      @(posedge ring_clk);
+      #(DRIVE);
+    end
+    ring_shift = 1'b0;
+    ring_si = 1'b0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #(DRIVE);
+    ring_update = 1'b0;
   endtask
 
   task automatic reset_ring();
