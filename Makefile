@@ -166,7 +166,8 @@ guard_bad: $(PLACE_DIR)/placed.odb flow/stages/guard.tcl
 # A step counts as passed only by its own PASS line, so a lane that dies counts every step it
 # did not finish as failed.
 CI_TEST_STEPS = bench unit unit_bad bench-store bench-store-bad eco1-ring eco1-unit-base eco1-unit-bad eco1-z4-top \
-  eco1-z4-top-base mutant-survivors formal-queue eco1-formal-queue formal-queue-bad g1200-bench g1200-resets g1200-resets-bad
+  eco1-z4-top-base mutant-survivors formal-queue eco1-formal-queue formal-queue-bad g1200-bench g1200-resets g1200-resets-bad \
+  cdc-config cdc-config-released cdc-status cdc-status-released
 CI_FLOW_STEPS = early-synth place guard guard_bad check_floorplan check_floorplan_bad place_early
 CI_GRADE_STEPS = g1200-place g1200-early
 CI_LANE = for step in $(1); do \

@@ -556,7 +556,8 @@ an update the chain bits 2:0 read back the configuration just applied.
 A new configuration is used by every brick whose first beat is accepted more
 than 6 ``ring_clk`` periods after the update edge. A brick accepted before the
 update edge uses the old one, and a brick accepted between the two may use
-either. With enable 0 the block finishes the brick in progress and then holds
+either. A ring reset that begins within those 6 periods may replace the update
+by the reset configuration. With enable 0 the block finishes the brick in progress and then holds
 ``key_ready`` low. The bricks already accepted still give their records.
 
 The status snapshot loaded by an update is coherent, with both counts taken at
@@ -648,9 +649,10 @@ asserted and released in any order or together.
 When ``ring_rst_n`` is low during a core reset, ``core_rst_n`` must also stay
 low until the third rising edge of ``core_clk`` after the first rising edge of
 ``ring_clk`` that sees ``ring_rst_n`` low. The core takes its configuration
-handshake state from the ring's request while it is in reset, and that request
-is defined only once the ring reset has been clocked, so a shorter core reset
-would leave ``key_ready`` depending on the state before the reset. At the
+handshake state from the ring's request while it is in reset or sees the ring
+reset, and both are defined only once the ring reset has been clocked, so a
+shorter core reset would leave ``key_ready`` depending on the state before the
+reset. At the
 nominal clocks this is at most 12.82 ns (14 core cycles) after ``ring_rst_n``
 falls, for example at power-up when both resets fall together. At the 1.2 GHz
 grade it is at most 12.5 ns, which is 16 core cycles, since the ring edge can

@@ -474,25 +474,50 @@ returned. The ring sends its configuration whenever its configuration
 register changes, once after a ring reset, and whenever it sees the core's
 ``config_pull`` while idle. The core raises ``config_pull`` from its reset
 until it has taken a word. The core sends a fresh status snapshot each time
-the previous one is acknowledged.
+the previous one is acknowledged and changes the held status word only then,
+a few core cycles after a ring edge, so the word is steady around every ring
+edge.
 
-The core's request synchronizer is the one synchronizer that a core reset
-does not clear. During the reset the core's acknowledge follows the
-synchronized request, so a word that the ring sent before or during the reset
-is never taken for a new one, and the ring, seeing each word acknowledged,
-sends again for the pull. An update made during a core reset is therefore not
-lost.
+A reset of one domain never makes the other side take a toggle or a word that
+was not sent:
+
+* Core reset. The core's acknowledge follows the synchronized request, so a
+  word that the ring sent before or during the reset is never taken for a new
+  one, and the ring, seeing each word acknowledged, sends again for the pull.
+  An update made during a core reset is therefore not lost. The status sender
+  runs through the reset, so the snapshots taken during it carry the cleared
+  counts.
+* Ring reset. The ring clears its configuration request at the first edge in
+  reset and holds its word. A flop marks the ring reset from that edge to the
+  first edge after it, and the core sees the mark through two flops but the
+  request through four, so the mark always arrives first, or in the same
+  cycle, at the clear and at the first send after the reset. While the core
+  sees the mark, its acknowledge follows the request as in a core reset, so
+  the clear is never taken for a transfer. A word sent before the reset has
+  been taken by then, because the core takes a word about six core cycles
+  after its send and the mark rises a ring period later. The status receiver
+  and its request synchronizer run through the ring reset, so the snapshot is
+  current at the first counted edges.
+* Both resets. A further ``oct_reset_sync`` in each domain, inside the
+  crossing, asserts as soon as both resets are asserted and releases two edges
+  of its own clock after either ends. While it is asserted, each side of the
+  status handshake clears its toggle, and the ring side clears the snapshot,
+  which gives the handshake a defined state at power-up. The core side always
+  leaves that state first, with the ring side's acknowledge clear, so its
+  first transfer loads the counts, and the ring side takes them only after it
+  has left as well.
 
 The two interface bounds follow from this loop. A new configuration may wait
 for one word ahead of it, whose acknowledge needs up to three ring edges to
-return, and then crosses to the core in about three core cycles. That is about
+return, and then crosses to the core in about six core cycles. That is about
 four and a half ring periods, and the interface states six. The status loop
 takes about three ring periods and a few core cycles, so the copy that an
 update loads is at most about seven periods old, and the interface states
 eight.
 
 **Reset.** Each domain has one ``oct_reset_sync``, which asserts at once and
-releases after two edges. Only these two flops per domain have an asynchronous
+releases after two edges, and the crossing has one more in each domain for
+both resets. Only the flops of these four synchronizers have an asynchronous
 reset, because ASAP7 has no scan flop with one. Every other register resets
 synchronously, and every clock gate's enable is ORed with its domain's reset,
 so gated registers take the reset too. ``key_ready`` and ``rec_valid`` are
