@@ -94,8 +94,9 @@ Clocks
   relation between the two.
 * In ``shift`` both clocks come from the tester at 10 ns.
 
-``ring_clk`` must run whenever the core leaves reset, because the core waits
-for its configuration from the ring before it raises ``key_ready``.
+The rules for stopping either clock are in *Rebun-OCT interface*, section
+Resets. The core waits for its configuration from the ring before it raises
+``key_ready``.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the top balances its tree to that arrival and not to the clock pin. The
@@ -229,8 +230,8 @@ joined to this release.
 
 **Start of the map unit.** The layer scheduler starts the map unit at a
 constant lead of 14 cycles. The block keeps that bound for a window issued into
-an idle block with ``rec_ready`` high, and from the ports it shows as at most
-24 cycles after the ``key_last`` beat of a one-beat brick. Behind a dense
+an idle block with ``rec_ready`` high, and what it means at the ports for a
+one-beat brick is stated in *Rebun-OCT interface*, section Latency. Behind a dense
 window or under back-pressure the first record comes later, so the scheduler
 must start a layer only on an idle block.
 

@@ -350,7 +350,9 @@ record. An empty brick and a dropped brick give the marker alone.
 follow the window code, then the lane index l, then the child index c, and the
 marker comes last. This is not ascending site order. In window (1, 0, 0), for
 example, lane 1 is parent (4, 1, 1) with Morton code 70 and comes ahead of
-lane 2, parent (3, 2, 1) with Morton code 29.
+lane 2, parent (3, 2, 1) with Morton code 29. No record or marker of a brick
+leaves before its ``key_last`` beat is taken, a dropped or over-long brick's
+included.
 
 **Packing.** Slot s of ``rec_data`` occupies bits 48s+47 to 48s. A beat carries
 1 to 4 records packed from slot 0 in stream order, and a slot without a record
@@ -372,7 +374,8 @@ ready are both high.
   configuration, while the write queue holds three beats, while the key ring
   has no free word for a beat among the first 512 of its brick (see `Key
   errors`_), and at a brick boundary while four bricks hold
-  descriptors or the configuration's enable bit is 0. ``key_ready`` can fall
+  descriptors or the configuration's enable bit is 0. On an idle block whose
+  configuration has enable 1, ``key_ready`` is high. ``key_ready`` can fall
   inside a brick, and the source must then hold its beat until it is taken.
 * **Records.** ``rec_valid`` is high exactly when slot 0 holds a record. Once
   raised, ``rec_valid`` and ``rec_data`` hold until the beat is taken, unless
@@ -426,9 +429,13 @@ The rate is measured on sustained segments. A segment is a set of bricks
 sent back to back on ``key_valid``, with ``rec_ready`` held high, after the
 block has gone idle. A brick is walked only once its last word is built, so
 the segment begins with the key beats of its first brick and ends with the
-walk of its last. The design must keep the pace S that these statements set:
+walk of its last. The design must keep the pace S that these statements set,
+which is the length of this schedule:
 
-   S = max over n of ( P(1) + ... + P(n) + W(n) + ... + W(N) )
+* Brick n's P(n) key beats are taken one a cycle, from no earlier than the
+  cycle after brick n-1's last beat and the end of brick n-4's walk.
+* Brick n's walk takes W(n) cycles and starts once its last beat is taken and
+  brick n-1's walk has ended.
 
    W(n) = sum over the occupied windows w of brick n of max( 8 / LANES, r(w) / 4 )
 
@@ -441,12 +448,15 @@ walk of its last. The design must keep the pace S that these statements set:
 * C counts the cycles from the segment's first accepted key beat to its last
   record beat, both included.
 
-As a segment repeats, S per brick tends to the larger of the key beats and the
-window pace per brick, so only the segment's own fill and drain come on top.
-The testbench reports each segment as ``FIGURE rate_<segment>_pct`` =
-100 * S / C and the lowest as ``FIGURE rate_pct``, which must be at least 95
-in every segment. S is a pace and not a lower bound on C, because the
-compactor packs the records of two windows into one beat, so a segment can
+While four bricks cover the overlap of the port with the walk, S per brick
+tends to the larger of the key beats and the window pace per brick as a
+segment repeats, so only the segment's own fill and drain come on top. The
+testbench computes S without the limit of four bricks, as max over n of
+( P(1) + ... + P(n) + W(n) + ... + W(N) ), which is never above the schedule's
+length. It reports each segment as ``FIGURE rate_<segment>_pct`` =
+100 * S / C with that figure and the lowest as ``FIGURE rate_pct``, which must
+be at least 95 in every segment. S is a pace and not a lower bound on C,
+because the compactor packs the records of two windows into one beat, so a segment can
 exceed 100.
 
 A strict bound is reported beside it for information:
@@ -487,8 +497,10 @@ testbench measures it in two ways:
 * From the ports, on a one-beat brick sent to an idle block. The walker issues
   such a brick's first window or token at most 10 cycles after its
   ``key_last`` beat is taken, so ``rec_valid`` rises at most 24 cycles after
-  that beat. The same holds for a longer brick sent to an idle block whose
-  beats cost the builder no stall (each beat's keys in one bank word),
+  that beat, plus 8/``LANES`` cycles for each occupied window ahead of the
+  first one that has a record of its own or is the brick's last. The same
+  holds for a longer brick sent to an idle block whose beats cost the builder
+  no stall (each beat's keys in one bank word),
   because the builder then follows the port one word behind and writes the
   last word in the cycle after the ``key_last`` beat, as for a one-beat
   brick. The testbench sends such bricks of 8, 40 and 200 beats.
@@ -556,12 +568,16 @@ an update the chain bits 2:0 read back the configuration just applied.
 A new configuration is used by every brick whose first beat is accepted more
 than 6 ``ring_clk`` periods after the update edge. A brick accepted before the
 update edge uses the old one, and a brick accepted between the two may use
-either. A ring reset that begins within those 6 periods may replace the update
-by the reset configuration. With enable 0 the block finishes the brick in progress and then holds
-``key_ready`` low. The bricks already accepted still give their records.
+either. Mode and enable can change in different cycles of that span, so a
+brick accepted there under the old enable can take the new mode. A ring reset
+that begins within those 6 periods may replace the update by the reset
+configuration. With enable 0 the block finishes the brick in progress and then
+holds ``key_ready`` low. The bricks already accepted still give their records.
 
 The status snapshot loaded by an update is coherent, with both counts taken at
 one core cycle, and is at most 8 ``ring_clk`` periods old at the update edge.
+Between two core resets no snapshot holds lower counts than an earlier one,
+apart from the counters' wrap.
 
 
 Key errors
@@ -627,7 +643,10 @@ begins.
        and the tag and both counts restart at 0. The first beat after the
        reset starts a brick with tag 0. The
        core asks the ring for the configuration again and holds ``key_ready``
-       low until it arrives.
+       low until it arrives. The configuration arrives at most 5 ``ring_clk``
+       periods after the later of the release and the ring's first counted
+       edge, and is no older than the one that the ring's register holds when
+       the reset begins.
      - The configuration and the chain are kept. Later snapshots count from
        the reset.
    * - ``ring_rst_n`` alone
@@ -644,7 +663,8 @@ begins.
 **Minimum lengths.** ``core_rst_n`` must stay low for at least 4 rising edges
 of ``core_clk``, and ``ring_rst_n`` for at least 3 rising edges of
 ``ring_clk``, each counted while its clock runs. The two resets may be
-asserted and released in any order or together.
+asserted and released in any order or together. Neither clock may stop
+outside a reset of its own domain.
 
 When ``ring_rst_n`` is low during a core reset, ``core_rst_n`` must also stay
 low until the third rising edge of ``core_clk`` after the first rising edge of
