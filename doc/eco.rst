@@ -5,9 +5,13 @@ Release 1.5 changes one rule of the key port on the routed database of release
 1.4. Beats past the 512th of an over-long brick take no ring word, so
 ``key_ready`` no longer waits on the ring for them, and they are taken at the
 full rate up to ``key_last`` (*Rebun-OCT interface*, Key errors; design review
-row Z4). The RTL, the released bench and the flow of release 1.4 stay as they
-are, so ``make`` still builds the 1.4 database, and the change is a scripted
-stage on that database.
+row Z4). Releases 1.5 to 1.7 made the change as a scripted stage on release
+1.4's routed database. From release 1.8 the layout is synthesized from the
+patched copy, so the change is part of the one layout, and the ECO stage, its
+checks and ``signoff/rebun_oct_eco1.toml`` are no longer run by ``make
+signoff`` or CI. They stay in the tree and run as committed at 94579cd; the
+sections Gate change, Placement and routing, and Sign-off describe that
+stage.
 
 Sources
 -------
@@ -37,9 +41,9 @@ benches need no patch: the reset unit bench, whose core resets inside an over-lo
 the 512th behind a full ring only where the ECO's make rules define
 ``OCT_ECO1``, and ``tb/z4_top_tb.sv``, row Z4 at the top, which must pass on
 the patched copy (``make eco1-z4-top``) and fail on the released RTL
-(``make eco1-z4-top-base``). The
-patched RTL is synthesized as the base is (``make eco1-synth``), and that
-netlist is what sign-off proves the ECO against.
+(``make eco1-z4-top-base``). The layout's synthesis (``make synth``) reads
+the patched copy, and ``signoff/rebun_oct.toml`` names its design file,
+``eco/design.json``.
 
 Gate change
 -----------
@@ -166,8 +170,6 @@ goals bound the frozen figures from the patch's size:
      - The 14 new nets, the 18 existing nets that gain a pin, and up to 8
        nets crossing a new cell
 
-``make signoff`` builds the base, runs sign-off and the own checks on it,
-applies the ECO, and runs sign-off on ``rebun_oct_eco1`` and the own checks on
-the ECO database, which is the hand-off. The RC table, the net estimate and the
-stage drift judge estimates made ahead of routing, which the ECO shares with
-the base, so they run on the base alone.
+At 94579cd, ``make signoff`` built the base, ran sign-off and the own checks
+on it, applied the ECO, and ran sign-off on ``rebun_oct_eco1`` and the own
+checks on the ECO database, which was the hand-off.

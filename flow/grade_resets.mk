@@ -106,8 +106,11 @@ g1200-resets: $(ECO_SRC)/applied.txt
 # SPOILED COPIES
 # Each test must fail on a sed-made copy of the patched RTL with the named line. A sed that no longer matches stops
 # the target, because the copy would then be good. One run a test is enough where the fault shows in every run.
-# pending_lost sends no configuration after a ring reset, handoff_kept keeps the builder's hand-off entry through a
-# core reset, and store_kept keeps the store full through it.
+# handoff_kept keeps the builder's hand-off entry through a core reset, store_kept keeps the store full through it,
+# and bricks_kept never loads the brick count into the ring side's snapshot. A copy that drops the ring's pending
+# flag is not among them: the ring holds its word through a ring reset, so the word's change against the reset
+# configuration still sends it whenever the core holds another, and such a copy behaves as the design does at the
+# ports.
 #
 # pull_short holds the core's configuration pull for six core cycles past its reset and no longer until the word
 # arrives. With the 4-edge reset and the two edges of its synchronizer the pull is 11 core cycles wide, which is
@@ -122,14 +125,15 @@ grade_spoil_file_pull_short = oct_config_cdc.sv
 grade_spoil_pull_short = -e 's/^  logic       config_pull;$$/  logic       config_pull;\n  logic [2:0] pull_count;/' \
   -e 's/^    \.data_in  (config_pull),$$/    .data_in  (config_pull \& (reset | pull_count != 3'\''d0)),/' \
   -e 's/^  logic config_capture;$$/  logic config_capture;\n\n  always_ff @(posedge clock)\n    pull_count <= reset ? 3'\''d6 : pull_count - {2'\''d0, pull_count != 3'\''d0};/'
-grade_spoil_file_pending_lost = oct_config_cdc.sv
-grade_spoil_pending_lost = -e 's/^      config_pending <= 1'\''b1;$$/      config_pending <= 1'\''b0;/'
 grade_spoil_file_handoff_kept = oct_builder.sv
 grade_spoil_handoff_kept = -e 's/^      built_valid <= 1'\''b0;$$/      built_valid <= built_valid;/'
 grade_spoil_file_store_kept = oct_store.sv
 grade_spoil_store_kept = -e 's/^      store_full <= 1'\''b0;/      store_full <= store_full;/'
 
-GRADE_SPOILS = pull_short pending_lost handoff_kept store_kept
+grade_spoil_file_bricks_kept = oct_config_cdc.sv
+grade_spoil_bricks_kept = -e 's/^      ring_status_bricks <= status_word\[15:0\];$$/      ring_status_bricks <= ring_status_bricks;/'
+
+GRADE_SPOILS = pull_short handoff_kept store_kept bricks_kept
 
 grade_program = $(1)/$(if $(filter top-%,$(2)),top/obj/bench,$(if $(filter store-%,$(2)),store/obj/bench,unit/built.txt))
 
@@ -154,12 +158,10 @@ $(GRADE_BAD)/$(1)/$(2)@$(3).result: $(call grade_program,$(GRADE_BAD)/$(1),$(2))
 endef
 
 # Spoil, job and the line its failing run must hold
-GRADE_BAD_CASES = pull_short:top-core_reset pull_short:unit-reset pending_lost:top-resets pending_lost:store-transfers \
-  handoff_kept:store-resets handoff_kept:store-core_reset store_kept:unit-reset
+GRADE_BAD_CASES = pull_short:top-core_reset pull_short:unit-reset bricks_kept:store-transfers handoff_kept:store-resets handoff_kept:store-core_reset store_kept:unit-reset
 grade_line_pull_short_top-core_reset = (key_ready 0 rec_valid 0)
 grade_line_pull_short_unit-reset = still outstanding after
-grade_line_pending_lost_top-resets = MISMATCH
-grade_line_pending_lost_store-transfers = MISMATCH
+grade_line_bricks_kept_store-transfers = MISMATCH
 grade_line_handoff_kept_store-resets = arrived with no brick outstanding
 grade_line_handoff_kept_store-core_reset = arrived with no brick outstanding
 grade_line_store_kept_unit-reset = not clear after the core reset: store_full
