@@ -145,9 +145,9 @@ set_wire_rc -clock -layer M5
 set skew_window 45    ;# ps, latest less earliest register clock pin
 set added 0
 
-# A grade whose key buffers come out of the tree early keeps them early, since
-# their gates are moved up the tree below and need the gate on the macro's net.
-set keep_early ""
+# The key buffers' clock pins are left as the tree builds them, since their
+# gates are moved up the tree below and need the gate on the macro's net.
+set keep_early u_ingest.u_buffer_*.u_macro/clk
 if {[info exists ::env(CTS_KEEP_EARLY)]} {
   set keep_early $::env(CTS_KEEP_EARLY)
 }
