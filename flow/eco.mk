@@ -69,9 +69,9 @@ eco1-unit-bad: $(ECO_SRC)/applied.txt
 	$(call eco_spoil,past_lost,$(eco_spoil_past_lost),^Z17 FAIL: beat 512 taken.* ring full,reset)
 
 # The bench at four lanes and the store and key ring bench at both lane counts, on the patched copy, with
-# the macro and clock-gate models of the ECO configuration's sign-off bench.
+# the macro and clock-gate models of the sign-off bench (make bench).
 ECO_DESIGN_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
-ECO_MODELS ?= build/signoff/rebun_oct_eco1/bench/models.sv
+ECO_MODELS ?= build/signoff_bench/bench/models.sv
 
 eco1-bench-lanes4: $(ECO_SRC)/applied.txt
 	$(MAKE) --no-print-directory bench-lanes4 LANES4_RTL="$(ECO_DESIGN_RTL)" LANES4_DIR=$(ECO_DIR)/bench_lanes4 \
