@@ -283,7 +283,9 @@ others = [plain(i.getName()) for i in flops if i not in scan and not PLAIN_FLOP.
           and not ASYNC_FLOP.match(i.getMaster().getName())]
 check(len(scan) > 0, f"{len(scan)} scan flops")
 check(not plain_left, f"no plain flop left unswapped" + listed(plain_left))
-stray = [n for n in async_flops if "reset_sync" not in n]
+# Reset synchronizers: one per domain, and the crossing's pair for both resets
+RESET_SYNCHRONIZER = re.compile(r"(^|\.)u_(core|ring)_(reset|both)_sync\.")
+stray = [n for n in async_flops if not RESET_SYNCHRONIZER.search(n)]
 check(not stray, f"{len(async_flops)} asynchronous-reset flops, all in reset synchronizers" + listed(stray))
 check(not others, f"no other sequential cell" + listed(others))
 
