@@ -95,8 +95,8 @@ formal-queue-bad:
 	@echo "FAILS AS IT SHOULD  queue proof with one write a cycle: $$(grep -m1 'failed assertion' $(FORMAL_DIR)/queue_bad/sby.log | sed 's/.*summary: *//')"
 
 # SURVIVING MUTANTS
-# Each survivor of the sign-off mutant draw, on the released RTL and on the patched copy, is made again by sed
-# on a copy of that RTL, and the bench named beside it must fail on the copy with the named line. A sed that
+# Each survivor of the sign-off mutant draws, route_11's on the released RTL and on the patched copy and route_12's
+# on the patched copy with the mended crossing, is made again by sed on a copy of that RTL, and the bench named beside it must fail on the copy with the named line. A sed that
 # matches nothing stops the target. A survivor that no bench fails is a miss, and the misses must be exactly
 # the listed ones, so a new miss fails the target and so does a listed one that a bench now catches.
 SURVIVOR_DIR ?= build/survivors
@@ -104,15 +104,16 @@ SURVIVOR_MISSES = base_104 eco1_105
 
 .PHONY: mutant-survivors
 
-# $(1) name, $(2) RTL folder, $(3) unit bench folder, $(4) bench (a unit bench or z4_top), $(5) line, then
-# pairs of file and sed
+# $(1) name, $(2) RTL folder, $(3) unit bench folder, $(4) bench (a unit bench, z4_top, cdc_config or cdc_status),
+# $(5) line, then pairs of file and sed
 define survivor
 	@rm -rf $(SURVIVOR_DIR)/$(1) && mkdir -p $(SURVIVOR_DIR)/$(1) && cp -r $(2) $(SURVIVOR_DIR)/$(1)/rtl
 	@$(call survivor_sed,$(1),$(2),$(6),$(7))
 	$(if $(8),@$(call survivor_sed,$(1),$(2),$(8),$(9)))
 	@if $(if $(filter z4_top,$(4)),$(MAKE) --no-print-directory z4-top Z4_RTL=$(SURVIVOR_DIR)/$(1)/rtl Z4_DIR=$(SURVIVOR_DIR)/$(1)/build, \
+	  $(if $(filter cdc_%,$(4)),$(call survivor_$(4),$(SURVIVOR_DIR)/$(1)), \
 	  $(MAKE) --no-print-directory unit UNIT_BENCHES=$(4) UNIT_RTL=$(SURVIVOR_DIR)/$(1)/rtl UNIT_TB=$(3) \
-	  UNIT_DIR=$(SURVIVOR_DIR)/$(1)/build) > $(SURVIVOR_DIR)/$(1).log 2>&1; then \
+	  UNIT_DIR=$(SURVIVOR_DIR)/$(1)/build)) > $(SURVIVOR_DIR)/$(1).log 2>&1; then \
 	  echo "MISS  $(1): $(4) passes the mutant" >> $(SURVIVOR_DIR)/results.txt; \
 	elif grep -q '$(5)' $(SURVIVOR_DIR)/$(1)/build/$(if $(filter z4_top,$(4)),run,$(4)).log; then \
 	  echo "KILLED  $(1) by $(4): $$(grep -m1 '$(5)' $(SURVIVOR_DIR)/$(1)/build/$(if $(filter z4_top,$(4)),run,$(4)).log)" \
@@ -120,6 +121,14 @@ define survivor
 	else echo "FAIL  $(1): $(4) failed without '$(5)'" >> $(SURVIVOR_DIR)/results.txt; fi
 	@tail -1 $(SURVIVOR_DIR)/results.txt
 endef
+
+# The crossing benches on the copy's crossing, one run each at 0.938 ns. $(1) the survivor's folder
+survivor_cdc_config = ( mkdir -p $(1)/build && $(CDC_CONFIG_VERILATOR) --top-module cdc_config_tb -o bench --Mdir $(1)/build/obj \
+  $(CDC_CONFIG_PARTS) $(1)/rtl/oct_config_cdc.sv $(CDC_CONFIG_TB) && $(1)/build/obj/bench +seed=11 +core_period_ns=0.938 \
+  +verilator+seed+11 +verilator+rand+reset+2 > $(1)/build/cdc_config.log 2>&1 )
+survivor_cdc_status = ( mkdir -p $(1)/build && $(CDC_STATUS_VERILATOR) --top-module cdc_status_tb -o bench --Mdir $(1)/build/obj \
+  $(CDC_STATUS_COMMON) $(1)/rtl/oct_config_cdc.sv $(CDC_STATUS_TB) && $(1)/build/obj/bench +seed=11 +core_period_ns=0.938 \
+  +test=all +verilator+seed+11 +verilator+rand+reset+2 > $(1)/build/cdc_status.log 2>&1 )
 
 survivor_sed = sed -i '$(4)' $(SURVIVOR_DIR)/$(1)/rtl/$(3) && ! cmp -s $(2)/$(3) $(SURVIVOR_DIR)/$(1)/rtl/$(3) || \
   { echo "the sed of $(1) matched nothing in $(3)"; exit 1; }
@@ -133,6 +142,8 @@ survivor_25 = s/reach_box\[clear_slot_range\]\[1\]/reach_box[~clear_slot_range][
 survivor_28 = s/^  assign bank_read_enable = {8{window_read & ~address_store}};/  assign bank_read_enable = {8{window_read}};/
 survivor_93 = s/^  assign built_drop = built_set & source_bad & bank_owned;/  assign built_drop = 1'\''b1;/
 survivor_104 = s/^    if (write_first || !entry_valid\[1\]) begin/    if (!(write_first || !entry_valid[1])) begin/
+survivor_15 = s/^  assign ring_both = ~ring_both_n;/  assign ring_both = 1'\''b0;/
+survivor_104_pending = s/^      config_pending <= 1'\''b1;/      config_pending <= 1'\''b0;/
 survivor_95 = s/(~beat_first & (beat_count\[9\] | (&beat_count\[8:1\])))/(1'\''b0 \& (beat_count[9] | (\&beat_count[8:1])))/
 
 # $(1) prefix, $(2) RTL folder, $(3) unit bench folder, $(4) the sign-off number of mutant 104 on this copy
@@ -150,6 +161,8 @@ mutant-survivors: $(ECO_SRC)/applied.txt
 	$(call survivors_of,base,rtl,tb/unit,104)
 	$(call survivors_of,eco1,$(ECO_SRC)/rtl,$(ECO_SRC)/tb/unit,105)
 	$(call survivor,eco1_95,$(ECO_SRC)/rtl,$(ECO_SRC)/tb/unit,z4_top,^Z4 FAIL: key_ready low at beat 513 ,oct_ingest.sv,$(survivor_95))
+	$(call survivor,eco1_15,$(ECO_SRC)/rtl,$(ECO_SRC)/tb/unit,cdc_status,^FAIL status_both_resets: ring reset at its minimum$(comma) core reset of 60 edges,oct_config_cdc.sv,$(survivor_15))
+	$(call survivor,eco1_104,$(ECO_SRC)/rtl,$(ECO_SRC)/tb/unit,cdc_config,^FAIL second_ring_reset.*the ring sent 1 words after the two ring resets$(comma) expected 2,oct_config_cdc.sv,$(survivor_104_pending))
 	@echo "surviving mutants: $$(grep -c '^KILLED' $(SURVIVOR_DIR)/results.txt) killed, $$(grep -c '^MISS' $(SURVIVOR_DIR)/results.txt) missed"
 	@test -z "$$(grep '^FAIL' $(SURVIVOR_DIR)/results.txt)" || { grep '^FAIL' $(SURVIVOR_DIR)/results.txt; exit 1; }
 	@missed="$$(grep '^MISS' $(SURVIVOR_DIR)/results.txt | cut -d' ' -f3 | tr -d ':' | sort | xargs)"; \
