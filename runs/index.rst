@@ -479,3 +479,23 @@ pin registers. Overflow is the global-route estimate, where it was run.
      -
      - CI 27 steps passing in 1,522 s
      - g1200_trials
+   * - route_12a
+     - 946f555, clean checkout, ``make signoff``
+     - clock tree; stopped on FLW-0090 (delay buffer before a key buffer's clock gate)
+     - +42.9 (placed)
+     - 0
+     - -64.6 (placed, ideal clocks)
+     -
+     -
+     - start utilization 52.02%; 4,501 pins on 512 leaf nets balanced
+     - route_12
+   * - route_12
+     - the same clone on 59f8c92, from the clock tree stage
+     - sign-off, SIGNOFF OPEN (mutants listed)
+     - +35.9
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in the default draw
+     - 53,595 placed cells, 44,575 after synthesis
+     - route_12
