@@ -151,7 +151,13 @@ lengths, where that synchronizer's clear leaves no trace at the ports, while
 ``make cdc-status`` fails on it with a joint reset whose core reset outlasts
 the ring's. The new control survivor 104 drops the pending flag in a ring
 reset, and ``make cdc-config`` fails on it by its send count. Both are now in
-``make mutant-survivors``, and mutants is listed in ``signoff/pending``.
+``make mutant-survivors``, and mutants is listed in ``signoff/pending`` under ``rebun_oct:mutants:all``. ``signoff run --record``
+again on the same databases with the pending list of e000d00: **SIGNOFF
+OPEN**, 26 checks passing, mutants open, every figure as in the first run
+but the bench's wall-clock simulation time (39.0 s against 56.2 s);
+``runs/signoff.csv`` holds its figures. One further DRC draw (``signoff run
+--only drc --seed 2 -j 3``, own ``--out``) found no marker beyond a stock
+block (25,156 markers in the 16 rules that stock blocks break too).
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +195,33 @@ reset, and ``make cdc-config`` fails on it by its send count. Both are now in
    * - bench rate, port latency
      - 99.60, 19 cycles
      - 99.60, 19 cycles
+
+Own checks
+----------
+
+``make signoff`` ran every own check after ``signoff`` and reported 3 of its
+steps failed, in 8,921 s from the clock tree stage on:
+
+* scan_sim: 16 chains, 5,951 flops, 0 mismatches in shift.
+* xcheck and xcheck_final: pass, both resets together (with the status read
+  at the first counted edge) and ring first, with the queue case.
+* check_targets: SLVT 3.08% of 53,595 cells; start utilization 52.02%
+  against 51.5 to 52.0% fails, listed (``start_utilization``).
+* check_clock: SS mean insertion 323.2 ps, worst 345.3 ps, skew 48.4 ps;
+  FF worst 211.4 ps, skew 27.2 ps; the 28 macro clock pins 263.7 to 347.0 ps
+  at SS, not judged.
+* check_latency: port latency 19 cycles against 24; window issue to first
+  record at most 10 cycles over the twelve runs.
+* views_check: read-back slack within 0.001 ps of sign-off in both modes and
+  three corners; 1,566 port arcs of the model within 0.5 ps (setup, hold)
+  and 20 ps (clock to output).
+* rc_check: every layer's R and C within 5% (C: M2 +0.9%, M3 +0.3%, M4
+  +0.1%, M5 -1.7%, M6 -2.2%, M7 +0.6%); the net estimate reads 78.5% of
+  6,783 nets within 10% against 90% and fails, listed
+  (``net_capacitance_estimate``).
+* drift_check: synthesis 99.4%, placement 98.8%, clock tree 98.4%, global
+  route 99.6% inside the margins.
+
+The third failed step is ``signoff`` itself, on mutants. The route_11 ECO's
+own ``key_ready`` timing target (``make eco1-timing``) has no counterpart
+here; sign-off's port budgets cover the stream ports.
