@@ -158,6 +158,9 @@ but the bench's wall-clock simulation time (39.0 s against 56.2 s);
 ``runs/signoff.csv`` holds its figures. One further DRC draw (``signoff run
 --only drc --seed 2 -j 3``, own ``--out``) found no marker beyond a stock
 block (25,156 markers in the 16 rules that stock blocks break too).
+``signoff run --release -j 4`` with its own ``--out``: **SIGNOFF FAIL**, 27
+checks passing (record among them), failed only on mutants, since the release
+bars take no pending row.
 
 .. list-table::
    :header-rows: 1

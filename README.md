@@ -6,10 +6,10 @@ brick's occupancy in eight SRAM banks, walks the occupied 8x8x8 windows in
 Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
-configuration ring, 16 SRAM macros and 44,460 instances after synthesis
-(53,830 placed standard cells on route_11).
+configuration ring, 16 SRAM macros and 44,575 instances after synthesis
+(53,595 placed standard cells on route_12).
 
-![Routed layout with functional ECO 1, run route_11](runs/route_11.png)
+![Routed layout, run route_12](runs/route_12.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
 notes, the design review, the store and key ring note, the flow package and
@@ -18,47 +18,49 @@ with the table in `runs/index.rst`.
 
 ## State
 
-The hand-off is **release 1.5**, release 1.4's routed database with
-functional ECO 1 (design review row Z4: the beats past an over-long brick's
-512th are taken at the full rate; *Rebun-OCT functional ECO 1*). Run route_11
-(a clean checkout of fa9a6af with an empty build folder, `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`, `runs/route_11.rst`) builds release 1.4's
-database again, equal to route_10's, and applies the ECO on it: `signoff`
-gives `SIGNOFF PASS` on `rebun_oct` (the base, 27 checks passing) and on
-`rebun_oct_eco1` (the ECO, 28), and `signoff run --release` on the ECO gives
-`SIGNOFF PASS` with 29. The ECO
-adds 14 cells and moves none, routes 32 nets again, and is proved equal to
-the patched RTL's synthesis. The RTL in `rtl/` and the released bench stay
-as locked at 0d18e8b, and the change is kept as patches under `eco/` that
-make applies to a copy. One of the project's own checks misses and is listed
-in `signoff/pending`: the net capacitance estimate (79.0% against 90%, on the
-base, which the ECO shares). `signoff lock` passes.
+The hand-off is **release 1.8**, one layout made from the patched copy of the
+RTL (`make eco1-src`): the released RTL with the `key_ready` change of design
+review row Z4, kept as a patch because `oct_ingest.sv` stays as locked
+(*Rebun-OCT functional ECO 1*), and with the mended configuration and status
+crossing in `rtl/oct_config_cdc.sv`, where a reset of one domain no longer
+makes the other side take a toggle or a word that was not sent (*Rebun-OCT
+plan*, Crossing). Run route_12 (a clean checkout of 946f555 with an empty build
+folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued from the
+clock tree stage on 59f8c92 after that stage stopped; `runs/route_12.rst`)
+is not signed off: `signoff` gives **SIGNOFF OPEN** with the pending list of
+e000d00, every check passing but mutants, which is listed (25 of 30 of all,
+83.3% against 85%), and `signoff run --release` gives `SIGNOFF FAIL` on
+mutants alone. The new
+survivor holds the crossing's ring-side synchronizer for both resets
+inactive, which the locked bench's minimum-length resets cannot show and
+`make cdc-status` fails. Of the project's own checks, two miss and are
+listed in `signoff/pending`: the start utilization, 52.02% on the locked
+outline against 51.0 to 52.0%, and the net capacitance estimate. `signoff
+lock` passes.
 
-Release 1.6 leaves the hand-off as it is. It adds the tests that release 1.5
-left open (row Z4 at the top, core resets inside an over-long brick, the ring
-bench's write-order check, runs of empty bricks, all twelve bench runs at
-four lanes, a test for every surviving mutant and a proof of the write
-queue's bound) and a fourth attempt at the net estimate, which measured its
-cause on route_11's base and found that no routing rule can reach the
-target (`runs/neighbours_11.rst`). Neither changes an input of a flow stage
-or of the ECO, so route_11's databases and figures stand for it.
+Releases 1.5 to 1.7 handed off release 1.4's routed database with
+functional ECO 1 applied on it (route_11, `SIGNOFF PASS` on both
+configurations). That ECO stage, its checks and `signoff/rebun_oct_eco1.toml`
+stay in the tree and run as committed at 94579cd; `make signoff` and CI no
+longer run them.
 
-Release 1.7 adds a 1.2 GHz speed grade, `rebun_oct_1200`: release 1.5's
+Release 1.7 added a 1.2 GHz speed grade, `rebun_oct_1200`: release 1.5's
 function laid out afresh at 0.833 ns on release 1.5's outline and pins
 (`signoff/rebun_oct_1200.toml`, `make g1200-*`). It is **open at its
-trials** and not signed off, so release 1.5 stays the only signed-off grade.
+trials** and not signed off.
 Its placement met the gate of 5% of the period (-33.5 ps, run g1200_t2), but
 the clock tree stage on the same netlist does not confirm it: -46.8 ps at
 best (run g1200_t3), because the key buffers' reads into the builder's pass
 check are 19 levels of SLVT logic behind the macro's 240 ps clock-to-output
 and the tree cannot build the clock advance that placement planned. The grade
 was therefore not routed, and an RTL revision of that loop is to be decided
-from the trial record (`runs/g1200_trials.rst`). Its placement and `signoff
-run --early` run in CI, and its reset tests at the grade's clocks pass.
+from the trial record (`runs/g1200_trials.rst`). Its trials ran on release
+1.7's RTL. Its placement and `signoff run --early` run in CI, now on the
+mended crossing, and its reset tests at the grade's clocks pass on it.
 
 | grade target | limit | measured | run |
 |---|---|---|---|
-| synthesis of the patched copy at 0.833 ns | the base's size | the ECO's netlist byte for byte, 44,523 instances, 5,777.3 um² | `make g1200-synth` |
+| synthesis of the patched copy at 0.833 ns | the base's size | release 1.7's RTL: the ECO's netlist byte for byte, 44,523 instances, 5,777.3 um² | `make g1200-synth` |
 | start utilization on release 1.5's outline | 52% (51% to 52%) | 51.95% | g1200_t2 |
 | placed WNS at SS, planned clock latency | at least -42 ps | -33.5 ps, TNS -1,229.6 ps, 76 endpoints | g1200_t2 |
 | clock tree WNS at SS, same netlist | at least -42 ps | -46.8 ps, TNS -1,399.2 ps, 85 endpoints (g1200_t2's tree: -59.8 ps) | g1200_t3 |
@@ -69,41 +71,39 @@ run --early` run in CI, and its reset tests at the grade's clocks pass.
 | sign-off bench at the grade's period | pass | 16 of 16 items | `make g1200-bench` |
 | `signoff run --early` on the placed database | pass | SIGNOFF PARTIAL, every early check passing | `make g1200-early` (CI) |
 
-Figures of the next table are the ECO's (the hand-off) unless the row says
-otherwise; the base's equal route_10's.
+Figures of the next table are route_12's unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | pass on the patched RTL, in 30.0 s of simulation (`signoff` asks for 40 s) | route_11, ECO sign-off |
-| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68; 99.77 at `LANES` = 4 | route_11, ECO sign-off; `make eco1-bench-lanes4` on the patched copy |
+| bench, all twelve runs | pass | pass on the patched copy, in 39.0 to 56.2 s of simulation (`signoff` asks for 40 s) | route_12 sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68 | route_12 sign-off |
 | beats past an over-long brick's 512th | taken at the full rate | 88 of 88 beats in 88 cycles behind a full ring, in all five runs of the Z4 test and at the top with the store full and `rec_ready` low; the released RTL takes none in 1,000 cycles | `make eco1-ring`, `make eco1-unit-base`, `make eco1-z4-top`, `make eco1-z4-top-base` |
-| window issue to first record | at most 14 cycles | 10 | route_11, `make eco1-checks` |
-| port-side latency of a one-beat brick | at most 24 cycles | 19 | route_11, ECO sign-off |
-| unit benches, store and key ring bench | pass | 6 of 6; 26 of 26 runs at both lane counts, on the patched copy | `make eco1-unit`, `make eco1-bench-store` (release 1.6) |
-| mutants | 85% all, 70% control | 26 of 30, 17 of 20 (one equivalent); every survivor but the write queue's mutant 105 fails a named bench, and that queue entry is proved never to hold a beat | route_11, ECO sign-off; `make mutant-survivors`, `make eco1-formal-queue` |
-| coverage | 90% lines and branches | 99.37% and 98.57% | route_11, ECO sign-off |
-| equivalence of the ECO to the patched RTL | proved | 5,978 registers' next states, 195 outputs, 2,052 macro inputs | route_11, ECO sign-off |
-| frozen from release 1.4 | ports, placement, clock tree, pins, pin order, outline | no change; 14 cells added, 0 removed, 0 moved, 32 nets rerouted (goals 14, 0, 0, 40) | route_11, ECO sign-off |
-| instances | at most 96,000 | 44,507 after synthesis of the patched RTL, 53,830 placed standard cells | route_11 |
-| setup at SS, extracted | 0 | +20.6 ps (func), +640.7 ps (shift) | route_11, ECO sign-off |
-| hold at SS, TT and FF | 0 | +20.1, +11.8, +5.3 ps | route_11, ECO sign-off |
-| `key_ready` output against its 375 ps budget | 0 | +233.4 ps setup, +94.0 ps hold (release 1.4: +240.9, +87.2) | route_11, `make eco1-timing` |
-| slew, capacitance | 320 ps, limits | 254.1 ps worst, none over | route_11, ECO sign-off |
-| clock slew at TT | 60 ps | 42.9 ps worst | route_11, ECO sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 347.8 ps worst, 39.6 ps skew (28.5 ps at FF), macros apart | route_11, `make eco1-checks` |
-| port skew at SS | 46.9 ps | 13.5 ps | route_11, ECO sign-off |
-| SLVT share | at most 28% | 3.59% | route_11, `make eco1-checks` |
-| start utilization | 52% | 51.91% | route_11, `make eco1-checks` |
-| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_11, ECO sign-off |
-| static IR drop per rail | 3% | 0.60% VDD, 0.58% VSS (estimate) | route_11, ECO sign-off |
-| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_11, ECO sign-off |
-| DRC beyond a stock block | none | 0 in the default draw and in 56 further draws on the ECO's GDS, 185 of 247 windows checked, the four windows of the patch among them | route_11, ECO sign-off and further draws |
-| scan chains | 16, flushed | 16, 0 mismatches | route_11, `make eco1-checks` |
-| four-state reset | no unknown control output | pass, both resets together and ring first | route_11, `make eco1-checks` |
-| pre-route RC table, M2 to M7 | within 5% | within 2.2% on every layer (table fitted on route_9) | route_11, base, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 79.0%, listed | route_11, base, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 99.6%, placement 99.0%, clock tree 99.9%, global route 100.0% | route_11, base, `make drift_check` |
-| views read back | sign-off slack within 1 ps | within 0.000 ps in every mode and corner | route_11, `make eco1-views-check` |
+| crossing at a reset of one domain or both | *Rebun-OCT interface*, Configuration ring and Resets | `make cdc-config` and `make cdc-status` pass (16 runs at 0.938 and 0.833 ns, 8,572 delayed-word resets without a tear, oldest snapshot 5.97 ring periods, slowest configuration change 3.29 ring periods); each fails on release 1.7's crossing with the line of its fault | `make cdc-config`, `make cdc-status`, `make cdc-config-released`, `make cdc-status-released` |
+| window issue to first record | at most 14 cycles | 10, over the twelve bench runs | route_12, `make check_latency` |
+| port-side latency of a one-beat brick | *Rebun-OCT interface*, Latency | 19 cycles on the bench's bricks, whose first window has a record | route_12 sign-off |
+| unit benches, store and key ring bench | pass | 6 of 6; store and key ring bench 0 failed at both lane counts, on the patched copy | `make eco1-unit`, `make eco1-bench-store` |
+| mutants | 85% all, 70% control | 25 of 30 (83.3%, listed), 16 of 20 (one equivalent); every survivor but the write queue's mutant 105 fails a named bench, and that queue entry is proved never to hold a beat | route_12 sign-off; `make mutant-survivors`, `make eco1-formal-queue` |
+| coverage | 90% lines and branches | 99.37% and 98.57% | route_12 sign-off |
+| equivalence to the synthesized netlist and to the RTL | proved | equiv and rtl pass | route_12 sign-off |
+| instances | at most 96,000 | 44,575 after synthesis, 53,595 placed standard cells | route_12 |
+| setup at SS, extracted | 0 | +35.9 ps (func), +576.1 ps (shift) | route_12 sign-off |
+| hold at SS, TT and FF | 0 | +25.9, +15.7, +5.0 ps | route_12 sign-off |
+| slew, capacitance | 320 ps, limits | none over | route_12 sign-off |
+| clock slew at TT | 60 ps | 37.8 ps worst | route_12 sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 345.3 ps worst, 48.4 ps skew (27.2 ps at FF), macros apart | route_12, `make check_clock` |
+| port skew at SS | 46.9 ps | 23.3 ps | route_12 sign-off |
+| SLVT share | at most 28% | 3.08% | route_12, `make check_targets` |
+| start utilization | 52% (51.0 to 52.0%) | 52.02%, listed | route_12, `make check_targets`, `make check_floorplan` |
+| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_12 sign-off |
+| static IR drop per rail | 3% | 0.60% (estimate) | route_12 sign-off |
+| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_12 sign-off |
+| DRC beyond a stock block | none | 0 in the default draw of 50 windows | route_12 sign-off |
+| scan chains | 16, flushed | 16, 5,951 flops, 0 mismatches | route_12, `make scan_sim` |
+| four-state reset | no unknown control output | pass, both resets together (with a status read at the first counted edge) and ring first | route_12, `make xcheck`, `make xcheck_final` |
+| pre-route RC table, M2 to M7 | within 5% | within 2.2% on every layer (C: M2 +0.9%, M5 -1.7%, M6 -2.2%; R within 0.0%; table fitted on route_9) | route_12, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 78.5% of 6,783 nets, listed | route_12, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 99.4%, placement 98.8%, clock tree 98.4%, global route 99.6% | route_12, `make drift_check` |
+| views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner; 1,566 port arcs of the model within 0.5 ps (setup, hold) and 20 ps (clock to output) | route_12, `make views_check` |
 
 ## Releases
 
@@ -120,6 +120,7 @@ commit and the run that its figures come from.
 | 1.5 | `v1.5`, on the commit that closes the release | route_11, a clean checkout of fa9a6af | `rebun_oct` (the base, equal to route_10): `SIGNOFF PASS`, 27 checks passing; `rebun_oct_eco1` (the hand-off): `SIGNOFF PASS`, 28 checks passing; `signoff run --release` on the ECO: `SIGNOFF PASS`, 29 checks passing (record 66 of 66) |
 | 1.6 | `v1.6`, on the commit that closes the release | route_11 for the hand-off, which is unchanged from 1.5; neighbours_11 for the net estimate; `runs/release_16.rst` for the tests | as 1.5: `SIGNOFF PASS` on both configurations; the net estimate stays listed after a fourth attempt |
 | 1.7 | `v1.7`, on the commit that closes the release | route_11 for the 1.066 GHz hand-off, unchanged; g1200_t1 to g1200_t3 for the 1.2 GHz grade (`runs/g1200_trials.rst`) | as 1.5 for `rebun_oct` and `rebun_oct_eco1`; `rebun_oct_1200` open at its trials (clock tree -46.8 ps against the gate of -42 ps), not routed and not signed off |
+| 1.8 | `v1.8`, on the commit that closes the release | route_12, a clean checkout of 946f555 continued from the clock tree stage on 59f8c92 (`runs/route_12.rst`) | `rebun_oct`, now the one layout of the patched copy with the mended crossing: `SIGNOFF OPEN` with the pending list of 349997f, 26 checks passing and mutants listed (83.3% against 85%); `signoff run --release`: `SIGNOFF FAIL`, 27 checks passing, failed only on mutants (the release bars take no pending row) |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
@@ -129,16 +130,26 @@ same holds for release 1.3 after 249ab81 and route_9, and for release 1.4
 after 5ae9acf and route_10 (after it: records, documents, the pending list,
 and the net estimate's model, which only the RC checks read).
 
-Release 1.7 changes stage scripts that the base shares (the constraints take
+Release 1.8 lays the block out again from the patched copy with the
+mended crossing, so every database and figure of the hand-off comes from
+route_12. Its commits after 59f8c92 change no input of a flow stage: records,
+documents, the pending list, the floorplan check's list of reset
+synchronizers, and make targets that run benches.
+
+Release 1.7 changed stage scripts that the base shares (the constraints take
 the core period from `CORE_PERIOD`, and the placement, clock tree, hold and
 global route scripts gain steps that only the grade's variables switch on),
 so the base must still build route_11's databases. On clean clones the
 base's synthesis netlist (apart from its source-path attributes), placed
 database and clock tree database came out byte for byte route_11's (placed
 database in CI on 571fa64, clock tree on the same clone); `make signoff` was
-not run again in full for 1.7. CI takes about 25 minutes with the grade's
-lane (1,522 s on 571fa64), over the 20 that were aimed at, because the
-grade's placement takes 18 minutes beside the other lanes.
+not run again in full for 1.7.
+
+CI takes about 32 minutes (1,938 s for 31 steps on a clean clone of abd9198
+with an empty `HOME`; 1,522 s on 571fa64 for release 1.7), over the 20 that
+were aimed at. The grade's lane, its synthesis and placement, ends last
+(29 minutes), and the test lane with the crossing benches ends a minute
+later.
 
 Release 1.6 changes no input of a flow stage or of the ECO stage since
 fa9a6af (`git diff fa9a6af` touches benches, their make targets, CI, the net
@@ -169,7 +180,8 @@ plan before the RTL). The frozen netlist has 44,460 instances, 5,950 flops
 and 5,769.3 um² of cells, and the outline is sized from it for 52%
 (`doc/plan.rst`, Floorplan). The bench as it stands at release 1.3's commit
 (82755d1) and its cases are locked, the RTL of 0d18e8b is locked beside
-them from release 1.5 on, and `signoff lock` passes. Coverage and mutants run in CI and in sign-off,
+them from release 1.5 on except `oct_config_cdc.sv`, which release 1.8
+changes, and `signoff lock` passes. Coverage and mutants run in CI and in sign-off,
 and an RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 
@@ -187,7 +199,8 @@ with mutants and coverage under `signoff`. The second runs the plain bench,
 the unit benches and the store and key ring bench at both lane counts, each
 with its spoiled copies, the benches with release 1.5's patches and their
 failures on the released RTL and on spoiled patched copies, row Z4 at the
-top, the surviving mutants and the write queue proof. The third runs
+top, the surviving mutants, the write queue proof, and the crossing benches
+with their failures on release 1.7's crossing. The third runs
 synthesis, the floorplan-to-placement stages and scan stitching, the flow
 guard (unmatched SDC names, unconstrained endpoints, illegal macros,
 unconnected supplies) and its spoiled-copy failure, the floorplan and scan
@@ -200,7 +213,7 @@ copies. Other targets:
 | target | result |
 |---|---|
 | `make setup` | technology set-up and cell lists from the installed kit, with the fitted RC table in force, in `build/setup/` |
-| `make synth` | ORFS synthesis at SS without buffering, `build/synth/rebun_oct.v` |
+| `make synth` | ORFS synthesis of the patched copy at SS without buffering, `build/synth/rebun_oct.v` |
 | `make synth-timing` | longest paths of the netlist at SS with ideal clocks and wire loads by fanout |
 | `make floorplan`, `make place` | stage databases in `build/place/` |
 | `make bench` | `signoff run --only lock,design,bench` |
@@ -217,8 +230,10 @@ copies. Other targets:
 | `make rc_check`, `make drift_check` | pre-route RC table and net estimate, and slack drift, against the final database (`make rc_bad`, `make drift_bad` fail on spoiled inputs) |
 | `make density_map` | cell density and global-route guide use in 5 um tiles over the builder, crossbar and walker regions, as a report and a picture (`DENSITY_DB`, global route by default) |
 | `make drc_windows` | which of the die's windows the DRC deck of `signoff` ran on, over the default draw and the folders of any further seeds given in `DRC_RUNS` |
-| `make eco1-src`, `make eco1-synth` | the copy of `rtl/` and `tb/unit/` with the patches of `eco/` applied (`build/eco1/src`), and its synthesis (`build/eco1/synth/rebun_oct.v`) |
-| `make eco1`, `make eco1-gds`, `make eco1-views` | functional ECO 1 on the base's final database, then filled, extracted and written to `build/eco1/final/`, its GDS and its views |
+| `make eco1-src`, `make eco1-synth` | the copy of `rtl/` and `tb/unit/` with the patches of `eco/` applied (`build/eco1/src`), which `make synth` lays out, and the same synthesis in `build/eco1/synth` |
+| `make cdc-config`, `make cdc-status` | unit benches of the configuration and status crossing around single and joint resets (`tb/unit/cdc_config_tb.sv`, `tb/unit/cdc_status_tb.sv`), at 0.938 and 0.833 ns, with four-state runs and a copy that delays each bit of the held status word |
+| `make cdc-config-released`, `make cdc-status-released` | both benches failing on release 1.7's crossing (`tb/released/oct_config_cdc.sv`) with the line of each fault |
+| `make eco1`, `make eco1-gds`, `make eco1-views` | releases 1.5 to 1.7: functional ECO 1 on the base's final database, then filled, extracted and written to `build/eco1/final/`, its GDS and its views; runs as committed at 94579cd |
 | `make eco1-timing`, `make eco1-picture` | the touched paths before and after at SS and FF, one corner a session; the ECO's layout picture |
 | `make eco1-views-check`, `make eco1-checks` | the ECO's views read back, and the own checks on the ECO database |
 | `make eco1-ring`, `make eco1-unit`, `make eco1-unit-base`, `make eco1-unit-bad` | the patched ring bench, all unit benches on the patched copy, the Z4 test failing on the released RTL and on the patch's surviving mutant, and the Z17 tests failing on patched copies whose reset branch takes the past terms or whose `key_ready` has lost them |
@@ -229,7 +244,7 @@ copies. Other targets:
 | `make g1200-synth`, `make g1200-place`, `make g1200-early` | the 1.2 GHz grade's synthesis of the patched copy, its stages to placement in `build/g1200/place/` (SLVT on the paths inside the margin and the planned key buffer advance, `flow/stages/grade_speed.tcl`), and `signoff run --early` on it |
 | `make g1200-congestion`, `make g1200-cts` | the grade's trial global route for overflow, and its scan chains and clock tree |
 | `make g1200-bench`, `make g1200-resets`, `make g1200-resets-bad` | the grade's sign-off bench, its reset tests at 0.833 and 10 ns with the ring phase drawn per run, and their failures on spoiled copies |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks, on the base and then on the ECO (route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_12 at `THREADS=8`: 8,921 s from the clock tree stage on, the stages before it in an earlier launch; until release 1.7 it went on to the ECO: route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
 | `make net_neighbours`, `make net_neighbours_bad` | routed length beside another wire per layer, and the net check's bound if an estimate knew that neighbourhood or a spacing rule fixed it (`NEIGHBOUR_LAYERS`); and its stop on files of two databases |
@@ -263,8 +278,8 @@ measure. Each has a target that shows it failing on a spoiled copy.
 
 ## Known gaps
 
-- The net estimate reaches 79.0% against 90% on route_10 and on route_11's
-  base, which the ECO shares (77.8% on route_9,
+- The net estimate reaches 78.5% against 90% on route_12 (79.0% on route_10
+  and route_11's base, 77.8% on route_9,
   78.5% on route_7), with the table and model both fitted on route_9. Its
   misses are spread over every unit, on the upper layers (M5 to M7 hold 77%
   of them) and over the macro columns, rather than gathered on the crossbar
@@ -278,10 +293,26 @@ measure. Each has a target that shows it failing on a spoiled copy.
   no form the router reads; holding 30 nm everywhere did not route (run
   v1_spacing). None has been seen in any checked window.
 - `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
-  route_11's ECO GDS the default draw and 56 further draws found no marker
-  beyond a stock block and covered 185 windows, with eight draws in a row
-  adding none; 62 were never checked, mostly in columns 0, 1, 4, 5 and 12
-  of 13 (`runs/route_11_drc_windows.txt`).
+  route_12's GDS the default draw and one further draw (seed 2) found no
+  marker beyond a stock block; no more draws were run. On route_11's ECO GDS the default draw and 56
+  further draws had covered 185 windows (`runs/route_11_drc_windows.txt`).
+- The start utilization is 52.02% against 51.0 to 52.0% on the locked
+  outline, listed in `signoff/pending`: the patched copy with the mended
+  crossing synthesizes to 5,794.0 um² of cells against the 5,769.3 um² that
+  the outline was sized for (5,777.3 um² with release 1.7's crossing).
+- In a four-state simulation from an unknown start, the status handshake of
+  the crossing becomes known only when the two resets overlap, as at
+  power-up with both resets; reset one after the other, its toggles and
+  snapshot stay unknown, though any real start state runs. No control output
+  depends on it, and the four-state check reads the status only after both
+  resets together. The joint core reset that the interface specifies keeps
+  three edges of margin: four edges short, `key_ready` goes unknown.
+- Detailed routing of route_12 took 3,125 s, twice route_10's 1,594 s on the
+  same eight threads.
+- The outline, pins and pin order of route_12 come from the same committed
+  floorplan script and `constraints/pin_order.csv` as route_11's; they were
+  not compared against route_11's files, which this machine no longer
+  holds.
 - The key buffers' read paths into the builder's pass check are the longest
   of the design. They close only with the clock tree stage's useful skew at
   the four key buffer macros (`flow/stages/macro_skew.tcl`).
@@ -300,12 +331,14 @@ measure. Each has a target that shows it failing on a spoiled copy.
   stage's session, so the hold step sizes delay cells down rather than
   removing them and the key buffers' unloaded delay buffers wait for global
   route.
-- Mutants: the released bench alone leaves six survivors of the frozen RTL's
-  draw (26 of 30, 18 of 20 control, pass), and on the patched copy one more
-  in the patch (`beat_first` stuck at 1 in `past_accept`; 26 of 30, 17 of 20
-  control). Each fails a named unit bench or the Z4 top bench (`make
-  mutant-survivors`), which `signoff` does not run, except mutant 104 (105
-  on the patched copy) in the write queue's second entry. The sby proof
+- Mutants: on route_12 the sign-off bench leaves 5 of 30 survivors of all
+  (83.3% against 85%, listed) and 4 of 20 of control (pass): route_11's 2,
+  10, 25, 28, 93, 95 and 105, the crossing's synchronizer for both resets
+  held inactive (15) and its pending flag dropped (104). Each fails a named
+  unit bench, the Z4 top bench or a crossing bench (`make
+  mutant-survivors`), which `signoff` does not run, except the write queue
+  mutant (104 on the released RTL, 105 on the patched copy) in its second
+  entry. The sby proof
   shows that entry never holds a beat, but it assumes the builder's read
   rules and runs on a copy with the clock gates modelled as enables, and
   that the mutant then changes no output rests on the entry being read only
@@ -324,13 +357,13 @@ measure. Each has a target that shows it failing on a spoiled copy.
 - At `LANES` = 4 the bench's port latency of a one-beat brick is 23 cycles
   against 24, and the four-lane netlist (44,876 instances) is larger than the
   eight-lane one and has not been timed (`make synth-lanes4`).
-- The ECO stage (`flow/stages/eco1_patch.tcl`) repeats the repair stage's
-  shielding of unchanged wires, because the repair stage is an input of
-  release 1.4's database and stays as released.
+- The retired ECO stage (`flow/stages/eco1_patch.tcl`) repeats the repair
+  stage's shielding of unchanged wires.
 - The expected clock latency file names pins, so a register whose name a
   new netlist changes keeps the clock's mean latency until `make
   clock_latency` is run on a routed run of that netlist. Placement reports
-  the counts (route_10: every pin from the file).
+  the counts (route_12: 5,853 of 5,894 pins from the file, 41 at the mean,
+  35 names of the file not in the netlist).
 - The synthesis margin (279 ps) is the 95th percentile of route_9's own
   drift, so it held on route_10 (99.6%) but was set on one run of this RTL.
 - The timing model drops the derates and carries only the latest
