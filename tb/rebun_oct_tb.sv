@@ -628,6 +628,7 @@ module rebun_oct_tb;
     ring_shift = 1'b0;
     chain_config = loaded_word;
     chain_loaded = 1;
+    chain_cleared = 0;
     last_update = config_time[config_time.size() - 1];
     last_update_epoch = reset_epoch;
     updates++;
@@ -764,8 +765,8 @@ module rebun_oct_tb;
       epoch = snapshot_epoch[i];
       taken = snapshot_time[i];
       fits = snapshot_fits(epoch, taken, taken - STATUS_AGE, snapshot_bricks[i], snapshot_errors[i]);
-      if (!fits && epoch > 0 && taken < epoch_release[epoch] + STATUS_AGE + RING_PERIOD)
-        fits = snapshot_fits(epoch - 1, epoch_assert[epoch], epoch_assert[epoch] - STATUS_AGE, snapshot_bricks[i], snapshot_errors[i]);
+      if (!fits && epoch > 0 && taken <= epoch_assert[epoch] + STATUS_AGE)
+        fits = snapshot_fits(epoch - 1, epoch_assert[epoch], taken - STATUS_AGE, snapshot_bricks[i], snapshot_errors[i]);
       if (!fits)
         fail($sformatf("status snapshot at %0.1f ns reads %0d bricks and %0d errors, which no core cycle in its window had",
                        taken, snapshot_bricks[i], snapshot_errors[i]));
@@ -811,9 +812,9 @@ module rebun_oct_tb;
     $finish;
   endtask
 
-  // Both resets fall together before the first core edge, from whatever state the design started in, and last
-  // their minimum lengths. They cannot start later, because the design's state and its assertions mean nothing
-  // before a reset has acted.
+  // Both resets fall together before the first core edge, from whatever state the design started in, and outside
+  // the resets runs they last their minimum lengths. They cannot start later, because the design's state and its
+  // assertions mean nothing before a reset has acted.
   task automatic start_up();
     int ring_mark;
     epoch_assert.push_back(0.0);
@@ -825,6 +826,10 @@ module rebun_oct_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     checks_armed = 1;
+    if (test_name == "resets") begin
+      start_up_status();
+      return;
+    end
     fork
       begin
         repeat (RING_RESET_EDGES) @(posedge ring_clk);
@@ -840,6 +845,29 @@ module rebun_oct_tb;
       end
     join
     chain_cleared = 1;
+  endtask
+
+  // In the resets runs the core stays in reset about 40 ring periods after the ring, and an update at the second
+  // counted edge reads the status, which must be cleared whatever the start state held. That update takes the
+  // cleared chain's enable 0, so the configuration is written again before the core reset ends.
+  task automatic start_up_status();
+    logic [31:0] readback;
+    repeat (pick(RING_RESET_EDGES, 5)) @(posedge ring_clk);
+    #(RING_DRIVE);
+    ring_rst_n = 1'b1;
+    repeat (3) ring_step();
+    chain_cleared = 1;
+    loaded_word = 3'b000;
+    ring_commit();
+    ring_load(3'b100, readback);
+    if (readback[31:3] != 0)
+      fail($sformatf("power-up: the update at the second counted edge read %0d bricks and %0d errors, not 0",
+                     readback[18:3], readback[31:19]));
+    ring_commit();
+    repeat (3) ring_step();
+    core_step();
+    core_rst_n = 1'b1;
+    epoch_release.push_back($realtime);
   endtask
 
   // TESTS
@@ -1738,6 +1766,35 @@ module rebun_oct_tb;
     check_status_idle("core reset");
   endtask
 
+  // The ring reset starts while the core reset is held, and the update after it reads the status inside the core
+  // reset. Counts from before the core reset may appear only within 8 ring periods of its start.
+  task automatic status_reset(input int first, input int bad, input int delay, input int length, input int counted);
+    logic [31:0] readback;
+    int edges = int'($ceil((delay + length + counted + 5) * RING_PERIOD / core_period));
+    string what = $sformatf("ring reset %0d ring periods into a core reset, %0d edges long, update at counted edge %0d",
+                            delay, length, counted);
+    for (int i = 0; i < 20; i++)
+      send(chance(50) ? bad : first + pick(0, 5));
+    wait_drain({"traffic before a ", what}, 20000);
+    check_status_idle({"traffic before a ", what});
+    fork
+      core_reset(edges, 1);
+      begin
+        wait (!core_rst_n);
+        #(delay * RING_PERIOD);
+        ring_reset(length, 0);
+        repeat (counted) ring_step();
+        loaded_word = 3'b000;
+        ring_commit();
+      end
+    join
+    ring_load(3'b100, readback);
+    if (last_update > epoch_assert[reset_epoch] + STATUS_AGE && readback[31:3] != 0)
+      fail($sformatf("%s: status reads %0d bricks and %0d errors, not 0", what, readback[18:3], readback[31:19]));
+    ring_commit();
+    repeat (8) ring_step();
+  endtask
+
   task automatic run_resets();
     int first;
     int count;
@@ -1833,6 +1890,22 @@ module rebun_oct_tb;
         check_status_idle($sformatf("%s %0d cycles into a status transfer", reset_names[kind], offset));
       end
     end
+
+    // STATUS AFTER TRAFFIC
+    // Counts from before the core reset can still be on their way to the ring for about three ring periods, so a
+    // ring reset that starts then takes every length and the first three counted edges, wherever the update falls
+    // more than 8 ring periods after the core reset began. Later starts take each length once.
+    configure(0, 1);
+    for (int delay = 0; delay <= 12; delay++)
+      for (int length = RING_RESET_EDGES; length <= 5; length++)
+        for (int counted = 0; counted <= 2; counted++)
+          if (delay <= 3 && delay + length + counted >= 6)
+            status_reset(first, bad, delay, length, counted);
+          else if (delay > 3 && counted == 0)
+            status_reset(first, bad, delay, length, (delay + length) % 6);
+    send(single);
+    wait_drain("after the status resets", 5000);
+    check_status_idle("after the status resets");
   endtask
 
   // One brick into an idle block, timed from its key_last beat to the rise of rec_valid
