@@ -8,7 +8,7 @@ import odb
 
 # TARGETS
 START_UTILIZATION = 52.0
-START_TOLERANCE = 1.0
+START_TOLERANCE = 0.5           # points below the target
 PLACED_UTILIZATION_MAX = 62.0
 ASPECT = 1.5
 HALO = 1.0

@@ -22,6 +22,12 @@ splitnets
 yosys rename -wire t:*DFF*
 flatten
 opt -full -purge
+
+# CONSTANT REGISTERS
+# A register whose next state is constant in logic that opt cannot fold, such as bit 11 of each
+# lane's candidate rank, is found by SAT and replaced by its constant before mapping.
+opt_dff -sat
+opt_clean -purge
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
