@@ -1034,9 +1034,6 @@ holds, so a change of them reruns the stages.
        latencies
    * - ``CTS_KEEP_EARLY``
      - clock pins that the tree's leaf balance leaves early
-   * - ``CTS_DEFER_REMOVAL``
-     - the key buffers' unloaded delay buffers are removed by the global
-       route stage rather than inside the clock tree stage
    * - ``CTS_CAPTURE_DELAY``
      - a buffer in front of each leaf net's registers that a failing key
        buffer read reaches, where each keeps 40 ps on its own launches

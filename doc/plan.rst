@@ -1046,12 +1046,11 @@ placement removed 3,949 of the 3,966 buffers that synthesis had inserted and
 built its own trees, so synthesis showed slack that no later stage kept.
 
 Synthesis also removes every register whose next state is constant, found by
-a SAT proof before mapping. On the RTL of release 1.9 these are 26 bits: bit
-11 of each lane's candidate rank, seven rank bits in the first half of
-compactor entries 0 and 1, and four bits of the slot targets.
-Plain optimization leaves them in. The flops themselves are 7.6 um², and the
-mapper then gives the simpler logic about 48 um² less, although its result
-moves by some tens of um² with any change of its input (run route_13).
+a SAT proof before mapping. On the RTL of release 1.9 these are 12 bits: bit
+11 of each lane's candidate rank and four bits of the compactor's slot
+targets. Plain optimization leaves them in. Their flops are 3.5 um², and the
+netlist came out 51.9 um² smaller (run route_13), most of it from the mapper,
+whose result moves by some tens of um² with any change of its input.
 
 The ECO stage repairs the routed database from its own extraction and routes
 only the nets of the cells that it adds or resizes, with every other wire

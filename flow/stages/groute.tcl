@@ -6,12 +6,9 @@ set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS
 set ::clock_tree_built [expr {!$ideal_clocks}]
 load_stage
 
-# Delay buffers that the key buffers' clock advance left without a load, where the clock
-# tree stage left them
-if {[info exists ::env(CTS_DEFER_REMOVAL)]} {
-  source [file join [file dirname [info script]] macro_skew.tcl]
-  puts "unloaded clock buffers removed: [remove_dead_clock_buffers]"
-}
+# Delay buffers that the key buffers' clock advance left without a load
+source [file join [file dirname [info script]] macro_skew.tcl]
+puts "unloaded clock buffers removed: [remove_dead_clock_buffers]"
 pad_crossbar
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)

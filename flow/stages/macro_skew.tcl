@@ -4,8 +4,7 @@
 # balances a macro's clock gate with the register leaves, so the macro's own
 # clock arrives after the builder's registers and the read side loses what
 # the write side keeps spare. Each macro's clock gate is moved up the delay
-# chain in front of it by half the difference of the two worst slacks, and
-# buffers left without a load are removed.
+# chain in front of it by half the difference of the two worst slacks.
 proc advance_macro_clocks {pattern report_file} {
   set report [open $report_file w]
   puts $report "macro\tin_ps\tout_ps\tgate_ps\tnew_ps\tnet"
@@ -72,17 +71,11 @@ proc advance_macro_clocks {pattern report_file} {
       $gate_arrival $chosen_arrival [expr {$chosen eq "" ? "-" : [get_full_name $chosen]}]]
   }
 
-  # Delay buffers that now drive nothing. Where seven were removed here, the
-  # timer later crashed on them in this session (run g1200_t2), so a grade can
-  # leave them to the global route stage, which removes them before it times.
-  if {[info exists ::env(CTS_DEFER_REMOVAL)]} {
-    close $report
-    puts "key buffer clocks advanced: $moved gates moved up their delay chains, unloaded buffers left to global route"
-    return
-  }
-  set removed [remove_dead_clock_buffers]
+  # Delay buffers that now drive nothing stay until the global route stage,
+  # which removes them before it times. Where seven were removed here, the
+  # timer later crashed on them in this session (runs g1200_t2 and route_13a).
   close $report
-  puts "key buffer clocks advanced: $moved gates moved up their delay chains, $removed buffers removed"
+  puts "key buffer clocks advanced: $moved gates moved up their delay chains, unloaded buffers left to global route"
 }
 
 # Clock buffers left without a load, removed until none is left
