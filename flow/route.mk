@@ -61,7 +61,7 @@ $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE
 	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb SPEF_OUT=$(ECO_SPEF) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) $(STAGE_DIR)/extract.tcl > $(ROUTE_DIR)/logs/12_eco_extract.log 2>&1 \
 	  || (tail -30 $(ROUTE_DIR)/logs/12_eco_extract.log; exit 1)
-	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb ECO_SPEF=$(ECO_SPEF) OUT_DB=$@.tmp \
+	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) DROUTE_THREADS=$(DROUTE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb ECO_SPEF=$(ECO_SPEF) OUT_DB=$@.tmp \
 	  /usr/bin/time -f "12_eco %e s %M kB" -o $(ROUTE_DIR)/logs/12_eco.time \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) $(STAGE_DIR)/eco.tcl > $(ROUTE_DIR)/logs/12_eco.log 2>&1 \
 	  || (tail -30 $(ROUTE_DIR)/logs/12_eco.log; exit 1)

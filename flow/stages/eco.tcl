@@ -246,10 +246,18 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] cells new, resized or moved, [array size rerouted] nets routed, [array size crossing] nets crossing them, [llength $shielded] shielded"
 
 # ROUTE CHANGED NETS
+# The router can still stop on a pin that the shielded wires leave without an
+# access point (DRT-1231 on a scan enable pin beside a new hold buffer, run
+# route_13a), and the stage then routes every net again below.
 set violations 0
+set stopped 0
 if {[llength $changed] > 0} {
-  detailed_route -output_drc $report_dir/eco_violations.rpt -verbose 1
-  set violations [drt::detailed_route_num_drvs]
+  if {[catch {detailed_route -output_drc $report_dir/eco_violations.rpt -verbose 1} message]} {
+    puts "eco: the incremental route stopped: $message"
+    set stopped 1
+  } else {
+    set violations [drt::detailed_route_num_drvs]
+  }
 }
 
 # RESTORE UNCHANGED WIRES
@@ -277,11 +285,12 @@ foreach name [array names crossing] {
   }
 }
 # FALLBACK
-# Should the incremental route leave markers, every net is routed again from
-# its guides, as the stage did before.
+# Should the incremental route stop or leave markers, every net is routed again
+# from its guides, as the stage did before, on the detailed route's threads.
 set full_route 0
-if {$violations > 0} {
-  puts "eco: $violations markers after the incremental route, routing every net again"
+if {$violations > 0 || $stopped} {
+  puts "eco: $violations markers after the incremental route, stopped $stopped, routing every net again"
+  set_thread_count $::env(DROUTE_THREADS)
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -301,6 +310,7 @@ puts $report "nets routed [array size rerouted]"
 puts $report "nets crossing changed cells [array size crossing], rerouted by the router $moved_crossing"
 puts $report "nets released [expr {[array size rerouted] + [array size crossing]}]"
 puts $report "clock skew delay buffers $skew_buffers"
+puts $report "incremental route stopped $stopped"
 puts $report "every net routed again $full_route"
 puts $report "violations $violations"
 close $report
