@@ -54,17 +54,23 @@ $(eval $(call route_stage,11_droute,droute,$(ROUTE_DIR)/10_groute.odb,$(DROUTE_T
 # Repair on extracted parasitics. Extraction runs in a session of its own, because it
 # drops the router's patches from the database that it reads.
 ECO_SPEF = $(ROUTE_DIR)/reports/eco_before.spef
-$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC),$(eval $(call route_sum,$(f)): $(f)))
-$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC))
+$(foreach f,$(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/eco_route.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC),$(eval $(call route_sum,$(f)): $(f)))
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/eco_route.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/11_droute.odb $(KIT_RC))
 	@mkdir -p $(ROUTE_DIR)/logs $(ROUTE_DIR)/reports
 	@echo "stage 12_eco"
 	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb SPEF_OUT=$(ECO_SPEF) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) $(STAGE_DIR)/extract.tcl > $(ROUTE_DIR)/logs/12_eco_extract.log 2>&1 \
 	  || (tail -30 $(ROUTE_DIR)/logs/12_eco_extract.log; exit 1)
-	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) DROUTE_THREADS=$(DROUTE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb ECO_SPEF=$(ECO_SPEF) OUT_DB=$@.tmp \
+	@$(ROUTE_ENV) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/11_droute.odb ECO_SPEF=$(ECO_SPEF) OUT_DB=$@.tmp \
 	  /usr/bin/time -f "12_eco %e s %M kB" -o $(ROUTE_DIR)/logs/12_eco.time \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) $(STAGE_DIR)/eco.tcl > $(ROUTE_DIR)/logs/12_eco.log 2>&1 \
 	  || (tail -30 $(ROUTE_DIR)/logs/12_eco.log; exit 1)
+	@if [ -f $(ROUTE_DIR)/reports/eco_route_all.txt ]; then \
+	  $(ROUTE_ENV) THREADS=$(DROUTE_THREADS) IN_DB=$@.tmp OUT_DB=$@.tmp \
+	  /usr/bin/time -f "12_eco_route %e s %M kB" -o $(ROUTE_DIR)/logs/12_eco_route.time \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(DROUTE_THREADS) $(STAGE_DIR)/eco_route.tcl \
+	  > $(ROUTE_DIR)/logs/12_eco_route.log 2>&1 || (tail -30 $(ROUTE_DIR)/logs/12_eco_route.log; exit 1); \
+	  cat $(ROUTE_DIR)/logs/12_eco_route.time; fi
 	@mv $@.tmp $@
 	@cat $(ROUTE_DIR)/logs/12_eco.time
 

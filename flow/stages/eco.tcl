@@ -286,31 +286,16 @@ foreach name [array names crossing] {
 }
 # FALLBACK
 # Should the incremental route stop or leave markers, every net is routed again,
-# globally with the global route stage's layer adjustments and then in detail
-# on the detailed route's threads. Routing again from the kept guides left pins
-# outside them (DRT-0218 after route_13a's stop).
-set full_route 0
-if {$violations > 0 || $stopped} {
-  puts "eco: $violations markers after the incremental route, stopped $stopped, routing every net again"
-  set_thread_count $::env(DROUTE_THREADS)
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-    }
-  }
-  set_global_routing_layer_adjustment M2 0.40
-  set_global_routing_layer_adjustment M3 0.30
-  set_global_routing_layer_adjustment M4 0.20
-  set_global_routing_layer_adjustment M5 0.20
-  set_global_routing_layer_adjustment M6 0.10
-  set_global_routing_layer_adjustment M7 0.10
-  global_route -congestion_iterations 50 -verbose
-  detailed_route -output_drc $report_dir/eco_violations.rpt -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set full_route 1
+# in a session of its own (eco_route.tcl), because a router that has stopped
+# once takes no guide of a second run in the same session (DRT-0218 past its
+# message limit after route_13a's stop, with kept guides and with new ones).
+set full_route [expr {$violations > 0 || $stopped}]
+file delete $report_dir/eco_route_all.txt
+if {$full_route} {
+  puts "eco: $violations markers after the incremental route, stopped $stopped, every net to be routed again"
+  set flag [open $report_dir/eco_route_all.txt w]
+  puts $flag "markers $violations stopped $stopped"
+  close $flag
 }
 global_connect
 save_stage
