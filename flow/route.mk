@@ -74,7 +74,29 @@ $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE
 	@mv $@.tmp $@
 	@cat $(ROUTE_DIR)/logs/12_eco.time
 
-$(eval $(call route_stage,13_finish,finish,$(ROUTE_DIR)/12_eco.odb,$(STAGE_THREADS),$(RCX_RULES) $(KIT_RC)))
+# SECOND REPAIR ROUND
+# A full route moves the parasitics that the repair worked from (route_13: FF hold from
+# +5.4 to -1.9 ps), so the repair runs once more on the extraction of its own result, in
+# reports/eco2. After an incremental route it finds nothing to change. Its own route must
+# stay incremental, because a second full route would move the parasitics again.
+ECO2_REPORTS = $(ROUTE_DIR)/reports/eco2
+$(eval $(call route_sum,$(ROUTE_DIR)/12_eco.odb): $(ROUTE_DIR)/12_eco.odb)
+$(ROUTE_DIR)/12_eco2.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/12_eco.odb $(KIT_RC))
+	@mkdir -p $(ROUTE_DIR)/logs $(ECO2_REPORTS)
+	@echo "stage 12_eco2"
+	@$(ROUTE_ENV) REPORT_DIR=$(ECO2_REPORTS) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/12_eco.odb SPEF_OUT=$(ECO2_REPORTS)/eco_before.spef \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) $(STAGE_DIR)/extract.tcl > $(ROUTE_DIR)/logs/12_eco2_extract.log 2>&1 \
+	  || (tail -30 $(ROUTE_DIR)/logs/12_eco2_extract.log; exit 1)
+	@$(ROUTE_ENV) REPORT_DIR=$(ECO2_REPORTS) THREADS=$(STAGE_THREADS) IN_DB=$(ROUTE_DIR)/12_eco.odb ECO_SPEF=$(ECO2_REPORTS)/eco_before.spef OUT_DB=$@.tmp \
+	  /usr/bin/time -f "12_eco2 %e s %M kB" -o $(ROUTE_DIR)/logs/12_eco2.time \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(STAGE_THREADS) $(STAGE_DIR)/eco.tcl > $(ROUTE_DIR)/logs/12_eco2.log 2>&1 \
+	  || (tail -30 $(ROUTE_DIR)/logs/12_eco2.log; exit 1)
+	@if [ -f $(ECO2_REPORTS)/eco_route_all.txt ]; then \
+	  echo "the second repair round's route stopped or left markers ($(ECO2_REPORTS)/eco_route_all.txt)"; exit 1; fi
+	@mv $@.tmp $@
+	@cat $(ROUTE_DIR)/logs/12_eco2.time
+
+$(eval $(call route_stage,13_finish,finish,$(ROUTE_DIR)/12_eco2.odb,$(STAGE_THREADS),$(RCX_RULES) $(KIT_RC)))
 
 # The stage must stop on a spoiled run that overflows, with overflow not allowed.
 groute_bad: $(CTS_DB) $(STAGE_DIR)/groute.tcl
@@ -142,7 +164,7 @@ groute: $(ROUTE_DIR)/10_groute.odb
 
 droute: $(ROUTE_DIR)/11_droute.odb
 
-eco: $(ROUTE_DIR)/12_eco.odb
+eco: $(ROUTE_DIR)/12_eco2.odb
 
 finish: $(FINAL_DIR)/rebun_oct.odb $(FINAL_FILES)
 
