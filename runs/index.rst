@@ -499,3 +499,23 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers in the default draw
      - 53,595 placed cells, 44,575 after synthesis
      - route_12
+   * - route_13a
+     - 82ed927, clean checkout, ``make signoff``
+     - clock tree; crashed in repair_design after 7 unloaded delay buffers were removed (signal 11)
+     - +28.4 (placed)
+     - 0
+     - -64.1 (placed, ideal clocks)
+     -
+     -
+     - start utilization 51.79%, 5,742.1 um² of cells
+     - route_13
+   * - route_13
+     - the same clone on 8ee10ee from the clock tree stage, on e4721e8 from the repair stage, on 9178cbf from its second round
+     - sign-off, SIGNOFF PASS
+     - +29.9
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in the default draw
+     - 52,956 placed cells, 44,429 after synthesis
+     - route_13
