@@ -11,9 +11,48 @@ Run route_10 is the release run of 1.4 and signs off the RTL frozen at
 database of release 1.3. Figures of route_3b, the closure run of the previous RTL, are
 kept beside some of them for comparison. Release 1.5 is release 1.4's
 database with one functional ECO (run route_11), and what it changes for the
-top is given under Release 1.5 below. Release 1.8 is a new layout (run
-route_12), given under Release 1.8; figures that name an earlier run are of
-the earlier layout.
+top is given under Release 1.5 below. Releases 1.8 and 1.9 are new layouts
+(runs route_12 and route_13), given under their own headings; figures that
+name an earlier run are of the earlier layout.
+
+
+Release 1.9
+-----------
+
+Release 1.9 lays release 1.8's RTL out again, with 12 constant registers
+removed in synthesis, so nothing changes at the ports. The outline, pins and
+pin order equal route_12's byte for byte in the final DEF, and the power grid
+comes from the same script. The top takes the new GDS, LEF abstract, timing
+views, netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at sign-off
+     - 1.5, route_11
+     - 1.8, route_12
+     - 1.9, route_13
+   * - mean clock arrival at the port registers, ``core_clk``, SS / TT / FF (ps)
+     - 319.7 / 240.7 / 196.8 (route_10)
+     - 314.4 / 237.3 / 194.3
+     - 290.1 / 219.2 / 179.9
+   * - mean clock arrival, ``ring_clk``, SS / TT / FF (ps)
+     - 69.3 / 52.1 / 42.7 (route_10)
+     - 64.6 / 48.7 / 40.0
+     - 62.7 / 47.0 / 38.5
+   * - register insertion at SS, worst; skew at SS and FF (ps)
+     - 347.8; 39.4 and 28.5 (route_10)
+     - 345.3; 48.4 and 27.2
+     - 333.5; 54.3 and 32.5
+   * - worst hold at FF (ps)
+     - +5.3
+     - +5.0
+     - +5.0
+   * - port skew at SS (ps)
+     - 13.5
+     - 23.3
+     - 30.2
 
 
 Release 1.8
@@ -26,31 +65,8 @@ hold without exception: a ring reset no longer applies the reset
 configuration before its first counted edge, and status snapshots stay
 current across a reset of either domain (*Rebun-OCT interface*, Configuration
 ring and Resets). The outline, pins, pin order and power grid come from the
-same floorplan and pin order file, and the top needs nothing new beyond the
-new GDS, LEF abstract, timing views, netlist and SPEF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure at sign-off
-     - 1.5, route_11
-     - 1.8, route_12
-   * - mean clock arrival at the port registers, ``core_clk``, SS / TT / FF (ps)
-     - 319.7 / 240.7 / 196.8 (route_10)
-     - 314.4 / 237.3 / 194.3
-   * - mean clock arrival, ``ring_clk``, SS / TT / FF (ps)
-     - 69.3 / 52.1 / 42.7 (route_10)
-     - 64.6 / 48.7 / 40.0
-   * - register insertion at SS, worst; skew at SS and FF (ps)
-     - 347.8; 39.4 and 28.5 (route_10)
-     - 345.3; 48.4 and 27.2
-   * - worst hold at FF (ps)
-     - +5.3
-     - +5.0
-   * - port skew at SS (ps)
-     - 13.5
-     - 23.3
+same floorplan and pin order file. Its figures at sign-off are in the table
+under Release 1.9.
 
 
 Release 1.5

@@ -1058,7 +1058,12 @@ handed to the router as fixed wiring for the run. A new router session reads
 its finished wires back with some 200 markers that it never reported, and an
 old wire that ends at a worker's edge on a pin strap sends the pin to a worker
 without its access points, which stopped the first incremental attempt. If the
-incremental route leaves a marker, the stage routes every net again.
+incremental route leaves a marker or stops, the stage saves its database and
+a session of its own routes every net again, globally and in detail, since a
+router that has stopped once in a session takes no further guides. A second
+round of the repair then works from the extraction of that result, so that
+the repair's last fixes are made on the wires that are signed off (run
+route_13).
 
 The flow's set-up is generated at build time from the installed kit. It has
 four parts, and the next block inherits all of them:

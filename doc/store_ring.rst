@@ -941,8 +941,8 @@ other cells at the frozen netlist's mean of 0.104 um² (its 5,417.0 um² less
 
 Start utilization moves by more than 0.3 points, so the outline is sized again
 at 52% and 1.5 to 1 from the netlist of the RTL at its freeze. On the locked
-outline the project's floorplan check, which holds start utilization to 51 to
-52%, would fail. The central channel takes the whole 2.376 um of width,
+outline the project's floorplan check, which holds start utilization to 51.5
+to 52%, would fail. The central channel takes the whole 2.376 um of width,
 which makes it about 51.9 um wide and 9,726 um² against 9,093 um² now, more
 than the store adds. The gap at the stream pins grows to about 23.2 um. The
 die-area goal of the sign-off limits moves with the outline at that freeze.
