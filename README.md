@@ -317,7 +317,10 @@ measure. Each has a target that shows it failing on a spoiled copy.
   an access point (DRT-1231), and the stage routed every net again in a
   session of its own and then repaired once more (`runs/route_13.rst`). The
   stop itself was not cured: the shielded wires can still leave a pin of a
-  net that the router must route again without access.
+  net that the router must route again without access. The full route
+  repeats the global route stage's seven layer adjustments
+  (`flow/stages/eco_route.tcl`), because moving them into a shared file
+  would change an input of every route stage of route_13.
 - The outline and pins of route_13 equal route_12's byte for byte (the final
   DEF's die area, rows and PINS section); neither was compared against
   route_11's files, which this machine no longer holds.
