@@ -285,10 +285,11 @@ foreach name [array names crossing] {
   }
 }
 # FALLBACK
-# Should the incremental route stop or leave markers, every net is routed again,
-# in a session of its own (eco_route.tcl), because a router that has stopped
-# once takes no guide of a second run in the same session (DRT-0218 past its
-# message limit after route_13a's stop, with kept guides and with new ones).
+# Should the incremental route stop or leave markers, every net is routed again
+# from the guides kept here, in a session of its own (eco_route.tcl), because a
+# router that has stopped once takes no guide of a second run in the same
+# session (DRT-0218 past its message limit after route_13a's stop, with kept
+# guides and with new ones).
 set full_route [expr {$violations > 0 || $stopped}]
 file delete $report_dir/eco_route_all.txt
 if {$full_route} {
