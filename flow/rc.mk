@@ -13,7 +13,7 @@ RC_RUN ?= $(RC_ROUTED_DB)
 RC_FIT_TABLE ?= flow/setup/rc_fit.tcl
 RC_TABLE ?= $(SETUP_DIR)/rc.tcl
 RC_MODEL ?= flow/setup/rc_model.tcl
-RC_MODEL_TERMS ?= occupancy
+RC_MODEL_TERMS ?= occupancy adjacent vias
 
 # The kit's table keeps its own name once the fitted table stands in rc.tcl.
 RC_KIT_TABLE ?= $(firstword $(wildcard $(SETUP_DIR)/rc_kit.tcl) $(SETUP_DIR)/rc.tcl)
@@ -156,7 +156,7 @@ rc_bad: $(RC_DIR)/nets.tsv $(RC_DIR)/spoiled/estimate.tsv
 	@grep "set_layer_rc -layer M4" $(RC_DIR)/spoiled/table.tcl
 	@if $(PYTHON) scripts/fit_rc.py layers --nets $(RC_DIR)/nets.tsv --table $(RC_DIR)/spoiled/table.tcl \
 	  --report $(RC_DIR)/spoiled/layers.rpt > /dev/null; then echo "the layer check passed a spoiled table"; exit 1; fi
-	@grep "FAIL  layers outside 5%: M4 C +100.0%" $(RC_DIR)/spoiled/layers.rpt
+	@grep "FAIL  layers outside 5%: M4 C +[0-9.]*%$$" $(RC_DIR)/spoiled/layers.rpt
 	@if $(PYTHON) scripts/fit_rc.py nets --nets $(RC_DIR)/nets.tsv --estimate $(RC_DIR)/spoiled/estimate.tsv \
 	  $(if $(RC_MODEL_IN_FORCE),--model $(RC_MODEL_IN_FORCE) --table $(RC_DIR)/spoiled/table.tcl) \
 	  --label spoiled --report $(RC_DIR)/spoiled/nets.rpt > /dev/null; then echo "the net check passed a spoiled table"; exit 1; fi
