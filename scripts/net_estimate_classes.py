@@ -209,7 +209,8 @@ def read_model(path):
     terms = values.get("terms", "occupancy").split()
     keys = [f"scale,{metal}" for metal in FIT_METALS]
     if "occupancy" in terms:
-        keys += [f"occupancy,{metal}" for metal in FIT_METALS] + ["adjacent", "over_macro"]
+        keys += [f"occupancy,{metal}" for metal in FIT_METALS] + ["over_macro"]
+        keys += [f"adjacent,{metal}" for metal in FIT_METALS] if "adjacent" in terms else ["adjacent"]
     if "vias" in terms:
         keys += [f"via,{cut}" for cut in FIT_CUTS]
     if "runs" in terms:
@@ -223,14 +224,18 @@ def read_model(path):
     return terms, coefficients
 
 
-# The same occupancy model as the net check of fit_rc.py.
+# The same coupling model as the net check of fit_rc.py.
 def model_wire(estimate, capacitance, terms, coefficients):
     base = {metal: capacitance[metal] * estimate[f"length_{metal}"] for metal in FIT_METALS}
     wire = sum(coefficients[f"scale,{metal}"] * base[metal] for metal in FIT_METALS)
     if "occupancy" in terms:
         wire += sum(coefficients[f"occupancy,{metal}"] * base[metal] * estimate[f"occupancy_{metal}"]
                     for metal in FIT_METALS)
-        wire += coefficients["adjacent"] * sum(base[metal] * estimate[f"adjacent_{metal}"] for metal in FIT_METALS)
+        if "adjacent" in terms:
+            wire += sum(coefficients[f"adjacent,{metal}"] * base[metal] * estimate[f"adjacent_{metal}"]
+                        for metal in FIT_METALS)
+        else:
+            wire += coefficients["adjacent"] * sum(base[metal] * estimate[f"adjacent_{metal}"] for metal in FIT_METALS)
         wire += coefficients["over_macro"] * sum(base[metal] * estimate[f"over_macro_{metal}"] for metal in FIT_METALS)
     if "vias" in terms:
         wire += sum(coefficients[f"via,{cut}"] * estimate[f"vias_{cut}"] for cut in FIT_CUTS)

@@ -280,8 +280,9 @@ elif args.command == "bound":
     beside = {row["net"]: row for row in read_tsv(args.neighbours)}
     table = read_layer_c(args.table)
     model = read_model(args.model)
-    if model.get("terms") != "occupancy":
-        fail(f"{args.model} has terms {model.get('terms')}, and only the occupancy model is read here")
+    terms = str(model.get("terms", "")).split()
+    if "occupancy" not in terms or set(terms) - {"occupancy", "adjacent", "vias"}:
+        fail(f"{args.model} has terms {model.get('terms')}, and only occupancy, adjacent and vias are read here")
     missing = [metal for metal in METALS if metal not in table]
     if missing:
         fail(f"{args.table} gives no capacitance for {' '.join(missing)}")
@@ -353,8 +354,10 @@ elif args.command == "bound":
         for metal in METALS:
             value += model[f"scale,{metal}"] * guide(estimate, metal)
             value += model[f"occupancy,{metal}"] * guide(estimate, metal, "occupancy")
-            value += model["adjacent"] * guide(estimate, metal, "adjacent")
+            value += model[f"adjacent,{metal}" if "adjacent" in terms else "adjacent"] * guide(estimate, metal, "adjacent")
             value += model["over_macro"] * guide(estimate, metal, "over_macro")
+        if "vias" in terms:
+            value += sum(model[f"via,{cut}"] * float(estimate[f"vias_{cut}"]) for cut in ("V1", "V2", "V3", "V4", "V5", "V6"))
         return value
 
     in_force = numpy.array([present(estimate) for estimate, _, _ in rows])
