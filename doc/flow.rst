@@ -32,8 +32,8 @@ lines.
        ``flow/setup/rc_model.tcl`` and ``flow/setup/wire_load.tcl``
      - ``scripts/fit_rc.py`` (``make rc_fit``, ``make rc_model``,
        ``make wire_load``)
-     - extraction and global route of run route_9 (table and model), and
-       extraction of run route_1 (wire table)
+     - extraction and global route of run route_9 (table) and of run
+       route_12 (model), and extraction of run route_1 (wire table)
    * - Stage margins
      - ``flow/setup/margins.tcl``
      - ``scripts/slack_drift.py`` (``make margins``)
@@ -418,8 +418,11 @@ estimate on each layer by the crowding of the net's global-route cells:
 * a scale and an occupancy term for each of M2 to M7, where occupancy is the
   number of other nets with a guide in the cell, over the cell's tracks on the
   net's layer
-* one term for the same density on the layers above and below
+* a term for each of M2 to M7 for the same density on the layers above and
+  below
 * one term for the share of the net's cells that lie over a macro
+* a capacitance for each via of V1 to V6, counted in the cells where the
+  net's guides hold both layers of the cut
 
 ``make rc_model`` fits these by least squares weighted to relative error, on
 the nets over 20 um of one run's global route and extraction. The model
@@ -490,6 +493,23 @@ restriction for this criterion. A coupling-aware estimate needs track
 assignment, which only the detailed router makes, and ``make
 net_neighbours`` gives the bound of any such idea on a routed run before it
 is tried.
+
+**Model in force.** With the terms before the adjacent and via terms, the
+model read 78.5% to 78.8% of the nets within 10% on route_12 and on route_13's
+detailed route, whether fitted on route_9, route_12 or route_13. The adjacent
+term for each layer and the via counts, both read from the guides before any
+detailed route, add about two points out of sample: fitted on route_12 and
+judged on route_13's detailed route database, and the other way round, 80.7%
+both ways (the via counts alone, 79.2% and 79.3%). The model in force is
+fitted on route_12 (``make rc_model RC_RUN=route_12``: 80.7% in-sample, 79.8%
+and 80.4% on the held-out halves) and reads 80.7% on route_14's final
+database. Some of its coefficients are negative (the density beside M3, M5 and
+M7, and the vias of V2 and V4), because the terms overlap: it is a fit, and
+only a run that it was not fitted on judges it. The judged wires must follow
+the guides that the estimate reads: route_13's repair stage routed every net
+again on new guides, and its final database reads 78.2% with this model
+(76.1% with route_9's), where its detailed route database reads 80.7%
+(78.5%).
 
 **Synthesis wire table.** The synthesized netlist has no wires, and timed
 without them its 95th-percentile drift to sign-off was 265 ps on route_1.
@@ -995,7 +1015,11 @@ read +5.3 ps.
 **Routing the changed nets.** The unchanged wires are handed to the router as
 special wiring for the run and restored afterwards, so that only the changed
 cells' nets and the nets crossing those cells are routed (129 nets on
-route_5's database, 630 s). The copy must carry the router's patches as well
+route_5's database, 630 s). Both kinds lose their old wires first and are
+routed along their guides: a crossing net that kept its old wire took one of
+its pins into a worker without that pin's access points and stopped the
+router (DRT-1231, route_13), and without the old wires the same repair
+routed with 0 markers (route_14: 294 nets, 319 s for the stage). The copy must carry the router's patches as well
 as the paths and vias, because the wire path iterator leaves the patches
 out, and the router then laid new wires into the corner spacing of patches
 that it could not see (route_5: 15 router markers, route_5b: 2, each at a
@@ -1003,8 +1027,11 @@ patch). The stage stops if it finds a different number of patches in the
 decoder than in the wire's opcodes. The router's own incremental path, with
 every other wire left as ordinary wiring, also routed clean, but its first
 pass read the finished wires back with 282 markers and it moved 136 untouched
-nets to clear them, in 1,772 s (``runs/eco_incremental.rst``). Should markers
-remain after the ECO's route, every net is routed again from its guides.
+nets to clear them, in 1,772 s (``runs/eco_incremental.rst``). Should the
+ECO's route stop or leave markers, a session of its own removes every wire
+and routes every net again from the kept guides, so that the wires still
+follow the guides that the net estimate reads (route_14a: 1,656 s, 0
+markers).
 
 
 Speed grades

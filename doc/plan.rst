@@ -1053,17 +1053,21 @@ netlist came out 51.9 um² smaller (run route_13), most of it from the mapper,
 whose result moves by some tens of um² with any change of its input.
 
 The ECO stage repairs the routed database from its own extraction and routes
-only the nets of the cells that it adds or resizes, with every other wire
-handed to the router as fixed wiring for the run. A new router session reads
-its finished wires back with some 200 markers that it never reported, and an
-old wire that ends at a worker's edge on a pin strap sends the pin to a worker
-without its access points, which stopped the first incremental attempt. If the
-incremental route leaves a marker or stops, the stage saves its database and
-a session of its own routes every net again, globally and in detail, since a
-router that has stopped once in a session takes no further guides. A second
-round of the repair then works from the extraction of that result, so that
-the repair's last fixes are made on the wires that are signed off (run
-route_13).
+only the nets of the cells that it adds or resizes and the nets whose wires
+cross those cells, all of them without their old wires and along their kept
+guides, with every other wire handed to the router as fixed wiring for the
+run. A new router session reads its finished wires back with some 200
+markers that it never reported, and an old wire that ends at a worker's edge
+on a pin strap sends the pin to a worker without its access points, which
+stopped the incremental route while the crossing nets kept their wires. If
+the incremental route leaves a marker or stops, the stage saves its database
+and a session of its own removes every wire and routes every net again in
+detail from the kept guides, since a router that has stopped once in a
+session takes no further guides. Either way the wires that are signed off
+follow the global route stage's guides, from which the pre-route net
+estimate is made, except for the repaired nets. A second round of the repair
+then works from the extraction of that result, so that the repair's last
+fixes are made on the wires that are signed off.
 
 The flow's set-up is generated at build time from the installed kit. It has
 four parts, and the next block inherits all of them:

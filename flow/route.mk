@@ -75,10 +75,11 @@ $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE
 	@cat $(ROUTE_DIR)/logs/12_eco.time
 
 # SECOND REPAIR ROUND
-# A full route moves the parasitics that the repair worked from (route_13: FF hold from
-# +5.4 to -1.9 ps), so the repair runs once more on the extraction of its own result, in
-# reports/eco2. After an incremental route it finds nothing to change. Its own route must
-# stay incremental, because a second full route would move the parasitics again.
+# The repair's own route moves the parasitics that it worked from (route_13's full route:
+# FF hold from +5.4 to -1.9 ps), so the repair runs once more on the extraction of its own
+# result, in reports/eco2 (route_14, after an incremental route: 9 cells, 7 of them clock
+# skew buffers). Its own route must stay incremental, because a full route would move the
+# parasitics again.
 ECO2_REPORTS = $(ROUTE_DIR)/reports/eco2
 $(eval $(call route_sum,$(ROUTE_DIR)/12_eco.odb): $(ROUTE_DIR)/12_eco.odb)
 $(ROUTE_DIR)/12_eco2.odb: $(ROUTE_SUMS)/settings.txt $(call route_sums_of,$(ROUTE_COMMON) $(STAGE_DIR)/extract.tcl $(STAGE_DIR)/eco.tcl $(STAGE_DIR)/clock_balance.tcl $(ROUTE_DIR)/12_eco.odb $(KIT_RC))
