@@ -519,3 +519,33 @@ pin registers. Overflow is the global-route estimate, where it was run.
      - 0 router markers, 0 deck markers in the default draw
      - 52,956 placed cells, 44,429 after synthesis
      - route_13
+   * - eco_crossing_13
+     - scratch copy of 81dc1af's repair stage on route_13's detailed route, crossing nets' wires removed
+     - repair stage, incremental route with 0 markers in 316 s (route_13: stopped, DRT-1231)
+     - +29.1 (repair's estimate)
+     - 0
+     - +5.4 (FF, repair's estimate)
+     -
+     - 0 router markers
+     - 57 cells changed, 294 nets routed again
+     - route_14
+   * - route_14a
+     - clone of 81dc1af with route_13's build folder, ``make route``
+     - final database; the fallback routed every net again from the kept guides, 0 markers
+     - +30.3 (second round's extraction)
+     - 0
+     - +5.9 (FF, second round's extraction)
+     - 0
+     - 0 router markers
+     - net estimate 80.9% (78.9% with route_9's model); C on M2 +5.2% against the table
+     - route_14
+   * - route_14
+     - clean checkout of 81dc1af, ``make signoff``; the same clone on 05fadd9 from the detailed route stage
+     - sign-off, SIGNOFF PASS
+     - +29.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers in the default draw and seed 2
+     - 52,941 placed cells, 44,429 after synthesis; net estimate 80.7%
+     - route_14

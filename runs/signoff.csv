@@ -50,19 +50,19 @@ rebun_oct,bench_rate_stride2_pct,100.24
 rebun_oct,bench_rate_submanifold_pct,104.49
 rebun_oct,bench_workload_end_ns,177968
 rebun_oct,bench_workload_start_ns,62.5
-rebun_oct,cell_area_um2,7023.24
+rebun_oct,cell_area_um2,7021.71
 rebun_oct,core_area_um2,23017.7
 rebun_oct,die_area_um2,23705.3
 rebun_oct,excepted_endpoints,184
 rebun_oct,exceptions,50
-rebun_oct,hold_slack_ns,0.004952
+rebun_oct,hold_slack_ns,0.006695
 rebun_oct,max_delays_ns,5.938
 rebun_oct,period_ns,0.938
-rebun_oct,power_mw,69.3519
-rebun_oct,setup_slack_ns,0.029924
+rebun_oct,power_mw,69.3415
+rebun_oct,setup_slack_ns,0.029085
 rebun_oct,synth_cells,44413
 rebun_oct,timed_endpoints,27688
-rebun_oct,wire_length_um,434841
+rebun_oct,wire_length_um,434886
 rebun_oct_eco1,bench_latency_cycles,19
 rebun_oct_eco1,bench_rate_alternating_dilating_pct,100.02
 rebun_oct_eco1,bench_rate_alternating_medium_dilating_pct,101.09
