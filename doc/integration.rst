@@ -11,48 +11,64 @@ Run route_10 is the release run of 1.4 and signs off the RTL frozen at
 database of release 1.3. Figures of route_3b, the closure run of the previous RTL, are
 kept beside some of them for comparison. Release 1.5 is release 1.4's
 database with one functional ECO (run route_11), and what it changes for the
-top is given under Release 1.5 below. Releases 1.8 and 1.9 are new layouts
-(runs route_12 and route_13), given under their own headings; figures that
-name an earlier run are of the earlier layout.
+top is given under Release 1.5 below. Releases 1.8, 1.9 and 1.10 are new
+layouts (runs route_12, route_13 and route_14), given under their own
+headings; figures that name an earlier run are of the earlier layout.
 
 
-Release 1.9
------------
+Release 1.10
+------------
 
-Release 1.9 lays release 1.8's RTL out again, with 12 constant registers
-removed in synthesis, so nothing changes at the ports. The outline, pins and
-pin order equal route_12's byte for byte in the final DEF, and the power grid
+Release 1.10 lays release 1.9's RTL out again with the same synthesis,
+placement, clock tree and routing; only the repair stage after detailed
+routing changed, so nothing changes at the ports. The outline, pins and pin
+order equal route_13's byte for byte in the final DEF, and the power grid
 comes from the same script. The top takes the new GDS, LEF abstract, timing
 views, netlist and SPEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure at sign-off
      - 1.5, route_11
      - 1.8, route_12
      - 1.9, route_13
+     - 1.10, route_14
    * - mean clock arrival at the port registers, ``core_clk``, SS / TT / FF (ps)
      - 319.7 / 240.7 / 196.8 (route_10)
      - 314.4 / 237.3 / 194.3
      - 290.1 / 219.2 / 179.9
+     - 288.6 / 218.0 / 178.8
    * - mean clock arrival, ``ring_clk``, SS / TT / FF (ps)
      - 69.3 / 52.1 / 42.7 (route_10)
      - 64.6 / 48.7 / 40.0
      - 62.7 / 47.0 / 38.5
+     - 62.6 / 46.9 / 38.4
    * - register insertion at SS, worst; skew at SS and FF (ps)
      - 347.8; 39.4 and 28.5 (route_10)
      - 345.3; 48.4 and 27.2
      - 333.5; 54.3 and 32.5
+     - 331.9; 53.9 and 32.1
    * - worst hold at FF (ps)
      - +5.3
      - +5.0
      - +5.0
+     - +6.7
    * - port skew at SS (ps)
      - 13.5
      - 23.3
      - 30.2
+     - 30.1
+
+
+Release 1.9
+-----------
+
+Release 1.9 laid release 1.8's RTL out again, with 12 constant registers
+removed in synthesis, so nothing changed at the ports. The outline, pins and
+pin order equal route_12's byte for byte in the final DEF. Its figures at
+sign-off are in the table under Release 1.10.
 
 
 Release 1.8
@@ -66,7 +82,7 @@ configuration before its first counted edge, and status snapshots stay
 current across a reset of either domain (*Rebun-OCT interface*, Configuration
 ring and Resets). The outline, pins, pin order and power grid come from the
 same floorplan and pin order file. Its figures at sign-off are in the table
-under Release 1.9.
+under Release 1.10.
 
 
 Release 1.5

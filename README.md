@@ -7,9 +7,9 @@ Morton order and sends one 48-bit record for every output site of the selected
 convolution (submanifold, stride-2 or dilating) with its 27-bit neighbour
 mask. It is a flat ASAP7 block with a 1.066 GHz core clock, a 100 MHz
 configuration ring, 16 SRAM macros and 44,429 instances after synthesis
-(52,956 placed standard cells on route_13).
+(52,941 placed standard cells on route_14).
 
-![Routed layout, run route_13](runs/route_13.png)
+![Routed layout, run route_14](runs/route_14.png)
 
 The specification is in `doc/` (the plan, the interface, the integration
 notes, the design review, the store and key ring note, the flow package and
@@ -18,24 +18,24 @@ with the table in `runs/index.rst`.
 
 ## State
 
-The hand-off is **release 1.9**, one layout made from the patched copy of the
-RTL (`make eco1-src`): the released RTL with the `key_ready` change of design
-review row Z4, kept as a patch because `oct_ingest.sv` stays as locked
+The hand-off is **release 1.10**, one layout made from the patched copy of
+the RTL (`make eco1-src`): the released RTL with the `key_ready` change of
+design review row Z4, kept as a patch because `oct_ingest.sv` stays as locked
 (*Rebun-OCT functional ECO 1*), and with the mended configuration and status
-crossing in `rtl/oct_config_cdc.sv` (*Rebun-OCT plan*, Crossing). Release 1.9
-keeps release 1.8's RTL. Its synthesis removes registers whose next state is
-constant, which puts the start utilization at 51.79% on the locked outline,
-and its sign-off bench holds a core reset around a ring reset long enough to
-show the crossing's clear of both resets at the ports. Run route_13 (a clean
-checkout of 82ed927 with an empty build folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, continued on 8ee10ee from the clock tree stage, on
-e4721e8 from the repair stage and on 9178cbf from its second round, each
-after a stop; `runs/route_13.rst`) gives **SIGNOFF PASS** with 28 checks
-passing, and `signoff run --release` gives `SIGNOFF PASS` with 29 (the record included). One of the
-project's own checks, the net capacitance estimate (76.1% against
-90%), still misses after four attempts and stays listed in `signoff/pending`,
-so the block is signed off by `signoff` but not by every own script.
-`signoff lock` passes.
+crossing in `rtl/oct_config_cdc.sv` (*Rebun-OCT plan*, Crossing). Release
+1.10 keeps release 1.9's RTL, bench and synthesis. Its repair stage routes
+the nets that it changes, and the nets whose wires cross the changed cells,
+along their kept guides, so the wires that are signed off follow the global
+route stage's guides, from which the net estimate is made; the net estimate
+takes the adjacent-layer density for each layer and the guides' vias. Run
+route_14 (a clean checkout of 81dc1af with an empty build folder, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`, continued on 05fadd9 from the
+detailed route stage; `runs/route_14.rst`) gives **SIGNOFF PASS** with 28
+checks passing, and `signoff run --release` gives `SIGNOFF PASS` with 29
+(the record included). One of the project's own checks, the net capacitance
+estimate (80.7% against 90%), still misses after five attempts and stays
+listed in `signoff/pending`, so the block is signed off by `signoff` but not
+by every own script. `signoff lock` passes.
 
 Releases 1.5 to 1.7 handed off release 1.4's routed database with
 functional ECO 1 applied on it (route_11, `SIGNOFF PASS` on both
@@ -70,40 +70,40 @@ from the trial record (`runs/g1200_trials.rst`). Its trials ran on release
 | sign-off bench at the grade's period | pass | 16 of 16 items | `make g1200-bench` |
 | `signoff run --early` on the placed database | pass | SIGNOFF PARTIAL, every early check passing | `make g1200-early` (CI) |
 
-Figures of the next table are route_13's unless the row says otherwise.
+Figures of the next table are route_14's unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench, all twelve runs | pass | pass on the patched copy, in 29.6 s of simulation (`signoff` asks for 40 s) | route_13 sign-off |
-| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68 | route_13 sign-off |
+| bench, all twelve runs | pass | pass on the patched copy, in 30.2 s of simulation (`signoff` asks for 40 s) | route_14 sign-off |
+| `bench_rate_pct`, pace S counting the first beats and the last walk | at least 95 | 99.60 (sparse_submanifold); strict bound 75.68 | route_14 sign-off |
 | beats past an over-long brick's 512th | taken at the full rate | 88 of 88 beats in 88 cycles behind a full ring, in all five runs of the Z4 test and at the top with the store full and `rec_ready` low; the released RTL takes none in 1,000 cycles | `make eco1-ring`, `make eco1-unit-base`, `make eco1-z4-top`, `make eco1-z4-top-base` |
 | crossing at a reset of one domain or both | *Rebun-OCT interface*, Configuration ring and Resets | `make cdc-config` and `make cdc-status` pass (16 runs at 0.938 and 0.833 ns, 8,572 delayed-word resets without a tear, oldest snapshot 5.97 ring periods, slowest configuration change 3.29 ring periods); each fails on release 1.7's crossing with the line of its fault | `make cdc-config`, `make cdc-status`, `make cdc-config-released`, `make cdc-status-released` |
-| status inside a core reset, both resets | *Rebun-OCT interface*, Resets and Configuration ring | the resets runs read 0 and 0 at power-up with the core reset 40 ring periods past the ring's, and in each of 53 resets after traffic where the core reset began over 8 ring periods before the update; both runs fail on a copy with the ring side's both-reset synchronizer held inactive | route_13 sign-off (mutant 15 caught) |
-| window issue to first record | at most 14 cycles | 10, over the twelve bench runs | route_13, `make check_latency` |
-| port-side latency of a one-beat brick | *Rebun-OCT interface*, Latency | 19 cycles on the bench's bricks, whose first window has a record | route_13 sign-off |
+| status inside a core reset, both resets | *Rebun-OCT interface*, Resets and Configuration ring | the resets runs read 0 and 0 at power-up with the core reset 40 ring periods past the ring's, and in each of 53 resets after traffic where the core reset began over 8 ring periods before the update; both runs fail on a copy with the ring side's both-reset synchronizer held inactive | route_14 sign-off (mutant 15 caught) |
+| window issue to first record | at most 14 cycles | 10, over the twelve bench runs | route_14, `make check_latency` |
+| port-side latency of a one-beat brick | *Rebun-OCT interface*, Latency | 19 cycles on the bench's bricks, whose first window has a record | route_14 sign-off |
 | unit benches, store and key ring bench | pass | 6 of 6; store and key ring bench 0 failed at both lane counts, on the patched copy | `make eco1-unit`, `make eco1-bench-store` |
-| mutants | 85% all, 70% control | 26 of 30 (86.7%), 16 of 20 (one equivalent); every survivor but the write queue's mutant 105 fails a named bench, and that queue entry is proved never to hold a beat | route_13 sign-off; `make mutant-survivors`, `make eco1-formal-queue` |
-| coverage | 90% lines and branches | 99.37% and 98.57% | route_13 sign-off |
-| equivalence to the synthesized netlist and to the RTL | proved | equiv and rtl pass | route_13 sign-off |
-| instances | at most 96,000 | 44,429 after synthesis, 52,956 placed standard cells | route_13 |
-| setup at SS, extracted | 0 | +29.9 ps (func), +697.9 ps (shift) | route_13 sign-off |
-| hold at SS, TT and FF | 0 | +25.2, +15.9, +5.0 ps | route_13 sign-off |
-| slew, capacitance | 320 ps, limits | none over | route_13 sign-off |
-| clock slew at TT | 60 ps | 29.7 ps worst | route_13 sign-off |
-| clock insertion, skew at SS | 400 ps, 60 ps | 333.5 ps worst, 54.3 ps skew (32.5 ps at FF), macros apart | route_13, `make check_clock` |
-| port skew at SS | 46.9 ps | 30.2 ps | route_13 sign-off |
-| SLVT share | at most 28% | 3.50% | route_13, `make check_targets` |
-| start utilization | 52%, held to 51.5 to 52.0% | 51.79% (5,742.1 um² of cells) | route_13, `make check_targets`, `make check_floorplan` |
-| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_13 sign-off |
-| static IR drop per rail | 3% | 0.60% VDD, 0.57% VSS (estimate) | route_13 sign-off |
-| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_13 sign-off |
-| DRC beyond a stock block | none | 0 in the default draw of 50 windows and in one further draw (seed 2) | route_13 sign-off |
-| scan chains | 16, flushed | 16, 5,939 flops, 0 mismatches | route_13, `make scan_sim` |
-| four-state reset | no unknown control output | pass, both resets together (with a status read at the first counted edge) and ring first | route_13, `make xcheck`, `make xcheck_final` |
-| pre-route RC table, M2 to M7 | within 5% | within 3.6% on every layer (C: M2 +3.6%, M6 -3.1%, M7 -2.4%; R within 0.0%; table fitted on route_9) | route_13, `make rc_check` |
-| estimated net capacitance, nets over 20 um | 90% within 10% | 76.1% of 6,836 nets, listed | route_13, `make rc_check` |
-| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 98.9%, placement 99.9%, clock tree 99.0%, global route 100.0% | route_13, `make drift_check` |
-| views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner; 1,566 port arcs of the model within 0.5 ps (setup, hold) and 20 ps (clock to output) | route_13, `make views_check` |
+| mutants | 85% all, 70% control | 26 of 30 (86.7%), 16 of 20 (one equivalent); every survivor but the write queue's mutant 105 fails a named bench, and that queue entry is proved never to hold a beat | route_14 sign-off; `make mutant-survivors`, `make eco1-formal-queue` |
+| coverage | 90% lines and branches | 99.37% and 98.57% | route_14 sign-off |
+| equivalence to the synthesized netlist and to the RTL | proved | equiv and rtl pass | route_14 sign-off |
+| instances | at most 96,000 | 44,429 after synthesis, 52,941 placed standard cells | route_14 |
+| setup at SS, extracted | 0 | +29.1 ps (func), +682.4 ps (shift) | route_14 sign-off |
+| hold at SS, TT and FF | 0 | +25.1, +15.8, +6.7 ps | route_14 sign-off |
+| slew, capacitance | 320 ps, limits | none over | route_14 sign-off |
+| clock slew at TT | 60 ps | 28.5 ps worst | route_14 sign-off |
+| clock insertion, skew at SS | 400 ps, 60 ps | 331.9 ps worst, 53.9 ps skew (32.1 ps at FF), macros apart | route_14, `make check_clock` |
+| port skew at SS | 46.9 ps | 30.1 ps | route_14 sign-off |
+| SLVT share | at most 28% | 3.50% | route_14, `make check_targets` |
+| start utilization | 52%, held to 51.5 to 52.0% | 51.79% (5,742.1 um² of cells) | route_14, `make check_targets`; `make check_floorplan` in CI |
+| die area | 23,698 to 23,712 um² | 23,705.3 um² (125.712 x 188.568 um) | route_14 sign-off |
+| static IR drop per rail | 3% | 0.60% VDD, 0.57% VSS (estimate) | route_14 sign-off |
+| routing, LVS | clean | 0 router markers, 0 shorts, 0 opens | route_14 sign-off |
+| DRC beyond a stock block | none | 0 in the default draw of 50 windows and in one further draw (seed 2) | route_14 sign-off |
+| scan chains | 16, flushed | 16, 5,939 flops, 0 mismatches | route_14, `make scan_sim` |
+| four-state reset | no unknown control output | pass, both resets together (with a status read at the first counted edge) and ring first | route_14, `make xcheck`, `make xcheck_final` |
+| pre-route RC table, M2 to M7 | within 5% | within 4.5% on every layer (C: M2 +4.5%, M6 -2.4%, M7 -2.6%; R within 0.0%; table fitted on route_9) | route_14, `make rc_check` |
+| estimated net capacitance, nets over 20 um | 90% within 10% | 80.7% of 6,843 nets, listed (model fitted on route_12; 78.5% with release 1.9's model) | route_14, `make rc_check` |
+| slack drift inside each stage's margin | 95% of 1,000 endpoints | synthesis 98.8%, placement 99.9%, clock tree 99.6%, global route 100.0% | route_14, `make drift_check` |
+| views read back | sign-off slack within 1 ps | within 0.001 ps in every mode and corner; 1,566 port arcs of the model within 0.5 ps (setup, hold) and 20 ps (clock to output) | route_14, `make views_check` |
 
 ## Releases
 
@@ -122,6 +122,7 @@ commit and the run that its figures come from.
 | 1.7 | `v1.7`, on the commit that closes the release | route_11 for the 1.066 GHz hand-off, unchanged; g1200_t1 to g1200_t3 for the 1.2 GHz grade (`runs/g1200_trials.rst`) | as 1.5 for `rebun_oct` and `rebun_oct_eco1`; `rebun_oct_1200` open at its trials (clock tree -46.8 ps against the gate of -42 ps), not routed and not signed off |
 | 1.8 | `v1.8`, on the commit that closes the release | route_12, a clean checkout of 946f555 continued from the clock tree stage on 59f8c92 (`runs/route_12.rst`) | `rebun_oct`, now the one layout of the patched copy with the mended crossing: `SIGNOFF OPEN` with the pending list of 349997f, 26 checks passing and mutants listed (83.3% against 85%); `signoff run --release`: `SIGNOFF FAIL`, 27 checks passing, failed only on mutants (the release bars take no pending row) |
 | 1.9 | `v1.9`, on the commit that closes the release | route_13, a clean checkout of 82ed927 continued on 8ee10ee, e4721e8 and 9178cbf (`runs/route_13.rst`) | `rebun_oct`, release 1.8's RTL with constant registers removed in synthesis and the bench's joint-reset test: `SIGNOFF PASS`, 28 checks passing; `signoff run --release`: `SIGNOFF PASS`, 29 checks passing (record 66 of 66) |
+| 1.10 | `v1.10`, on the commit that closes the release | route_14, a clean checkout of 81dc1af continued on 05fadd9 from the detailed route stage (`runs/route_14.rst`) | `rebun_oct`, release 1.9's RTL with the repair stage's wires on the kept guides: `SIGNOFF PASS`, 28 checks passing; `signoff run --release`: `SIGNOFF PASS`, 29 checks passing (record 66 of 66) |
 
 Releases 1.1 and 1.2 add nothing to the RTL frozen at 1fbb938. The commits
 of 1.1 after 358133e, and those of 1.2 after 8459679, change only the
@@ -131,9 +132,16 @@ same holds for release 1.3 after 249ab81 and route_9, and for release 1.4
 after 5ae9acf and route_10 (after it: records, documents, the pending list,
 and the net estimate's model, which only the RC checks read).
 
-Release 1.9 lays the block out again, so every database and figure of the
-hand-off comes from route_13. Its commits after 9178cbf change no input of a
-flow stage: records, documents and the README.
+Release 1.10 lays the block out again, so every database and figure of the
+hand-off comes from route_14; its databases up to the detailed route equal
+route_13's byte for byte. Its commits after 05fadd9 change no input of a
+flow stage: the net classes and neighbourhood scripts, records, documents,
+the pending list and the README. The net estimate's model, which only the RC
+checks read, was committed before 05fadd9 and is the one that route_14's
+`make signoff` ran.
+
+Release 1.9 laid the block out again, so every database and figure of its
+hand-off came from route_13.
 
 Release 1.8 lays the block out again from the patched copy with the
 mended crossing, so every database and figure of the hand-off comes from
@@ -247,7 +255,7 @@ copies. Other targets:
 | `make g1200-synth`, `make g1200-place`, `make g1200-early` | the 1.2 GHz grade's synthesis of the patched copy, its stages to placement in `build/g1200/place/` (SLVT on the paths inside the margin and the planned key buffer advance, `flow/stages/grade_speed.tcl`), and `signoff run --early` on it |
 | `make g1200-congestion`, `make g1200-cts` | the grade's trial global route for overflow, and its scan chains and clock tree |
 | `make g1200-bench`, `make g1200-resets`, `make g1200-resets-bad` | the grade's sign-off bench, its reset tests at 0.833 and 10 ns with the ring phase drawn per run, and their failures on spoiled copies |
-| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_13 at `THREADS=8`: in five launches after stops, with the stage times in `runs/route_13.rst`; route_12 at `THREADS=8`: 8,921 s from the clock tree stage on, the stages before it in an earlier launch; until release 1.7 it went on to the ECO: route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
+| `make signoff` | everything from a clean checkout to GDS and the views, the full `signoff` run and the own checks (route_14 at `THREADS=8`: 4,388 s from the detailed route stage on, the stages before it in an earlier launch; route_13 at `THREADS=8`: in five launches after stops, with the stage times in `runs/route_13.rst`; route_12 at `THREADS=8`: 8,921 s from the clock tree stage on, the stages before it in an earlier launch; until release 1.7 it went on to the ECO: route_11 at `THREADS=8`: 10,571 s; route_10 at `THREADS=8`: 6,285 s; route_9 at `THREADS=8`: 6,162 s; route_7 at `THREADS=8`: 4,811 s; a clean clone of 9c85f67 at the default `THREADS=4` took 9,947 s) |
 | `make clock_latency`, `make margins` | the expected clock latency of each register group and the stage margins, from a routed run (`DRIFT_RUN`, `DRIFT_POOL`, `DRIFT_GUARD`; *Rebun-OCT flow package*) |
 | `make net_classes` | the net estimate's misses by unit, layer, length and macro crossing |
 | `make net_neighbours`, `make net_neighbours_bad` | routed length beside another wire per layer, and the net check's bound if an estimate knew that neighbourhood or a spacing rule fixed it (`NEIGHBOUR_LAYERS`); and its stop on files of two databases |
@@ -281,12 +289,15 @@ measure. Each has a target that shows it failing on a spoiled copy.
 
 ## Known gaps
 
-- The net estimate reaches 76.1% against 90% on route_13 (78.5% on
-  route_12, 79.0% on route_10 and route_11's base, 77.8% on route_9,
-  78.5% on route_7), with the table and model both fitted on route_9. Its
-  misses are spread over every unit, on the upper layers (M5 to M7 hold 77%
-  of them) and over the macro columns, rather than gathered on the crossbar
-  (`runs/route_10_net_classes.txt`). Coupling that detailed track
+- The net estimate reaches 80.7% of 6,843 nets against 90% on route_14,
+  with the table fitted on route_9 and the model (occupancy, adjacent-layer
+  density for each layer, the guides' vias) fitted on route_12. Release 1.9's
+  model (occupancy alone, fitted on route_9) reads 78.5% on route_14 and
+  route_12, 79.0% on route_10 and route_11's base, 77.8% on route_9, and
+  76.1% on route_13, whose repair stage routed every net again on new
+  guides. The misses are spread over every unit, on the upper layers (M5 to
+  M7 hold 78.5% of them on route_14) and over the macro columns, rather than
+  gathered on the crossbar (`runs/route_14_net_classes.txt`). Coupling that detailed track
   assignment sets is the largest part of the error. A fourth attempt
   measured it on route_11's base (`runs/neighbours_11.rst`): a spacing rule
   on M5 to M7 is bounded at 86.1% out of sample, so no rule was routed.
@@ -296,8 +307,8 @@ measure. Each has a target that shows it failing on a spoiled copy.
   no form the router reads; holding 30 nm everywhere did not route (run
   v1_spacing). None has been seen in any checked window.
 - `signoff` runs the DRC deck on 50 of the die's 247 windows a draw. On
-  route_13's GDS the default draw and one further draw (seed 2) found no marker beyond a stock block; no more
-  draws were run. On route_11's ECO GDS the default draw and 56
+  route_14's GDS the default draw and one further draw (seed 2) found no
+  marker beyond a stock block; no more draws were run. On route_11's ECO GDS the default draw and 56
   further draws had covered 185 windows (`runs/route_11_drc_windows.txt`).
 - The start utilization of 51.79% sits 0.21 points under the top of the
   checks' band on the locked outline, and ABC's result moves
@@ -313,17 +324,19 @@ measure. Each has a target that shows it failing on a spoiled copy.
   depends on it, and the four-state check reads the status only after both
   resets together. The joint core reset that the interface specifies keeps
   three edges of margin: four edges short, `key_ready` goes unknown.
-- On route_13 the repair stage's incremental route stopped on a pin without
-  an access point (DRT-1231), and the stage routed every net again in a
-  session of its own and then repaired once more (`runs/route_13.rst`). The
-  stop itself was not cured: the shielded wires can still leave a pin of a
-  net that the router must route again without access. The full route
-  repeats the global route stage's seven layer adjustments
-  (`flow/stages/eco_route.tcl`), because moving them into a shared file
-  would change an input of every route stage of route_13.
-- The outline and pins of route_13 equal route_12's byte for byte (the final
-  DEF's die area, rows and PINS section); neither was compared against
-  route_11's files, which this machine no longer holds.
+- The repair stage routes the nets that it changes and the nets that cross
+  the changed cells without their old wires, which cured route_13's stop on
+  a pin without an access point (DRT-1231) on the same database. Should the
+  incremental route still stop or leave markers, the stage routes every net
+  again from the kept guides in a session of its own. Run on route_13's
+  detailed route (route_14a), that fallback's final database reads C on M2
+  5.2% over the RC table fitted on route_9, past the layer check's 5%; the
+  incremental route of route_14 reads +4.5%. A table fitted on a later run
+  would change the input of every stage from placement on, and was not made
+  (`runs/route_14.rst`).
+- The outline and pins of route_14 equal route_13's and route_12's byte for
+  byte (the final DEF's die area, rows and PINS section); none was compared
+  against route_11's files, which this machine no longer holds.
 - The key buffers' read paths into the builder's pass check are the longest
   of the design. They close only with the clock tree stage's useful skew at
   the four key buffer macros (`flow/stages/macro_skew.tcl`).
@@ -342,7 +355,7 @@ measure. Each has a target that shows it failing on a spoiled copy.
   stage's session, so the hold step sizes delay cells down rather than
   removing them and the key buffers' unloaded delay buffers wait for global
   route, in the base too since route_13a met the same crash.
-- Mutants: on route_13 the sign-off bench leaves 4 of 30 survivors of all
+- Mutants: on route_14, as on route_13, the sign-off bench leaves 4 of 30 survivors of all
   (86.7%, at least 85) and 4 of 20 of control (80%): route_11's 2, 10, 25,
   28, 93, 95 and 105, and the crossing's pending flag dropped (104). The
   crossing's synchronizer for both resets held inactive (15), route_12's
