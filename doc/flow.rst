@@ -506,10 +506,8 @@ and 80.4% on the held-out halves) and reads 80.7% on route_14's final
 database. Some of its coefficients are negative (the density beside M3, M5 and
 M7, and the vias of V2 and V4), because the terms overlap: it is a fit, and
 only a run that it was not fitted on judges it. The judged wires must follow
-the guides that the estimate reads: route_13's repair stage routed every net
-again on new guides, and its final database reads 78.2% with this model
-(76.1% with route_9's), where its detailed route database reads 80.7%
-(78.5%).
+the guides that the estimate reads, which is why the repair stage routes
+along the kept guides (see ECO below; ``runs/route_14.rst``).
 
 **Synthesis wire table.** The synthesized netlist has no wires, and timed
 without them its 95th-percentile drift to sign-off was 265 ps on route_1.
