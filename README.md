@@ -158,8 +158,8 @@ database and clock tree database came out byte for byte route_11's (placed
 database in CI on 571fa64, clock tree on the same clone); `make signoff` was
 not run again in full for 1.7.
 
-CI takes about 19 minutes (1,112 s for 31 steps on a clean clone of c1e2f6f
-with an empty `HOME`; 1,288 s on 18a8b12 and 1,302 s on 8ee10ee while a
+CI takes about 18 minutes (1,075 s for 31 steps on a clean clone of 58f354e
+with an empty `HOME`; 1,112 s on c1e2f6f; 1,288 s on 18a8b12 and 1,302 s on 8ee10ee while a
 layout ran beside it; 1,938 s on abd9198 for release 1.8).
 
 Release 1.6 changes no input of a flow stage or of the ECO stage since
